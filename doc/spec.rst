@@ -1,0 +1,284 @@
+DOTTEREL-TDMA specification
+===========================
+
+DOTTEREL-TDMA is the tensor-tile copy engine cluster of one GPU core group. It
+serves four shader cores, each through its own copy partition ``tdma_copy``,
+and a spine between them talks to the on-chip network and to the configuration
+fabric. A copy command names a cached tensor descriptor and a box or im2col
+window. The partition walks the box, asks the network for the 32-byte sectors
+it needs, writes the returned sectors into its core's scratchpad with the
+requested swizzle, and adds the written bytes to the core's barrier. A
+multicast copy fetches each sector once and writes it into up to four
+scratchpads.
+
+The ports, formats and registers are in the interface document (DOTTEREL-TDMA
+interface). This document describes how the design meets them.
+
+Copy partition
+--------------
+
+The partition is a pipeline from the command queue to the scratchpad write
+registers. Every tag (0 to 127) indexes both the tracking table and the
+staging buffer. Tags 0 to 63 belong to the partition and tags 64 to 127 to the
+cluster's multicast pool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memory
+   * - command intake
+     - ``tdma_copy_intake``
+     -
+   * - descriptor cache
+     - ``tdma_copy_desc_cache``
+     - one fakeram7_64x256
+   * - address walker
+     - ``tdma_copy_walker``
+     -
+   * - request issue
+     - ``tdma_copy_issue``
+     -
+   * - tracking table
+     - ``tdma_copy_track``
+     - one fakeregfile_128x64
+   * - return staging
+     - ``tdma_copy_staging``
+     - four fakeregfile_128x64
+   * - bank scheduler and swizzle
+     - ``tdma_copy_sched``
+     -
+   * - barrier update
+     - ``tdma_copy_barrier``
+     -
+
+Command intake and dispatch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commands enter a two-entry queue. ``cmd_ready`` is a register: it is high when
+the queue will have a free entry in the next cycle. The head command is
+dispatched to the walker in order, when the walker can take it and:
+
+- for COPY, its slot is not ``filling``;
+- for LOAD_DESC, its slot is not ``filling`` and the walker has no earlier
+  command still reading the descriptor cache.
+
+Slot states are kept in flops and reset to ``invalid``. Dispatching a
+LOAD_DESC sets its slot to ``filling`` at once, so at most one fill per slot is
+ever outstanding, and a later copy of that slot waits for the fill to end.
+A copy reads its descriptor (four rows) from the cache when it is dispatched,
+before any later command is dispatched, so a fill never overwrites a
+descriptor that an earlier copy still needs. A copy whose slot is ``invalid``
+or ``failed`` is dispatched as a copy that cannot run.
+
+Descriptor cache
+~~~~~~~~~~~~~~~~
+
+The single-port 64x256 SRAM holds slot ``s`` row ``r`` at address ``4s + r``.
+Fill rows come from the scheduler's pick stage (``kind`` DESC) and are written
+in the cycle they arrive; a walker read that meets a fill write waits one
+cycle. Each row is checked as it lands against the rules of the interface
+document, and a slot becomes ``valid`` when its four rows have landed with no
+error and no broken rule, and ``failed`` otherwise.
+
+Address walker
+~~~~~~~~~~~~~~
+
+The walker turns one command into a stream of sectors, at most one per cycle.
+Its setup computes the start addresses with a multi-cycle shift-and-add
+multiply-accumulate (no single-cycle wide multiplier), and this overlaps the
+walk of the previous command. The walk keeps one address register per
+dimension and only adds strides while it walks.
+
+Each cycle the walker emits the chunks of the current row that fall into the
+next 32-byte global sector (one or two 16-byte chunks). A merge stage holds a
+lone chunk that ends a row for one cycle, and joins it with the first chunk of
+the next row when both halves lie in the same global sector (16-byte rows,
+DR-2). Each sector then carries a tracking entry with the scratchpad address,
+valid byte count and enable of each half. A sector whose enabled halves have
+no valid byte is of kind ZERO and fetches nothing. A LOAD_DESC walks one line
+of four sectors of kind DESC. A copy that cannot run emits one ERROR entry.
+
+Request issue
+~~~~~~~~~~~~~
+
+Unicast sectors take a tag from the 64-bit free list (lowest free tag first)
+and write their entry into the tracking table. DATA and DESC sectors go to the
+spine on ``spine_sec_*``; ZERO and ERROR sectors stay local. Multicast sectors
+of every kind go to the spine with their entry, which allocates the tag and
+mirrors the entry. ``spine_sec_last`` closes a line group when the next sector
+to the spine is in another line, is of the other cast, the group has four
+sectors, or the command has ended.
+
+Tracking table and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracking table has one write port, shared between the partition's own
+entries and the spine's multicast entries. The spine's write wins, and a local
+write then waits one cycle. Writing an entry sets the tag's tracking-valid
+bit, and for ZERO and ERROR entries also its data-valid bit.
+
+A returned sector is registered at the partition's input, written into the
+four staging macros at its tag in the next cycle, and sets the tag's data-valid
+bit and its error bit. A tag is ready when both valid bits are set.
+
+Bank scheduler and swizzle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pipeline of a returned sector, counted in clock edges from the spine's input
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - spine return buffer (input register at the bottom band)
+   * - 1
+     - routing and replication into the spine output register of the partition
+   * - 2
+     - partition input register
+   * - 3
+     - staging write; data-valid set
+   * - 4
+     - pick of a ready tag (round robin from the last pick); staging and tracking read
+   * - 5
+     - swizzle into a window slot
+   * - 6
+     - bank pick into the scratchpad write register
+
+The pick at edge 4 clears both valid bits of the picked tag. It picks only
+while a window slot will be free at edge 5; the window has ``SCHED_WINDOW``
+slots. DESC sectors go to the descriptor cache instead of the window, and
+ERROR entries to the barrier unit; both free their tag at once.
+
+A window slot holds two 16-byte halves, each with its own bank group (banks 0
+to 3 or 4 to 7, from bit 4 of its swizzled address), word address, data and
+four per-bank pending bits. Bytes at or above a half's count, and every byte of
+a sector that returned with its error flag, are zero. Each bank has an output
+register. A bank whose register is empty or whose presented word is granted
+loads the oldest pending word of its bank from the window. The late grant only
+selects between that precomputed next word and holding the current one, marks
+the presented word done, and ends in registers within four gate levels.
+
+A slot is done when every word of its enabled halves has been granted. One done
+slot retires per cycle, oldest first: its tag is freed (local tags back to the
+free list, multicast tags to the spine on ``spine_free_*``) and its bytes, 16
+for each enabled half, go to the barrier unit.
+
+Barrier update
+~~~~~~~~~~~~~~
+
+The barrier unit keeps a byte count and an error flag for each of the 16
+barriers. A retired slot adds its bytes (and its error flag) to its barrier.
+Each cycle one barrier with a non-zero count or a set flag is sent, round robin,
+and cleared. An ERROR entry is sent as an update of its own with ``bar_error``
+set and no bytes, ahead of accumulated counts.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - sector intake and line grouping
+     - ``tdma_spine_group``
+     - takes ``spine_sec_*`` from each partition; groups unicast and multicast sectors into line requests
+   * - multicast pool
+     - ``tdma_spine_mcast``
+     - allocates tags 64 to 127, writes the entries into every destination, frees a tag when all destinations have freed it
+   * - request arbiter
+     - ``tdma_spine_arb``
+     - round robin over the four partitions, one request per cycle while a credit is held
+   * - return router
+     - ``tdma_spine_router``
+     - two return buffers of ``RET_DEPTH`` entries, oldest entry first for each partition, replication
+   * - AHB-Lite slave and registers
+     - ``tdma_spine_ahb``, ``tdma_spine_regs``
+     - hclk slave, four-phase crossing with held data, clk-domain registers
+   * - reset and test
+     - ``tdma_spine_reset``
+     - reset synchronizers, the registered partition reset, test-mode bypass
+
+Line grouping
+~~~~~~~~~~~~~
+
+The spine keeps one open line group per partition. A unicast sector joins it
+with its own tag; a multicast sector first gets a tag from the pool. The group
+closes on ``spine_sec_last`` and waits for the arbiter in a request register of
+its partition. ``spine_sec_ready`` is low while that register is full and the
+sector would close a group, and for a multicast sector while the pool has no
+free tag or another partition's multicast sector wins the cycle.
+
+Multicast pool
+~~~~~~~~~~~~~~
+
+Each multicast tag has a four-bit pending mask. Allocating a tag sets the mask
+to the sector's ``dest`` and writes the entry to every destination on
+``spine_trk_*`` in the next cycle; one multicast sector is taken per cycle for
+the whole cluster. A ZERO or ERROR multicast sector is not requested from the
+network. Each ``spine_free_*`` from partition ``k`` clears bit ``k``; the tag is
+free again when its mask is zero.
+
+Return router
+~~~~~~~~~~~~~
+
+Each return channel has a buffer of ``RET_DEPTH`` = 6 entries, enough for the
+credit round trip of about 4 cycles plus 2. An entry keeps its sector, a pending
+mask (its ``dest``) and its arrival order. Each cycle, for every partition, the
+oldest entry of either buffer whose mask has that partition's bit is copied
+into the partition's output register, and the bit is cleared. An entry with an
+empty mask is freed and its credit returned. A sector therefore waits only for
+older sectors of the same partition, and the router moves two sectors per
+cycle whenever they go to two or more partitions (DR-1).
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+The hclk half takes a transfer in its address phase, holds the address, the
+write flag and (one cycle later) the write data, and raises a request. The clk
+half synchronizes the request, carries out the access (or flags an error while
+the clk domain is in reset or the offset is not decoded), holds the read data
+and the error flag, and raises an acknowledge. The hclk half synchronizes the
+acknowledge, ends the data phase with OKAY or a two-cycle ERROR, and lowers the
+request; the clk half then lowers the acknowledge. The request and acknowledge
+flops are reset by ``hresetn`` (the clk half by its synchronized copy), never by
+``rst_n``. The held address, write flag and data have no reset, so a write that
+the clk half has started completes with stable values after an hclk reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - clk
+     - clk
+     - 943 ps (1.06 GHz) at SS 0.63 V 100 C
+     - spine, partitions, network and core interfaces
+   * - hclk
+     - hclk
+     - 2.5 ns (400 MHz), asynchronous to clk
+     - AHB-Lite slave only
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - func
+     - test_mode = 0, scan_en = 0
+     - clk 943 ps, hclk 2.5 ns
+   * - shift
+     - test_mode = 1, scan_en = 1
+     - clk and hclk both 10 ns (100 MHz)

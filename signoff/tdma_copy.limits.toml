@@ -1,0 +1,27 @@
+# DOTTEREL-TDMA copy partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the partition's estimate of 24,000
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram7_64x256 = 5.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
