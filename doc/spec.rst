@@ -282,3 +282,64 @@ Clocks, resets and modes
    * - shift
      - test_mode = 1, scan_en = 1
      - clk and hclk both 10 ns (100 MHz)
+
+Sizes and margins
+-----------------
+
+Tags
+~~~~
+
+A tag is busy from its request until its sector retires: the network latency
+plus about 20 cycles of spine, staging and window. At the nominal network
+latency of 32 cycles that is 52 cycles, so one sector per cycle needs 52 tags.
+Each partition has 64 tags of its own, which keeps a unicast stream at full
+rate up to a network latency of about 44 cycles. The 64 multicast tags sustain
+one multicast sector per cycle for the cluster at the same latency, which is
+what a 64x64 BF16 tile (8 KB, 256 sectors) multicast to all four cores needs to
+land in 256 cycles at each core.
+
+Return buffers and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A return credit goes back one cycle after its entry is freed, and the network
+can use it about three cycles later, so the credit round trip is about 4
+cycles. ``RET_DEPTH`` = 6 covers that with 2 entries to spare, which lets each
+channel run at one sector per cycle while the router drains it. The request
+channel starts with 8 credits for the same reason, with margin for a longer
+round trip at the router's end.
+
+Window
+~~~~~~
+
+A sector enters the window at edge 5, its words are presented at edge 6, and
+with grants high its slot is done at edge 7 and retires at edge 8. A stream of
+one sector per cycle therefore keeps about four slots busy. ``SCHED_WINDOW`` = 8
+(4 to 16 accepted) leaves room for grant gaps and for sectors whose two halves
+share a bank group, which take two cycles.
+
+Return latency
+~~~~~~~~~~~~~~
+
+From the spine's input register (edge 0) to the scratchpad write register
+(edge 6) a sector takes 7 cycles for the lower pair, and 8 for the upper pair
+if it needs the extra register half way. The requirement is at most 9 cycles
+without contention, so at least one cycle is left.
+
+Grant path
+~~~~~~~~~~
+
+The grant arrives 613 ps into the 943 ps cycle. After 28 ps of uncertainty,
+about 25 ps of flop setup and the wire from the partition's pin, about 270 ps
+remain. That is enough for the mux that holds or reloads a bank's output
+register, the done flag of the presented word and the pending bits, about four
+gate levels and their fanout buffers at the slow corner, but not for any
+search over the window. The search for each bank's next word is therefore done
+from registered state earlier in the cycle.
+
+Scratchpad
+~~~~~~~~~~
+
+Eight banks of 4-byte words at 4096 words each give 128 KB per core. A copy
+writes 32 bytes per cycle when the two halves of each sector fall into
+different bank groups, which is the case for every sector of an aligned row of
+32 bytes or more under each swizzle.
