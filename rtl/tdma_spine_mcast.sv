@@ -143,10 +143,16 @@ module tdma_spine_mcast (
       .gated_clk (trk_clk[k])
     );
 
+    logic [5:0]  tag_register;
+    logic [63:0] entry_register;
+
     always_ff @(posedge trk_clk[k]) begin
-      trk_tag[k] <= offer_tag;
-      trk_entry[k] <= alloc_entry;
+      tag_register <= offer_tag;
+      entry_register <= alloc_entry;
     end
+
+    assign trk_tag[k] = tag_register;
+    assign trk_entry[k] = entry_register;
   end
 
 endmodule

@@ -74,9 +74,13 @@ module tdma_spine_router #(
       .gated_clk (entry_clk[e])
     );
 
+    logic [PAYLOAD_W-1:0] entry_payload;
+
     always_ff @(posedge entry_clk[e]) begin
-      payload[e] <= {ret_data[e / DEPTH][267:260], ret_data[e / DEPTH][255:0]};
+      entry_payload <= {ret_data[e / DEPTH][267:260], ret_data[e / DEPTH][255:0]};
     end
+
+    assign payload[e] = entry_payload;
   end
 
   // Oldest entry for each partition
@@ -172,6 +176,8 @@ module tdma_spine_router #(
     logic                 out_load;
     logic [PAYLOAD_W-1:0] out_payload;
     logic                 out_clk;
+    logic                 out_valid;
+    logic [PAYLOAD_W-1:0] out_register;
 
     if (UPPER_STAGE != 0 && p >= 2) begin : g_stage
       logic                 mid_valid;
@@ -212,18 +218,21 @@ module tdma_spine_router #(
     );
 
     always_ff @(posedge out_clk) begin
-      part_error[p] <= out_payload[263];
-      part_tag[p] <= out_payload[262:256];
-      part_data[p] <= out_payload[255:0];
+      out_register <= out_payload;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        part_valid[p] <= 1'b0;
+        out_valid <= 1'b0;
       end else begin
-        part_valid[p] <= out_load;
+        out_valid <= out_load;
       end
     end
+
+    assign part_valid[p] = out_valid;
+    assign part_error[p] = out_register[263];
+    assign part_tag[p] = out_register[262:256];
+    assign part_data[p] = out_register[255:0];
   end
 
 endmodule
