@@ -15,6 +15,8 @@ module tdma_copy_free
   output logic [LTAG_W-1:0] spine_free_tag
 );
 
+  logic [127:0]      retired;
+  logic [127:0]      released;
   logic [127:0]      freed;
   logic [63:0]       waiting_q;
   logic [63:0]       waiting;
@@ -25,7 +27,9 @@ module tdma_copy_free
   logic [LTAG_W-1:0] free_tag_q;
 
   // A retire and a DESC or ERROR release can free two tags in one cycle
-  assign freed = ({127'd0, retire_valid} << retire_tag) | ({127'd0, release_valid} << release_tag);
+  assign retired = retire_valid ? 128'd1 << retire_tag : '0;
+  assign released = release_valid ? 128'd1 << release_tag : '0;
+  assign freed = retired | released;
   assign local_free = freed[63:0];
 
   // Multicast tags wait in a bitmap for the spine

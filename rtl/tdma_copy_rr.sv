@@ -1,7 +1,8 @@
-// Round-robin arbiter with a registered last-grant pointer
+// Round-robin arbiter with a registered mask of the places above the last grant
 // Two lowest-first searches run side by side, one over the requests above the last grant and one over
-// all requests, and the first wins when it finds anything. The searches use a log-depth prefix OR, so
-// the 128-wide pick stays within a handful of gate levels. WIDTH must be a power of two.
+// all requests, and the first wins when it finds anything. The searches use a log-depth prefix OR, and
+// the next mask is the exclusive prefix of the winning search, so no pointer has to be decoded at the
+// start of the cycle. WIDTH must be a power of two.
 module tdma_copy_rr #(
   parameter int WIDTH = 16
 ) (
@@ -16,22 +17,14 @@ module tdma_copy_rr #(
 
   localparam int INDEX_W = $clog2(WIDTH);
 
-  logic [INDEX_W-1:0] last_q;
-  logic [WIDTH-1:0]   upper;
+  logic [WIDTH-1:0]   upper_q;
   logic [WIDTH-1:0]   upper_request;
   logic [WIDTH-1:0]   seen_all;
   logic [WIDTH-1:0]   seen_upper;
   logic [WIDTH-1:0]   first_all;
   logic [WIDTH-1:0]   first_upper;
 
-  // Requests above the last grant
-  always_comb begin
-    for (int i = 0; i < WIDTH; i++) begin
-      upper[i] = INDEX_W'(i) > last_q;
-    end
-  end
-
-  assign upper_request = request & upper;
+  assign upper_request = request & upper_q;
 
   // Inclusive prefix OR, Sklansky order
   always_comb begin
@@ -62,11 +55,12 @@ module tdma_copy_rr #(
     end
   end
 
+  // Places above the new grant
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      last_q <= '1;
+      upper_q <= '0;
     end else if (advance && any) begin
-      last_q <= index;
+      upper_q <= seen_upper[WIDTH-1] ? {seen_upper[WIDTH-2:0], 1'b0} : {seen_all[WIDTH-2:0], 1'b0};
     end
   end
 

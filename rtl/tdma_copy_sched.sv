@@ -90,8 +90,12 @@ module tdma_copy_sched
   logic [NUM_BANKS-1:0][31:0]            candidate_data;
   logic [NUM_BANKS-1:0][11:0]            candidate_address;
   logic [NUM_BANKS-1:0][WINDOW-1:0]      candidate_owner;
-  logic [NUM_BANKS-1:0]                  take;
-  logic [WINDOW-1:0][1:0][3:0]           sent;
+  logic [NUM_BANKS-1:0]                  hold_valid;
+  logic [NUM_BANKS-1:0][31:0]            hold_data;
+  logic [NUM_BANKS-1:0][11:0]            hold_address;
+  logic [NUM_BANKS-1:0][WINDOW-1:0]      hold_owner;
+  logic [WINDOW-1:0][1:0][3:0]           sent_empty;
+  logic [WINDOW-1:0][1:0][3:0]           sent_granted;
 
   logic [NUM_BANKS-1:0]                  bank_valid_q;
   logic [NUM_BANKS-1:0][31:0]            bank_data_q;
@@ -232,14 +236,24 @@ module tdma_copy_sched
     end
   end
 
-  // Grant path: the late grant only picks hold or load, and clears the pending bit of the loaded word
-  assign take = spad_grant | ~bank_valid_q;
+  // Grant path. An empty bank register loads its candidate regardless of the grant, so that choice and
+  // the clearing of its pending bit are made early, and the late grant is only the select of the last
+  // mux into each register and of the last gate into each pending bit.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      hold_valid[b] = bank_valid_q[b] | candidate_valid[b];
+      hold_data[b] = bank_valid_q[b] ? bank_data_q[b] : candidate_data[b];
+      hold_address[b] = bank_valid_q[b] ? bank_address_q[b] : candidate_address[b];
+      hold_owner[b] = bank_valid_q[b] ? bank_owner_q[b] : candidate_owner[b];
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < WINDOW; s++) begin
       for (int h = 0; h < 2; h++) begin
         for (int l = 0; l < 4; l++) begin
-          sent[s][h][l] = (select[l][s][h] & take[l]) | (select[l+4][s][h] & take[l+4]);
+          sent_empty[s][h][l] = (select[l][s][h] & ~bank_valid_q[l]) | (select[l+4][s][h] & ~bank_valid_q[l+4]);
+          sent_granted[s][h][l] = (select[l][s][h] & spad_grant[l]) | (select[l+4][s][h] & spad_grant[l+4]);
         end
       end
     end
@@ -247,10 +261,8 @@ module tdma_copy_sched
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (take[b]) begin
-        bank_data_q[b] <= candidate_data[b];
-        bank_address_q[b] <= candidate_address[b];
-      end
+      bank_data_q[b] <= spad_grant[b] ? candidate_data[b] : hold_data[b];
+      bank_address_q[b] <= spad_grant[b] ? candidate_address[b] : hold_address[b];
     end
   end
 
@@ -260,10 +272,8 @@ module tdma_copy_sched
       bank_owner_q <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (take[b]) begin
-          bank_valid_q[b] <= candidate_valid[b];
-          bank_owner_q[b] <= candidate_owner[b];
-        end
+        bank_valid_q[b] <= spad_grant[b] ? candidate_valid[b] : hold_valid[b];
+        bank_owner_q[b] <= spad_grant[b] ? candidate_owner[b] : hold_owner[b];
       end
     end
   end
@@ -347,7 +357,7 @@ module tdma_copy_sched
           slot_pending_q[s] <= load_pending;
           older_q[s] <= slot_valid_q & ~retire_select;
         end else begin
-          slot_pending_q[s] <= slot_pending_q[s] & ~sent[s];
+          slot_pending_q[s] <= slot_pending_q[s] & ~sent_empty[s] & ~sent_granted[s];
           older_q[s] <= older_q[s] & ~load_slot;
         end
       end

@@ -108,8 +108,8 @@ module tdma_copy_staging
   assign pick_clear = grant & {128{window_ready}};
 
   // Tag bits
-  assign entry_set = {127'd0, entry_write} << entry_tag;
-  assign return_set = {127'd0, return_valid_q} << return_tag_q;
+  assign entry_set = entry_write ? 128'd1 << entry_tag : '0;
+  assign return_set = return_valid_q ? 128'd1 << return_tag_q : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
