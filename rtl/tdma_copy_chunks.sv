@@ -122,13 +122,14 @@ module tdma_copy_chunks
   endfunction
 
   // Tile-major chunks leave their block after the chunk whose phase has all
-  // width bits set, and the next chunk is 4096 - W + 16 bytes further on
+  // width bits set, and the next chunk is 4096 - W + 16 bytes further on. Only
+  // 4096-byte wide blocks stay contiguous there.
   assign width_mask = 8'((9'd1 << (tile_width - 4'd4)) - 9'd1);
   assign block_jump = 13'd4112 - (13'd1 << tile_width);
   assign end_first = tile_major && (phase & width_mask) == width_mask;
   assign end_second = tile_major && ((phase + 8'd1) & width_mask) == width_mask;
   assign index_second = index + 5'd1;
-  assign pair = !address[4] && index_second < chunks && !end_first && kind != KIND_ERROR;
+  assign pair = !address[4] && index_second < chunks && !(end_first && block_jump != 13'd16) && kind != KIND_ERROR;
   assign row_end = pair ? index_second + 5'd1 == chunks : index_second == chunks;
 
   assign count_first = chunk_count(index, in_bounds, first_chunk, full_end, tail_count, tail_valid);
@@ -145,14 +146,16 @@ module tdma_copy_chunks
   // Entry
   always_comb begin
     item_entry = '0;
-    item_entry.bar_id = bar;
-    item_entry.swizzle = swizzle;
     item_entry.kind = kind;
+    if (kind != KIND_DESC) begin
+      item_entry.bar_id = bar;
+    end
     if (kind == KIND_DESC) begin
       item_entry.slot = slot;
       item_entry.row = address[6:5];
     end
     if (kind == KIND_DATA) begin
+      item_entry.swizzle = swizzle;
       if (!address[4]) begin
         item_entry.chunk0 = spad;
         item_entry.count0 = count_first;

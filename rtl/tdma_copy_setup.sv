@@ -622,7 +622,13 @@ module tdma_copy_setup
     job_stride2 = stride_used[2];
     job_stride3 = stride_used[3];
     job_stride4 = stride_used[4];
-    job_address1 = kind == KIND_DESC ? {coord[1][15:0], coord[0][31:7], 7'd0} : acc;
+    if (kind == KIND_DESC) begin
+      job_address1 = {coord[1][15:0], coord[0][31:7], 7'd0};
+    end else if (kind == KIND_ERROR) begin
+      job_address1 = 48'd0;
+    end else begin
+      job_address1 = acc;
+    end
     job_address2 = im2col ? address2 : acc;
     job_address3 = im2col ? address3 : acc;
     job_address4 = job_address3;
