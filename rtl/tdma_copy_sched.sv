@@ -174,14 +174,14 @@ module tdma_copy_sched
 
   // Slot payload, written only on load
   for (genvar s = 0; s < WINDOW; s++) begin : g_slot
-    logic             slot_clk;
-    logic [1:0]       group_q;
-    logic [1:0][11:0] address_q;
+    logic              slot_clk;
+    logic [1:0]        group_q;
+    logic [1:0][11:0]  address_q;
     logic [1:0][127:0] data_q;
-    logic [TAG_W-1:0] tag_q;
-    logic [3:0]       bar_id_q;
-    logic [1:0]       halves_q;
-    logic             error_q;
+    logic [TAG_W-1:0]  tag_q;
+    logic [3:0]        bar_id_q;
+    logic [1:0]        halves_q;
+    logic              error_q;
 
     tdma_clock_gate u_gate (
       .clk       (clk),

@@ -41,6 +41,7 @@ module tdma_copy_staging
   logic [127:0]        error_q;
   logic [127:0]        entry_set;
   logic [127:0]        return_set;
+  logic [127:0]        entry_done;
   logic [127:0]        ready;
   logic [127:0]        grant;
   logic [127:0]        pick_clear;
@@ -110,6 +111,7 @@ module tdma_copy_staging
   // Tag bits
   assign entry_set = entry_write ? 128'd1 << entry_tag : '0;
   assign return_set = return_valid_q ? 128'd1 << return_tag_q : '0;
+  assign entry_done = entry_set & {128{entry_no_data}};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -118,8 +120,8 @@ module tdma_copy_staging
       error_q <= '0;
     end else begin
       track_valid_q <= (track_valid_q & ~pick_clear) | entry_set;
-      data_valid_q <= (data_valid_q & ~pick_clear) | return_set | (entry_set & {128{entry_no_data}});
-      error_q <= (error_q & ~return_set & ~(entry_set & {128{entry_no_data}})) | (return_set & {128{return_error_q}});
+      data_valid_q <= (data_valid_q & ~pick_clear) | return_set | entry_done;
+      error_q <= (error_q & ~return_set & ~entry_done) | (return_set & {128{return_error_q}});
     end
   end
 
