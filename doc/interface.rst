@@ -378,8 +378,10 @@ grant comes. The partition drives all four byte enables of every word it
 presents; zero-filled bytes are written as 0. The grant is sampled only in
 cycles where the bank presents a word. Two words of one copy never go to the
 same bank address in one cycle. Writes of different copies to the same
-scratchpad byte land in the order the copies were accepted only if the
-commands are on one core and unicast; otherwise the order is free.
+scratchpad byte land in a free order, even for two unicast copies of one
+core, because sectors return from the network in any order. A core that
+needs one copy's bytes to land before another's waits for the first copy's
+barrier before it issues the second.
 
 Barrier update
 --------------
