@@ -54,6 +54,8 @@ module tdma_copy_issue
 
   // Free list
   logic [63:0]      free;
+  logic [63:0]      free_next;
+  logic [5:0]       lowest_next;
   logic             free_any;
   logic [5:0]       free_tag;
   logic             allocate;
@@ -86,16 +88,17 @@ module tdma_copy_issue
   assign look_ok = !sector_spine || sector_cmd_last || in_valid;
   assign space_ok = !sector_spine || !spare_valid;
 
+  // The lowest free tag is worked out a cycle ahead, so the tag comes
+  // straight from a register
   always_comb begin
-    free_tag = 6'd0;
+    free_next = (free & ~(64'(allocate) << free_tag)) | local_free;
+    lowest_next = 6'd0;
     for (int t = 63; t >= 0; t--) begin
-      if (free[t]) begin
-        free_tag = 6'(t);
+      if (free_next[t]) begin
+        lowest_next = 6'(t);
       end
     end
   end
-
-  assign free_any = free != 64'd0;
   assign trk_wr_valid = sector_valid && !sector_mcast && free_any && space_ok && look_ok;
   assign trk_wr_tag = free_tag;
   assign trk_wr_entry = sector_entry;
@@ -130,8 +133,12 @@ module tdma_copy_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= '1;
+      free_any <= 1'b1;
+      free_tag <= 6'd0;
     end else begin
-      free <= (free & ~(64'(allocate) << free_tag)) | local_free;
+      free <= free_next;
+      free_any <= free_next != 64'd0;
+      free_tag <= lowest_next;
     end
   end
 

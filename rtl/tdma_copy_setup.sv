@@ -231,14 +231,31 @@ module tdma_copy_setup
   logic [4:0]         row_chunks;
   logic               misaligned;
 
+  logic [4:0]         first_chunk;
+  logic [4:0]         full_end;
+  logic [3:0]         tail_count;
+  logic               tail_valid;
+  logic [7:0]         chunk_phase;
+
   assign start_column = 36'(signed'(coord_used[0])) <<< esize;
   assign start_chunk = start_column >>> 4;
   assign dim0_bytes = {4'd0, dim_used[0]} << esize;
   assign full_chunks_left = signed'({4'd0, dim0_bytes[35:4]}) - start_chunk;
   // The fill check keeps a row within 256 bytes
   assign row_bytes = box_used[0] << esize;
-  assign row_chunks = 5'(row_bytes >> 4);
-  assign misaligned = start_column[3:0] != 4'd0;
+
+  // The rows are stable from here on, so the row shape is kept in registers
+  always_ff @(posedge clk) begin
+    if (state == STATE_INIT) begin
+      row_chunks <= 5'(row_bytes >> 4);
+      misaligned <= start_column[3:0] != 4'd0;
+      first_chunk <= clamp_chunk(-start_chunk);
+      full_end <= clamp_chunk(full_chunks_left);
+      tail_count <= dim0_bytes[3:0];
+      tail_valid <= full_chunks_left >= 36'sd0 && full_chunks_left <= 36'sd15 && dim0_bytes[3:0] != 4'd0;
+      chunk_phase <= start_chunk[7:0];
+    end
+  end
 
   // Tile-major block geometry
   logic [11:0] height_mask;
@@ -307,45 +324,62 @@ module tdma_copy_setup
   end
 
   // Dimension passes: pass p sets up dimension p/2 + 1, its start when p is
-  // even and its reload when p is odd. Stage A forms the coordinate and the
-  // im2col wrap distance, stage B clamps them into 9-bit counters.
-  logic [3:0]         pass;
-  logic [1:0]         pass_index;
-  logic               pass_reload;
-  logic               window_dim;
-  logic [7:0]         pass_offset;
-  logic [7:0]         pass_lower;
-  logic [7:0]         pass_upper;
-  logic signed [35:0] pass_origin;
-  logic signed [35:0] pass_coord;
-  logic signed [35:0] pass_wrap;
-  logic [1:0]         pass_count_kind;
+  // even and its reload when p is odd. A select stage picks the operands,
+  // stage A forms the coordinate and the im2col wrap distance, and stage B
+  // clamps them into 9-bit counters.
+  logic [3:0]  pass;
+  logic [1:0]  pass_index;
+  logic        pass_reload;
+  logic        window_dim;
 
   assign pass_index = pass[2:1];
   assign pass_reload = pass[0];
   assign window_dim = im2col && !pass_index[1];
-  assign pass_offset = pass_index[0] ? offset_h : offset_w;
-  assign pass_lower = pass_index[0] ? lower_h : lower_w;
-  assign pass_upper = pass_index[0] ? upper_h : upper_w;
 
-  always_comb begin
+  logic               select_valid;
+  logic [1:0]         select_index;
+  logic               select_reload;
+  logic signed [35:0] select_origin;
+  logic signed [35:0] select_offset;
+  logic signed [35:0] select_upper;
+  logic [31:0]        select_dim;
+  logic [8:0]         select_box;
+  logic [1:0]         select_count_kind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dims_busy <= 1'b0;
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= dims_busy && !pass[3];
+      if (state == STATE_INIT) begin
+        dims_busy <= 1'b1;
+      end else if (pass == 4'd9) begin
+        dims_busy <= 1'b0;
+      end
+    end
+    if (state == STATE_INIT) begin
+      pass <= 4'd0;
+    end else if (dims_busy) begin
+      pass <= pass + 4'd1;
+    end
+    select_index <= pass_index;
+    select_reload <= pass_reload;
     if (window_dim && pass_reload) begin
-      pass_origin = 36'(signed'(pass_lower));
+      select_origin <= 36'(signed'(pass_index[0] ? lower_h : lower_w));
     end else begin
-      pass_origin = 36'(signed'(coord_used[pass_index + 3'd1]));
+      select_origin <= 36'(signed'(coord_used[pass_index + 3'd1]));
     end
-    pass_coord = pass_origin;
-    if (window_dim) begin
-      pass_coord = pass_origin + 36'(signed'(pass_offset));
-    end
-    // dim + upper - 1 - origin
-    pass_wrap = signed'({4'd0, dim_used[pass_index + 3'd1]}) + 36'(signed'(pass_upper)) + ~pass_origin;
+    select_offset <= window_dim ? 36'(signed'(pass_index[0] ? offset_h : offset_w)) : 36'sd0;
+    select_upper <= 36'(signed'(pass_index[0] ? upper_h : upper_w));
+    select_dim <= dim_used[pass_index + 3'd1];
+    select_box <= box_used[pass_index + 3'd1];
     if (!im2col) begin
-      pass_count_kind = COUNT_BOX;
+      select_count_kind <= COUNT_BOX;
     end else if (window_dim) begin
-      pass_count_kind = COUNT_WINDOW;
+      select_count_kind <= COUNT_WINDOW;
     end else begin
-      pass_count_kind = COUNT_NEVER;
+      select_count_kind <= COUNT_NEVER;
     end
   end
 
@@ -363,28 +397,18 @@ module tdma_copy_setup
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dims_busy <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= dims_busy && !pass[3];
-      if (state == STATE_INIT) begin
-        dims_busy <= 1'b1;
-      end else if (pass == 4'd8) begin
-        dims_busy <= 1'b0;
-      end
+      stage_valid <= select_valid;
     end
-    if (state == STATE_INIT) begin
-      pass <= 4'd0;
-    end else if (dims_busy) begin
-      pass <= pass + 4'd1;
-    end
-    stage_index <= pass_index;
-    stage_reload <= pass_reload;
-    stage_coord <= pass_coord;
-    stage_wrap <= pass_wrap;
-    stage_dim <= dim_used[pass_index + 3'd1];
-    stage_box <= box_used[pass_index + 3'd1];
-    stage_count_kind <= pass_count_kind;
+    stage_index <= select_index;
+    stage_reload <= select_reload;
+    stage_coord <= select_origin + select_offset;
+    // dim + upper - 1 - origin
+    stage_wrap <= signed'({4'd0, select_dim}) + select_upper + ~select_origin;
+    stage_dim <= select_dim;
+    stage_box <= select_box;
+    stage_count_kind <= select_count_kind;
   end
 
   always_comb begin
@@ -647,11 +671,11 @@ module tdma_copy_setup
     end else begin
       job_chunks = 5'd1;
     end
-    job_first_chunk = clamp_chunk(-start_chunk);
-    job_full_end = clamp_chunk(full_chunks_left);
-    job_tail_count = dim0_bytes[3:0];
-    job_tail_valid = full_chunks_left >= 36'sd0 && full_chunks_left <= 36'sd15 && dim0_bytes[3:0] != 4'd0;
-    job_chunk_phase = start_chunk[7:0];
+    job_first_chunk = first_chunk;
+    job_full_end = full_end;
+    job_tail_count = tail_count;
+    job_tail_valid = tail_valid;
+    job_chunk_phase = chunk_phase;
   end
 
 endmodule
