@@ -1,9 +1,9 @@
-// Request issue: gives unicast sectors a local tag and sends sectors to the
-// spine. A unicast sector takes the lowest free tag and writes its entry into
-// the tracking table in the cycle it moves on, so the write always comes
-// before the spine can take the sector. Sectors for the spine pass through a
-// two-entry output buffer whose head drives the ports. The line group is
-// closed by looking at the sector behind the current one.
+// Request issue: local tags, tracking writes and sectors for the spine.
+// A unicast sector takes the lowest free tag and writes its entry into the
+// tracking table in the cycle it moves on, before the spine can see it.
+// Sectors for the spine pass through a two-entry output buffer whose head
+// drives the ports, and the line group is closed by looking at the sector
+// behind the current one.
 module tdma_copy_issue
   import tdma_pkg::*;
 (

@@ -221,6 +221,8 @@ module tdma_copy_rows
           address4 <= sum4;
         end
       endcase
+      // A distance beyond 511 starts as 511. That stays exact because no
+      // dimension steps more than 256 times between two reloads.
       for (int d = 0; d < 4; d++) begin
         if (3'(d + 1) < level) begin
           wrap[d] <= wrap_reload[d];

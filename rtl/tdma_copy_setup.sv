@@ -1,11 +1,10 @@
 // Walker setup: turns a dispatched command into a walk job.
-// A copy reads descriptor rows 0 to 2, then three loops run side by side: a
-// pass pipeline works out the bound and wrap counters of dimensions 1 to 4, a
-// small shift-and-add loop multiplies out the box size, and the
-// multiply-accumulate forms the start address of each walk level. The job then
-// waits here until the row walker takes it, so this work overlaps the walk of
-// the previous command. Loads and copies that cannot run skip straight to the
-// finished job.
+// A copy reads descriptor rows 0 to 2, then three loops run side by side: the
+// dimension passes work out the bound and wrap counters, a small loop
+// multiplies out the box size, and the multiply-accumulate forms the start
+// address of each walk level. The finished job waits here for the row walker,
+// so this work overlaps the walk of the previous command. Loads and copies
+// that cannot run go straight to a finished job.
 module tdma_copy_setup
   import tdma_pkg::*;
 (
