@@ -80,7 +80,9 @@ Fill rows come from the scheduler's pick stage (``kind`` DESC) and are written
 in the cycle they arrive; a walker read that meets a fill write waits one
 cycle. Each row is checked as it lands against the rules of the interface
 document, and a slot becomes ``valid`` when its four rows have landed with no
-error and no broken rule, and ``failed`` otherwise.
+error and no broken rule, and ``failed`` otherwise; the state changes one cycle
+after the fourth row lands. A fill row for a slot that is not filling is
+dropped.
 
 Address walker
 ~~~~~~~~~~~~~~
@@ -100,6 +102,19 @@ valid byte count and enable of each half. A sector whose enabled halves have
 no valid byte is of kind ZERO and fetches nothing. A LOAD_DESC walks one line
 of four sectors of kind DESC. A copy that cannot run emits one ERROR entry.
 
+Two chunks pair into one sector when the first starts on a 32-byte boundary of
+global memory and the second lies 16 bytes above it, so sectors are formed by
+global address (in tile-major this also pairs across a block edge when the next
+block is contiguous). Out-of-bounds chunks are paired by the address the formula
+gives them, so a sector with one out-of-bounds half and one in-bounds half is of
+kind DATA. The merge stage holds a lone chunk until the next sector of the same
+command arrives, which keeps merges independent of stalls.
+
+The setup takes about 15 cycles plus one per significant bit of the largest
+coordinate or box product it multiplies, up to about 200 cycles for 32-bit
+coordinates, and runs while the previous command walks. Short commands are
+therefore limited by the setup, not by the walk.
+
 Request issue
 ~~~~~~~~~~~~~
 
@@ -108,8 +123,12 @@ and write their entry into the tracking table. DATA and DESC sectors go to the
 spine on ``spine_sec_*``; ZERO and ERROR sectors stay local. Multicast sectors
 of every kind go to the spine with their entry, which allocates the tag and
 mirrors the entry. ``spine_sec_last`` closes a line group when the next sector
-to the spine is in another line, is of the other cast, the group has four
-sectors, or the command has ended.
+to the spine is in another line, is of the other cast, repeats a sector already
+in the group (a line request holds one tag per sector, and a box with a stride
+of 0 fetches one sector twice), when the next sector stays local, when the
+group has four sectors, or when the command has ended. A LOAD_DESC is always
+unicast and ignores ``dest``; it waits until the setup is idle, so no earlier
+command still reads the descriptor cache.
 
 Tracking table and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
