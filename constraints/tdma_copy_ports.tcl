@@ -1,0 +1,79 @@
+# tdma_copy port budgets, read by both modes after their clock and case analysis
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 5 [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$sdc_mode eq "func"} {
+  set core_inputs [get_ports {cmd_valid cmd_data*}]
+  set grant [get_ports spad_grant*]
+  set spad_outputs [get_ports spad_wr_*]
+  set barrier [get_ports bar_*]
+  set return [get_ports spine_ret_*]
+  set tracking [get_ports spine_trk_*]
+  set sector [get_ports {spine_sec_valid spine_sec_addr* spine_sec_tag* spine_sec_mcast spine_sec_dest* spine_sec_last spine_sec_entry*}]
+  set free [get_ports spine_free_*]
+  set test_inputs [get_ports {test_mode scan_en scan_in*}]
+
+  # Core command
+  set_input_delay {*}$outside -max 460 $core_inputs
+  set_input_delay {*}$outside -min 0 $core_inputs
+  set_output_delay {*}$outside -max 460 [get_ports cmd_ready]
+  set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
+
+  # Core scratchpad write and bank grant
+  set_input_delay {*}$outside -max 648 $grant
+  set_input_delay {*}$outside -min 0 $grant
+  set_output_delay {*}$outside -max 648 $spad_outputs
+  set_output_delay {*}$outside -min 0 $spad_outputs
+
+  # Core barrier update
+  set_output_delay {*}$outside -max 415 $barrier
+  set_output_delay {*}$outside -min 0 $barrier
+
+  # Spine return, from the output registers in the channel beside the partition
+  set_input_delay {*}$outside -max 335 $return
+  set_input_delay {*}$outside -min 0 $return
+
+  # Spine tracking writes, from the multicast pool in the bottom band
+  set_input_delay {*}$outside -max 740 $tracking
+  set_input_delay {*}$outside -min 0 $tracking
+
+  # Spine sectors and ready, a round trip to the line grouping in the bottom band
+  set_output_delay {*}$outside -max 750 $sector
+  set_output_delay {*}$outside -min 0 $sector
+  set_input_delay {*}$outside -max 665 [get_ports spine_sec_ready]
+  set_input_delay {*}$outside -min 0 [get_ports spine_sec_ready]
+
+  # Spine tag release, to the multicast pool in the bottom band
+  set_output_delay {*}$outside -max 745 $free
+  set_output_delay {*}$outside -min 0 $free
+
+  # Spine error events and partition reset, to and from the top band
+  set_output_delay {*}$outside -max 735 [get_ports spine_err*]
+  set_output_delay {*}$outside -min 0 [get_ports spine_err*]
+  set_input_delay {*}$outside -max 760 [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+  # Test ports
+  # They are static in this mode. The layout flow reads this file without the
+  # case analysis, so they get 300 ps each way, which leaves the path from
+  # test_mode through the scan output gate within one period.
+  set_input_delay {*}$outside -max 300 $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+  set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+} else {
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+
+  # Every port at 2 ns of the 10 ns shift period
+  set_input_delay {*}$outside -max 2000 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 2000 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
