@@ -1,0 +1,57 @@
+# Copy partition layout settings, by stage of the flow
+# FLOW_DIR and BUILD_DIR are given by flow/tdma_copy.mk.
+
+export DESIGN_NAME     = tdma_copy
+export DESIGN_NICKNAME = tdma_copy
+export PLATFORM        = asap7
+
+# Netlist and constraints
+export VERILOG_FILES       = $(BUILD_DIR)/synth/synth.v
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/synth.v
+export SDC_FILE            = $(FLOW_DIR)/../../constraints/tdma_copy_func.sdc
+export COPY_SDC            = $(SDC_FILE)
+export SDC_TEST_FREE       = 1
+
+# Libraries: LVT first for clock buffers and fill, RVT beside it
+export ASAP7_USE_VT    = LVT RVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# Core 101.952 x 147.96 um (1888 sites, 548 rows), 1.08 um to the die edge.
+export DIE_AREA  = 0 0 104.112 150.12
+export CORE_AREA = 1.08 1.08 103.032 149.04
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/../common/scan_swap.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 0.54
+
+# Supply straps, read by the grid and by the pin placement
+export STRAP_M5_PITCH   = 5.4
+export STRAP_M6_PITCH   = 10.8
+export STRAP_M6_WIDTH   = 0.544
+export STRAP_M6_SPACING = 0.256
+export STRAP_M6_OFFSET  = 2.7
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../common/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,102 @@
+# Copy partition sign-off configuration
+include = "signoff/tdma_copy.limits.toml"
+design = "designs/tdma_copy.json"
+
+[files]
+synth = "build/tdma_copy/synth/synth.v"
+def = "build/tdma_copy/final.def"
+gds = "build/tdma_copy/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["sim/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdma_copy_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdma_copy_shift.sdc"]
+
+# Scan is stitched in the layout; test_mode gates each chain onto scan_out
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# Drivers and loads of every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Core side: the block budgets plus 35 ps of top-level port buffer and wire
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "spad_wr_*"
+modes = ["func"]
+output_ns = [0.0, 0.648]
+
+[[timing.port]]
+name = "spad_grant*"
+modes = ["func"]
+input_ns = [0.0, 0.648]
+
+[[timing.port]]
+name = "bar_*"
+modes = ["func"]
+output_ns = [0.0, 0.415]
+
+# Spine side: each register-to-register path split by floorplan distance
+[[timing.port]]
+name = "spine_ret_*"
+modes = ["func"]
+input_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = "spine_trk_*"
+modes = ["func"]
+input_ns = [0.0, 0.740]
+
+[[timing.port]]
+name = "spine_sec_*"
+modes = ["func"]
+input_ns = [0.0, 0.665]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "spine_free_*"
+modes = ["func"]
+output_ns = [0.0, 0.745]
+
+[[timing.port]]
+name = "spine_err*"
+modes = ["func"]
+output_ns = [0.0, 0.735]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.760]
+
+# Scan shift at 100 MHz: every timed port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
