@@ -1,0 +1,78 @@
+# tdma_cluster: spine synthesis, floorplan and placement of the top
+
+include tools/tools.mk
+
+TOP_BUILD   := build/tdma_cluster
+TOP_CONFIG  := $(CURDIR)/flow/tdma_cluster/config.mk
+TOP_WORK    := $(CURDIR)/$(TOP_BUILD)/flow
+TOP_RESULTS := $(TOP_WORK)/results/asap7/tdma_cluster/base
+TOP_SDC     := constraints/tdma_cluster_func.sdc
+TOP_RTL     := rtl/tdma_pkg.sv rtl/tdma_sync.sv rtl/tdma_clock_gate.sv \
+               $(sort $(wildcard rtl/tdma_spine_*.sv)) rtl/tdma_copy.sv rtl/tdma_cluster.sv
+
+# Partition views
+# The planned outline stands in for the partition until its abstract is
+# built; give PARTITION_LEF and PARTITION_LIB to use the abstract instead.
+PARTITION_WIDTH  := 97.2
+PARTITION_HEIGHT := 135.0
+OUTLINE_DIR      := $(TOP_BUILD)/outline
+PARTITION_LEF    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef
+PARTITION_LIB    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lib
+export PARTITION_LEF PARTITION_LIB
+
+$(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lib: flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
+	mkdir -p $(OUTLINE_DIR)
+	python3 flow/tdma_cluster/partition_outline.py --package rtl/tdma_pkg.sv --rtl rtl/tdma_copy.sv \
+	  --width $(PARTITION_WIDTH) --height $(PARTITION_HEIGHT) \
+	  --lef $(OUTLINE_DIR)/tdma_copy.lef --lib $(OUTLINE_DIR)/tdma_copy.lib
+
+# Synthesis of the spine, the partitions as black boxes with their timing view
+TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
+$(TOP_NETLIST): SYNTH_MACRO_LIBS += $(PARTITION_LIB)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(PARTITION_LIB) tools/synth.tcl
+	$(call synth_run,tdma_cluster,$(TOP_BUILD)/synth,$(TOP_SDC),$(TOP_RTL),tdma_copy)
+
+# Floorplan and placement, through detailed placement
+# The flow starts from the netlist above: its synthesis results are put in
+# place and marked current, so that it runs from the floorplan on.
+TOP_PLACED := $(TOP_RESULTS)/3_5_place_dp.odb
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+           SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
+           -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl taps.tcl pdn.tcl)
+$(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(PARTITION_LEF) $(TOP_FLOW_FILES)
+	rm -rf $(TOP_WORK)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) $(TOP_PLACED)
+
+# Placed layout as DEF, for the checks and the picture
+TOP_DEF := $(TOP_BUILD)/tdma_cluster_placed.def
+$(TOP_DEF): $(TOP_PLACED) flow/tdma_cluster/write_def.tcl
+	$(call layout_run,flow/tdma_cluster/write_def.tcl,$(TOP_BUILD)/write_def.log,PLACED_ODB=$(TOP_PLACED) PLACED_DEF=$(TOP_DEF))
+
+.PHONY: tdma_cluster-synth tdma_cluster-place tdma_cluster-check tdma_cluster-check-fails \
+        tdma_cluster-early tdma_cluster-picture
+tdma_cluster-synth: $(TOP_NETLIST)
+tdma_cluster-place: $(TOP_DEF)
+
+# Floorplan and scan targets held to the placed layout
+tdma_cluster-check: $(TOP_DEF)
+	python3 scripts/check_floorplan.py --def $(TOP_DEF) --config flow/tdma_cluster/config.mk \
+	  --partition-lef $(PARTITION_LEF) --signoff signoff/tdma_cluster.toml
+
+# The same check on a layout with a partition pulled 4 um out of line must fail
+tdma_cluster-check-fails: tests/cases/tdma_cluster_wide_channel.def
+	! python3 scripts/check_floorplan.py --def tests/cases/tdma_cluster_wide_channel.def \
+	  --config flow/tdma_cluster/config.mk --partition-lef $(PARTITION_LEF) \
+	  --signoff signoff/tdma_cluster.toml
+
+# Sign-off's constraint and tap checks on the placed layout
+tdma_cluster-early: $(TOP_DEF)
+	$(SIGNOFF) run signoff/tdma_cluster.toml --early $(TOP_DEF)
+
+# Picture of the placed layout
+tdma_cluster-picture: $(TOP_DEF)
+	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/picture.log,PLACED_DEF=$(TOP_DEF) PICTURE=runs/tdma_cluster_place.png)

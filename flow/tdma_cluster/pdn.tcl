@@ -1,0 +1,54 @@
+# Power grid of tdma_cluster: rails and M5 in the spine, M8 and M9 over all,
+# M7 over the partitions' core-side halves down to their M6 supply pins
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set halo_x $::env(MACRO_ROWS_HALO_X)
+
+# Spine rails and M5
+# The M5 pitch is chosen so that one strap pair falls in the middle of each
+# edge strip and of the spine channel, whose rows are too narrow to meet a
+# strap of a fixed pitch.
+set strip [expr {$::env(EDGE_STRIP_UM) - $halo_x}]
+set first [expr {$strip / 2}]
+set span [expr {$die_width / 2 - $first}]
+set m5_pitch [expr {$span / round($span / 5.4)}]
+set m5_offset [expr {$first - 0.096}]
+define_pdn_grid -name spine -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid spine -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid spine -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+
+# Supply straps over the whole block
+# M9 straps of each net repeat every 8 um, VDD centred on x = 4 + 8n and VSS
+# 4 um to its right, so that bumps at a 40 um pitch land on a strap of their net.
+add_pdn_stripe -grid spine -layer M8 -width 1.0 -spacing 1.0 -pitch 4.0 -offset 1.5 -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 4.0 -starts_with POWER -extend_to_boundary
+
+add_pdn_connect -grid spine -layers {M1 M2}
+add_pdn_connect -grid spine -layers {M2 M5}
+add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# M7 straps cover only the core-side half of each partition, so that the
+# spine-side half stays free for the spine buses on M7. The left column is
+# mirrored, so its core side is at the left of the instance.
+set partition [[ord::get_db] findMaster tdma_copy]
+set half [expr {double([$partition getWidth]) / $dbu / 2}]
+set straps [expr {int(($half - 4.0) / 8.0)}]
+foreach {orient offset} [list MY 2.0 R0 [expr {$half + 2.0}]] {
+  define_pdn_grid -name partition_$orient -macro -cells tdma_copy -orient $orient \
+    -voltage_domains CORE -halo [list $halo_x $::env(MACRO_ROWS_HALO_Y) $halo_x $::env(MACRO_ROWS_HALO_Y)] \
+    -grid_over_boundary
+  add_pdn_stripe -grid partition_$orient -layer M7 -width 0.544 -spacing 0.32 -pitch 8.0 \
+    -offset $offset -number_of_straps $straps
+  add_pdn_connect -grid partition_$orient -layers {M6 M7} -cut_pitch 0.08
+  add_pdn_connect -grid partition_$orient -layers {M7 M8} -cut_pitch 0.08
+}

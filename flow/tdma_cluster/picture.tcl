@@ -1,0 +1,14 @@
+# Picture of the placed tdma_cluster: partitions, spine cells and pins, no wires
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+read_lef $platform/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $::env(PARTITION_LEF)
+read_def $::env(PLACED_DEF)
+
+save_image -width 900 \
+  -display_option {Layers/* false} \
+  -display_option {Nets/* false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Misc/Instances/Pins false} \
+  $::env(PICTURE)

@@ -1,0 +1,3 @@
+# Placed layout of tdma_cluster as DEF
+read_db $::env(PLACED_ODB)
+write_def $::env(PLACED_DEF)
