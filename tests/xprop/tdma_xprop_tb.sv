@@ -9,7 +9,6 @@ module tdma_xprop_tb;
   localparam int  HRESET_CYCLES = 3;
   localparam int  HRESET_ACTED  = 2;
   localparam int  RUN_CYCLES  = 700;
-  localparam int  REQ_CREDITS = 8;
   localparam int  RET_DEPTH   = 6;
   localparam int  LATENCY     = 14;
 
@@ -152,7 +151,6 @@ module tdma_xprop_tb;
   int cycle = 0;
   int hcycle = 0;
   int errors = 0;
-  int unknowns = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge hclk) hcycle <= hcycle + 1;
