@@ -17,6 +17,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 
 # Mode
+# Shift holds both test inputs high: scan enable selects every flop's scan
+# input and opens every clock gate, and test mode passes the chain ends out.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -66,3 +66,25 @@ TDMA_COPY_DEF ?= $(COPY_BUILD)/placed.def
 .PHONY: tdma_copy-early
 tdma_copy-early:
 	$(SIGNOFF) run signoff/tdma_copy.toml --early $(TDMA_COPY_DEF)
+
+# CI: global placement with its checks, equivalence, then early sign-off on it
+.PHONY: tdma_copy-ci
+tdma_copy-ci: tdma_copy-equiv
+	$(SIGNOFF) run signoff/tdma_copy.toml --early $(COPY_BUILD)/placed_gp.def
+
+# Equivalence of the globally placed netlist, scan included, with the RTL
+# Scan enable is held at 0 and the scan outputs are left out of both sides.
+COPY_EQUIV := $(COPY_BUILD)/equiv
+.PHONY: tdma_copy-equiv
+tdma_copy-equiv: tdma_copy-gp
+	mkdir -p $(COPY_EQUIV)
+	$(call layout_run,flow/common/write_netlist.tcl,$(COPY_BUILD)/netlist_gp.log,DATABASE=$(COPY_RESULTS)/3_3_place_gp.odb \
+	  NETLIST_OUT=$(abspath $(COPY_BUILD)/netlist_gp.v) REMOVE_PORTS="scan_out*" REMOVE_CELLS="TAPCELL*")
+	$(call equiv_run,$(COPY_TOP),$(COPY_EQUIV),$(COPY_RTL),$(COPY_BUILD)/netlist_gp.v,$(COPY_SYNTH)/stages,scan_out)
+	tail -3 $(COPY_EQUIV)/equiv.log
+
+# Picture of the placed partition
+.PHONY: tdma_copy-picture
+tdma_copy-picture: $(COPY_BUILD)/placed.def
+	$(call view_run,flow/common/picture.tcl,$(COPY_BUILD)/picture.log,LEFS="$(COPY_LEFS)" \
+	  DEF=$(abspath $<) IMAGE=$(abspath $(COPY_BUILD)/placed.png))

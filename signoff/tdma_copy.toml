@@ -94,6 +94,14 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.760]
 
+# Scan ports are static in the functional mode; their budget keeps the path
+# from test_mode through the scan output gate within one period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
 # Scan shift at 100 MHz: every timed port
 [[timing.port]]
 name = "*"
