@@ -1,0 +1,235 @@
+Copy partition floorplan and port budgets
+=========================================
+
+The copy partition ``tdma_copy`` is hardened once and placed four times in
+``tdma_cluster``, the left pair mirrored about its vertical axis (MY). Its
+spine-side ports are on its west edge and its core-side ports on its east
+edge. One set of constraints (``constraints/tdma_copy_func.sdc`` and
+``constraints/tdma_copy_shift.sdc``, with the budgets in
+``constraints/tdma_copy_ports.tcl``) serves all four copies, so every budget
+below is taken for the copy that has the longest wire on that interface.
+
+Floorplan
+---------
+
+The size comes from the first full synthesis of the partition (8 window slots)
+at the slow corner. Synthesis gave 29,817 cells, 8,006 of them registers, and
+4,500 um² of cells. The scan swap replaces each DFFHQNx1 (0.29 um²) by an
+SDFHx1 (0.36 um²), which adds about 570 um², and the macros take 2,961 um²
+(one 33.25 x 46.8 um SRAM and five 8.36 x 33.6 um register files). At 54%
+utilization that needs a core of about 15,000 um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 101.952 x 147.96 um (1,888 sites by 548 rows), 1.45 times as tall as wide
+   * - die
+     - 104.112 x 150.12 um, 1.08 um of margin on every side
+   * - utilization after placement
+     - 55.5% (cells, taps and macros over the core)
+   * - routing layers
+     - M2 to M6; supply pins are the M6 straps
+
+The four staging arrays and the tracking array stand in two columns against
+the west edge. The first column (staging 0 to 2) is flush with the core edge,
+and the second (staging 3 and tracking) stands 4.32 um further east. All five
+are mirrored, so that their M4 pins face east towards the pick logic and the
+window. The channel between the columns is as wide as the two row halos
+(2.16 um each), so it holds no rows, needs no taps and only carries wires.
+The descriptor cache stands in the north-east corner with its pins facing
+west, towards the command intake and the walker. Every macro is flush with a
+core edge or stands beside a fully cut channel, so no short row is left
+beside a macro. Macro y positions are multiples of the M4 pitch (0.048 um),
+so that their pins sit on tracks.
+
+The supply grid has M1 and M2 rails on the rows, M5 straps every 5.4 um and
+M6 strap pairs (0.544 um wide, 0.256 um apart) every 10.8 um. The macros'
+M4 rails join the M5 straps that pass over them.
+
+Pins
+----
+
+Pins are ordered by y alone, so the same order serves the R0 and the MY
+copies. The west edge holds 478 spine-side and test pins and ``clk``, as M6
+strips 3 um long and 0.032 um wide, on every third M6 track (0.192 um) and
+clear of the M6 straps. The top routes its spine buses on M7 over the
+partitions' west halves and reaches a pin only from M7 above it. Each strip
+is crossed by 46 M7 tracks (0.064 um pitch), so 46 consecutive pins can each
+be reached on a track of their own from the same side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - from the bottom
+   * - west
+     - ``spine_trk_*``, ``spine_sec_*`` with ``spine_sec_ready``, ``spine_free_*`` (8 to about 52 um);
+       ``spine_ret_*`` around ``clk``; ``spine_err``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out`` above them
+   * - west, ``clk``
+     - y = 75.024 um, the M6 track nearest the middle of the edge, in every copy
+   * - east
+     - ``bar_*``; then for each bank b = 0 to 7 ``spad_grant[b]`` with its byte enables,
+       word address and data; then ``cmd_ready``, ``cmd_valid`` and ``cmd_data``
+       (M4, every third track, 6 to 96 um, below the descriptor cache)
+
+Port budgets
+------------
+
+A budget is the part of the 943 ps period that is spent outside the
+partition. It is written as ``set_input_delay`` or ``set_output_delay -max``
+against the mean clock arrival at the registers, and every ``-min`` is 0.
+The partition's share is the period less the 28 ps of setup uncertainty and
+the budget. Every port is registered inside the partition.
+
+Core side
+~~~~~~~~~
+
+The core-side ports face the block's left and right edges across a gap of
+about 1 um. Their budgets are the block budgets of the requirements plus
+35 ps for the short top-level connection: the top's own port buffer (an LVT
+BUFx4 takes about 30 ps at the slow corner) and about 3 um of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - block budget
+     - partition budget
+     - left inside
+   * - ``spad_grant``
+     - in
+     - 613 ps
+     - 648 ps
+     - 267 ps
+   * - ``spad_wr_be``, ``spad_wr_addr``, ``spad_wr_data``
+     - out
+     - 613 ps
+     - 648 ps
+     - 267 ps
+   * - ``cmd_valid``, ``cmd_data``
+     - in
+     - 425 ps
+     - 460 ps
+     - 455 ps
+   * - ``cmd_ready``
+     - out
+     - 425 ps
+     - 460 ps
+     - 455 ps
+   * - ``bar_valid``, ``bar_id``, ``bar_bytes``, ``bar_error``
+     - out
+     - 380 ps
+     - 415 ps
+     - 500 ps
+
+Spine side
+~~~~~~~~~~
+
+Each spine-side path runs from a register on one side to a register on the
+other. We first take out the fixed delays of each side at the slow corner:
+clock to output of the launching flop (50 ps), a port or drive buffer
+(45 ps for an RVT BUFx4), the logic that the RTL puts on that side and the
+setup of the capturing flop (25 ps). What is left of the 915 ps is shared in
+proportion to the wire length on each side, from the floorplan. The spine's
+share is its fixed delay plus its part of what is left.
+
+The wire lengths are those of the worst copy. The block is 2 x 104 + 12 um
+wide and has a bottom band of 8 um, a 10 um channel between the upper and
+lower partitions and a top band of 4 um. The request, tracking and release
+pins sit 8 to 52 um up the west edge. We take the upper copies to be about
+174 um of wire from the middle of the bottom band (4 + 150 + 10 + 10, to the
+lowest of these pins). Pins higher in that group are up to 42 um further, or
+about 20 ps of M7 wire, which the rebudget from flat timing has to settle. The return
+pins face the spine's return output registers in the channel beside the
+partition, about 10 um away. ``rst_n`` and ``spine_err`` run to the top band,
+about 152 um from the lower copies. Inside the partition the port registers
+are taken to be within 20 um of their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - spine end
+     - wire spine / partition
+     - fixed spine / partition
+     - budget
+   * - ``spine_ret_*``
+     - in
+     - return output register in the channel
+     - 10 / 20 um
+     - 95 / 100 ps
+     - 335 ps
+   * - ``spine_trk_*``
+     - in
+     - multicast pool register, bottom band
+     - 174 / 20 um
+     - 95 / 100 ps
+     - 740 ps
+   * - ``spine_sec_*`` (but ready)
+     - out
+     - line grouping register, bottom band
+     - 174 / 20 um
+     - 130 / 95 ps
+     - 750 ps
+   * - ``spine_sec_ready``
+     - in
+     - round trip through the line grouping and multicast grant
+     - 348 / 40 um
+     - see below
+     - 665 ps
+   * - ``spine_free_*``
+     - out
+     - multicast pool input register, bottom band
+     - 174 / 20 um
+     - 70 / 95 ps
+     - 745 ps
+   * - ``spine_err``
+     - out
+     - status register input, top band
+     - 152 / 20 um
+     - 70 / 95 ps
+     - 735 ps
+   * - ``rst_n``
+     - in
+     - partition reset register, top band
+     - 152 / 20 um
+     - 125 / 70 ps
+     - 760 ps
+
+For example, ``spine_trk_entry`` leaves 915 - 95 - 100 = 720 ps to be
+shared, of which 174 / 194 goes to the spine: 95 + 646 = 741 ps, rounded to
+740 ps. The partition keeps 175 ps for its port buffer, the tracking
+clock gate's enable and the setup of its input register.
+
+The spine's ``spine_sec_ready`` depends in the same cycle on the partition's
+``spine_sec_valid`` and ``spine_sec_mcast`` (the line grouping and the
+multicast grant are combinational). Inside the partition the ready enables
+about 130 output and spare registers of the request issue, which takes about
+240 ps with its buffer tree. The loop leaves the sector pins at 165 ps (the
+sector outputs' budget of 750 ps), spends 87 ps of wire each way, about
+150 ps of spine logic and a 45 ps buffer, and the remaining 141 ps is shared
+in proportion to wire (348 um of spine against 40 um of partition), which
+brings the ready to the pin at 665 ps and leaves the partition 250 ps.
+
+The scan and test ports are static in the functional mode and get no
+budget of their own there. The layout flow times them anyway, with 300 ps
+each way, so that the path from ``test_mode`` through the scan output gate to
+``scan_out`` fits one period. In the shift mode every port gets 2 ns of the
+10 ns period, as the block's limits give.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+Every input, ``clk`` included, is driven by a BUFx4_ASAP7_75t_R, and every
+port carries 5 fF, as at the top level. The SRAM and register file views are
+typical only, so they carry a 10% derate against the 5% of every other
+cell and net.
+
+These budgets rest on the floorplan, not on flat timing. They are to be
+revised once from flat timing with extracted parasitics.
