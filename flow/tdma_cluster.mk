@@ -59,15 +59,19 @@ tdma_cluster-synth: $(TOP_NETLIST)
 tdma_cluster-place: $(TOP_DEF)
 
 # Floorplan and scan targets held to the placed layout
-tdma_cluster-check: $(TOP_DEF)
-	python3 scripts/check_floorplan.py --def $(TOP_DEF) --config flow/tdma_cluster/config.mk \
-	  --partition-lef $(PARTITION_LEF) --signoff signoff/tdma_cluster.toml
+CHECK_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef) --lef $(PARTITION_LEF)
+CHECK_TOP := python3 scripts/check_floorplan.py --config flow/tdma_cluster/config.mk $(CHECK_LEFS) \
+               --signoff signoff/tdma_cluster.toml
 
-# The same check on a layout with a partition pulled 4 um out of line must fail
-tdma_cluster-check-fails: tests/cases/tdma_cluster_wide_channel.def
-	! python3 scripts/check_floorplan.py --def tests/cases/tdma_cluster_wide_channel.def \
-	  --config flow/tdma_cluster/config.mk --partition-lef $(PARTITION_LEF) \
-	  --signoff signoff/tdma_cluster.toml
+tdma_cluster-check: $(TOP_DEF)
+	$(CHECK_TOP) --def $(TOP_DEF)
+
+# The check must fail on a layout whose upper left partition is raised 4 um
+tdma_cluster-check-fails: $(TOP_DEF) tests/cases/tdma_cluster_wide_channel.awk
+	awk -f tests/cases/tdma_cluster_wide_channel.awk $(TOP_DEF) > $(TOP_BUILD)/wide_channel.def
+	! $(CHECK_TOP) --def $(TOP_BUILD)/wide_channel.def > $(TOP_BUILD)/wide_channel.log
+	grep "FAIL  pair channel u_part0 u_part2" $(TOP_BUILD)/wide_channel.log
 
 # Sign-off's constraint and tap checks on the placed layout
 tdma_cluster-early: $(TOP_DEF)

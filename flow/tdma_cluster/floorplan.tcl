@@ -85,7 +85,7 @@ foreach bterm [$block getBTerms] {
   set width_um [expr {double([$layer getWidth]) / $dbu}]
   place_pin -pin_name [$bterm getName] -layer [$layer getName] \
     -location [list $edge_x [expr {double($y) / $dbu}]] \
-    -pin_size [list [expr {4 * $width_um}] $width_um] -force_to_die_boundary -placed_status
+    -pin_size [list [expr {4 * $width_um}] $width_um] -force_to_die_boundary
   lappend placed [$bterm getName]
 }
 puts "placed [llength $placed] core port pins beside their partitions"
@@ -110,7 +110,7 @@ proc spread_pins {names layer_name edge from to} {
     set x [expr {$from + ($index + 0.5) * $step}]
     set x [expr {round($x / $pitch) * $pitch}]
     place_pin -pin_name $name -layer $layer_name -location [list $x $y] \
-      -pin_size [list $width_um [expr {4 * $width_um}]] -force_to_die_boundary -placed_status
+      -pin_size [list $width_um [expr {4 * $width_um}]] -force_to_die_boundary
     incr index
   }
 }

@@ -1,0 +1,490 @@
+#!/usr/bin/env python3
+"""Hold a placed tdma_cluster or tdma_copy to its floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+
+# Floorplan targets
+CHANNEL_MAX_UM = 12.0
+BLOCK_ASPECT = 1.4
+PARTITION_ASPECT = 1.5
+ASPECT_TOLERANCE = 0.10
+PARTITION_UTILIZATION = 0.54
+UTILIZATION_TOLERANCE = 0.05
+TAP_DISTANCE_UM = 30.0
+
+# Scan targets (chains 4k to 4k+3 in partition k, 16 to 19 in the spine)
+SCAN_CHAINS = 20
+PARTITION_CHAINS = 4
+SPINE_CHAINS = 4
+
+# Layers
+TOP_SIGNAL_LAYER = 7
+TOP_SUPPLY_LAYERS = {"M8", "M9"}
+PARTITION_TOP_LAYER = 6
+
+CORE_PREFIXES = ("cmd_", "spad_", "bar_")
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def item(self, name, good, detail):
+        print("%s  %-24s %s" % ("PASS" if good else "FAIL", name, detail))
+        if good:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def layer_number(name):
+    match = re.match(r"M(\d+)$", name)
+    return int(match.group(1)) if match else 0
+
+
+# LEF: macro sizes, classes, pins and their shapes in microns
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        layer = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = {"name": words[1], "size": None, "class": "", "pins": {}}
+                macros[words[1]] = macro
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"name": words[1], "rects": [], "use": "SIGNAL", "direction": ""}
+                macro["pins"][words[1]] = pin
+            elif words[0] == "USE" and pin is not None:
+                pin["use"] = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                pin["direction"] = words[1]
+            elif words[0] == "LAYER" and pin is not None:
+                layer = words[1]
+            elif words[0] == "RECT" and pin is not None:
+                pin["rects"].append((layer, *map(float, words[1:5])))
+            elif words[0] == "END" and len(words) > 1:
+                if pin is not None and words[1] == pin["name"]:
+                    pin = None
+                elif words[1] == macro["name"]:
+                    macro = None
+            elif words[0] == "OBS":
+                pin = None
+    return macros
+
+
+# DEF: die, rows, components, pins, blockages, nets and scan chains in microns
+def read_def(path):
+    text = open(path).read()
+    design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {},
+              "blockages": [], "nets": {}, "special": {}, "chains": []}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if units:
+        design["units"] = float(units.group(1))
+    scale = design["units"]
+    name = re.search(r"^DESIGN (\S+)", text, re.M)
+    design["name"] = name.group(1) if name else ""
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if die:
+        design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    for row in re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, step = int(row.group(3)), int(row.group(4)), int(row.group(6)), int(row.group(8))
+        design["rows"].append((x / scale, y / scale, (x + count * step) / scale))
+
+    section = section_of(text, "COMPONENTS")
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
+        place = re.search(r"\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?", match.group(3))
+        if not place:
+            continue
+        status = place.group(1)
+        location = None
+        if place.group(2) is not None:
+            location = (int(place.group(2)) / scale, int(place.group(3)) / scale)
+        design["components"][match.group(1)] = {"master": match.group(2), "status": status,
+                                                "at": location, "orient": place.group(4)}
+
+    section = section_of(text, "PINS")
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section, re.M | re.S):
+        body = match.group(3)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", body)
+        special = "+ SPECIAL" in body
+        pin = {"net": match.group(2), "layer": layer.group(1) if layer else None, "special": special,
+               "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None}
+        design["pins"][match.group(1)] = pin
+
+    section = section_of(text, "BLOCKAGES")
+    for match in re.finditer(r"- PLACEMENT(?: \+ \S+)* RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section):
+        design["blockages"].append(tuple(int(value) / scale for value in match.groups()))
+
+    section = section_of(text, "NETS")
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+
+    section = section_of(text, "SPECIALNETS")
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section, re.M | re.S):
+        shapes = re.findall(r"(M\d+) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", match.group(2))
+        design["special"][match.group(1)] = shapes
+
+    section = section_of(text, "SCANCHAINS")
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        start = re.search(r"\+ START (\S+) (\S+)", match.group(2))
+        stop = re.search(r"\+ STOP (\S+) (\S+)", match.group(2))
+        design["chains"].append({"name": match.group(1), "start": start.groups() if start else None,
+                                 "stop": stop.groups() if stop else None})
+    return design
+
+
+def section_of(text, name):
+    start = re.search(r"^%s \d+ ;" % name, text, re.M)
+    if not start:
+        return ""
+    end = text.find("END %s" % name, start.end())
+    return text[start.end():end]
+
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_sources(path):
+    text = open(path).read()
+    sources = {}
+    for net in ("VDD", "VSS"):
+        block = re.search(r"sources\.%s\s*=\s*\[(.*?)\n\]" % net, text, re.S)
+        if block:
+            sources[net] = [(float(x), float(y)) for x, y in
+                            re.findall(r'\["M9",\s*([\d.]+),\s*([\d.]+)\]', block.group(1))]
+    return sources
+
+
+def box_of(component, macro):
+    """Placed box of an instance; R0, MY, MX and R180 keep the master's size."""
+    x, y = component["at"]
+    width, height = macro["size"]
+    return (x, y, x + width, y + height)
+
+
+def pin_point(component, macro, pin_name):
+    """Centre of a master pin's first shape, placed with the instance's orientation."""
+    layer, x0, y0, x1, y1 = macro["pins"][pin_name]["rects"][0]
+    width, height = macro["size"]
+    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+    orient = component["orient"]
+    if orient in ("FN", "S"):
+        x = width - x
+    if orient in ("FS", "S"):
+        y = height - y
+    return layer, component["at"][0] + x, component["at"][1] + y
+
+
+def overlap(first, second):
+    slack = 1e-3
+    return (first[0] < second[2] - slack and second[0] < first[2] - slack
+            and first[1] < second[3] - slack and second[1] < first[3] - slack)
+
+
+def check_top(design, macros, settings, sources, report):
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+
+    # Block shape
+    aspect = die_height / die_width
+    report.item("block aspect", abs(aspect / BLOCK_ASPECT - 1) <= ASPECT_TOLERANCE,
+                "%.1f x %.1f um, height / width %.3f (target %.1f within %d%%)"
+                % (die_width, die_height, aspect, BLOCK_ASPECT, ASPECT_TOLERANCE * 100))
+
+    # Partitions and their orientation
+    partitions = {name: comp for name, comp in design["components"].items() if comp["master"] == "tdma_copy"}
+    if len(partitions) != 4 or "tdma_copy" not in macros:
+        report.item("partitions", False, "found %d tdma_copy instances, LEF %s"
+                    % (len(partitions), "read" if "tdma_copy" in macros else "missing"))
+        return
+    macro = macros["tdma_copy"]
+    width, height = macro["size"]
+    aspect = height / width
+    report.item("partition aspect", abs(aspect / PARTITION_ASPECT - 1) <= ASPECT_TOLERANCE,
+                "%.1f x %.1f um, height / width %.3f (target %.1f within %d%%)"
+                % (width, height, aspect, PARTITION_ASPECT, ASPECT_TOLERANCE * 100))
+
+    boxes = {name: box_of(comp, macro) for name, comp in partitions.items()}
+    centre_x = (die[0] + die[2]) / 2
+    for name, comp in sorted(partitions.items()):
+        left = boxes[name][2] <= centre_x
+        want = "FN" if left else "N"
+        report.item("orientation " + name, comp["orient"] == want and comp["status"] == "FIXED",
+                    "%s %s, %s column wants %s" % (comp["orient"], comp["status"].lower(),
+                                                   "left" if left else "right", "MY" if left else "R0"))
+
+    # Channels between facing partitions
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if overlap(a, b):
+                report.item("channel %s %s" % (first, second), False, "the partitions overlap")
+                continue
+            rows_meet = min(a[3], b[3]) > max(a[1], b[1])
+            columns_meet = min(a[2], b[2]) > max(a[0], b[0])
+            if rows_meet:
+                gap = max(a[0], b[0]) - min(a[2], b[2])
+                kind = "spine channel"
+            elif columns_meet:
+                gap = max(a[1], b[1]) - min(a[3], b[3])
+                kind = "pair channel"
+            else:
+                continue
+            report.item("%s %s %s" % (kind, first, second), 0 < gap <= CHANNEL_MAX_UM,
+                        "%.3f um (at most %.1f)" % (gap, CHANNEL_MAX_UM))
+
+    # Keep-outs: a blockage over each partition and no cell on one
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    for name, box in sorted(boxes.items()):
+        kept = (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)
+        covered = any(b[0] <= kept[0] + 1e-3 and b[1] <= kept[1] + 1e-3 and b[2] >= kept[2] - 1e-3
+                      and b[3] >= kept[3] - 1e-3 for b in design["blockages"])
+        report.item("blockage " + name, covered, "placement blockage over the partition and its %.2f / %.2f um halo"
+                    % (halo_x, halo_y))
+    intruders = []
+    unknown = set()
+    for name, comp in design["components"].items():
+        if comp["master"] == "tdma_copy" or comp["at"] is None:
+            continue
+        cell = macros.get(comp["master"])
+        if cell is None or cell["size"] is None:
+            unknown.add(comp["master"])
+            continue
+        cell_box = box_of(comp, cell)
+        for box in boxes.values():
+            if overlap(cell_box, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)):
+                intruders.append(name)
+                break
+    report.item("cells off partitions", not intruders and not unknown,
+                "%d cells on a partition or its halo%s%s" % (len(intruders), (", such as " + intruders[0]) if intruders else "",
+                                                              (", no LEF for " + ", ".join(sorted(unknown))) if unknown else ""))
+
+    # Rows in the channels, and a tap near every placed cell of a row
+    taps = {}
+    for comp in design["components"].values():
+        cell = macros.get(comp["master"])
+        if cell and "WELLTAP" in cell["class"] and comp["at"]:
+            taps.setdefault(round(comp["at"][1], 3), []).append(comp["at"][0])
+    spine_x0 = min(box[2] for box in boxes.values() if box[2] <= centre_x)
+    spine_x1 = max(box[0] for box in boxes.values() if box[0] >= centre_x)
+    channel_rows = [row for row in design["rows"] if row[0] >= spine_x0 - 1e-3 and row[2] <= spine_x1 + 1e-3]
+    report.item("spine channel rows", len(channel_rows) > 0,
+                "%d rows of %.2f um between the columns" % (len(channel_rows), spine_x1 - spine_x0))
+    bare = []
+    far = []
+    for row in design["rows"]:
+        inside = sorted(x for x in taps.get(round(row[1], 3), []) if row[0] - 1e-3 <= x <= row[2])
+        if not inside:
+            bare.append(row)
+        elif inside[0] - row[0] > TAP_DISTANCE_UM or row[2] - inside[-1] > TAP_DISTANCE_UM + 0.2 \
+                or any(b - a > 2 * TAP_DISTANCE_UM for a, b in zip(inside, inside[1:])):
+            far.append(row)
+    report.item("taps", not bare and not far, "%d rows, %d without a tap, %d with a place over %.0f um from one"
+                % (len(design["rows"]), len(bare), len(far), TAP_DISTANCE_UM))
+
+    # Pin sides
+    misplaced = []
+    counted = 0
+    for port, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        counted += 1
+        if pin["at"] is None:
+            misplaced.append(port + " (unplaced)")
+            continue
+        x, y = pin["at"]
+        core = re.match(r"core(\d)_(\S+)", port)
+        if core:
+            instance = "u_part" + core.group(1)
+            box = boxes.get(instance)
+            side_x = die[0] if box and box[2] <= centre_x else die[2]
+            inside = box is not None and box[1] <= y <= box[3]
+            if abs(x - side_x) > 0.5 or not inside:
+                misplaced.append(port)
+                continue
+            member = core.group(2)
+            if member in macro["pins"] and macro["pins"][member]["rects"]:
+                layer, _, pin_y = pin_point(partitions[instance], macro, member)
+                if abs(pin_y - y) > 0.002 or layer != pin["layer"]:
+                    misplaced.append(port + " (not level with its partition pin)")
+            continue
+        if port.startswith("net_") or port in ("clk", "rst_n"):
+            edge = die[1]
+        elif port.startswith(("ahb_", "scan_")) or port in ("hclk", "hresetn", "test_mode", "scan_en"):
+            edge = die[3]
+        else:
+            misplaced.append(port + " (no side is planned for it)")
+            continue
+        if abs(y - edge) > 0.5:
+            misplaced.append(port)
+    report.item("pin sides", not misplaced and counted > 0,
+                "%d ports, %d off their edge%s" % (counted, len(misplaced), (", such as " + misplaced[0]) if misplaced else ""))
+    clock = design["pins"].get("clk")
+    if clock and clock["at"]:
+        report.item("clock entry", abs(clock["at"][0] - centre_x) <= 2.0 and abs(clock["at"][1] - die[1]) <= 0.5,
+                    "clk at (%.2f, %.2f), bottom centre is x = %.2f" % (clock["at"][0], clock["at"][1], centre_x))
+    else:
+        report.item("clock entry", False, "clk has no placed pin")
+
+    # Scan: partition chains on their ports, spine chains stitched
+    unwired = []
+    for index in range(4):
+        instance = "u_part%d" % index
+        for bit in range(PARTITION_CHAINS):
+            for direction in ("scan_in", "scan_out"):
+                port = "%s[%d]" % (direction, index * PARTITION_CHAINS + bit)
+                pin = "%s[%d]" % (direction, bit)
+                if not reaches(design, port, instance, pin):
+                    unwired.append("%s to %s/%s" % (port, instance, pin))
+    scan_ports = [port for port in design["pins"] if port.startswith(("scan_in[", "scan_out["))]
+    report.item("scan ports", len(scan_ports) == 2 * SCAN_CHAINS and not unwired,
+                "%d scan ports (want %d), %d partition chain ends not on their port%s"
+                % (len(scan_ports), 2 * SCAN_CHAINS, len(unwired), (", such as " + unwired[0]) if unwired else ""))
+    report.item("spine chains", len(design["chains"]) == SPINE_CHAINS,
+                "%d chains stitched in the spine (want %d)" % (len(design["chains"]), SPINE_CHAINS))
+
+    # Routing layers and supply
+    top = settings.get("MAX_ROUTING_LAYER", "")
+    report.item("signal layers", layer_number(top) == TOP_SIGNAL_LAYER and settings.get("MIN_ROUTING_LAYER") == "M2",
+                "MIN_ROUTING_LAYER %s, MAX_ROUTING_LAYER %s (top signals end at M%d)"
+                % (settings.get("MIN_ROUTING_LAYER"), top, TOP_SIGNAL_LAYER))
+    high = [pin for pin in macro["pins"].values() for rect in pin["rects"] if layer_number(rect[0]) > PARTITION_TOP_LAYER]
+    report.item("partition layers", not high, "%d partition pin shapes above M%d" % (len(high), PARTITION_TOP_LAYER))
+    supply_pins = [name for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")]
+    supply_layers = {rect[0] for name in supply_pins for rect in macro["pins"][name]["rects"]}
+    report.item("partition supply pins", supply_layers == {"M6"}, "supply pins on %s" % ", ".join(sorted(supply_layers)))
+    for net in ("VDD", "VSS"):
+        shapes = design["special"].get(net, [])
+        layers = {shape[0] for shape in shapes}
+        straps = [(int(shape[2]) / design["units"], float(shape[1]) / design["units"])
+                  for shape in shapes if shape[0] == "M9"]
+        missing = [point for point in sources.get(net, [])
+                   if not any(abs(point[0] - x) <= width / 2 for x, width in straps)]
+        report.item("supply " + net, TOP_SUPPLY_LAYERS <= layers and sources.get(net) and not missing,
+                    "layers %s, %d bumps, %d not on an M9 strap of the net"
+                    % (", ".join(sorted(layers)), len(sources.get(net, [])), len(missing)))
+
+
+def reaches(design, port, instance, pin, depth=4):
+    """The port's net, directly or through a few buffers, ends on the instance pin."""
+    if "net_of" not in design:
+        design["net_of"] = {end: net for net, ends in design["nets"].items() for end in ends}
+    net = design["net_of"].get(("PIN", port))
+    seen = set()
+    frontier = [net] if net else []
+    for _ in range(depth + 1):
+        following = []
+        for net in frontier:
+            seen.add(net)
+            ends = design["nets"][net]
+            if (instance, pin) in ends:
+                return True
+            for cell, _ in ends:
+                component = design["components"].get(cell)
+                if component is None or not component["master"].startswith("BUF"):
+                    continue
+                for side in ("A", "Y"):
+                    other = design["net_of"].get((cell, side))
+                    if other is not None and other not in seen:
+                        following.append(other)
+        frontier = following
+    return False
+
+
+def check_partition(design, macros, settings, report):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = height / width
+    report.item("partition aspect", abs(aspect / PARTITION_ASPECT - 1) <= ASPECT_TOLERANCE,
+                "%.1f x %.1f um, height / width %.3f (target %.1f within %d%%)"
+                % (width, height, aspect, PARTITION_ASPECT, ASPECT_TOLERANCE * 100))
+
+    area = 0.0
+    unknown = set()
+    for comp in design["components"].values():
+        cell = macros.get(comp["master"])
+        if cell is None or cell["size"] is None:
+            unknown.add(comp["master"])
+            continue
+        area += cell["size"][0] * cell["size"][1]
+    utilization = area / (width * height)
+    report.item("utilization", not unknown and abs(utilization - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                "%.1f%% of the core in cells and macros (target %.0f%% within %.0f points)%s"
+                % (utilization * 100, PARTITION_UTILIZATION * 100, UTILIZATION_TOLERANCE * 100,
+                   (", no LEF for " + ", ".join(sorted(unknown))) if unknown else ""))
+
+    srams = [(name, comp) for name, comp in design["components"].items()
+             if comp["master"].startswith(("fakeram", "fakeregfile"))]
+    wrong = [name for name, comp in srams if comp["orient"] not in ("N", "FN")]
+    report.item("macro orientation", len(srams) == 6 and not wrong,
+                "%d SRAM macros, %d not R0 or MY" % (len(srams), len(wrong)))
+
+    misplaced = []
+    for port, pin in design["pins"].items():
+        if pin["special"] or pin["at"] is None:
+            continue
+        x, y = pin["at"]
+        core = port.startswith(CORE_PREFIXES)
+        edge = die[2] if core else die[0]
+        if abs(x - edge) > 3.5:
+            misplaced.append(port)
+    clock = design["pins"].get("clk")
+    middle = clock is not None and clock["at"] is not None and abs(clock["at"][1] - (die[1] + die[3]) / 2) <= 2.0
+    report.item("pin sides", not misplaced and middle, "%d ports off their edge, clk %s the middle of the west edge"
+                % (len(misplaced), "at" if middle else "not at"))
+    report.item("partition layers", layer_number(settings.get("MAX_ROUTING_LAYER", "")) == PARTITION_TOP_LAYER,
+                "MAX_ROUTING_LAYER %s (partitions end at M%d)" % (settings.get("MAX_ROUTING_LAYER"), PARTITION_TOP_LAYER))
+    report.item("partition chains", len(design["chains"]) == PARTITION_CHAINS,
+                "%d chains stitched (want %d)" % (len(design["chains"]), PARTITION_CHAINS))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True, help="the level's ORFS config.mk")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--signoff", help="the level's sign-off configuration, for its bump sources")
+    args = parser.parse_args()
+
+    design = read_def(args.def_file)
+    macros = read_lef(args.lef)
+    settings = read_config(args.config)
+    report = Report()
+    if design["die"] is None or not design["components"]:
+        report.item("layout", False, "%s has no die or no components" % args.def_file)
+    elif design["name"] == "tdma_cluster":
+        check_top(design, macros, settings, read_sources(args.signoff) if args.signoff else {}, report)
+    elif design["name"] == "tdma_copy":
+        check_partition(design, macros, settings, report)
+    else:
+        report.item("layout", False, "no floorplan targets for design %s" % design["name"])
+    print("%d passed, %d failed" % (report.passed, report.failed))
+    return 1 if report.failed or not report.passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
