@@ -109,9 +109,39 @@ repository yet. Equivalence of the globally placed netlist, scan included,
 with the RTL passed with scan enable and test mode held at 0 and the scan
 outputs left out.
 
-Not checked in this run: the clock tree, routing, hold at the fast corner,
-the shift mode's timing, and timing after extraction. The clock is ideal
-here, so the port budgets count from the clock edge and not yet from the mean
+The placement checks were seen to fail on bad inputs: with the descriptor
+cache turned to R90 the macro check (and the VSS grid check) failed, and with
+a misspelt port pattern and the ``spine_err`` output delays taken out of a
+copy of the constraints, the match check and the unconstrained-endpoint check
+(3 endpoints) failed. Each run exited 1.
+
+We also took the same placement through the clock tree once, with the
+constraints read again after the tree and setup and hold repair
+(``flow/tdma_copy/post_cts.tcl``), to try the hook. That is a trial, not a
+result of this stage. The tree has 250 to 267 ps of insertion delay (the plan
+allows 200 ps) and 17 ps of skew. Timed again with propagated clocks and
+placement parasitics, setup was -45 ps (TNS -4.1 ns) and hold +10.8 ps, after
+2,191 hold buffers. The two worst groups were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack after the tree
+     - cause
+   * - ``spine_trk_valid`` to the enable of ``u_track.u_spine_gate``
+     - -45 ps
+     - the port drives a clock gate's enable, which is checked against the
+       gate's own clock pin, about 150 ps ahead of the registers' mean arrival
+       from which the 740 ps budget counts
+   * - ``spine_sec_ready`` to ``u_front.u_issue.spine_sec_entry[*]``
+     - -33 ps
+     - the ready enables about 130 output and spare registers in the same
+       cycle
+
+Not checked in this run: routing, hold at the fast corner, the shift mode's
+timing, and timing after extraction. Placement timing has an ideal clock, so
+the port budgets count from the clock edge and not yet from the mean
 arrival.
 
 .. image:: tdma_copy_place.png
