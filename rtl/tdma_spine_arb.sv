@@ -26,7 +26,8 @@ module tdma_spine_arb (
     .grant   (req_grant)
   );
 
-  assign send = |req_grant;
+  // Taken from the requests rather than the grant, to keep the grant out of the credit path
+  assign send = credits != 4'd0 && |req_valid;
 
   always_comb begin
     send_data = '0;

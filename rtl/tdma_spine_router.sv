@@ -63,7 +63,9 @@ module tdma_spine_router #(
 
   assign arrive = {free_slot[1] & {DEPTH{arrive_channel[1]}}, free_slot[0] & {DEPTH{arrive_channel[0]}}};
 
-  // A channel 0 sector counts as older than a channel 1 sector of the same cycle
+  // A channel 0 sector counts as older than a channel 1 sector of the same cycle.
+  // A freed entry leaves every row at once, so an arrival only writes its own row
+  // and the return valid inputs reach few flops.
   assign arrive_first = {{DEPTH{1'b0}}, arrive[DEPTH-1:0]};
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -118,11 +120,11 @@ module tdma_spine_router #(
         if (arrive[e]) begin
           valid[e] <= 1'b1;
           pending[e] <= ret_data[e / DEPTH][259:256];
-          ahead[e] <= e >= DEPTH ? valid | arrive_first : valid;
+          ahead[e] <= e >= DEPTH ? (valid & ~freed) | arrive_first : valid & ~freed;
         end else begin
           valid[e] <= valid[e] && !freed[e];
           pending[e] <= pending_next[e];
-          ahead[e] <= ahead[e] & ~arrive;
+          ahead[e] <= ahead[e] & ~freed;
         end
       end
     end
