@@ -2,7 +2,7 @@
 module tdma_copy
   import tdma_pkg::*;
 #(
-  parameter int SCHED_WINDOW = 8
+  parameter int SCHED_WINDOW = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -132,7 +132,6 @@ module tdma_copy
   tdma_copy_track u_track (
     .clk             (clk),
     .reset_n         (reset_n_q),
-    .scan_en         (scan_en),
     .spine_trk_valid (spine_trk_valid),
     .spine_trk_tag   (spine_trk_tag),
     .spine_trk_entry (spine_trk_entry),
@@ -151,7 +150,6 @@ module tdma_copy
   tdma_copy_staging u_staging (
     .clk             (clk),
     .reset_n         (reset_n_q),
-    .scan_en         (scan_en),
     .spine_ret_valid (spine_ret_valid),
     .spine_ret_tag   (spine_ret_tag),
     .spine_ret_error (spine_ret_error),

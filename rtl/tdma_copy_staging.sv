@@ -8,7 +8,6 @@ module tdma_copy_staging
 (
   input  logic                clk,
   input  logic                reset_n,
-  input  logic                scan_en,
 
   input  logic                spine_ret_valid,
   input  logic [TAG_W-1:0]    spine_ret_tag,
@@ -34,7 +33,6 @@ module tdma_copy_staging
   logic [TAG_W-1:0]    return_tag_q;
   logic                return_error_q;
   logic [SECTOR_W-1:0] return_data_q;
-  logic                return_clk;
 
   logic [127:0]        track_valid_q;
   logic [127:0]        data_valid_q;
@@ -53,14 +51,9 @@ module tdma_copy_staging
   logic                pick_error_q;
 
   // Input register
-  tdma_clock_gate u_return_gate (
-    .clk       (clk),
-    .enable    (spine_ret_valid),
-    .scan_en   (scan_en),
-    .gated_clk (return_clk)
-  );
-
-  always_ff @(posedge return_clk) begin
+  // Loaded every cycle without a clock gate, because the port's valid arrives too late for a gate's
+  // enable. The spine holds its output register between sectors, so the data only toggles per sector.
+  always_ff @(posedge clk) begin
     return_tag_q <= spine_ret_tag;
     return_error_q <= spine_ret_error;
     return_data_q <= spine_ret_data;

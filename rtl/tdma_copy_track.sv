@@ -4,7 +4,6 @@ module tdma_copy_track
 (
   input  logic              clk,
   input  logic              reset_n,
-  input  logic              scan_en,
 
   input  logic              spine_trk_valid,
   input  logic [LTAG_W-1:0] spine_trk_tag,
@@ -28,19 +27,13 @@ module tdma_copy_track
   logic [LTAG_W-1:0] spine_tag_q;
   logic [63:0]       spine_entry_q;
   logic              ready_q;
-  logic              spine_clk;
   logic              local_write;
   entry_t            write_entry;
 
   // Spine input register
-  tdma_clock_gate u_spine_gate (
-    .clk       (clk),
-    .enable    (spine_trk_valid),
-    .scan_en   (scan_en),
-    .gated_clk (spine_clk)
-  );
-
-  always_ff @(posedge spine_clk) begin
+  // Loaded every cycle without a clock gate, because the port's valid arrives too late for a gate's
+  // enable. The spine holds its tracking outputs between writes.
+  always_ff @(posedge clk) begin
     spine_tag_q <= spine_trk_tag;
     spine_entry_q <= spine_trk_entry;
   end
