@@ -332,9 +332,13 @@ Window
 
 A sector enters the window at edge 5, its words are presented at edge 6, and
 with grants high its slot is done at edge 7 and retires at edge 8. A stream of
-one sector per cycle therefore keeps about four slots busy. ``SCHED_WINDOW`` = 8
-(4 to 16 accepted) leaves room for grant gaps and for sectors whose two halves
-share a bank group, which take two cycles.
+one sector per cycle therefore keeps about four slots busy, and the pick
+counts a slot that retires in the same cycle as free, so four slots stream
+without a bubble. ``SCHED_WINDOW`` is 4 to 16; the plan was 8. The first
+synthesis of the partition at 8 slots gave 29,817 cells against the estimate of
+24,000, at about 300 cells a slot, so the window is set to 4, the size nearest
+the estimate. More slots would only help when grants are often low or when
+many sectors put both halves into one bank group.
 
 Return latency
 ~~~~~~~~~~~~~~
