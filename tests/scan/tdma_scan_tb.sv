@@ -91,16 +91,6 @@ module tdma_scan_tb;
   int scan_flops;
   int expected_length [CHAINS];
 
-  initial begin
-    if (!$value$plusargs("max_length=%d", max_length))
-      max_length = -1;
-    if (!$value$plusargs("scan_flops=%d", scan_flops))
-      scan_flops = -1;
-    for (int c = 0; c < CHAINS; c++)
-      if (!$value$plusargs($sformatf("length%0d=%%d", c), expected_length[c]))
-        expected_length[c] = -1;
-  end
-
   // Shift history: the bit driven into each chain in every cycle
   bit history [CHAINS][$];
   int shifted = 0;
@@ -134,6 +124,13 @@ module tdma_scan_tb;
   int total;
 
   initial begin
+    if (!$value$plusargs("max_length=%d", max_length))
+      max_length = -1;
+    if (!$value$plusargs("scan_flops=%d", scan_flops))
+      scan_flops = -1;
+    for (int c = 0; c < CHAINS; c++)
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), expected_length[c]))
+        expected_length[c] = -1;
     if (max_length <= 0 || scan_flops <= 0) begin
       $error("SCAN FAIL: +max_length and +scan_flops are needed");
       $finish;
@@ -145,7 +142,7 @@ module tdma_scan_tb;
     if (scan_out !== '0)
       fail($sformatf("scan_out is %b with test_mode 0", scan_out));
 
-    // Flush with zeros, then every output must be known and steady
+    // Flush with zeros, then every output must be known
     test_mode = 1'b1;
     for (int c = 0; c < CHAINS; c++)
       history[c].delete();
