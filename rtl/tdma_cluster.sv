@@ -411,6 +411,7 @@ module tdma_cluster #(
   // Scan chains of the spine are stitched in the netlist
   assign scan_out[19:16] = '0;
 
+  // Pins the spine does not decode
   logic unused;
   assign unused = ^{scan_in[19:16], ahb_haddr[31:12], ahb_haddr[1:0], ahb_hsize, ahb_hburst, ahb_hprot, ahb_hmastlock, net_ret0_data[275:268], net_ret1_data[275:268]};
 

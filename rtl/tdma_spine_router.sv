@@ -63,9 +63,7 @@ module tdma_spine_router #(
 
   assign arrive = {free_slot[1] & {DEPTH{arrive_channel[1]}}, free_slot[0] & {DEPTH{arrive_channel[0]}}};
 
-  // A channel 0 sector counts as older than a channel 1 sector of the same cycle.
-  // A freed entry leaves every row at once, so an arrival only writes its own row
-  // and the return valid inputs reach few flops.
+  // A channel 0 sector counts as older than a channel 1 sector of the same cycle
   assign arrive_first = {{DEPTH{1'b0}}, arrive[DEPTH-1:0]};
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -107,7 +105,9 @@ module tdma_spine_router #(
     end
   end
 
-  // Entry state
+  // Entry state. A freed entry is cleared from every row of the arrival order at
+  // once, so an arrival only writes its own row and the return valid inputs
+  // reach few flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
