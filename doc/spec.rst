@@ -206,7 +206,7 @@ Spine
      - module
      - job
    * - sector intake and line grouping
-     - ``tdma_spine_group``
+     - ``tdma_spine_intake``, ``tdma_spine_group``
      - takes ``spine_sec_*`` from each partition; groups unicast and multicast sectors into line requests
    * - multicast pool
      - ``tdma_spine_mcast``
@@ -227,12 +227,20 @@ Spine
 Line grouping
 ~~~~~~~~~~~~~
 
-The spine keeps one open line group per partition. A unicast sector joins it
-with its own tag; a multicast sector first gets a tag from the pool. The group
-closes on ``spine_sec_last`` and waits for the arbiter in a request register of
-its partition. ``spine_sec_ready`` is low while that register is full and the
-sector would close a group, and for a multicast sector while the pool has no
-free tag or another partition's multicast sector wins the cycle.
+Each partition's sectors first enter a two-entry intake buffer in the spine,
+and ``spine_sec_ready`` is a flop that is high while the buffer will have room
+in the next cycle. No combinational path therefore runs from a partition's
+flops through the spine's arbitration and back, which for the upper pair would
+cross about 350 um of wire in one cycle. Two entries keep one sector per cycle
+flowing.
+
+The spine keeps one open line group per partition. A unicast sector at the head
+of the intake buffer joins it with its own tag; a multicast sector first gets a
+tag from the pool. The group closes on ``spine_sec_last`` and waits for the
+arbiter in a request register of its partition. The head waits while that
+register is full and the sector would close a group, and a multicast head also
+waits while the pool has no free tag or another partition's multicast sector
+wins the cycle.
 
 Multicast pool
 ~~~~~~~~~~~~~~

@@ -97,6 +97,14 @@ module tdma_cluster #(
   logic [3:0]   sec_dest [4];
   logic [3:0]   sec_last;
   logic [63:0]  sec_entry [4];
+  logic [3:0]   port_sec_valid;
+  logic [3:0]   port_sec_ready;
+  logic [42:0]  port_sec_addr [4];
+  logic [5:0]   port_sec_tag [4];
+  logic [3:0]   port_sec_mcast;
+  logic [3:0]   port_sec_dest [4];
+  logic [3:0]   port_sec_last;
+  logic [63:0]  port_sec_entry [4];
   logic [3:0]   trk_valid;
   logic [5:0]   trk_tag [4];
   logic [63:0]  trk_entry [4];
@@ -137,6 +145,20 @@ module tdma_cluster #(
     .part_rst_n  (part_rst_n),
     .bus_rst_n   (bus_rst_n)
   );
+
+  // Sector intake
+  for (genvar k = 0; k < 4; k++) begin : g_intake
+    tdma_spine_intake u_intake (
+      .clk       (clk),
+      .rst_n     (spine_rst_n),
+      .in_valid  (port_sec_valid[k]),
+      .in_ready  (port_sec_ready[k]),
+      .in_data   ({port_sec_addr[k], port_sec_tag[k], port_sec_mcast[k], port_sec_dest[k], port_sec_last[k], port_sec_entry[k]}),
+      .out_valid (sec_valid[k]),
+      .out_ready (sec_ready[k]),
+      .out_data  ({sec_addr[k], sec_tag[k], sec_mcast[k], sec_dest[k], sec_last[k], sec_entry[k]})
+    );
+  end
 
   // Line grouping
   for (genvar k = 0; k < 4; k++) begin : g_group
@@ -271,14 +293,14 @@ module tdma_cluster #(
     .bar_id           (core0_bar_id),
     .bar_bytes        (core0_bar_bytes),
     .bar_error        (core0_bar_error),
-    .spine_sec_valid  (sec_valid[0]),
-    .spine_sec_ready  (sec_ready[0]),
-    .spine_sec_addr   (sec_addr[0]),
-    .spine_sec_tag    (sec_tag[0]),
-    .spine_sec_mcast  (sec_mcast[0]),
-    .spine_sec_dest   (sec_dest[0]),
-    .spine_sec_last   (sec_last[0]),
-    .spine_sec_entry  (sec_entry[0]),
+    .spine_sec_valid  (port_sec_valid[0]),
+    .spine_sec_ready  (port_sec_ready[0]),
+    .spine_sec_addr   (port_sec_addr[0]),
+    .spine_sec_tag    (port_sec_tag[0]),
+    .spine_sec_mcast  (port_sec_mcast[0]),
+    .spine_sec_dest   (port_sec_dest[0]),
+    .spine_sec_last   (port_sec_last[0]),
+    .spine_sec_entry  (port_sec_entry[0]),
     .spine_trk_valid  (trk_valid[0]),
     .spine_trk_tag    (trk_tag[0]),
     .spine_trk_entry  (trk_entry[0]),
@@ -310,14 +332,14 @@ module tdma_cluster #(
     .bar_id           (core1_bar_id),
     .bar_bytes        (core1_bar_bytes),
     .bar_error        (core1_bar_error),
-    .spine_sec_valid  (sec_valid[1]),
-    .spine_sec_ready  (sec_ready[1]),
-    .spine_sec_addr   (sec_addr[1]),
-    .spine_sec_tag    (sec_tag[1]),
-    .spine_sec_mcast  (sec_mcast[1]),
-    .spine_sec_dest   (sec_dest[1]),
-    .spine_sec_last   (sec_last[1]),
-    .spine_sec_entry  (sec_entry[1]),
+    .spine_sec_valid  (port_sec_valid[1]),
+    .spine_sec_ready  (port_sec_ready[1]),
+    .spine_sec_addr   (port_sec_addr[1]),
+    .spine_sec_tag    (port_sec_tag[1]),
+    .spine_sec_mcast  (port_sec_mcast[1]),
+    .spine_sec_dest   (port_sec_dest[1]),
+    .spine_sec_last   (port_sec_last[1]),
+    .spine_sec_entry  (port_sec_entry[1]),
     .spine_trk_valid  (trk_valid[1]),
     .spine_trk_tag    (trk_tag[1]),
     .spine_trk_entry  (trk_entry[1]),
@@ -349,14 +371,14 @@ module tdma_cluster #(
     .bar_id           (core2_bar_id),
     .bar_bytes        (core2_bar_bytes),
     .bar_error        (core2_bar_error),
-    .spine_sec_valid  (sec_valid[2]),
-    .spine_sec_ready  (sec_ready[2]),
-    .spine_sec_addr   (sec_addr[2]),
-    .spine_sec_tag    (sec_tag[2]),
-    .spine_sec_mcast  (sec_mcast[2]),
-    .spine_sec_dest   (sec_dest[2]),
-    .spine_sec_last   (sec_last[2]),
-    .spine_sec_entry  (sec_entry[2]),
+    .spine_sec_valid  (port_sec_valid[2]),
+    .spine_sec_ready  (port_sec_ready[2]),
+    .spine_sec_addr   (port_sec_addr[2]),
+    .spine_sec_tag    (port_sec_tag[2]),
+    .spine_sec_mcast  (port_sec_mcast[2]),
+    .spine_sec_dest   (port_sec_dest[2]),
+    .spine_sec_last   (port_sec_last[2]),
+    .spine_sec_entry  (port_sec_entry[2]),
     .spine_trk_valid  (trk_valid[2]),
     .spine_trk_tag    (trk_tag[2]),
     .spine_trk_entry  (trk_entry[2]),
@@ -388,14 +410,14 @@ module tdma_cluster #(
     .bar_id           (core3_bar_id),
     .bar_bytes        (core3_bar_bytes),
     .bar_error        (core3_bar_error),
-    .spine_sec_valid  (sec_valid[3]),
-    .spine_sec_ready  (sec_ready[3]),
-    .spine_sec_addr   (sec_addr[3]),
-    .spine_sec_tag    (sec_tag[3]),
-    .spine_sec_mcast  (sec_mcast[3]),
-    .spine_sec_dest   (sec_dest[3]),
-    .spine_sec_last   (sec_last[3]),
-    .spine_sec_entry  (sec_entry[3]),
+    .spine_sec_valid  (port_sec_valid[3]),
+    .spine_sec_ready  (port_sec_ready[3]),
+    .spine_sec_addr   (port_sec_addr[3]),
+    .spine_sec_tag    (port_sec_tag[3]),
+    .spine_sec_mcast  (port_sec_mcast[3]),
+    .spine_sec_dest   (port_sec_dest[3]),
+    .spine_sec_last   (port_sec_last[3]),
+    .spine_sec_entry  (port_sec_entry[3]),
     .spine_trk_valid  (trk_valid[3]),
     .spine_trk_tag    (trk_tag[3]),
     .spine_trk_entry  (trk_entry[3]),

@@ -3,6 +3,7 @@ rtl/tdma_sync.sv
 rtl/tdma_clock_gate.sv
 rtl/tdma_spine_reset.sv
 rtl/tdma_spine_rr.sv
+rtl/tdma_spine_intake.sv
 rtl/tdma_spine_group.sv
 rtl/tdma_spine_mcast.sv
 rtl/tdma_spine_arb.sv
