@@ -462,7 +462,8 @@ Configuration registers
 
 The AHB-Lite slave decodes ``ahb_haddr[11:2]``; higher bits are not decoded. Any
 transfer size reads or writes the whole word. An access to an offset not listed
-gets an ERROR response. Registers live in the clk domain, so every access
+gets an ERROR response. A write to a read-only register is ignored and gets an
+OKAY response. Registers live in the clk domain, so every access
 waits with ``ahb_hreadyout`` low until the crossing has completed.
 
 .. list-table::
