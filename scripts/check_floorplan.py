@@ -13,6 +13,7 @@ ASPECT_TOLERANCE = 0.10
 PARTITION_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.05
 TAP_DISTANCE_UM = 30.0
+ROW_HEIGHT = 0.27
 
 # Scan targets (chains 4k to 4k+3 in partition k, 16 to 19 in the spine)
 SCAN_CHAINS = 20
@@ -86,11 +87,11 @@ def read_lef(paths):
     return macros
 
 
-# DEF: die, rows, components, pins, blockages, nets and scan chains in microns
+# DEF: die, rows, components, pins, blockages, nets and supply stripes in microns
 def read_def(path):
     text = open(path).read()
     design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {},
-              "blockages": [], "nets": {}, "special": {}, "chains": []}
+              "blockages": [], "nets": {}, "special": {}}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if units:
         design["units"] = float(units.group(1))
@@ -140,12 +141,6 @@ def read_def(path):
         shapes = re.findall(r"(M\d+) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", match.group(2))
         design["special"][match.group(1)] = shapes
 
-    section = section_of(text, "SCANCHAINS")
-    for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
-        start = re.search(r"\+ START (\S+) (\S+)", match.group(2))
-        stop = re.search(r"\+ STOP (\S+) (\S+)", match.group(2))
-        design["chains"].append({"name": match.group(1), "start": start.groups() if start else None,
-                                 "stop": stop.groups() if stop else None})
     return design
 
 
@@ -364,8 +359,7 @@ def check_top(design, macros, settings, sources, report):
     report.item("scan ports", len(scan_ports) == 2 * SCAN_CHAINS and not unwired,
                 "%d scan ports (want %d), %d partition chain ends not on their port%s"
                 % (len(scan_ports), 2 * SCAN_CHAINS, len(unwired), (", such as " + unwired[0]) if unwired else ""))
-    report.item("spine chains", len(design["chains"]) == SPINE_CHAINS,
-                "%d chains stitched in the spine (want %d)" % (len(design["chains"]), SPINE_CHAINS))
+    check_chains(design, report, "spine chains", SCAN_CHAINS - SPINE_CHAINS, SPINE_CHAINS)
 
     # Routing layers and supply
     top = settings.get("MAX_ROUTING_LAYER", "")
@@ -384,13 +378,26 @@ def check_top(design, macros, settings, sources, report):
                   for shape in shapes if shape[0] == "M9"]
         missing = [point for point in sources.get(net, [])
                    if not any(abs(point[0] - x) <= width / 2 for x, width in straps)]
-        report.item("supply " + net, TOP_SUPPLY_LAYERS <= layers and sources.get(net) and not missing,
-                    "layers %s, %d bumps, %d not on an M9 strap of the net"
-                    % (", ".join(sorted(layers)), len(sources.get(net, [])), len(missing)))
+        outside = 0
+        for layer, width, x0, y0, x1, y1 in shapes:
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            half = int(width) / 2 / design["units"]
+            xs = sorted((int(x0) / design["units"], int(x1) / design["units"]))
+            ys = sorted((int(y0) / design["units"], int(y1) / design["units"]))
+            if x0 == x1:
+                xs = [xs[0] - half, xs[1] + half]
+            else:
+                ys = [ys[0] - half, ys[1] + half]
+            if xs[0] < die[0] - 1e-3 or ys[0] < die[1] - 1e-3 or xs[1] > die[2] + 1e-3 or ys[1] > die[3] + 1e-3:
+                outside += 1
+        report.item("supply " + net, TOP_SUPPLY_LAYERS <= layers and sources.get(net) and not missing and not outside,
+                    "layers %s, %d straps outside the die, %d bumps, %d not on an M9 strap of the net"
+                    % (", ".join(sorted(layers)), outside, len(sources.get(net, [])), len(missing)))
 
 
-def reaches(design, port, instance, pin, depth=4):
-    """The port's net, directly or through a few buffers, ends on the instance pin."""
+def reaches(design, port, instance, pin, depth=6):
+    """The port's net, directly or through a few buffers or inverters, ends on the instance pin."""
     if "net_of" not in design:
         design["net_of"] = {end: net for net, ends in design["nets"].items() for end in ends}
     net = design["net_of"].get(("PIN", port))
@@ -405,7 +412,7 @@ def reaches(design, port, instance, pin, depth=4):
                 return True
             for cell, _ in ends:
                 component = design["components"].get(cell)
-                if component is None or not component["master"].startswith("BUF"):
+                if component is None or not component["master"].startswith(("BUF", "HB", "INV")):
                     continue
                 for side in ("A", "Y"):
                     other = design["net_of"].get((cell, side))
@@ -413,6 +420,64 @@ def reaches(design, port, instance, pin, depth=4):
                         following.append(other)
         frontier = following
     return False
+
+
+def follow(design, net, wanted, through=("BUF", "HB", "INV"), depth=6):
+    """Ends of kind wanted (a pin name, or PIN for ports) on the net or behind a few buffers."""
+    found = []
+    seen = set()
+    frontier = [net]
+    for _ in range(depth + 1):
+        following = []
+        for net in frontier:
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, pin in design["nets"][net]:
+                if (cell == "PIN" and wanted == "PIN") or (cell != "PIN" and pin == wanted):
+                    found.append((cell, pin))
+                    continue
+                component = design["components"].get(cell)
+                if component is None or pin not in ("A", "B") or not component["master"].startswith(through):
+                    continue
+                output = design["net_of"].get((cell, "Y"))
+                if output is not None:
+                    following.append(output)
+        frontier = following
+    return found
+
+
+def trace_chain(design, start, end):
+    """Flops on the chain from port start to port end, and what stops it if it breaks."""
+    if "net_of" not in design:
+        design["net_of"] = {item: net for net, ends in design["nets"].items() for item in ends}
+    net = design["net_of"].get(("PIN", start))
+    flops = 0
+    while net is not None and flops <= 100000:
+        sinks = follow(design, net, "SI")
+        if len(sinks) > 1:
+            return flops, "forks after %d flops" % flops
+        if not sinks:
+            ports = follow(design, net, "PIN", through=("BUF", "HB", "INV", "AND"))
+            if ("PIN", end) in ports:
+                return flops, ""
+            return flops, "ends after %d flops away from %s" % (flops, end)
+        flop = sinks[0][0]
+        flops += 1
+        net = design["net_of"].get((flop, "QN")) or design["net_of"].get((flop, "Q"))
+    return flops, "breaks after %d flops" % flops
+
+
+def check_chains(design, report, name, first, count):
+    lengths = []
+    broken = []
+    for index in range(first, first + count):
+        flops, fault = trace_chain(design, "scan_in[%d]" % index, "scan_out[%d]" % index)
+        lengths.append(flops)
+        if fault or not flops:
+            broken.append("chain %d %s" % (index, fault or "holds no flop"))
+    report.item(name, not broken, "%d chains of %s flops%s"
+                % (count, ", ".join(str(length) for length in lengths), ("; " + broken[0]) if broken else ""))
 
 
 def check_partition(design, macros, settings, report):
@@ -431,9 +496,11 @@ def check_partition(design, macros, settings, report):
             unknown.add(comp["master"])
             continue
         area += cell["size"][0] * cell["size"][1]
-    utilization = area / (width * height)
+    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + ROW_HEIGHT)
+    utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
     report.item("utilization", not unknown and abs(utilization - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                "%.1f%% of the core in cells and macros (target %.0f%% within %.0f points)%s"
+                "%.1f%% of the core in cells, taps and macros (target %.0f%% within %.0f points)%s"
                 % (utilization * 100, PARTITION_UTILIZATION * 100, UTILIZATION_TOLERANCE * 100,
                    (", no LEF for " + ", ".join(sorted(unknown))) if unknown else ""))
 
@@ -458,8 +525,7 @@ def check_partition(design, macros, settings, report):
                 % (len(misplaced), "at" if middle else "not at"))
     report.item("partition layers", layer_number(settings.get("MAX_ROUTING_LAYER", "")) == PARTITION_TOP_LAYER,
                 "MAX_ROUTING_LAYER %s (partitions end at M%d)" % (settings.get("MAX_ROUTING_LAYER"), PARTITION_TOP_LAYER))
-    report.item("partition chains", len(design["chains"]) == PARTITION_CHAINS,
-                "%d chains stitched (want %d)" % (len(design["chains"]), PARTITION_CHAINS))
+    check_chains(design, report, "partition chains", 0, PARTITION_CHAINS)
 
 
 def main():

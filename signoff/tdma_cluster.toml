@@ -89,13 +89,15 @@ sources.VDD = [
   ["M9", 4.0, 180.0], ["M9", 44.0, 180.0], ["M9", 84.0, 180.0], ["M9", 124.0, 180.0], ["M9", 164.0, 180.0], ["M9", 204.0, 180.0],
   ["M9", 4.0, 220.0], ["M9", 44.0, 220.0], ["M9", 84.0, 220.0], ["M9", 124.0, 220.0], ["M9", 164.0, 220.0], ["M9", 204.0, 220.0],
   ["M9", 4.0, 260.0], ["M9", 44.0, 260.0], ["M9", 84.0, 260.0], ["M9", 124.0, 260.0], ["M9", 164.0, 260.0], ["M9", 204.0, 260.0],
+  ["M9", 4.0, 300.0], ["M9", 44.0, 300.0], ["M9", 84.0, 300.0], ["M9", 124.0, 300.0], ["M9", 164.0, 300.0], ["M9", 204.0, 300.0],
 ]
 sources.VSS = [
-  ["M9", 24.0, 40.0], ["M9", 64.0, 40.0], ["M9", 104.0, 40.0], ["M9", 144.0, 40.0], ["M9", 184.0, 40.0],
-  ["M9", 24.0, 80.0], ["M9", 64.0, 80.0], ["M9", 104.0, 80.0], ["M9", 144.0, 80.0], ["M9", 184.0, 80.0],
-  ["M9", 24.0, 120.0], ["M9", 64.0, 120.0], ["M9", 104.0, 120.0], ["M9", 144.0, 120.0], ["M9", 184.0, 120.0],
-  ["M9", 24.0, 160.0], ["M9", 64.0, 160.0], ["M9", 104.0, 160.0], ["M9", 144.0, 160.0], ["M9", 184.0, 160.0],
-  ["M9", 24.0, 200.0], ["M9", 64.0, 200.0], ["M9", 104.0, 200.0], ["M9", 144.0, 200.0], ["M9", 184.0, 200.0],
-  ["M9", 24.0, 240.0], ["M9", 64.0, 240.0], ["M9", 104.0, 240.0], ["M9", 144.0, 240.0], ["M9", 184.0, 240.0],
-  ["M9", 24.0, 280.0], ["M9", 64.0, 280.0], ["M9", 104.0, 280.0], ["M9", 144.0, 280.0], ["M9", 184.0, 280.0],
+  ["M9", 24.0, 40.0], ["M9", 64.0, 40.0], ["M9", 104.0, 40.0], ["M9", 144.0, 40.0], ["M9", 184.0, 40.0], ["M9", 224.0, 40.0],
+  ["M9", 24.0, 80.0], ["M9", 64.0, 80.0], ["M9", 104.0, 80.0], ["M9", 144.0, 80.0], ["M9", 184.0, 80.0], ["M9", 224.0, 80.0],
+  ["M9", 24.0, 120.0], ["M9", 64.0, 120.0], ["M9", 104.0, 120.0], ["M9", 144.0, 120.0], ["M9", 184.0, 120.0], ["M9", 224.0, 120.0],
+  ["M9", 24.0, 160.0], ["M9", 64.0, 160.0], ["M9", 104.0, 160.0], ["M9", 144.0, 160.0], ["M9", 184.0, 160.0], ["M9", 224.0, 160.0],
+  ["M9", 24.0, 200.0], ["M9", 64.0, 200.0], ["M9", 104.0, 200.0], ["M9", 144.0, 200.0], ["M9", 184.0, 200.0], ["M9", 224.0, 200.0],
+  ["M9", 24.0, 240.0], ["M9", 64.0, 240.0], ["M9", 104.0, 240.0], ["M9", 144.0, 240.0], ["M9", 184.0, 240.0], ["M9", 224.0, 240.0],
+  ["M9", 24.0, 280.0], ["M9", 64.0, 280.0], ["M9", 104.0, 280.0], ["M9", 144.0, 280.0], ["M9", 184.0, 280.0], ["M9", 224.0, 280.0],
+  ["M9", 24.0, 320.0], ["M9", 64.0, 320.0], ["M9", 104.0, 320.0], ["M9", 144.0, 320.0], ["M9", 184.0, 320.0], ["M9", 224.0, 320.0],
 ]

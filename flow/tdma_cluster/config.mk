@@ -22,10 +22,11 @@ export SYNTH_NETLIST_FILES ?= $(TOP_ROOT)/build/tdma_cluster/synth/tdma_cluster.
 export SDC_FILE = $(TOP_ROOT)/constraints/tdma_cluster_func.sdc
 
 # Floorplan: the die follows from the partition's size and these gaps (um)
+export CORE_MARGIN_UM = 0.54
 export EDGE_STRIP_UM = 3.24
 export SPINE_CHANNEL_UM = 11.88
-export PAIR_CHANNEL_UM = 11.88
-export BOTTOM_BAND_UM = 8.64
+export PAIR_CHANNEL_UM = 5.4
+export BOTTOM_BAND_UM = 17.28
 export TOP_BAND_UM = 4.32
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54

@@ -15,7 +15,11 @@ set height [expr {double([$partition getHeight]) / $dbu}]
 set die_width [expr {2 * $::env(EDGE_STRIP_UM) + 2 * $width + $::env(SPINE_CHANNEL_UM)}]
 set die_height [expr {$::env(BOTTOM_BAND_UM) + 2 * $height + $::env(PAIR_CHANNEL_UM) + $::env(TOP_BAND_UM)}]
 
+# The rows keep a margin of two rows from the die edge, so that no rail or
+# strap end reaches past it; the bands and strips above include it.
+set margin $::env(CORE_MARGIN_UM)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 puts [format "tdma_cluster die %.3f x %.3f um (height / width %.3f), partition %.3f x %.3f um" \
   $die_width $die_height [expr {$die_height / $die_width}] $width $height]

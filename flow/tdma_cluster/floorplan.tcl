@@ -35,6 +35,15 @@ foreach inst $partitions {
   set y [expr {$::env(BOTTOM_BAND_UM) + $row * ($height + $::env(PAIR_CHANNEL_UM))}]
   set orient [expr {$column == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+
+  # The partition's M4 and M6 pins sit on its own tracks, which match the
+  # top's only where its origin is a whole number of both pitches.
+  foreach layer_name {M4 M6} {
+    set pitch [[$tech findLayer $layer_name] getPitch]
+    if {[expr {round($y * $dbu) % $pitch}] != 0} {
+      utl::error FLW 108 "$name at y = $y um puts its $layer_name pins off the top's tracks: change the band or channel heights"
+    }
+  }
   $inst setPlacementStatus LOCKED
   set box [$inst getBBox]
   puts [format "%s %s at (%.3f, %.3f)" $name $orient \
@@ -132,13 +141,15 @@ proc port_bits {patterns} {
   return $names
 }
 
-# Network and clock at the bottom, clk at the centre above the spine channel
+# Network and clock at the bottom, clk at the centre below the spine channel.
+# The network ports are kept within 60 um of the centre, under the return
+# buffers, because their budget leaves under half a cycle for the wire.
 set centre [expr {$die_width / 2}]
-spread_pins [port_bits {net_ret0_*}] M5 bottom 4.0 [expr {$centre - 18.0}]
-spread_pins [port_bits {net_req_*}] M5 bottom [expr {$centre - 16.0}] [expr {$centre - 1.0}]
+spread_pins [port_bits {net_ret0_*}] M5 bottom [expr {$centre - 60.0}] [expr {$centre - 12.0}]
+spread_pins [port_bits {net_req_*}] M5 bottom [expr {$centre - 11.0}] [expr {$centre - 1.0}]
 spread_pins [port_bits {clk}] M5 bottom [expr {$centre - 0.5}] [expr {$centre + 0.5}]
 spread_pins [port_bits {rst_n}] M5 bottom [expr {$centre + 1.0}] [expr {$centre + 2.0}]
-spread_pins [port_bits {net_ret1_*}] M5 bottom [expr {$centre + 18.0}] [expr {$die_width - 4.0}]
+spread_pins [port_bits {net_ret1_*}] M5 bottom [expr {$centre + 12.0}] [expr {$centre + 60.0}]
 
 # AHB-Lite with its clock and reset left of the centre, test and scan above the channel
 spread_pins [port_bits {ahb_*}] M5 top [expr {$centre - 60.0}] [expr {$centre - 8.0}]

@@ -17,11 +17,9 @@ M4_OFFSET = 0.012
 M6_PITCH = 0.064
 M6_OFFSET = 0.016
 
-SPINE_PIN_DEPTH = 3.0
 CORE_PIN_DEPTH = 0.5
-SUPPLY_WIDTH = 0.288
-SUPPLY_PITCH = 5.4
-SUPPLY_START = 4.0
+SUPPLY_WIDTH = 0.544
+SUPPLY_PITCH = 10.8
 
 # Registered ports: estimated times at the pin (ps)
 SETUP_PS = 80.0
@@ -83,7 +81,7 @@ def spread(count, low, high, pitch, offset, skip=None):
     return places
 
 
-def write_lef(out, ports, width, height):
+def write_lef(out, ports, width, height, depth):
     spine = [bit for bit in bits(ports) if not bit[0].startswith(CORE_SIDE) and bit[0] != "clk"]
     core = [bit for bit in bits(ports) if bit[0].startswith(CORE_SIDE)]
     middle = on_track(height / 2, M6_PITCH, M6_OFFSET)
@@ -98,9 +96,9 @@ def write_lef(out, ports, width, height):
                   % (layer, *box, name))
 
     half = 0.016
-    pin("clk", "INPUT", "M6", (0, middle - half, SPINE_PIN_DEPTH, middle + half), "CLOCK")
+    pin("clk", "INPUT", "M6", (0, middle - half, depth, middle + half), "CLOCK")
     for (_, name, direction), y in zip(spine, spread(len(spine), 1.0, height - 1.0, M6_PITCH, M6_OFFSET, middle)):
-        pin(name, direction.upper(), "M6", (0, y - half, SPINE_PIN_DEPTH, y + half))
+        pin(name, direction.upper(), "M6", (0, y - half, depth, y + half))
 
     half = 0.012
     for (_, name, direction), y in zip(core, spread(len(core), 1.0, height - 1.0, M4_PITCH, M4_OFFSET)):
@@ -114,7 +112,7 @@ def write_lef(out, ports, width, height):
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         out.write("  PIN %s\n    DIRECTION INOUT ;\n    USE %s ;\n    PORT\n      LAYER M6 ;\n" % (net, use))
         for y in straps[net]:
-            out.write("        RECT %.3f %.3f %.3f %.3f ;\n" % (SUPPLY_START, y, width - 1.0, y + SUPPLY_WIDTH))
+            out.write("        RECT %.3f %.3f %.3f %.3f ;\n" % (depth + 1.0, y, width - 1.0, y + SUPPLY_WIDTH))
         out.write("    END\n  END %s\n" % net)
 
     out.write("  OBS\n")
@@ -125,9 +123,9 @@ def write_lef(out, ports, width, height):
     low = 0.0
     out.write("    LAYER M6 ;\n")
     for y in supply:
-        out.write("      RECT %.3f %.3f %.3f %.3f ;\n" % (SPINE_PIN_DEPTH + 0.2, low, width, y - 0.1))
+        out.write("      RECT %.3f %.3f %.3f %.3f ;\n" % (depth + 0.2, low, width, y - 0.1))
         low = y + SUPPLY_WIDTH + 0.1
-    out.write("      RECT %.3f %.3f %.3f %.3f ;\n" % (SPINE_PIN_DEPTH + 0.2, low, width, height))
+    out.write("      RECT %.3f %.3f %.3f %.3f ;\n" % (depth + 0.2, low, width, height))
     out.write("  END\nEND tdma_copy\n\nEND LIBRARY\n")
 
 
@@ -183,6 +181,8 @@ def main():
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--width", type=float, required=True)
     parser.add_argument("--height", type=float, required=True)
+    parser.add_argument("--spine-pin-depth", type=float, default=3.0,
+                        help="how far the spine-side M6 pin strips reach inward (um)")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", required=True)
     args = parser.parse_args()
@@ -193,7 +193,7 @@ def main():
     ports = read_ports(text, "tdma_copy", params)
 
     with open(args.lef, "w") as out:
-        write_lef(out, ports, args.width, args.height)
+        write_lef(out, ports, args.width, args.height, args.spine_pin_depth)
     with open(args.lib, "w") as out:
         write_lib(out, ports, args.width, args.height)
     print("tdma_copy outline: %.3f x %.3f um, %d ports" % (args.width, args.height, len(ports)))

@@ -16,10 +16,10 @@ set halo_x $::env(MACRO_ROWS_HALO_X)
 # edge strip and of the spine channel, whose rows are too narrow to meet a
 # strap of a fixed pitch.
 set strip [expr {$::env(EDGE_STRIP_UM) - $halo_x}]
-set first [expr {$strip / 2}]
+set first [expr {($::env(CORE_MARGIN_UM) + $strip) / 2}]
 set span [expr {$die_width / 2 - $first}]
 set m5_pitch [expr {$span / round($span / 5.4)}]
-set m5_offset [expr {$first - 0.096}]
+set m5_offset [expr {$first - 0.096 - $::env(CORE_MARGIN_UM)}]
 define_pdn_grid -name spine -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -followpins
@@ -27,9 +27,15 @@ add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch
 
 # Supply straps over the whole block
 # M9 straps of each net repeat every 8 um, VDD centred on x = 4 + 8n and VSS
-# 4 um to its right, so that bumps at a 40 um pitch land on a strap of their net.
-add_pdn_stripe -grid spine -layer M8 -width 1.0 -spacing 1.0 -pitch 4.0 -offset 1.5 -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 4.0 -starts_with POWER -extend_to_boundary
+# 4 um to its right, so that bumps at a 40 um pitch land on a strap of their
+# net. Offsets count from the core, which starts a margin in from the die.
+# The M8 pattern is centred in the die height, so that no strap crosses an edge.
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set m8_pairs [expr {int(($die_height - 3.0) / 4.0) + 1}]
+set m8_offset [expr {($die_height - (4.0 * ($m8_pairs - 1) + 3.0)) / 2 + 0.5 - $::env(CORE_MARGIN_UM)}]
+add_pdn_stripe -grid spine -layer M8 -width 1.0 -spacing 1.0 -pitch 4.0 -offset $m8_offset -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset [expr {4.0 - $::env(CORE_MARGIN_UM)}] \
+  -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}

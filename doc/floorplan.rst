@@ -1,0 +1,332 @@
+Cluster floorplan
+=================
+
+``tdma_cluster`` is four copies of the hardened partition ``tdma_copy`` around
+an I-shaped spine. The partitions stand in two columns of two. Partitions 0
+and 1 are the lower pair and 2 and 3 the upper pair, with the even ones on the
+left. The left column is the partition mirrored about its vertical axis (MY)
+and the right column is R0, so every partition has its spine-side edge
+towards the middle of the block and its core-side edge on the block's outer
+edge, with one pin order for both. The spine lives in a band along the bottom
+(network interface), a band along the top (AHB-Lite slave and test logic),
+the vertical spine channel between the columns and the short pair channels
+between the lower and upper partitions.
+
+The floorplan is built by ``flow/tdma_cluster/die.tcl`` and
+``flow/tdma_cluster/floorplan.tcl``, which take the partition's size from its
+LEF and the gaps from ``flow/tdma_cluster/config.mk``. Until the partition's
+abstract is written, the top is placed on an outline of the partition's die
+(``flow/tdma_cluster/partition_outline.py``), with its pins laid out as the
+partition's pin script lays them. Every figure below is from the run recorded
+in "Cluster, first placement" (``runs/tdma_cluster_place.rst``) and rests on
+that outline, so the partition's timing view in it is an estimate.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - note
+   * - partition
+     - 104.112 x 150.12
+     - the partition's die, 1.44 times as tall as wide
+   * - edge strip, left and right
+     - 3.24
+     - rows for the core ports' buffers, margin included
+   * - spine channel
+     - 11.88
+     - between the columns, limit 12
+   * - pair channel
+     - 5.4
+     - between the lower and upper partition of a column, limit 12
+   * - bottom band
+     - 17.28
+     - network interface and return router
+   * - top band
+     - 4.32
+     - AHB-Lite slave, registers and test logic
+   * - row margin
+     - 0.54
+     - from every die edge to the first row
+   * - macro halo
+     - 1.08 (x), 0.54 (y)
+     - rows are cut back this far from every partition
+   * - die
+     - 226.584 x 327.24
+     - 1.44 times as tall as wide
+
+The die follows from these sizes. Its width is two edge strips, two
+partitions and the spine channel, 2 x 3.24 + 2 x 104.112 + 11.88 = 226.584 um.
+Its height is the bottom band, two partitions, the pair channel and the top
+band, 17.28 + 2 x 150.12 + 5.4 + 4.32 = 327.24 um. The partitions' lower left
+corners are at (3.24, 17.28), (119.232, 17.28), (3.24, 172.8) and
+(119.232, 172.8) for partitions 0 to 3.
+
+The heights are not free. A partition's M4 and M6 pins lie on its own tracks,
+which match the top's only where its origin is a whole number of both pitches
+(0.048 and 0.064 um), that is a multiple of 0.192 um. Rows are 0.27 um, so a
+band or channel that keeps whole rows on both sides makes each origin a
+multiple of 8.64 um. The bottom band is two of those steps (17.28 um). With a
+150.12 um partition, the pair channel that keeps the upper row on track is
+5.4 um, the next one 14.04 um is over the limit, and the floorplan script
+stops if a change of sizes puts a partition off track.
+
+Shape
+-----
+
+Two partitions stacked make the block about as tall for its width as a
+partition, plus the bands and channels, so the two targets (block about 1.4,
+partition about 1.5) cannot both be met exactly. With the partition at 1.44
+the block is 1.44. A partition at 1.5 would make the block about 1.5, and one
+that gives a 1.4 block would be about 1.35. We hold both within 10% of their
+targets, which the floorplan check enforces.
+
+The first placement had a bottom band of 8.64 um (block 1.39 with the plan's
+97.2 x 135 um partition). The return buffers did not fit under the network
+ports, spread up the spine channel, and the network inputs missed their
+budget by 145 ps. Doubling the band and keeping the network ports within 60 um
+of the centre cured that, for 8.64 um of height.
+
+Spine area
+----------
+
+Synthesis of the spine gave 20,919 cells (6,739 registers) and 3,479 um² of
+cells, against the estimate of 14,000 cells. Placement adds 3,216 port
+buffers and the repairs, and ends at 27,418 cells and 3,933 um² without taps.
+The rows of the bands, channels and strips hold 9,064 um², so the spine fills
+43% of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (um)
+     - holds
+   * - bottom band
+     - 225.5 x 16.2
+     - return buffers and router, request arbiter, multicast pool, network port buffers
+   * - spine channel
+     - 9.72 x 305.64
+     - line grouping, router output registers, reset flops, clock trunk
+   * - pair channels
+     - 104.1 x 4.32, twice
+     - overflow of the spine channel
+   * - top band
+     - 225.5 x 3.24
+     - AHB-Lite slave, registers, test ports
+   * - edge strips
+     - 1.62 x 300, twice
+     - buffers of the 2,496 core ports
+
+No spine cell lands on a partition. Rows are cut at the halo around each
+partition, and a placement blockage covers each partition and its halo,
+because the global placer otherwise left cells over the partitions before
+legalization.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place
+   * - ``corek_*`` (624 bits each)
+     - left for cores 0 and 2, right for 1 and 3
+     - that of the partition pin (M4)
+     - level with the partition pin on the same net
+   * - ``net_ret0_*``
+     - bottom
+     - M5
+     - 60 to 12 um left of the centre
+   * - ``net_req_*``
+     - bottom
+     - M5
+     - 11 to 1 um left of the centre
+   * - ``clk``, ``rst_n``
+     - bottom
+     - M5
+     - at the centre, and 1.5 um right of it
+   * - ``net_ret1_*``
+     - bottom
+     - M5
+     - 12 to 60 um right of the centre
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - top
+     - M5
+     - 60 to 5 um left of the centre
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - top
+     - M5
+     - 4 um left to 12 um right of the centre
+
+Each core port faces its partition pin, so its wire is a straight 3 um on M4
+through its buffer in the edge strip. The network ports sit under the return
+buffers, because the 470 ps budget leaves under half a cycle for the wire and
+the buffer's write. The partition's own pins follow its pin script. Spine-side
+ports are M6 strips on the west edge, core-side ports are on M4 at the east
+edge, and clk is at the middle of the west edge.
+
+Spine buses
+-----------
+
+Each partition has 479 spine-side pins: 265 for the returned sector, 121 for
+the sector request, 71 for the tracking write, 7 for tag release, 3 for
+errors and 12 for clock, reset and test. All of them run between the bottom
+band or the spine channel and the partition's west edge. The upper pair's
+buses must pass the lower pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - vertical tracks
+   * - M7 over one partition (104.112 um at 0.064 um)
+     - 1,626
+   * - M7 over the partition's spine-side half
+     - 813
+   * - M7 over the 36 um band of spine-side pins
+     - 562
+   * - spine channel, 11.88 um (M3, M5, M7)
+     - 330, 247, 185
+   * - M7 taken by the supply straps, core-side half only
+     - about 140
+
+The buses are routed vertically on M7. An upper partition's buses climb over
+the spine-side band of the partition below it, cross the pair channel and
+drop onto their pins. A lower partition's buses rise from the bottom band over
+its own band and through the spine channel. Per column that is about 958
+wires against 562 tracks over the band, 813 over the half and a share of the
+channel's 762. A wire can only drop onto an M6 pin strip from an M7 track that
+crosses the strip, so the strips' depth sets how many M7 tracks can serve the
+pins. With the partition's 3 um strips, only 47 M7 tracks per partition reach
+the pins and the rest of the traffic crowds into the spine channel.
+
+The route estimate (global routing of the placed top, ``make -f
+flow/tdma_cluster.mk tdma_cluster-route-estimate``) settled the depth. The
+36 um row is the recorded run. The others are the same flow with only the
+strip depth changed, on the spine RTL before its two-entry sector intake and
+without the 0.54 um row margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip depth (um)
+     - overflow (tracks)
+     - die over 100%
+     - worst place
+   * - 3
+     - 62,070
+     - 13.4%
+     - 423%
+   * - 12
+     - 49,286
+     - 10.9%
+     - 237%
+   * - 24
+     - 7,791
+     - 3.8%
+     - 148%
+   * - 36
+     - 1,638
+     - 1.4%
+     - 132%
+
+On that earlier RTL the 36 um strips left only 193 tracks of overflow and
+0.7% of the die above capacity. The top is therefore planned on strips that
+reach 36 um into the partition, about a third of its width. The partition's
+pin script draws them 3 um deep today, and must draw them 36 um deep, clear of
+its M6 supply straps. M7 over the remaining two thirds is left to the supply
+straps and to the partition's own needs, and M6 inside the band is a third
+taken by the strips.
+
+Clock
+-----
+
+clk enters at the bottom centre (x = 113.29 um) and runs up the spine channel.
+Each partition's clock pin is at the middle of its west edge, at y = 92.34 um
+for the lower pair and y = 247.86 um for the upper pair. The trunk is planned
+as an H: from the entry up the channel to the middle of the pair channel
+(y = 170.1 um), then one branch of 77.8 um down and one of 77.8 um up, each
+ending in two taps of 5.94 um to the left and right pins. Every partition clock
+pin is then about 254 um of wire from the entry, and the spine's registers hang on
+the same trunk. The planned insertion to a partition pin is at most 150 ps,
+and the tree is balanced with each pin taken as a sink with the partition's
+own insertion. hclk enters at the top, 7 um left of the centre, and clocks only
+the top band. This stage places no tree, so these are plans.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch (um)
+   * - M1, M2
+     - rails in every row
+     - 0.018, 0.54
+   * - M5
+     - straps in the bands, channels and strips, one pair in each edge strip and in the spine channel
+     - 0.12, about 5.33
+   * - M7
+     - straps over each partition's core-side half, to its M6 supply pins
+     - 0.544, 8.0 (six pairs)
+   * - M8
+     - horizontal mesh over the whole block
+     - 1.0, 4.0 per net
+   * - M9
+     - vertical mesh, VDD centred on x = 4 + 8n, VSS on x = 8 + 8n
+     - 1.6, 8.0 per net
+
+The M5 straps reach M8 through stacked vias where they cross it, and the
+partitions' M6 pins reach M8 through the M7 straps, with a cut pitch of
+0.08 um on the M6, M7 and M8 vias and 0.114 um on the M8 to M9 vias. No top
+signal uses M8 or M9. Leaving M7 bare over the partitions' spine-side halves
+means the current for that half flows sideways in the partition's own M6
+straps, over at most 52 um.
+
+We assume a bump array above the block with VDD and VSS bumps each at a 40 um
+pitch, VSS offset by 20 um in both directions: VDD at (4 + 40i, 20 + 40j) and
+VSS at (24 + 40i, 40 + 40j), 48 of each on this die. The M9 pattern is chosen
+so that every bump sits on a strap of its own net, and sign-off's IR check is
+fed at these points (``signoff/tdma_cluster.toml``, ``[power]``). This bump
+array is an assumption of this document, not a given.
+
+The static IR budget is 3% per rail, split into 1.0% inside a partition and
+2.0% in the top grid, since the two drops add. The top's 2.0% is its limit in
+sign-off. The drop has not been analysed yet, because it needs the
+partitions' power from their own runs.
+
+Taps
+----
+
+The tap inserter puts a tap every 25 um and end caps on the rows. Rows in the
+spine channel, the pair channels and the edge strips are under 14 um long
+beside a macro. We do not rely on the inserter there, and
+``flow/tdma_cluster/taps.tcl`` puts a tap at both ends of any row that has
+none. In this run the router's inserter had already capped every row, so the
+script added none. The floorplan check and sign-off's tap rule both passed.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings to
+these targets: block and partition shape within 10%, partitions fixed at MY
+on the left and R0 on the right, every channel between facing partitions at
+most 12 um, a blockage over each partition and no cell on one, a tap within
+30 um along every row, every port on its planned edge and every core port
+level with its partition pin, clk at the bottom centre, the partition chains
+on their scan ports and four spine chains stitched, signals on M2 to M7,
+partition pins at or below M6 with supply on M6, and every bump on an M9 strap
+of its net with no supply strap past the die. Given a partition's DEF it
+checks its shape, utilization (54% within 5 points), SRAM orientation, pin
+sides, layers and four chains. ``make -f flow/tdma_cluster.mk
+tdma_cluster-check-fails`` shows it failing on a layout with partition 0
+lowered by 8 um (pair channel 13.4 um).
