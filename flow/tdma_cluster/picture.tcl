@@ -12,4 +12,5 @@ save_image -width 1100 \
   -display_option {Nets/* false} \
   -display_option {Instances/Physical/* false} \
   -display_option {Misc/Instances/Pins false} \
+  -display_option {Blockages/* false} \
   $::env(PICTURE)
