@@ -49,6 +49,12 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
        OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
        DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
+# Clock tree options for a level's CTS_ARGS: the stock ones, and the router's
+# own skew limit from the level's CTS_SKEW_LIMIT, without which the tree
+# builder spends skew on timing. Give it in single quotes, so that the flow
+# expands the two settings from the level's configuration.
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew $$(CTS_SKEW_LIMIT)
+
 # layout_run SCRIPT, LOG, environment: a script of OpenROAD commands on the router
 define layout_run
 	env $(3) $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
