@@ -6,7 +6,7 @@ related_clocks = []
 [vars]
 partition_lef = "build/tdma_cluster/outline/tdma_copy.lef"
 partition_lib = "build/tdma_cluster/outline/tdma_copy.lib"
-partition_gds = "build/tdma_copy/tdma_copy.gds"
+partition_gds = "build/tdma_copy/final.gds"
 
 [files]
 synth = "build/tdma_cluster/synth/synth.v"
@@ -23,10 +23,14 @@ model = ["rtl/tdma_pkg.sv", "rtl/tdma_sram_64x256.sv", "rtl/tdma_rf_128x64.sv", 
 # SRAMs inside each partition
 [[macro]]
 name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["sim/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["sim/models/fakeregfile_128x64.v"]
 
 [[mode]]
