@@ -18,8 +18,8 @@ LEF and the gaps from ``flow/tdma_cluster/config.mk``. Until the partition's
 abstract is written, the top is placed on an outline of the partition's die
 (``flow/tdma_cluster/partition_outline.py``), with its pins laid out as the
 partition's pin script lays them. Every figure below is from the run recorded
-in "Cluster, first placement" (``runs/tdma_cluster_place.rst``) and rests on
-that outline, so the partition's timing view in it is an estimate.
+in "Cluster, first placement" and rests on that outline, so the partition's
+timing view in it is an estimate.
 
 Main sizes
 ----------
