@@ -138,6 +138,7 @@ module tdma_cluster #(
   // Reset and test
   tdma_spine_reset u_reset (
     .clk         (clk),
+    .hclk        (hclk),
     .rst_n       (rst_n),
     .hresetn     (hresetn),
     .test_mode   (test_mode),

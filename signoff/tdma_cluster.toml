@@ -66,15 +66,15 @@ reason = "asserted asynchronously, taken into clk by its own synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn"]
+from = ["u_reset.hresetn_q"]
 modes = ["func"]
-reason = "the bus reset's copy into clk, for the clk half of the register crossing"
+reason = "the bus reset, registered in hclk, copied into clk for the clk half of the register crossing"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
+from = ["rst_n", "u_reset.hresetn_q"]
 modes = ["shift"]
-reason = "test_mode takes both resets past their synchronizers, and they stay high while the chains shift"
+reason = "test_mode takes the clk-domain resets past their synchronizers from rst_n, which stays high while the chains shift"
 
 # Scan chains of the spine are stitched after placement
 [[inserted]]
