@@ -1,6 +1,7 @@
 # Pin placement
-# Spine-side ports go on the west edge as M6 strips that reach 3 um inward,
-# so that the top can drop onto each of them from M7. Core-side ports go on
+# Spine-side ports go on the west edge as M6 strips that reach 36 um inward,
+# so that the top can drop onto each of them from M7. With 3 um strips only
+# about 47 M7 tracks could reach the pins, against 478 spine-side wires. Core-side ports go on
 # the east edge on M4. Pins are ordered by y only, so one order serves the R0
 # and the mirrored (MY) copies. clk sits at the middle of the west edge, the
 # same point in every copy. West pins skip the M6 supply straps.
@@ -53,7 +54,7 @@ proc clear_of_straps {y} {
 set m6_offset 0.016
 set m6_pitch 0.064
 set west_step 3
-set strip_length 3.0
+set strip_length 36.0
 set clock_y [expr {$m6_offset + round(($die_top / 2 - $m6_offset) / $m6_pitch) * $m6_pitch}]
 
 set lower [port_list $block {spine_trk_valid spine_trk_tag* spine_trk_entry* spine_sec_valid spine_sec_ready \
