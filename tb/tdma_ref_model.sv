@@ -24,6 +24,8 @@ package tdma_ref_model_pkg;
     int copies_run;
     int copies_refused;
     int fills_failed;
+    longint unsigned bytes_read;
+    longint unsigned bytes_filled;
 
     function new();
       reset();
@@ -230,6 +232,9 @@ package tdma_ref_model_pkg;
             sector_error = 1;
           else
             value = mem_byte(addr);
+          bytes_read++;
+        end else begin
+          bytes_filled++;
         end
         logical = int'((longint'(c.spad_chunk) * 16 + row_index * row_bytes + b) % SPAD_BYTES);
         place = swizzle_addr(logical, d.swizzle);

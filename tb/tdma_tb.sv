@@ -27,7 +27,14 @@ module tdma_tb;
     forever #(clk_half) clk = ~clk;
   end
 
-  initial forever #1.25 hclk = ~hclk;
+  // hclk starts at a phase of clk that depends on the seed
+  initial begin
+    int seed;
+    seed = 0;
+    void'($value$plusargs("seed=%d", seed));
+    #(0.01 * ((seed * 37) % 250));
+    forever #1.25 hclk = ~hclk;
+  end
 
   // Core ports
   logic         cmd_valid    [NUM_CORES];
@@ -387,7 +394,7 @@ module tdma_tb;
   endfunction
 
   // Wait for every command to be carried out, then for stragglers
-  task automatic settle(int limit = 40000);
+  task automatic settle(int limit = 20000);
     int waited;
     waited = 0;
     while (!all_done() && waited < limit) begin
@@ -407,6 +414,7 @@ module tdma_tb;
                      core_bar_error_updates[k][b], model.error_updates[k][b]);
       end
       $display("  network: %0d sectors pending, %0d held", u_net.pending.size(), u_net.held_count());
+      report();
     end
     clocks(64);
   endtask
@@ -489,8 +497,14 @@ module tdma_tb;
     allowed = model.status_must | model.status_may;
     if ((data & model.status_must) != model.status_must || (data & ~allowed) != 0)
       fail($sformatf("%s: STATUS %h, must have %h, may have %h", phase, data, model.status_must, allowed));
-    ahb_write(REG_STATUS, data);
-    ahb_expect(REG_STATUS, 0);
+    ahb_write(REG_STATUS, 0);
+    ahb_expect(REG_STATUS, data);
+    for (int bit_index = 0; bit_index < 32 && data != 0; bit_index++)
+      if (data[bit_index]) begin
+        data[bit_index] = 0;
+        ahb_write(REG_STATUS, 32'h1 << bit_index);
+        ahb_expect(REG_STATUS, data);
+      end
     model.status_must = 0;
     model.status_may = 0;
   endtask
@@ -504,12 +518,13 @@ module tdma_tb;
   initial forever begin
     @(check_start);
     settle(check_limit);
+    $display("%s: settled at cycle %0d", check_phase, cycle);
     check_results(check_phase);
     check_registers(check_phase);
     ->check_done;
   end
 
-  task automatic finish_phase(string phase, int limit = 40000);
+  task automatic finish_phase(string phase, int limit = 20000);
     check_phase = phase;
     check_limit = limit;
     ->check_start;
@@ -573,6 +588,8 @@ module tdma_tb;
   endfunction
 
   function automatic int urange(int low, int high);
+    if (high <= low)
+      return low;
     return low + int'($urandom_range(high - low));
   endfunction
 
@@ -597,7 +614,7 @@ module tdma_tb;
     d.box[0] = 9'(row >> d.esize);
     if (d.box[0] == 0)
       d.box[0] = 2;
-    d.dim[0] = urange(1, int'(d.box[0]) + 20);
+    d.dim[0] = (urange(0, 3) == 0) ? urange(1, int'(d.box[0]) + 20) : urange(int'(d.box[0]), int'(d.box[0]) * 2 + 8);
     for (int i = 1; i < 5; i++) begin
       d.dim[i] = $urandom;
       d.stride[i] = {$urandom, 16'($urandom)};
@@ -609,8 +626,9 @@ module tdma_tb;
       d.mode = 1;
       rank = urange(3, 4);
       d.rank = 3'(rank);
-      d.dim[1] = urange(1, 9);
-      d.dim[2] = urange(1, 6);
+      d.dim[0] = urange(int'(d.box[0]), int'(d.box[0]) + 4);
+      d.dim[1] = urange(2, 12);
+      d.dim[2] = urange(2, 8);
       d.dim[3] = (rank == 4) ? urange(1, 3) : $urandom;
       d.stride[1] = 48'(urange(((row + 15) / 16), 20) * 16);
       d.stride[2] = 48'(urange(1, 40) * 16);
@@ -636,7 +654,7 @@ module tdma_tb;
           limit = 1;
         d.box[i] = 9'(urange(1, limit));
         rows = rows / int'(d.box[i]);
-        d.dim[i] = urange(1, int'(d.box[i]) + 4);
+        d.dim[i] = (urange(0, 3) == 0) ? urange(1, int'(d.box[i]) + 4) : urange(int'(d.box[i]), int'(d.box[i]) + 6);
         d.stride[i] = 48'(urange(1, 64) * 16);
       end
       if (kind >= 6) begin
@@ -667,7 +685,11 @@ module tdma_tb;
     step = 16 >> d.esize;
     if (step < 1)
       step = 1;
-    c.coord[0] = urange(-2, (int'(d.dim[0]) / step) + 1) * step;
+    // Mostly inside the tensor, sometimes across or beyond an edge
+    if (urange(0, 2) == 0)
+      c.coord[0] = urange(-2, (int'(d.dim[0]) / step) + 1) * step;
+    else
+      c.coord[0] = urange(0, (int'(d.dim[0]) - int'(d.box[0])) / step) * step;
     rank = d.rank;
     if (d.mode) begin
       int w_end;
@@ -681,7 +703,10 @@ module tdma_tb;
       c.offset_h = 8'(urange(-2, 2));
     end else begin
       for (int i = 1; i < rank; i++)
-        c.coord[i] = urange(-int'(d.box[i]), int'(d.dim[i]));
+        if (urange(0, 3) == 0)
+          c.coord[i] = urange(-int'(d.box[i]), int'(d.dim[i]));
+        else
+          c.coord[i] = urange(0, int'(d.dim[i]) - int'(d.box[i]));
     end
     return c;
   endfunction
@@ -801,9 +826,9 @@ module tdma_tb;
       u_net.stall_percent = 30;
     end
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       copies = 0;
-      while (copies < 48) begin
+      while (copies < 64) begin
         int core;
         int slot;
         bit [3:0] dest;
@@ -1123,6 +1148,15 @@ module tdma_tb;
     addr_b = desc_next;
     load(2, 9, b);
     issue(2, copy_cmd(9, 11, 0, take_chunk(4'h4, box_bytes(b), 3)));
+    load(2, 1, a);
+    // Load A is out, B waits for the slot and the copy waits behind it: the queue of two is full
+    begin
+      longint unsigned accepted_before;
+      accepted_before = core_accepted[2];
+      clocks(40);
+      if (core_accepted[2] - accepted_before != 3)
+        fail($sformatf("core 2 took %0d commands while a fill held its queue, expected 3", core_accepted[2] - accepted_before));
+    end
     order_line = '{1, 1, 0, 1, 1, 0, 0, 0};
     order_sector = '{0, 1, 0, 2, 3, 1, 2, 3};
     begin
@@ -1139,6 +1173,8 @@ module tdma_tb;
         for (int i = 0; i < 8; i++) begin
           longint unsigned sector;
           sector = ((order_line[i] ? addr_b : addr_a) >> 5) + order_sector[i];
+          if (order_line[i] && left > 4 && u_net.is_pending(sector))
+            fail("second fill of slot 9 requested while the first was still filling");
           if (!released[i] && u_net.is_pending(sector)) begin
             u_net.release_sector(sector);
             released[i] = 1;
@@ -1559,19 +1595,22 @@ module tdma_tb;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
-    begin
-      int total;
-      total = errors + u_net.errors + u_ahb.errors;
-      for (int k = 0; k < NUM_CORES; k++)
-        total += core_errors[k];
-      $display("test %s: %0d cycles, %0d sectors returned, %0d copies run, %0d refused, %0d fills failed",
-               test_name, cycle, u_net.sectors_total, model.copies_run, model.copies_refused, model.fills_failed);
-      if (total == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL %0d errors", total);
-    end
-    $finish;
+    report();
   end
+
+  task automatic report();
+    int total;
+    total = errors + u_net.errors + u_ahb.errors;
+    for (int k = 0; k < NUM_CORES; k++)
+      total += core_errors[k];
+    $display("test %s: %0d cycles, %0d sectors returned, %0d copies run, %0d refused, %0d fills failed",
+             test_name, cycle, u_net.sectors_total, model.copies_run, model.copies_refused, model.fills_failed);
+    $display("test %s: %0d bytes read, %0d bytes zero-filled", test_name, model.bytes_read, model.bytes_filled);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
 
 endmodule
