@@ -1115,6 +1115,20 @@ module tdma_tb;
         issue(0, copy_cmd(5, i, 0, take_chunk(4'h1, box_bytes(shapes[i]), i)));
       end
 
+    // Unicast copies of one core onto the same bytes land in order
+    begin
+      int chunk;
+      chunk = take_chunk(4'h1, 4096, 2);
+      shapes[0] = tile_desc(1, 64, 64, 64, 16, 2);
+      shapes[1] = tile_desc(1, 80, 40, 32, 32, 2);
+      load(0, 6, shapes[0]);
+      load(0, 7, shapes[1]);
+      issue(0, copy_cmd(6, 4, 0, chunk));
+      issue(0, copy_cmd(7, 5, 0, chunk + 2, 16, 3));
+      issue(0, copy_cmd(6, 4, 0, chunk + 64, 0, 40));
+      issue(0, copy_cmd(7, 5, 0, chunk + 32, 48, 1));
+    end
+
     // Copies of one slot between loads of it
     for (int i = 0; i < 4; i++) begin
       a = tile_desc(1, 96, 40, 32 + 16 * i, 10, i);
@@ -1390,7 +1404,7 @@ module tdma_tb;
       $display("clk reset at cycle %0d with %0d sectors in the network", cycle, u_net.pending.size());
       // New copies wait with cmd_valid high, to be taken in the first cycle after the reset
       fork
-        clk_reset(12 + 4 * round);
+        clk_reset(8 + 6 * round);
         begin
           clocks(2);
           reset_space();
