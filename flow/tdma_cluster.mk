@@ -39,18 +39,19 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(PARTITION_LIB) tools/synth.tcl
 # Floorplan and placement, through detailed placement and timing repair
 # The flow starts from the netlist above: its synthesis results are put in
 # place and marked current, so that it runs from the floorplan on.
-TOP_PLACED := $(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl taps.tcl pdn.tcl)
+TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl taps.tcl pdn.tcl scan_stitch.tcl place_repair.tcl) \
+                  flow/common/scan_swap.tcl
 $(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(PARTITION_LEF) $(TOP_FLOW_FILES)
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_FLOW) $(TOP_PLACED)
+	$(TOP_FLOW) $(TOP_PLACED) $(TOP_RESULTS)/3_place.sdc
 
 # Placed layout as DEF, for the checks and the picture
 TOP_DEF := $(TOP_BUILD)/tdma_cluster_placed.def

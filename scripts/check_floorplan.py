@@ -422,8 +422,12 @@ def reaches(design, port, instance, pin, depth=6):
     return False
 
 
-def follow(design, net, wanted, through=("BUF", "HB", "INV"), depth=6):
-    """Ends of kind wanted (a pin name, or PIN for ports) on the net or behind a few buffers."""
+def follow(design, net, wanted, through=("BUF", "HB", "INV"), depth=16):
+    """Ends of kind wanted (a pin name, or PIN for ports) on the net or behind a few buffers.
+
+    Repair can put a dozen buffers or inverters on the long wire from a
+    chain's last flop to its port, hence the depth.
+    """
     found = []
     seen = set()
     frontier = [net]

@@ -44,4 +44,6 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/place_repair.tcl
 export SKIP_REPORT_METRICS = 0

@@ -163,3 +163,6 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 107 "[$bterm getName] has no pin"
   }
 }
+
+# Scan flops
+source [file join [file dirname [info script]] .. common scan_swap.tcl]

@@ -1,6 +1,6 @@
 # Placed tdma_cluster: worst paths by clock, and the spine's cells
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_6_place_repair_timing.odb 3_place.sdc
+load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
 foreach group {clk hclk} {
