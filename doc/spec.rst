@@ -374,3 +374,180 @@ Eight banks of 4-byte words at 4096 words each give 128 KB per core. A copy
 writes 32 bytes per cycle when the two halves of each sector fall into
 different bank groups, which is the case for every sector of an aligned row of
 32 bytes or more under each swizzle.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/`` check the protocol between the partitions, the
+spine and the network, and the return pipeline of one partition, at the
+smallest sizes where requests collide. ``make model`` runs them with rumur,
+whose C output is compiled with ``-O2 -mcx16`` and run on 4 threads. The target
+also runs each probe below, a copy of a model with one rule broken, and fails
+unless that probe ends in its expected error, so every check is seen to fail
+once.
+
+Message model
+~~~~~~~~~~~~~
+
+``model/protocol.m`` has two partitions with two local tags each, three
+multicast tags, one request credit, two return channels of two entries and
+lines of two sectors. A copy is one line, unicast or multicast (to both
+partitions or to the other one only), with DATA or ZERO sectors, or a copy that
+cannot run. Partition 0 runs two copies and partition 1 one. The network
+answers each requested sector once, on either channel and in any order. A
+message that its receiver does not expect is an error: a return for a tag that
+is not outstanding, a tracking write to a busy tag, a free of a multicast tag
+that is not held, a tag requested while it is still in the network. The model
+also checks that a returned sector carries its own data and none from before a
+reset, that the credits stay within their limits, that a multicast tag is held
+only where its pending mask says so, and that each barrier receives exactly the
+sectors of its copies once everything is idle. Every rule except the idle one
+moves a sector, a credit or a copy forward, so the state graph has no cycle and
+a state with no enabled rule is a deadlock.
+
+A clk reset clears every partition and the spine, restarts the credits and
+drops whatever the network still holds. Because the reset rule is enabled in
+any state, it would hide a deadlock, so the deadlock check is made by a run
+without reset, and the run with one reset uses three copies on partition 0 and
+none on partition 1 to stay short.
+
+The model leaves out descriptor fills, returns with the error flag, line
+addresses and barrier indices (one line per copy and one barrier per
+partition), the spine's intake buffer, the cycle timing of the tracking write
+port, the accumulation in the barrier unit and the skew between the spine's
+reset and the partitions' registered reset. The scratchpad write, retire and
+barrier update of a sector are one step here and are checked cycle by cycle in
+the return pipeline model.
+
+Return pipeline model
+~~~~~~~~~~~~~~~~~~~~~
+
+``model/return_pipe.m`` fires one rule per clk cycle. The inputs of each cycle
+are the grant of each bank, a returned sector with its error flag and a new
+tracking entry (DATA with halves in both groups, DATA with both halves in one
+group, or ZERO). The model keeps the tracking-valid, data-valid and error bits
+of every tag, the partition input register, the pick register, the window with
+two halves per slot, each with its bank group, pending and done bits, one
+output register per bank, the retire of the oldest done slot, the free list
+and the barrier counter. It runs with three tags, a window of two slots and
+one bank per group (a half is one word), and checks that no word is written
+twice or from a free slot, that no slot is freed before both halves were
+granted, that no tag is reused while it is in the pipeline, that the barrier
+never counts a word before its grant and is exact once the pipeline is idle,
+that a picked sector carries its own error flag, and that from every state the
+pipeline can drain (with grants high on that path). A second run has eight
+tags and a window of four slots, with grants always high, one sector returned
+and one entry written in every cycle and halves in different groups. It fails
+on any cycle without a write on both banks once the first word has been
+written (DR-3).
+
+The pipeline model leaves out descriptor and ERROR entries, the reset, the
+swizzle and word addresses, multicast frees and a local tracking write that
+lands after its sector has returned.
+
+Runs
+~~~~
+
+Figures from one ``make model`` run on 4 threads (rumur 2025.02.02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model and size
+     - states
+     - time
+     - result
+   * - ``protocol``
+     - message model, no reset
+     - 18,590,315
+     - 164 s
+     - pass
+   * - ``protocol_reset``
+     - message model, one reset, three copies on partition 0
+     - 7,658,568
+     - 73 s
+     - pass
+   * - ``return_pipe``
+     - pipeline, 3 tags, window of 2
+     - 84,110
+     - 10 s
+     - pass
+   * - ``return_pipe_stream``
+     - pipeline, 8 tags, window of 4, streaming
+     - 29
+     - 0 s
+     - pass
+
+Each probe runs on one thread and ends in its expected error. The slowest,
+``probe_unicast_order``, takes 2,542,859 states and 58 s, and the others at
+most 33,490 states and 2 s.
+
+Timing as modelled
+~~~~~~~~~~~~~~~~~~
+
+The model needed a few rules that the sections above leave open. We took these
+as the design's rules:
+
+- The late grant marks a word done at the edge that ends the cycle of the
+  grant. Retire uses the registered done bits, so a slot filled at edge 5 is
+  done at edge 7 and retires at edge 8.
+- The pick at edge 4 counts as free every empty slot, plus the slot that
+  retires at edge 4, minus one slot for a sector already in the pick register.
+  A slot that the retire frees at an edge can be filled at that same edge.
+- A bank takes the oldest pending word of its bank, and within one slot half 0
+  before half 1.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - finding
+     - rule
+   * - ``probe_unicast_order``
+     - Two unicast copies of one core that write the same scratchpad bytes can
+       land out of command order, because a later copy's sector can return and
+       be picked first.
+     - The order is free (DOTTEREL-TDMA interface, "Scratchpad write and
+       grant"). The probe keeps the old rule to show the case.
+   * - ``probe_small_pool``
+     - With two multicast tags, two partitions that each hold one tag in an open
+       multicast group wait for a second tag to close their groups, and neither
+       can proceed.
+     - The pool must have more tags than the partitions can hold in open groups,
+       which is three per partition. With 64 tags and at most 12 in open groups
+       the design meets this.
+   * - ``probe_stale_return``
+     - A response kept by the network across a reset reaches a tag that is free
+       or reused by a new copy (DR-4).
+     - The network drops every response to a request sent before the reset.
+   * - ``probe_stale_credit``
+     - A request credit that the network owed from before a reset, returned
+       after it, gives the cluster one credit above its limit.
+     - The network returns no request credit after a reset for a request sent
+       before it.
+   * - ``probe_error_bit``
+     - A ZERO entry that reuses a tag whose previous sector returned with its
+       error flag is picked with that stale flag and counted with
+       ``bar_error``, because a ZERO entry sets no error bit of its own.
+     - The pick clears the tag's error bit together with its two valid bits.
+   * - ``probe_barrier_clear``
+     - When a barrier is sent in the cycle in which a slot of that barrier
+       retires, clearing the counter loses the retired bytes.
+     - The counter then takes the retired bytes as its new value.
+   * - ``probe_window_3``
+     - With three window slots and grants always high the pick has to wait
+       for a slot, and the banks see a cycle without a write within the
+       first ten cycles.
+     - ``SCHED_WINDOW`` is at least 4, with the pick rule above.
+
+Two weaknesses were found by reading and are not checked by the models. An
+ERROR entry goes to the barrier unit ahead of accumulated counts, so a
+partition that is sent copies that cannot run in every cycle delays every
+other update of its barrier unit for as long as they come. And the tracking
+table's local write loses to every spine write, so a partition that receives a
+multicast entry in every cycle cannot write its own entries until that stream
+ends.
