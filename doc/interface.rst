@@ -455,7 +455,8 @@ each channel after reset (``RET_DEPTH``), and gets one back in each cycle where
 
 The network's port for the cluster shares ``rst_n``. At a clk reset both sides
 set their credit counters to the values above, and the network discards every
-response to a request that was sent before the reset.
+response to a request that was sent before the reset and returns no credit
+for it afterwards.
 
 Configuration registers
 -----------------------
