@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/tdma_copy.mk
 include flow/tdma_cluster.mk
 include tests/checks.mk
--include model/model.mk
+include model/model.mk
 
 CI_OUT := build/ci
 
