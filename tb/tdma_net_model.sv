@@ -52,6 +52,7 @@ module tdma_net_model
   longint unsigned sectors_sent;     // since the last clk reset
   longint unsigned sectors_total;
   longint unsigned requests;
+  longint unsigned sectors_requested;
   longint unsigned busy_cycles;
   longint unsigned busy_sent;
   longint          last_valid_cycle;
@@ -135,6 +136,8 @@ module tdma_net_model
     mask = req_data[44:41];
     dest = req_data[48:45];
     requests++;
+    for (int s = 0; s < 4; s++)
+      sectors_requested += mask[s];
 
     if (req_credits <= 0)
       fail("request sent without a credit");
@@ -196,6 +199,7 @@ module tdma_net_model
     order = 0;
     errors = 0;
     requests = 0;
+    sectors_requested = 0;
     last_valid_cycle = 0;
     sectors_sent = 0;
     sectors_total = 0;

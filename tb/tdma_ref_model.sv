@@ -27,6 +27,10 @@ package tdma_ref_model_pkg;
     longint unsigned bytes_read;
     longint unsigned bytes_filled;
 
+    // Global sectors with an in-bounds byte, counted once per copy, and four per fill
+    longint unsigned sectors_needed;
+    bit              copy_sectors [longint unsigned];
+
     function new();
       reset();
     endfunction
@@ -98,6 +102,7 @@ package tdma_ref_model_pkg;
       failed = 0;
       for (int i = 0; i < 128; i++)
         line[i * 8 +: 8] = mem_byte(line_addr + i);
+      sectors_needed += 4;
       for (int s = 0; s < 4; s++) begin
         needed_sectors[line_addr / 32 + s] = 1;
         if (error_sectors.exists(line_addr / 32 + s))
@@ -192,6 +197,7 @@ package tdma_ref_model_pkg;
       end
 
       sector_error = 0;
+      copy_sectors.delete();
       if (d.mode)
         walk_im2col(d, c, dests, start, dim, row_bytes, sector_error);
       else
@@ -208,6 +214,7 @@ package tdma_ref_model_pkg;
         end
       if (sector_error)
         status_may[4 * core + 1] = 1;
+      sectors_needed += copy_sectors.num();
       copies_run++;
     endfunction
 
@@ -228,6 +235,7 @@ package tdma_ref_model_pkg;
           addr = global_addr(d, e, (longint'(e0) << d.esize) + (b & ((64'd1 << d.esize) - 1)));
           sector = addr >> 5;
           needed_sectors[sector] = 1;
+          copy_sectors[sector] = 1;
           if (error_sectors.exists(sector))
             sector_error = 1;
           else

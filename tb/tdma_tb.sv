@@ -515,10 +515,32 @@ module tdma_tb;
   event  check_start;
   event  check_done;
 
+  // Every needed sector is requested at least once per copy; some phases need exactly once
+  longint unsigned requested_mark = 0;
+  longint unsigned needed_mark = 0;
+  bit              phase_reset = 0;
+  bit              exact_requests = 0;
+
+  task automatic check_requests(string phase);
+    longint unsigned requested;
+    longint unsigned needed;
+    requested = u_net.sectors_requested - requested_mark;
+    needed = model.sectors_needed - needed_mark;
+    if (!phase_reset && requested < needed)
+      fail($sformatf("%s: %0d sectors requested, at least %0d needed", phase, requested, needed));
+    if (!phase_reset && exact_requests && requested != needed)
+      fail($sformatf("%s: %0d sectors requested, each of %0d needed once", phase, requested, needed));
+    requested_mark = u_net.sectors_requested;
+    needed_mark = model.sectors_needed;
+    phase_reset = 0;
+    exact_requests = 0;
+  endtask
+
   initial forever begin
     @(check_start);
     settle(check_limit);
     $display("%s: settled at cycle %0d", check_phase, cycle);
+    check_requests(check_phase);
     check_results(check_phase);
     check_registers(check_phase);
     ->check_done;
@@ -542,6 +564,7 @@ module tdma_tb;
 
   // Assert rst_n at once for the given cycles; the model forgets everything in flight
   task automatic clk_reset(int low_cycles);
+    phase_reset = 1;
     rst_n = 0;
     drop_commands();
     model.reset();
@@ -594,7 +617,7 @@ module tdma_tb;
   endfunction
 
   // Random descriptor of at most max_bytes, with noise in every field the design must ignore
-  function automatic desc_t random_desc(int max_bytes);
+  function automatic desc_t random_desc(int max_bytes, int force_kind = -1);
     desc_t d;
     int kind;
     int row;
@@ -606,7 +629,7 @@ module tdma_tb;
     d.esize = 2'($urandom_range(3));
     d.swizzle = 2'($urandom_range(3));
     d.tile_w = 4'($urandom);
-    kind = urange(0, 9);
+    kind = (force_kind == 1) ? 9 : (force_kind == 2) ? 7 : (force_kind == 0) ? 0 : urange(0, 9);
     pick = urange(0, 7);
     row = (pick < 2) ? 16 : (pick < 4) ? 32 : (pick == 4) ? 64 : (pick == 5) ? 96 : (pick == 6) ? 128 : 256;
     if (row > max_bytes)
@@ -737,6 +760,7 @@ module tdma_tb;
     for (int k = 0; k < NUM_CORES; k++)
       core_clear(k);
     issue(0, copy_cmd(0, 1, 4'hF, 0));
+    exact_requests = 1;
     finish_phase("workload");
     worst = 0;
     for (int k = 0; k < NUM_CORES; k++) begin
@@ -802,6 +826,7 @@ module tdma_tb;
       $display("FIGURE return_rate_%0dcore_x100 %0d", cores,
                u_net.busy_cycles == 0 ? 0 : int'(u_net.busy_sent * 100 / u_net.busy_cycles));
     end
+    exact_requests = 1;
     finish_phase("rate");
   endtask
 
@@ -826,9 +851,16 @@ module tdma_tb;
       u_net.stall_percent = 30;
     end
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
+      // Last round: multicasts only, core 3 slow, so the pool's tags are freed out of order
+      if (round == 3) begin
+        grant_mode[3] = 1;
+        grant_percent[3] = 20;
+        u_net.latency_min = 4;
+        u_net.latency_max = 24;
+      end
       copies = 0;
-      while (copies < 64) begin
+      while (copies < ((round == 3) ? 48 : 64)) begin
         int core;
         int slot;
         bit [3:0] dest;
@@ -847,6 +879,8 @@ module tdma_tb;
         if (model.slot_state[core][slot] != SLOT_VALID)
           continue;
         dest = (urange(0, 3) == 0) ? 4'($urandom_range(1, 15)) : 4'd0;
+        if (round == 3)
+          dest = 4'($urandom_range(0, 7)) | 4'h8;
         c = random_cmd(core, slots[core][slot], slot, dest);
         if (slots[core][slot].mode && slots[core][slot].rank == 3
             && pixels_in_image(slots[core][slot], c) < int'(slots[core][slot].box[1]))
@@ -976,6 +1010,37 @@ module tdma_tb;
     load(2, 4, d);
     issue(2, copy_cmd(4, 5, 4'b1010, take_chunk(4'b1010, 3072, 1), 0, 0, 0));
     finish_phase("im2col shapes");
+
+    // 16-byte rows alone on one core: two rows of one sector make one request
+    for (int s = 0; s < 4; s++) begin
+      d = tile_desc(1, 8, 200, 8, 64, s);
+      d.stride[1] = 16;
+      load(s, 8, d);
+      issue(s, copy_cmd(8, 9, 0, take_chunk(4'(1 << s), 1024, 1), 0, 3));
+      issue(s, copy_cmd(8, 9, 0, take_chunk(4'(1 << s), 1024, 3), 0, 150));
+      d = tile_desc(1, 8, 512, 8, 64, 3 - s);
+      d.layout = 1;
+      d.tile_w = 4;
+      d.base = d.base & ~48'hFFF;
+      d.stride[1] = 4096;
+      load(s, 9, d);
+      issue(s, copy_cmd(9, 10, 0, take_chunk(4'(1 << s), 1024, 5), 0, 250));
+      exact_requests = 1;
+      finish_phase($sformatf("16-byte rows alone on core %0d", s));
+    end
+
+    // Random windows on every core
+    for (int k = 0; k < NUM_CORES; k++)
+      for (int i = 0; i < 10; i++) begin
+        d = random_desc(2048, 1);
+        load(k, 10 + i % 6, d);
+        c = random_cmd(k, d, 10 + i % 6, (i % 4 == 3) ? 4'($urandom_range(1, 15)) : 4'd0);
+        if (d.rank == 3 && pixels_in_image(d, c) < int'(d.box[1]))
+          continue;
+        c.spad_chunk = 13'(take_chunk(model.dest_mask(k, c), box_bytes(d), urange(0, 7)));
+        issue(k, c);
+      end
+    finish_phase("random windows");
 
     // Tile box of 16-byte rows, consecutive in memory, row-major and tile-major
     for (int s = 0; s < 4; s++) begin
@@ -1336,6 +1401,30 @@ module tdma_tb;
     issue(3, copy_cmd(2, 11, 0, take_chunk(4'h8, 512, 1)));
     issue(3, copy_cmd(7, 11, 0, take_chunk(4'h8, 512, 1)));
     finish_phase("copies that cannot run", 60000);
+
+    // Error sectors and refused copies on every barrier of every core, and boxes too large everywhere
+    for (int k = 0; k < NUM_CORES; k++) begin
+      d = tile_desc(1, 16, 64, 16, 1, k);
+      d.stride[1] = 32;
+      for (int row = 1; row < 64; row += 2)
+        error_sectors[(d.base >> 5) + row] = 1;
+      load(k, 6, d);
+      d = tile_desc(1, 64, 64, 128, 256, 0);
+      d.rank = 3;
+      d.dim[2] = 4;
+      d.box[2] = 3;
+      load(k, 7, d);
+      for (int b = 0; b < 16; b++) begin
+        issue(k, copy_cmd(6, b, 0, take_chunk(4'(1 << k), 32, 1), 0, 2 * b + 1));
+        issue(k, copy_cmd(10, b, 0, take_chunk(4'(1 << k), 32, 1)));
+        if (b % 2 == 0)
+          issue(k, copy_cmd(6, b, 0, take_chunk(4'(1 << k), 32, 1), 0, 2 * b));
+        if (b % 5 == 0)
+          issue(k, copy_cmd(7, b, 0, 0));
+      end
+      issue(k, copy_cmd(6, 15 - k, 4'hF & ~4'(1 << k), take_chunk(4'hF, 32, 1), 0, 41));
+    end
+    finish_phase("errors on every barrier", 60000);
   endtask
 
   // Register map, sizes and decoding
@@ -1436,6 +1525,7 @@ module tdma_tb;
         id_write = u_ahb.post(1, REG_SCRATCH, new_value);
       clocks(offset / 2);
       #(0.1 * (offset % 3));
+      phase_reset = 1;
       rst_n = 0;
       clocks(10);
       if (offset % 2 == 0) begin
