@@ -1445,8 +1445,14 @@ module tdma_tb;
         fail("byte write of SCRATCH answered ERROR");
     end
     ahb_expect(REG_SCRATCH, 32'h1E2D_3C4B);
-    ahb_write(REG_ID, 32'h0);
+    // A write to a read-only register may answer either way, and changes nothing
+    begin
+      bit error;
+      u_ahb.write(REG_ID, 32'h0, error);
+      u_ahb.write(REG_SECTORS, 32'hFFFF_0000, error);
+    end
     ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_SECTORS, u_net.sectors_sent[31:0]);
     for (int i = 0; i < 4; i++) begin
       bit [31:0] addr;
       addr = (i == 0) ? 32'h010 : (i == 1) ? 32'h014 : (i == 2) ? 32'h3FC : 32'hFFC;
