@@ -1,12 +1,19 @@
 # tdma_copy port budgets, read by both modes after their clock and case analysis
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views are written without the driving cell, which
+# the view would otherwise count into every arc, clk's included.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 5 [all_inputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# Earliest launch from the spine and the core, at the fast corner
+set launch_min 30
 
 if {$sdc_mode eq "func"} {
   set core_inputs [get_ports {cmd_valid cmd_data*}]
@@ -21,13 +28,13 @@ if {$sdc_mode eq "func"} {
 
   # Core command
   set_input_delay {*}$outside -max 460 $core_inputs
-  set_input_delay {*}$outside -min 0 $core_inputs
+  set_input_delay {*}$outside -min $launch_min $core_inputs
   set_output_delay {*}$outside -max 460 [get_ports cmd_ready]
   set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
   # Core scratchpad write and bank grant
   set_input_delay {*}$outside -max 648 $grant
-  set_input_delay {*}$outside -min 0 $grant
+  set_input_delay {*}$outside -min $launch_min $grant
   set_output_delay {*}$outside -max 648 $spad_outputs
   set_output_delay {*}$outside -min 0 $spad_outputs
 
@@ -37,17 +44,17 @@ if {$sdc_mode eq "func"} {
 
   # Spine return, from the output registers in the channel beside the partition
   set_input_delay {*}$outside -max 335 $return
-  set_input_delay {*}$outside -min 0 $return
+  set_input_delay {*}$outside -min $launch_min $return
 
   # Spine tracking writes, from the multicast pool in the bottom band
   set_input_delay {*}$outside -max 740 $tracking
-  set_input_delay {*}$outside -min 0 $tracking
+  set_input_delay {*}$outside -min $launch_min $tracking
 
   # Spine sectors and ready, a round trip to the line grouping in the bottom band
   set_output_delay {*}$outside -max 750 $sector
   set_output_delay {*}$outside -min 0 $sector
   set_input_delay {*}$outside -max 665 [get_ports spine_sec_ready]
-  set_input_delay {*}$outside -min 0 [get_ports spine_sec_ready]
+  set_input_delay {*}$outside -min $launch_min [get_ports spine_sec_ready]
 
   # Spine tag release, to the multicast pool in the bottom band
   set_output_delay {*}$outside -max 745 $free
@@ -57,7 +64,7 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$outside -max 735 [get_ports spine_err*]
   set_output_delay {*}$outside -min 0 [get_ports spine_err*]
   set_input_delay {*}$outside -max 760 [get_ports rst_n]
-  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$outside -min $launch_min [get_ports rst_n]
 
   # Test ports
   # They are static in this mode. The layout flow reads this file without the
@@ -68,12 +75,15 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$outside -max 300 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
-  set inputs [all_inputs -no_clocks]
+  set inputs [get_ports {cmd_valid cmd_data* spad_grant* spine_ret_* spine_trk_* spine_sec_ready rst_n}]
+  set test_inputs [get_ports {test_mode scan_en scan_in*}]
   set outputs [all_outputs]
 
   # Every port at 2 ns of the 10 ns shift period
   set_input_delay {*}$outside -max 2000 $inputs
-  set_input_delay {*}$outside -min 0 $inputs
+  set_input_delay {*}$outside -min $launch_min $inputs
+  set_input_delay {*}$outside -max 2000 $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
   set_output_delay {*}$outside -max 2000 $outputs
   set_output_delay {*}$outside -min 0 $outputs
 }

@@ -81,9 +81,10 @@ Port budgets
 
 A budget is the part of the 943 ps period that is spent outside the
 partition. It is written as ``set_input_delay`` or ``set_output_delay -max``
-against the mean clock arrival at the registers, and every ``-min`` is 0.
-The partition's share is the period less the 28 ps of setup uncertainty and
-the budget. Every port is registered inside the partition.
+against the mean clock arrival at the registers. The partition's share is the
+period less the 28 ps of setup uncertainty and the budget. Every port is
+registered inside the partition. The ``-min`` delays, which set hold at the
+ports, are derived at the end of this section.
 
 Core side
 ~~~~~~~~~
@@ -222,6 +223,25 @@ budget of their own there. The layout flow times them anyway, with 300 ps
 each way, so that the path from ``test_mode`` through the scan output gate to
 ``scan_out`` fits one period. In the shift mode every port gets 2 ns of the
 10 ns period, as the block's limits give.
+
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+Every functional input (``cmd_*``, ``spad_grant``, ``spine_ret_*``,
+``spine_trk_*``, ``spine_sec_ready`` and ``rst_n``) is launched by a register
+in the spine or in the core and leaves through that block's port buffer. The
+earliest it can reach the pin is therefore the fast-corner clock-to-output of
+an LVT DFFHQNx1 (about 29 ps at a 10 ps clock slew and 1.4 fF) and an LVT
+BUFx4 driving the port (about 18 ps at 5 fF), 45 ps after the 5% early
+derate. We keep 15 ps of that for the launching register standing early
+against the mean arrival, so every functional input has ``-min 30``, in both
+modes. Outputs keep ``-min 0``, which asks that no output change before the
+mean arrival plus the 8 ps of hold uncertainty.
+
+With every ``-min`` at 0, a trial clock tree needed 2,191 hold buffers, most of
+them on the input ports. The test inputs (``test_mode``, ``scan_en`` and
+``scan_in``) keep ``-min 0``. They come from the top's test logic and are
+static in the functional mode.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~

@@ -40,11 +40,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Core side: the block budgets plus 35 ps of top-level port buffer and wire
+# Core side: the block budgets plus 35 ps of top-level port buffer and wire.
+# Inputs launch no earlier than 30 ps after the mean arrival, at the fast corner.
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [0.030, 0.460]
 output_ns = [0.0, 0.460]
 
 [[timing.port]]
@@ -55,7 +56,7 @@ output_ns = [0.0, 0.648]
 [[timing.port]]
 name = "spad_grant*"
 modes = ["func"]
-input_ns = [0.0, 0.648]
+input_ns = [0.030, 0.648]
 
 [[timing.port]]
 name = "bar_*"
@@ -66,17 +67,17 @@ output_ns = [0.0, 0.415]
 [[timing.port]]
 name = "spine_ret_*"
 modes = ["func"]
-input_ns = [0.0, 0.335]
+input_ns = [0.030, 0.335]
 
 [[timing.port]]
 name = "spine_trk_*"
 modes = ["func"]
-input_ns = [0.0, 0.740]
+input_ns = [0.030, 0.740]
 
 [[timing.port]]
 name = "spine_sec_*"
 modes = ["func"]
-input_ns = [0.0, 0.665]
+input_ns = [0.030, 0.665]
 output_ns = [0.0, 0.750]
 
 [[timing.port]]
@@ -92,7 +93,7 @@ output_ns = [0.0, 0.735]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.760]
+input_ns = [0.030, 0.760]
 
 # Scan ports are static in the functional mode; their budget keeps the path
 # from test_mode through the scan output gate within one period
@@ -106,5 +107,5 @@ output_ns = [0.0, 0.300]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.030, 2.0]
 output_ns = [0.0, 2.0]
