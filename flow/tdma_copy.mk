@@ -30,10 +30,14 @@ COPY_LAYOUT  := $(abspath $(COPY_BUILD)/layout)
 COPY_RESULTS := $(COPY_LAYOUT)/results/asap7/$(COPY_TOP)/base
 COPY_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/tdma_copy/config.mk) WORK_HOME=$(COPY_LAYOUT) \
             FLOW_DIR=$(abspath flow/tdma_copy) BUILD_DIR=$(abspath $(COPY_BUILD)) \
+            CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
             -o $(COPY_RESULTS)/1_2_yosys.v -o $(COPY_RESULTS)/1_2_yosys.sdc
 COPY_FLOW_FILES := $(wildcard flow/tdma_copy/*.tcl flow/common/*.tcl) flow/tdma_copy/config.mk
 
+# The stock flow takes the netlist as old (-o), so a new netlist clears the
+# layout, or the old floorplan would stand.
 $(COPY_RESULTS)/1_2_yosys.v: $(COPY_SYNTH)/synth.v
+	rm -rf $(COPY_LAYOUT)/results $(COPY_LAYOUT)/logs $(COPY_LAYOUT)/reports
 	mkdir -p $(COPY_RESULTS)
 	cp $< $@
 	echo "source $(abspath $(COPY_SDC))" > $(COPY_RESULTS)/1_2_yosys.sdc
@@ -50,6 +54,73 @@ tdma_copy-gp: tdma_copy-floorplan
 tdma_copy-place: tdma_copy-floorplan
 	$(COPY_ORFS) $(COPY_RESULTS)/3_place.odb
 	$(call tdma_copy_check,$(COPY_RESULTS)/3_place.odb,$(COPY_BUILD)/placed)
+
+# Clock tree, with its insertion and port-register report
+.PHONY: tdma_copy-cts
+tdma_copy-cts: tdma_copy-place
+	$(COPY_ORFS) $(COPY_RESULTS)/4_cts.odb
+	$(call tdma_copy_clock,$(COPY_RESULTS)/4_cts.odb,$(COPY_SDC),placement,$(COPY_BUILD)/cts_clock)
+
+# Global and detailed routing, the ECO and fill stage, and the final
+# database with its DEF, netlist and GDS
+.PHONY: tdma_copy-grt tdma_copy-route tdma_copy-final
+tdma_copy-grt: tdma_copy-cts
+	$(COPY_ORFS) $(COPY_RESULTS)/5_1_grt.odb
+	grep -E "GRT-901[01]|^ +final \|" $(COPY_LAYOUT)/logs/asap7/$(COPY_TOP)/base/5_1_grt.log
+
+tdma_copy-route: tdma_copy-grt
+	$(COPY_ORFS) $(COPY_RESULTS)/5_route.odb
+
+tdma_copy-final: tdma_copy-route
+	$(COPY_ORFS) $(COPY_RESULTS)/6_final.gds
+	cp $(COPY_RESULTS)/6_final.def $(COPY_BUILD)/final.def
+	cp $(COPY_RESULTS)/6_final.gds $(COPY_BUILD)/final.gds
+	cp $(COPY_RESULTS)/6_final.v $(COPY_BUILD)/final.v
+	$(call tdma_copy_clock,$(COPY_RESULTS)/6_final.odb,$(COPY_SDC),extracted,$(COPY_BUILD)/final_clock)
+
+# Abstract for the cluster: the LEF, and a Liberty view for each corner,
+# each written in a session with that corner alone. The constraints are read
+# without their driving cells, which the view would count into every arc, and
+# with the test inputs free, so that the views keep the scan arcs.
+COPY_ABSTRACT := $(COPY_BUILD)/abstract
+COPY_VIEWS    := $(COPY_ABSTRACT)/tdma_copy.lef $(foreach corner,slow typical fast,$(COPY_ABSTRACT)/tdma_copy_$(corner).lib)
+.PHONY: tdma_copy-abstract
+tdma_copy-abstract: $(COPY_VIEWS)
+
+$(COPY_ABSTRACT)/tdma_copy.lef: $(COPY_RESULTS)/6_final.odb flow/tdma_copy/abstract.tcl
+	mkdir -p $(@D)
+	$(call layout_run,flow/tdma_copy/abstract.tcl,$(@D)/lef.log,DATABASE=$(abspath $<) LEF_OUT=$(abspath $@))
+
+$(COPY_ABSTRACT)/tdma_copy_%.lib: $(COPY_RESULTS)/6_final.odb flow/tdma_copy/abstract.tcl $(COPY_SDC) constraints/tdma_copy_ports.tcl
+	mkdir -p $(@D)
+	$(call layout_run,flow/tdma_copy/abstract.tcl,$(@D)/$*.log,DATABASE=$(abspath $<) LIB_OUT=$(abspath $@) \
+	  SPEF_OUT=$(abspath $(@D)/tdma_copy_$*.spef) \
+	  CORNER=$* LIBS="$(COPY_LIBS_$*)" COPY_SDC=$(abspath $(COPY_SDC)) SDC_NO_DRIVERS=1 SDC_TEST_FREE=1 \
+	  RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
+	grep -A3 "^Clock clk" $(@D)/$*.log
+
+# From a clean checkout to the routed partition, its GDS and its abstract
+# The views are made by a second make, so that they see the final database
+# that the first one wrote.
+.PHONY: tdma_copy-gds
+tdma_copy-gds: tdma_copy-final
+	$(MAKE) --no-print-directory tdma_copy-abstract
+
+# tdma_copy_clock DATABASE, SDC, PARASITICS (placement or extracted), NAME
+define tdma_copy_clock
+	$(call layout_run,scripts/clock_report.tcl,$(4).log,DATABASE=$(1) SDC=$(abspath $(2)) PARASITICS=$(3) \
+	  REPORT=$(abspath $(4).rpt) LIBS_SLOW="$(COPY_LIBS_slow)" LIBS_TYPICAL="$(COPY_LIBS_typical)" \
+	  LIBS_FAST="$(COPY_LIBS_fast)" RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl)
+	cat $(4).rpt
+endef
+# The fast corner has a later second SIMPLE RVT file, which the flow does not
+# read, so the views and reports leave it out too.
+COPY_LIBS_CORNER = $(filter-out %_250407.lib.gz,$(foreach vt,$(SYNTH_VTS), \
+  $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))) $(SYNTH_MACRO_LIBS)
+COPY_LIBS_slow    = $(call COPY_LIBS_CORNER,SS)
+COPY_LIBS_typical = $(call COPY_LIBS_CORNER,TT)
+COPY_LIBS_fast    = $(call COPY_LIBS_CORNER,FF)
 
 # tdma_copy_check DATABASE, NAME: checks, timing report and DEF of a layout
 define tdma_copy_check

@@ -47,11 +47,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree
+# A tree of BUFx12 and larger has four levels and stays under 200 ps of
+# insertion. The skew limit leaves room inside the 47 ps that port registers
+# may stand from the mean arrival.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_L
+export CTS_SKEW_LIMIT         = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# Repair margins
+# Setup read 16 ps worse after extraction than at global route, so repairs
+# up to global route keep 20 ps in hand. Hold keeps 8 ps for the partition's
+# registers timed flat in the cluster.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 8
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ECO on the routed database, ahead of fill
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 
 export SKIP_REPORT_METRICS = 1
