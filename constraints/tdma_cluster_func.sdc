@@ -11,16 +11,26 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The partitions' timing view is one estimate for every corner until their
-# corner views are written, so their arcs get 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_cells {u_part0 u_part1 u_part2 u_part3}]
-set_timing_derate -late 1.10 -cell_delay [get_cells {u_part0 u_part1 u_part2 u_part3}]
+# Flat timing reads the partitions as their netlists, whose SRAMs have only
+# a typical view. Otherwise the partitions are their timing views, which are
+# estimates until written from the routed partition. Either gets 10% each way.
+if {[info exists ::env(FLAT_TIMING)]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+} else {
+  set_timing_derate -early 0.90 -cell_delay [get_cells {u_part0 u_part1 u_part2 u_part3}]
+  set_timing_derate -late 1.10 -cell_delay [get_cells {u_part0 u_part1 u_part2 u_part3}]
+}
 
 # Functional mode
-# test_mode = 0 keeps the reset synchronizers in the path and the scan outputs at 0
-set_case_analysis 0 [get_ports test_mode]
-# scan_en = 0 selects functional data at every scan flop and clock gate
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets SDC_TEST_FREE to leave both test inputs free, so that
+# repair also sees the scan shift paths and builds the scan enable tree.
+if {![info exists ::env(SDC_TEST_FREE)]} {
+  # test_mode = 0 keeps the reset synchronizers in the path and the scan outputs at 0
+  set_case_analysis 0 [get_ports test_mode]
+  # scan_en = 0 selects functional data at every scan flop and clock gate
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

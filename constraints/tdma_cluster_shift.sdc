@@ -11,10 +11,16 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The partitions' timing view is one estimate for every corner until their
-# corner views are written, so their arcs get 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_cells {u_part0 u_part1 u_part2 u_part3}]
-set_timing_derate -late 1.10 -cell_delay [get_cells {u_part0 u_part1 u_part2 u_part3}]
+# Flat timing reads the partitions as their netlists, whose SRAMs have only
+# a typical view. Otherwise the partitions are their timing views, which are
+# estimates until written from the routed partition. Either gets 10% each way.
+if {[info exists ::env(FLAT_TIMING)]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+} else {
+  set_timing_derate -early 0.90 -cell_delay [get_cells {u_part0 u_part1 u_part2 u_part3}]
+  set_timing_derate -late 1.10 -cell_delay [get_cells {u_part0 u_part1 u_part2 u_part3}]
+}
 
 # Shift mode
 # test_mode = 1 takes the resets past their synchronizers and opens the scan outputs

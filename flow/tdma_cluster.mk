@@ -20,15 +20,29 @@ PARTITION_HEIGHT := 150.12
 # the spine buses on M7 over it can drop onto them anywhere in that band.
 SPINE_PIN_DEPTH  := 36.0
 OUTLINE_DIR      := $(TOP_BUILD)/outline
+OUTLINE          := python3 flow/tdma_cluster/partition_outline.py --package rtl/tdma_pkg.sv --rtl rtl/tdma_copy.sv \
+                      --width $(PARTITION_WIDTH) --height $(PARTITION_HEIGHT) --spine-pin-depth $(SPINE_PIN_DEPTH)
 PARTITION_LEF    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef
-PARTITION_LIB    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lib
-export PARTITION_LEF PARTITION_LIB
+PARTITION_LIB    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_slow.lib
+PARTITION_LIB_SLOW    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_slow.lib
+PARTITION_LIB_TYPICAL ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_typical.lib
+PARTITION_LIB_FAST    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_fast.lib
+export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PARTITION_LIB_FAST
 
-$(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lib: flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
+# Partition insertion by corner: mean register latency less the tree root's
+# arrival, from the partition's clock report after its tree
+PARTITION_INSERTION_SLOW    ?= 185.3
+PARTITION_INSERTION_TYPICAL ?= 137.2
+PARTITION_INSERTION_FAST    ?= 110.7
+export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
+
+OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
+$(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef: $(OUTLINE_INPUTS)
 	mkdir -p $(OUTLINE_DIR)
-	python3 flow/tdma_cluster/partition_outline.py --package rtl/tdma_pkg.sv --rtl rtl/tdma_copy.sv \
-	  --width $(PARTITION_WIDTH) --height $(PARTITION_HEIGHT) --spine-pin-depth $(SPINE_PIN_DEPTH) \
-	  --lef $(OUTLINE_DIR)/tdma_copy.lef --lib $(OUTLINE_DIR)/tdma_copy.lib
+	$(OUTLINE) --lef $@
+$(CURDIR)/$(OUTLINE_DIR)/tdma_copy_%.lib: $(OUTLINE_INPUTS)
+	mkdir -p $(OUTLINE_DIR)
+	$(OUTLINE) --corner $* --insertion $(PARTITION_INSERTION_$(shell echo $* | tr a-z A-Z)) --lib $@
 
 # Synthesis of the spine, the partitions as black boxes with their timing view
 TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
@@ -41,28 +55,94 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(PARTITION_LIB) tools/synth.tcl
 # place and marked current, so that it runs from the floorplan on.
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-           SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
+           SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl taps.tcl pdn.tcl scan_stitch.tcl place_repair.tcl) \
                   flow/common/scan_swap.tcl
-$(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(PARTITION_LEF) $(TOP_FLOW_FILES)
+$(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_FLOW_FILES)
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) $(TOP_PLACED) $(TOP_RESULTS)/3_place.sdc
 
+# Clock tree: the spine's tree, the trunk to the partitions and repair
+# A stage is run again whenever its own scripts change, so its results and
+# those after it are removed first.
+TOP_CTS := $(TOP_RESULTS)/4_cts.odb
+$(TOP_CTS): $(TOP_PLACED) $(addprefix flow/tdma_cluster/,pre_cts.tcl post_cts.tcl)
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) $(TOP_CTS) > $(TOP_BUILD)/cts_run.log 2>&1 || { tail -30 $(TOP_BUILD)/cts_run.log; exit 1; }
+	grep -E "FLW-014[34]" $(TOP_WORK)/logs/asap7/tdma_cluster/base/4_1_cts.log
+
+# Global route, judged by its overflow before detailed routing starts
+TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_GRT): $(TOP_CTS) flow/tdma_cluster/fastroute.tcl
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) $(TOP_GRT) > $(TOP_BUILD)/grt_run.log 2>&1 || { tail -30 $(TOP_BUILD)/grt_run.log; exit 1; }
+	grep -E "^(Total|\[INFO GRT-(0096|9011)\]|\[INFO RSZ-00(32|40)\]|\[WARNING RSZ-006[24]\])" \
+	  $(TOP_WORK)/logs/asap7/tdma_cluster/base/5_1_grt.log
+
+# Detailed route, fill and the final database, then the sign-off views: DEF,
+# GDS merged with the partition's, and the netlist
+TOP_FINAL := $(TOP_BUILD)/final.gds
+$(TOP_FINAL): $(TOP_GRT)
+	$(TOP_FLOW) $(TOP_RESULTS)/6_final.gds > $(TOP_BUILD)/final_run.log 2>&1 || { tail -30 $(TOP_BUILD)/final_run.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Clock arrival at the partition pins and the spine's registers
+# tdma_cluster_clock DATABASE, PARASITICS (placement or extracted), NAME
+TOP_LIBS_CORNER = $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+define tdma_cluster_clock
+	$(call layout_run,scripts/clock_report_top.tcl,$(3).log,DATABASE=$(1) SDC=$(abspath $(TOP_SDC)) PARASITICS=$(2) \
+	  REPORT=$(abspath $(3).rpt) LIBS_SLOW="$(call TOP_LIBS_CORNER,SS) $(PARTITION_LIB_SLOW)" \
+	  LIBS_TYPICAL="$(call TOP_LIBS_CORNER,TT) $(PARTITION_LIB_TYPICAL)" LIBS_FAST="$(call TOP_LIBS_CORNER,FF) $(PARTITION_LIB_FAST)" \
+	  INSERTION_SLOW=$(PARTITION_INSERTION_SLOW) INSERTION_TYPICAL=$(PARTITION_INSERTION_TYPICAL) \
+	  INSERTION_FAST=$(PARTITION_INSERTION_FAST) RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl)
+	cat $(3).rpt
+endef
+
+.PHONY: tdma_cluster-clock
+tdma_cluster-clock: $(TOP_CTS) scripts/clock_report_top.tcl $(PARTITION_LIB_TYPICAL)
+	$(call tdma_cluster_clock,$(TOP_CTS),placement,$(TOP_BUILD)/cts_clock)
+
+# Flat timing across both levels, in each mode, at the slow and fast corners
+# The partition's final netlist and parasitics are its own run's.
+PARTITION_NETLIST ?= build/tdma_copy/final.v
+PARTITION_SPEF    ?= $(COPY_RESULTS)/6_final.spef
+TOP_SPEF          := $(TOP_RESULTS)/6_final.spef
+FLAT_DIR          := $(TOP_BUILD)/flat
+FLAT_LIBS = $(call TOP_LIBS_CORNER,$(1)) $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+
+.PHONY: tdma_cluster-flat
+tdma_cluster-flat: $(TOP_FINAL) scripts/flat_timing.tcl
+	mkdir -p $(FLAT_DIR)
+	$(foreach mode,func shift,$(call layout_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$(mode).log,MODE=$(mode) \
+	  SDC=$(abspath constraints/tdma_cluster_$(mode).sdc) TABLE=$(abspath $(FLAT_DIR)/$(mode).tsv) \
+	  TOP_NETLIST=$(abspath $(TOP_BUILD)/final.v) TOP_SPEF=$(TOP_SPEF) \
+	  PARTITION_NETLIST=$(abspath $(PARTITION_NETLIST)) PARTITION_SPEF=$(abspath $(PARTITION_SPEF)) \
+	  LIBS_SLOW="$(call FLAT_LIBS,SS)" LIBS_FAST="$(call FLAT_LIBS,FF)")
+	)
+	cat $(FLAT_DIR)/func.tsv $(FLAT_DIR)/shift.tsv
+
 # Placed layout as DEF, for the checks and the picture
 TOP_DEF := $(TOP_BUILD)/tdma_cluster_placed.def
 $(TOP_DEF): $(TOP_PLACED) flow/tdma_cluster/write_def.tcl
 	$(call layout_run,flow/tdma_cluster/write_def.tcl,$(TOP_BUILD)/write_def.log,PLACED_ODB=$(TOP_PLACED) PLACED_DEF=$(TOP_DEF))
 
-.PHONY: tdma_cluster-synth tdma_cluster-place tdma_cluster-check tdma_cluster-check-fails \
+.PHONY: tdma_cluster-synth tdma_cluster-place tdma_cluster-cts tdma_cluster-grt tdma_cluster-final \
+        tdma_cluster-check tdma_cluster-check-fails \
         tdma_cluster-early tdma_cluster-picture tdma_cluster-route-estimate \
         tdma_cluster-report
 tdma_cluster-synth: $(TOP_NETLIST)
 tdma_cluster-place: $(TOP_DEF)
+tdma_cluster-cts: $(TOP_CTS)
+tdma_cluster-grt: $(TOP_GRT)
+tdma_cluster-final: $(TOP_FINAL)
 
 # Floorplan and scan targets held to the placed layout
 CHECK_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \

@@ -13,21 +13,29 @@ export ASAP7_USE_VT = RVT LVT
 
 # Partition views: its abstract once hardened, else the planned outline
 export PARTITION_LEF ?= $(TOP_ROOT)/build/tdma_cluster/outline/tdma_copy.lef
-export PARTITION_LIB ?= $(TOP_ROOT)/build/tdma_cluster/outline/tdma_copy.lib
+export PARTITION_LIB ?= $(TOP_ROOT)/build/tdma_cluster/outline/tdma_copy_slow.lib
+export PARTITION_LIB_SLOW ?= $(PARTITION_LIB)
+export PARTITION_LIB_FAST ?= $(TOP_ROOT)/build/tdma_cluster/outline/tdma_copy_fast.lib
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_LIB_FAST)
 
 # Synthesis is run outside the flow; the flow starts from its netlist
 export SYNTH_NETLIST_FILES ?= $(TOP_ROOT)/build/tdma_cluster/synth/tdma_cluster.v
 export SDC_FILE = $(TOP_ROOT)/constraints/tdma_cluster_func.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+export SDC_TEST_FREE = 1
 
 # Floorplan: the die follows from the partition's size and these gaps (um)
 export CORE_MARGIN_UM = 0.54
 export EDGE_STRIP_UM = 3.24
 export SPINE_CHANNEL_UM = 11.88
 export PAIR_CHANNEL_UM = 5.4
-export BOTTOM_BAND_UM = 17.28
+export BOTTOM_BAND_UM = 25.92
 export TOP_BAND_UM = 4.32
+export PAIR_CHANNEL_OPEN_UM = 36.0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO = 0 0
@@ -40,10 +48,35 @@ export PDN_TCL = $(TOP_ROOT)/flow/tdma_cluster/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export FASTROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/fastroute.tcl
+
+# GDS: the partition's own, merged in; its outline has none
+export PARTITION_GDS ?=
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+ifeq ($(PARTITION_GDS),)
+export GDS_ALLOW_EMPTY = fake.*|tdma_copy
+else
+export GDS_ALLOW_EMPTY = fake.*
+endif
+
 # Placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/place_repair.tcl
-export SKIP_REPORT_METRICS = 0
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The builder makes the spine's tree alone. The trunk to the partitions'
+# clock pins and the delay that lines the spine's registers up with the
+# partitions' are built by hand after it. The partition insertion is the mean
+# register latency behind its clk pin at the slow corner, from the
+# partition's clock report after its tree.
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_SKEW_LIMIT = 20
+export PARTITION_INSERTION_PS ?= 185.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 4

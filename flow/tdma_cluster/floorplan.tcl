@@ -58,6 +58,20 @@ foreach inst $partitions {
   create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 
+# Pair channels
+# Only the part of each pair channel beside the spine channel, as wide as the
+# partitions' spine-side pin strips, takes cells. Left open, the channels
+# filled with the upper pair's return registers, and global routing
+# overflowed along them (167% of capacity at (65, 165) um).
+set open $::env(PAIR_CHANNEL_OPEN_UM)
+set low [expr {$::env(BOTTOM_BAND_UM) + $height}]
+set high [expr {$low + $::env(PAIR_CHANNEL_UM)}]
+set inner_left [expr {$::env(EDGE_STRIP_UM) + $width}]
+set inner_right [expr {$inner_left + $::env(SPINE_CHANNEL_UM)}]
+# The blockages are soft because the rows keep their taps and end caps.
+create_blockage -soft -region [list 0 $low [expr {$inner_left - $open}] $high]
+create_blockage -soft -region [list [expr {$inner_right + $open}] $low $die_width $high]
+
 # Core ports
 # Each core port faces the partition pin on its net, on the same layer and
 # at the same height, so the wire from the block edge is straight.

@@ -4,7 +4,9 @@
 The top is floorplanned on these until the partition's own abstract exists.
 Pins follow the partition's pin plan: spine-side ports as M6 strips on the
 west edge with clk at its middle, core-side ports on M4 at the east edge, and
-VDD and VSS as M6 straps.  Timing is an estimate of registered ports.
+VDD and VSS as M6 straps.  Timing is an estimate of registered ports, with
+the clock's insertion inside the partition added to every arc, as in a timing
+model written from the partition's own layout.
 """
 
 import argparse
@@ -129,8 +131,8 @@ def write_lef(out, ports, width, height, depth):
     out.write("  END\nEND tdma_copy\n\nEND LIBRARY\n")
 
 
-def write_lib(out, ports, width, height):
-    out.write("library (tdma_copy_outline) {\n")
+def write_lib(out, ports, width, height, corner, insertion):
+    out.write("library (tdma_copy_outline_%s) {\n" % corner)
     out.write("  delay_model : table_lookup ;\n  time_unit : \"1ps\" ;\n  capacitive_load_unit (1, ff) ;\n")
     out.write("  voltage_unit : \"1V\" ;\n  current_unit : \"1mA\" ;\n  leakage_power_unit : \"1pW\" ;\n")
     out.write("  pulling_resistance_unit : \"1kohm\" ;\n  nom_process : 1 ;\n  nom_temperature : 100 ;\n")
@@ -152,13 +154,13 @@ def write_lib(out, ports, width, height):
                     "      timing () { related_pin : \"clk\" ; timing_type : hold_rising ;\n"
                     "        rise_constraint (scalar) { values (\"%.1f\") ; }\n"
                     "        fall_constraint (scalar) { values (\"%.1f\") ; } }\n"
-                    % (SETUP_PS, SETUP_PS, HOLD_PS, HOLD_PS))
+                    % (SETUP_PS - insertion, SETUP_PS - insertion, HOLD_PS + insertion, HOLD_PS + insertion))
         return ("      timing () { related_pin : \"clk\" ; timing_type : rising_edge ;\n"
                 "        cell_rise (scalar) { values (\"%.1f\") ; }\n"
                 "        cell_fall (scalar) { values (\"%.1f\") ; }\n"
                 "        rise_transition (scalar) { values (\"%.1f\") ; }\n"
                 "        fall_transition (scalar) { values (\"%.1f\") ; } }\n"
-                % (CLOCK_TO_OUT_PS, CLOCK_TO_OUT_PS, OUT_SLEW_PS, OUT_SLEW_PS))
+                % (CLOCK_TO_OUT_PS + insertion, CLOCK_TO_OUT_PS + insertion, OUT_SLEW_PS, OUT_SLEW_PS))
 
     for name, direction, size in ports:
         body = "      direction : %s ;\n" % direction
@@ -183,8 +185,11 @@ def main():
     parser.add_argument("--height", type=float, required=True)
     parser.add_argument("--spine-pin-depth", type=float, default=3.0,
                         help="how far the spine-side M6 pin strips reach inward (um)")
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--lib", required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--lib")
+    parser.add_argument("--corner", default="slow")
+    parser.add_argument("--insertion", type=float, default=0.0,
+                        help="mean register latency behind the clk pin at this corner (ps)")
     args = parser.parse_args()
 
     params = read_params(open(args.package).read())
@@ -192,10 +197,12 @@ def main():
     params.update(read_params(text))
     ports = read_ports(text, "tdma_copy", params)
 
-    with open(args.lef, "w") as out:
-        write_lef(out, ports, args.width, args.height, args.spine_pin_depth)
-    with open(args.lib, "w") as out:
-        write_lib(out, ports, args.width, args.height)
+    if args.lef:
+        with open(args.lef, "w") as out:
+            write_lef(out, ports, args.width, args.height, args.spine_pin_depth)
+    if args.lib:
+        with open(args.lib, "w") as out:
+            write_lib(out, ports, args.width, args.height, args.corner, args.insertion)
     print("tdma_copy outline: %.3f x %.3f um, %d ports" % (args.width, args.height, len(ports)))
 
 

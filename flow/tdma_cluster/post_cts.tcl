@@ -1,0 +1,161 @@
+# Clock trunk to the partitions, spine tree delay, and repair after the tree
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+
+# Partition clock pins by height
+# Every copy has its clk pin at the same point of its spine-side edge, so
+# the two partitions of a row share one height.
+set rows [dict create]
+foreach name $::partition_clocks {
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  dict lappend rows $y $inst
+}
+if {[dict size $rows] != 2} {
+  utl::error FLW 141 "clock trunk: partition clock pins at [dict size $rows] heights, not 2"
+}
+set lower [tcl::mathfunc::min {*}[dict keys $rows]]
+set upper [tcl::mathfunc::max {*}[dict keys $rows]]
+set branch_y [expr {($lower + $upper) / 2}]
+
+proc trunk_buffer {name master_name x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_cells $name
+  return $net
+}
+
+# Trunk
+# An H up the spine channel: root at the port, one repeater, the branch
+# point midway between the two rows of pins, and a tap in the channel level
+# with each row, which feeds the pins left and right of it. Both taps are
+# the same distance from the branch point.
+set ::trunk_cells {}
+set port_net [[$block findBTerm clk] getNet]
+set bottom [expr {[[$block getCoreArea] yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set net [trunk_buffer clk_trunk_root BUFx16f_ASAP7_75t_L $centre $bottom $port_net]
+set net [trunk_buffer clk_trunk_repeater BUFx16f_ASAP7_75t_L $centre [expr {($bottom + $branch_y) / 2}] $net]
+set branch [trunk_buffer clk_trunk_branch BUFx16f_ASAP7_75t_L $centre $branch_y $net]
+foreach {row y} [list lower $lower upper $upper] {
+  set tap [trunk_buffer clk_trunk_tap_$row BUFx12_ASAP7_75t_L $centre $y $branch]
+  foreach inst [dict get $rows $y] {
+    [$inst findITerm clk] connect $tap
+  }
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latencies at the slow corner
+# A partition's registers stand its own insertion behind its clk pin, so
+# the spine's registers must arrive that much after the partition pins.
+set scene [lindex $::env(CORNERS) 0]
+proc rise_latency {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  utl::error FLW 142 "clock trunk: no clk arrival at [get_full_name $pin]"
+}
+
+set ::spine_sample {}
+set index 0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  if {[incr index] % 8 == 0} {
+    lappend ::spine_sample $pin
+  }
+}
+proc mismatch {scene} {
+  set pins 0.0
+  foreach name $::partition_clocks {
+    set pins [expr {$pins + [rise_latency [get_pins $name/clk] $scene]}]
+  }
+  set pins [expr {$pins / [llength $::partition_clocks]}]
+  set spine 0.0
+  foreach pin $::spine_sample {
+    set spine [expr {$spine + [rise_latency $pin $scene]}]
+  }
+  set spine [expr {$spine / [llength $::spine_sample]}]
+  utl::info FLW 143 [format "clock trunk: partition pins %.1f ps, partition registers %.1f ps, spine registers %.1f ps" \
+    $pins [expr {$pins + $::env(PARTITION_INSERTION_PS)}] $spine]
+  return [expr {$pins + $::env(PARTITION_INSERTION_PS) - $spine}]
+}
+
+# Delay ahead of the early side
+# Buffers go one at a time between the clk port and the root of whichever
+# side is early, spine tree or trunk. A buffer that leaves the two further
+# apart than before is taken out again.
+set gap [mismatch $scene]
+set side [expr {$gap > 0 ? "spine" : "trunk"}]
+set loads {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set is_trunk [expr {[[$iterm getInst] getName] eq "clk_trunk_root"}]
+  if {$is_trunk == ($side eq "trunk")} {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set location [list [expr {double($centre) / $units}] [expr {double($bottom) / $units}]]
+set count 0
+while {$count < 20 && ($side eq "spine") == ($gap > 0)} {
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location $location \
+    -buffer_name clk_${side}_delay -net_name clk_${side}_delay]
+  set name [expr {[catch {$buffer getName} name] ? [get_full_name $buffer] : $name}]
+  estimate_parasitics -placement
+  set before $gap
+  set gap [mismatch $scene]
+  if {abs($gap) > abs($before)} {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    set gap [mismatch $scene]
+    break
+  }
+  lappend ::trunk_cells $name
+  set loads [get_pins $name/A]
+  incr count
+}
+utl::info FLW 144 [format "clock trunk: %d delay buffers ahead of the %s, %.1f ps left between them" $count $side $gap]
+
+# Trunk and delay buffers stay as built
+foreach name $::trunk_cells {
+  set inst [$block findInst $name]
+  set_dont_touch [get_cells $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+detailed_placement
+
+# Repair after the clock tree
+# Port delays count from the mean clock arrival once the tree exists, so the
+# constraints are read again before setup and hold repair.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
