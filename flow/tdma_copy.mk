@@ -154,8 +154,11 @@ tdma_copy-equiv: tdma_copy-gp
 	$(call equiv_run,$(COPY_TOP),$(COPY_EQUIV),$(COPY_RTL),$(COPY_BUILD)/netlist_gp.v,$(COPY_SYNTH)/stages,scan_out)
 	tail -3 $(COPY_EQUIV)/equiv.log
 
-# Picture of the placed partition
-.PHONY: tdma_copy-picture
-tdma_copy-picture: $(COPY_BUILD)/placed.def
-	$(call view_run,flow/common/picture.tcl,$(COPY_BUILD)/picture.log,LEFS="$(COPY_LEFS)" \
-	  DEF=$(abspath $<) IMAGE=$(abspath $(COPY_BUILD)/placed.png))
+# Pictures of the placed and the routed partition
+.PHONY: tdma_copy-picture tdma_copy-route-picture
+tdma_copy-picture: $(COPY_BUILD)/placed.png
+tdma_copy-route-picture: $(COPY_BUILD)/final.png
+
+$(COPY_BUILD)/%.png: $(COPY_BUILD)/%.def
+	$(call view_run,flow/common/picture.tcl,$(COPY_BUILD)/$*_picture.log,LEFS="$(COPY_LEFS)" \
+	  DEF=$(abspath $<) IMAGE=$(abspath $@))

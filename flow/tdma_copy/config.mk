@@ -45,6 +45,7 @@ export STRAP_M6_OFFSET  = 2.7
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+export PORT_BUFFER           = BUFx2_ASAP7_75t_L
 
 # Clock tree
 # A tree of BUFx12 and larger has four levels and stays under 200 ps of
