@@ -12,8 +12,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # Flat timing reads the partitions as their netlists, whose SRAMs have only
-# a typical view. Otherwise the partitions are their timing views, which are
-# estimates until written from the routed partition. Either gets 10% each way.
+# a typical view. Otherwise the partitions are their timing views, whose arcs
+# hold those SRAMs' typical delays. Either gets 10% each way.
 if {[info exists ::env(FLAT_TIMING)]} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]

@@ -11,10 +11,12 @@ TOP_RTL     := rtl/tdma_pkg.sv rtl/tdma_sync.sv rtl/tdma_clock_gate.sv \
                $(sort $(wildcard rtl/tdma_spine_*.sv)) rtl/tdma_copy.sv rtl/tdma_cluster.sv
 
 # Partition views
-# An outline of the partition's die stands in for it until its abstract is
-# built; give PARTITION_LEF and PARTITION_LIB to use the abstract instead.
+# The partition's abstract and GDS from its own flow. PARTITION_VIEWS=outline
+# puts an outline of the partition's die in its place, with its pin plan and
+# estimated timing, so that the top can be laid out before the partition is.
 PARTITION_WIDTH  := 104.112
 PARTITION_HEIGHT := 150.12
+PARTITION_VIEWS  ?= abstract
 
 # The spine-side M6 pin strips must reach 36 um into the partition, so that
 # the spine buses on M7 over it can drop onto them anywhere in that band.
@@ -22,18 +24,31 @@ SPINE_PIN_DEPTH  := 36.0
 OUTLINE_DIR      := $(TOP_BUILD)/outline
 OUTLINE          := python3 flow/tdma_cluster/partition_outline.py --package rtl/tdma_pkg.sv --rtl rtl/tdma_copy.sv \
                       --width $(PARTITION_WIDTH) --height $(PARTITION_HEIGHT) --spine-pin-depth $(SPINE_PIN_DEPTH)
-PARTITION_LEF    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef
-PARTITION_LIB    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_slow.lib
-PARTITION_LIB_SLOW    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_slow.lib
-PARTITION_LIB_TYPICAL ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_typical.lib
-PARTITION_LIB_FAST    ?= $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_fast.lib
-export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PARTITION_LIB_FAST
+ifeq ($(PARTITION_VIEWS),outline)
+PARTITION_LEF         := $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef
+PARTITION_LIB_SLOW    := $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_slow.lib
+PARTITION_LIB_TYPICAL := $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_typical.lib
+PARTITION_LIB_FAST    := $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_fast.lib
+PARTITION_GDS         :=
+else
+PARTITION_LEF         := $(CURDIR)/build/tdma_copy/abstract/tdma_copy.lef
+PARTITION_LIB_SLOW    := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_slow.lib
+PARTITION_LIB_TYPICAL := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_typical.lib
+PARTITION_LIB_FAST    := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_fast.lib
+PARTITION_GDS         := $(CURDIR)/build/tdma_copy/final.gds
+endif
+PARTITION_LIB := $(PARTITION_LIB_SLOW)
+
+# A change of views must lay the top out again
+VIEWS_STAMP := $(TOP_BUILD)/partition_views
+$(shell mkdir -p $(TOP_BUILD) && (echo $(PARTITION_VIEWS) | cmp -s - $(VIEWS_STAMP) || echo $(PARTITION_VIEWS) > $(VIEWS_STAMP)))
+export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PARTITION_LIB_FAST PARTITION_GDS
 
 # Partition insertion by corner: mean register latency less the tree root's
-# arrival, from the partition's clock report after its tree
-PARTITION_INSERTION_SLOW    ?= 185.3
-PARTITION_INSERTION_TYPICAL ?= 137.2
-PARTITION_INSERTION_FAST    ?= 110.7
+# arrival, from the routed partition's clock report
+PARTITION_INSERTION_SLOW    ?= 185.2
+PARTITION_INSERTION_TYPICAL ?= 138.2
+PARTITION_INSERTION_FAST    ?= 111.9
 export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
 
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
@@ -60,7 +75,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 
 TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl taps.tcl pdn.tcl scan_stitch.tcl place_repair.tcl) \
                   flow/common/scan_swap.tcl
-$(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_FLOW_FILES)
+$(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(VIEWS_STAMP) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_FLOW_FILES)
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -93,9 +108,24 @@ $(TOP_FINAL): $(TOP_GRT)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.gds $@
 
+# From a clean checkout to the routed top and its GDS, for make signoff
+# The partition is built first, through its own abstract and GDS, unless the
+# top is laid out on the outline.
+.PHONY: tdma_cluster-gds
+tdma_cluster-gds:
+ifneq ($(PARTITION_VIEWS),outline)
+	$(MAKE) --no-print-directory tdma_copy-gds
+endif
+	$(MAKE) --no-print-directory tdma_cluster-final tdma_cluster-clock-final
+
+.PHONY: tdma_cluster-clock-final
+tdma_cluster-clock-final: $(TOP_FINAL) scripts/clock_report_top.tcl $(PARTITION_LIB_TYPICAL)
+	$(call tdma_cluster_clock,$(TOP_RESULTS)/6_final.odb,extracted,$(TOP_BUILD)/final_clock)
+
 # Clock arrival at the partition pins and the spine's registers
 # tdma_cluster_clock DATABASE, PARASITICS (placement or extracted), NAME
-TOP_LIBS_CORNER = $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+TOP_LIBS_CORNER = $(filter-out %_250407.lib.gz,$(foreach vt,$(SYNTH_VTS), \
+  $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))))
 define tdma_cluster_clock
 	$(call layout_run,scripts/clock_report_top.tcl,$(3).log,DATABASE=$(1) SDC=$(abspath $(TOP_SDC)) PARASITICS=$(2) \
 	  REPORT=$(abspath $(3).rpt) LIBS_SLOW="$(call TOP_LIBS_CORNER,SS) $(PARTITION_LIB_SLOW)" \
@@ -113,7 +143,7 @@ tdma_cluster-clock: $(TOP_CTS) scripts/clock_report_top.tcl $(PARTITION_LIB_TYPI
 # Flat timing across both levels, in each mode, at the slow and fast corners
 # The partition's final netlist and parasitics are its own run's.
 PARTITION_NETLIST ?= build/tdma_copy/final.v
-PARTITION_SPEF    ?= $(COPY_RESULTS)/6_final.spef
+PARTITION_SPEF    ?= build/tdma_copy/layout/results/asap7/tdma_copy/base/6_final.spef
 TOP_SPEF          := $(TOP_RESULTS)/6_final.spef
 FLAT_DIR          := $(TOP_BUILD)/flat
 FLAT_LIBS = $(call TOP_LIBS_CORNER,$(1)) $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib

@@ -4,20 +4,23 @@ design = "design.json"
 related_clocks = []
 
 [vars]
-partition_lef = "build/tdma_cluster/outline/tdma_copy.lef"
-partition_lib = "build/tdma_cluster/outline/tdma_copy.lib"
+partition_lef = "build/tdma_copy/abstract/tdma_copy.lef"
+partition_lib_slow = "build/tdma_copy/abstract/tdma_copy_slow.lib"
+partition_lib_typical = "build/tdma_copy/abstract/tdma_copy_typical.lib"
+partition_lib_fast = "build/tdma_copy/abstract/tdma_copy_fast.lib"
 partition_gds = "build/tdma_copy/final.gds"
 
 [files]
 synth = "build/tdma_cluster/synth/synth.v"
-def = "build/tdma_cluster/tdma_cluster_placed.def"
+def = "build/tdma_cluster/final.def"
+gds = "build/tdma_cluster/final.gds"
 
 # Copy partition, hardened once and placed four times
 [[macro]]
 name = "tdma_copy"
 lef = "$partition_lef"
 gds = "$partition_gds"
-lib = { slow = "$partition_lib", typical = "$partition_lib", fast = "$partition_lib" }
+lib = { slow = "$partition_lib_slow", typical = "$partition_lib_typical", fast = "$partition_lib_fast" }
 model = ["rtl/tdma_pkg.sv", "rtl/tdma_sram_64x256.sv", "rtl/tdma_rf_128x64.sv", "rtl/tdma_clock_gate.sv", "rtl/tdma_copy*.sv"]
 
 # SRAMs inside each partition

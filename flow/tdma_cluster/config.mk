@@ -11,11 +11,11 @@ export PLATFORM = asap7
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 
-# Partition views: its abstract once hardened, else the planned outline
-export PARTITION_LEF ?= $(TOP_ROOT)/build/tdma_cluster/outline/tdma_copy.lef
-export PARTITION_LIB ?= $(TOP_ROOT)/build/tdma_cluster/outline/tdma_copy_slow.lib
+# Partition views: its abstract, given by flow/tdma_cluster.mk
+export PARTITION_LEF ?= $(TOP_ROOT)/build/tdma_copy/abstract/tdma_copy.lef
+export PARTITION_LIB ?= $(TOP_ROOT)/build/tdma_copy/abstract/tdma_copy_slow.lib
 export PARTITION_LIB_SLOW ?= $(PARTITION_LIB)
-export PARTITION_LIB_FAST ?= $(TOP_ROOT)/build/tdma_cluster/outline/tdma_copy_fast.lib
+export PARTITION_LIB_FAST ?= $(TOP_ROOT)/build/tdma_copy/abstract/tdma_copy_fast.lib
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_LIB)
 export CORNERS = slow fast
@@ -51,7 +51,7 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/fastroute.tcl
 
 # GDS: the partition's own, merged in; its outline has none
-export PARTITION_GDS ?=
+export PARTITION_GDS ?= $(TOP_ROOT)/build/tdma_copy/final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 ifeq ($(PARTITION_GDS),)
 export GDS_ALLOW_EMPTY = fake.*|tdma_copy
@@ -77,6 +77,6 @@ export PRE_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 20
-export PARTITION_INSERTION_PS ?= 185.3
+export PARTITION_INSERTION_PS ?= 185.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 4

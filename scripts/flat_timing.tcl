@@ -1,0 +1,85 @@
+# Flat timing of tdma_cluster with its partitions' netlists and parasitics, one mode, slow and fast corners
+set corners {slow fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier tdma_cluster
+
+# Parasitics
+# One extraction serves both corners. Each copy of the partition gets the
+# partition's own file, under its instance.
+set partitions [lsort [lmap cell [get_cells u_part*] { get_full_name $cell }]]
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(PARTITION_SPEF)
+}
+
+set ::env(FLAT_TIMING) 1
+set ::clock_tree_built 1
+source $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Partition port groups and their initial budgets (ps) from the partition's
+# port table; a group is timed through its pins on each copy.
+set groups {
+  spine_ret       in  335 {spine_ret_*}
+  spine_trk       in  740 {spine_trk_*}
+  spine_sec       out 750 {spine_sec_valid spine_sec_addr* spine_sec_tag* spine_sec_mcast spine_sec_dest* spine_sec_last spine_sec_entry*}
+  spine_sec_ready in  665 {spine_sec_ready}
+  spine_free      out 745 {spine_free_*}
+  spine_err       out 735 {spine_err*}
+  rst_n           in  760 {rst_n}
+  cmd             in  460 {cmd_valid cmd_data*}
+  cmd_ready       out 460 {cmd_ready}
+  spad_grant      in  648 {spad_grant*}
+  spad_wr         out 648 {spad_wr_*}
+  bar             out 415 {bar_*}
+  test            in  -   {test_mode scan_en scan_in*}
+  scan_out        out -   {scan_out*}
+}
+
+proc worst {pins side corner} {
+  set paths [find_timing_paths -through $pins -path_delay $side -scene $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { return "" }
+  return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+
+set out [open $::env(TABLE) w]
+puts $out [join {mode group dir budget_ps instance setup_slow_ps setup_fast_ps hold_slow_ps hold_fast_ps} "\t"]
+foreach {group direction budget patterns} $groups {
+  foreach partition $partitions {
+    set pins {}
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet $partition/$pattern]
+    }
+    if {![llength $pins]} {
+      error "flat timing: no pin of $partition matches $patterns"
+    }
+    set row [list $::env(MODE) $group $direction $budget $partition]
+    foreach side {max min} {
+      foreach corner $corners {
+        set slack [worst $pins $side $corner]
+        lappend row [expr {$slack eq "" ? "untimed" : $slack}]
+      }
+    }
+    puts $out [join $row "\t"]
+  }
+}
+
+# Whole design
+foreach side {max min} {
+  foreach corner $corners {
+    puts $out [format "# worst %s %s %.1f" $side $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
+  }
+}
+close $out
+
+report_checks -path_delay max -scene slow -group_path_count 5 -format end
+report_checks -path_delay min -scene fast -group_path_count 5 -format end
+report_checks -path_delay max -scene slow -digits 1
+report_checks -path_delay min -scene fast -digits 1
