@@ -74,9 +74,18 @@ module tdma_ahb_master (
     return results.exists(id) && results[id].done;
   endfunction
 
+  // A transfer that never ends is reported and then counted as an ERROR response
   task automatic wait_done(int id);
-    while (!finished(id))
+    int waited;
+    waited = 0;
+    while (!finished(id) && waited < 4000) begin
       @(posedge hclk);
+      waited++;
+    end
+    if (!finished(id)) begin
+      fail($sformatf("transfer %0d never ended", id));
+      results[id] = '{id: id, done: 1, error: 1, rdata: 0};
+    end
   endtask
 
   task automatic write(bit [31:0] addr, bit [31:0] data, output bit error, input bit [2:0] size = 3'd2);

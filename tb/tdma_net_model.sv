@@ -53,6 +53,9 @@ module tdma_net_model
   longint unsigned sectors_total;
   longint unsigned requests;
   longint unsigned sectors_requested;
+  longint unsigned multicast_sectors;
+  int              multicast_busy;
+  int              multicast_peak;
   longint unsigned busy_cycles;
   longint unsigned busy_sent;
   longint          last_valid_cycle;
@@ -161,6 +164,12 @@ module tdma_net_model
             fail($sformatf("tag %0d of partition %0d requested again before its return", tag, k));
           tag_busy[k][tag] = 1;
         end
+      if (tag >= 64) begin
+        multicast_sectors++;
+        multicast_busy++;
+        if (multicast_busy > multicast_peak)
+          multicast_peak = multicast_busy;
+      end
       r.sector = line * 4 + s;
       if (!needed_sectors.exists(r.sector))
         fail($sformatf("request for sector %h that no command reads", r.sector));
@@ -200,6 +209,9 @@ module tdma_net_model
     errors = 0;
     requests = 0;
     sectors_requested = 0;
+    multicast_sectors = 0;
+    multicast_busy = 0;
+    multicast_peak = 0;
     last_valid_cycle = 0;
     sectors_sent = 0;
     sectors_total = 0;
@@ -221,6 +233,7 @@ module tdma_net_model
       req_credits = REQ_CREDITS;
       foreach (tag_busy[k, t])
         tag_busy[k][t] = 0;
+      multicast_busy = 0;
       toggle = 0;
       sectors_sent = 0;
       req_credit <= 0;
@@ -267,6 +280,8 @@ module tdma_net_model
           for (int k = 0; k < NUM_CORES; k++)
             if (r.dest[k])
               tag_busy[k][r.tag] = 0;
+          if (r.tag >= 64)
+            multicast_busy--;
           if (ch == 0) begin
             ret0_valid <= 1;
             ret0_data  <= frame(r);

@@ -11,7 +11,7 @@ module tdma_tb;
   localparam bit [31:0] REG_STATUS     = 32'h004;
   localparam bit [31:0] REG_SECTORS    = 32'h008;
   localparam bit [31:0] REG_SCRATCH    = 32'h00C;
-  localparam longint    WATCHDOG_CYCLES = 200000;
+  localparam longint    WATCHDOG_CYCLES = 60000;
 
   // Clocks
   realtime clk_half = 0.4715;
@@ -238,7 +238,7 @@ module tdma_tb;
     cycle++;
     scan_in <= 20'($urandom);
 
-    if (scan_out !== '0)
+    if (test_mode === 1'b0 && scan_out !== '0)
       fail($sformatf("scan_out %h with test_mode low", scan_out));
 
     if (!rst_n) begin
@@ -591,7 +591,7 @@ module tdma_tb;
   function automatic bit [47:0] new_base();
     bit [47:0] base;
     base = tensor_next;
-    tensor_next += 48'h10_0000;
+    tensor_next += 48'h1_0000_0000;
     return base;
   endfunction
 
@@ -608,6 +608,13 @@ module tdma_tb;
     d.stride[1] = 48'((((dim0 << esize) + 15) / 16) * 16);
     d.swizzle = 2'(swizzle);
     return d;
+  endfunction
+
+  // Strides in 16-byte units: short ones, or anywhere up to 16 MB
+  function automatic bit [47:0] random_stride(int min_units);
+    if (urange(0, 1) == 0)
+      return 48'(urange(min_units, min_units + 128) * 16);
+    return 48'(urange(min_units, 1 << 20) * 16);
   endfunction
 
   function automatic int urange(int low, int high);
@@ -653,16 +660,16 @@ module tdma_tb;
       d.dim[1] = urange(2, 12);
       d.dim[2] = urange(2, 8);
       d.dim[3] = (rank == 4) ? urange(1, 3) : $urandom;
-      d.stride[1] = 48'(urange(((row + 15) / 16), 20) * 16);
-      d.stride[2] = 48'(urange(1, 40) * 16);
-      d.stride[3] = (rank == 4) ? 48'(urange(1, 200) * 16) : d.stride[3];
+      d.stride[1] = random_stride(row / 16);
+      d.stride[2] = random_stride(1);
+      d.stride[3] = (rank == 4) ? random_stride(1) : d.stride[3];
       d.box[1] = 9'(urange(1, rows < 256 ? rows : 256));
       d.box[2] = 9'(urange(1, 256));
       d.box[3] = (rank == 4) ? 9'(urange(1, 256)) : d.box[3];
-      d.lower_w = 8'(urange(-2, 1));
-      d.lower_h = 8'(urange(-2, 1));
-      d.upper_w = 8'(urange(-1, 2));
-      d.upper_h = 8'(urange(-1, 2));
+      d.lower_w = 8'(urange(-9, 3));
+      d.lower_h = 8'(urange(-9, 3));
+      d.upper_w = 8'(urange(-3, 9));
+      d.upper_h = 8'(urange(-3, 9));
       if (int'(d.dim[1]) + $signed(d.upper_w) <= $signed(d.lower_w) + 1)
         d.upper_w = 8'(int'($signed(d.lower_w)) + 2 - int'(d.dim[1]));
       if (int'(d.dim[2]) + $signed(d.upper_h) <= $signed(d.lower_h) + 1)
@@ -678,7 +685,7 @@ module tdma_tb;
         d.box[i] = 9'(urange(1, limit));
         rows = rows / int'(d.box[i]);
         d.dim[i] = (urange(0, 3) == 0) ? urange(1, int'(d.box[i]) + 4) : urange(int'(d.box[i]), int'(d.box[i]) + 6);
-        d.stride[i] = 48'(urange(1, 64) * 16);
+        d.stride[i] = random_stride(1);
       end
       if (kind >= 6) begin
         d.layout = 1;
@@ -686,7 +693,7 @@ module tdma_tb;
         d.base = d.base & ~48'hFFF;
         d.stride[1] = 48'(urange(1, 4) * 4096);
         for (int i = 2; i < rank; i++)
-          d.stride[i] = 48'(urange(1, 16) * 4096);
+          d.stride[i] = random_stride(1) << 8;
       end
     end
     return d;
@@ -855,12 +862,18 @@ module tdma_tb;
       // Last round: multicasts only, core 3 slow, so the pool's tags are freed out of order
       if (round == 3) begin
         grant_mode[3] = 1;
-        grant_percent[3] = 20;
+        grant_percent[3] = 0;
+        fork
+          begin
+            clocks(700);
+            grant_percent[3] = 8;
+          end
+        join_none
         u_net.latency_min = 4;
         u_net.latency_max = 24;
       end
       copies = 0;
-      while (copies < ((round == 3) ? 48 : 64)) begin
+      while (copies < ((round == 3) ? 32 : 64)) begin
         int core;
         int slot;
         bit [3:0] dest;
@@ -869,7 +882,7 @@ module tdma_tb;
         // Load or reload a slot now and then
         if (loaded[core] < 3 || urange(0, 5) == 0) begin
           slot = urange(0, 15);
-          slots[core][slot] = random_desc(urange(0, 3) == 0 ? 4096 : 1024);
+          slots[core][slot] = random_desc((round < 3 && urange(0, 3) == 0) ? 4096 : 1024);
           load(core, slot, slots[core][slot]);
           if (loaded[core] < 16)
             loaded[core]++;
@@ -1031,7 +1044,7 @@ module tdma_tb;
 
     // Random windows on every core
     for (int k = 0; k < NUM_CORES; k++)
-      for (int i = 0; i < 10; i++) begin
+      for (int i = 0; i < 24; i++) begin
         d = random_desc(2048, 1);
         load(k, 10 + i % 6, d);
         c = random_cmd(k, d, 10 + i % 6, (i % 4 == 3) ? 4'($urandom_range(1, 15)) : 4'd0);
@@ -1649,6 +1662,22 @@ module tdma_tb;
       ahb_expect(REG_ID, ID_VALUE);
     end
     finish_phase("copies across hclk resets");
+
+    // test_mode high with scan_en low: only the reset synchronizers are bypassed
+    test_mode = 1;
+    clk_reset(8);
+    wait_up();
+    reset_space();
+    for (int k = 0; k < NUM_CORES; k++) begin
+      grant_mode[k] = 0;
+      d[k] = tile_desc(1, 64, 64, 32, 16, k);
+      load(k, 3, d[k]);
+      issue(k, copy_cmd(3, 5, (k == 2) ? 4'hB : 0, take_chunk((k == 2) ? 4'hF : 4'(1 << k), 1024, 1), 0, k));
+    end
+    ahb_write(REG_SCRATCH, 32'h600D_7E57);
+    ahb_expect(REG_SCRATCH, 32'h600D_7E57);
+    finish_phase("test_mode high");
+    test_mode = 0;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1715,7 +1744,8 @@ module tdma_tb;
       total += core_errors[k];
     $display("test %s: %0d cycles, %0d sectors returned, %0d copies run, %0d refused, %0d fills failed",
              test_name, cycle, u_net.sectors_total, model.copies_run, model.copies_refused, model.fills_failed);
-    $display("test %s: %0d bytes read, %0d bytes zero-filled", test_name, model.bytes_read, model.bytes_filled);
+    $display("test %s: %0d bytes read, %0d bytes zero-filled, %0d multicast sectors, at most %0d in the network",
+             test_name, model.bytes_read, model.bytes_filled, u_net.multicast_sectors, u_net.multicast_peak);
     if (total == 0)
       $display("BENCH PASS");
     else
