@@ -18,14 +18,21 @@ help:
 	@echo "make model      the protocol models (outside CI)"
 
 # Function and constraints of both levels, and the partition through global placement
-.PHONY: check check-function check-layout
-check: check-function check-layout
+.PHONY: check check-function check-layout check-floorplan
+check: check-function check-layout check-floorplan
 
 check-function:
-	$(SIGNOFF) run signoff/tdma_cluster.toml --only lock,design,bench --out $(CI_OUT)/tdma_cluster
-	$(SIGNOFF) run signoff/tdma_copy.toml --only lock,design,bench --out $(CI_OUT)/tdma_copy
+	$(SIGNOFF) run signoff/tdma_cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/tdma_cluster
+	$(SIGNOFF) run signoff/tdma_copy.toml --only lock,design,bench -j 4 --out $(CI_OUT)/tdma_copy
 	$(MAKE) --no-print-directory xprop-rtl
 
+# The top is synthesized on the partition's outline views, since CI builds no abstract
 check-layout: tdma_copy-ci
-	$(SIGNOFF) run signoff/tdma_copy.toml --early $(COPY_BUILD)/placed_gp.def --out $(CI_OUT)/tdma_copy.early
-	$(SIGNOFF) run signoff/tdma_cluster.toml --early $(TOP_NETLIST) --out $(CI_OUT)/tdma_cluster.early
+	$(MAKE) --no-print-directory PARTITION_VIEWS=outline tdma_cluster-synth
+	$(SIGNOFF) run signoff/tdma_cluster.toml --early $(TOP_NETLIST) -j 4 --out $(CI_OUT)/tdma_cluster.early
+
+# The placed partition, and the placed top on the partition's outline
+check-floorplan: tdma_copy-gp
+	python3 scripts/check_floorplan.py --def $(COPY_BUILD)/placed_gp.def --config flow/tdma_copy/config.mk \
+	  $(addprefix --lef ,$(COPY_LEFS))
+	$(MAKE) --no-print-directory PARTITION_VIEWS=outline tdma_cluster-check tdma_cluster-check-fails
