@@ -34,6 +34,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
 
+# Bits 31:27 of a command are reserved and ignored (DOTTEREL-TDMA interface,
+# Copy command), so synthesis leaves them unread
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]"]
+reason = "reserved command bits 31:27, which the partition ignores"
+
 # Drivers and loads of every port, clocks included
 [[timing.port]]
 name = "*"
