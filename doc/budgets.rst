@@ -53,12 +53,19 @@ Pins
 ----
 
 Pins are ordered by y alone, so the same order serves the R0 and the MY
-copies. The west edge holds 478 spine-side and test pins and ``clk``, as M6
-strips 3 um long and 0.032 um wide, on every third M6 track (0.192 um) and
-clear of the M6 straps. The top routes its spine buses on M7 over the
-partitions' west halves and reaches a pin only from M7 above it. Each strip
-is crossed by 46 M7 tracks (0.064 um pitch), so 46 consecutive pins can each
-be reached on a track of their own from the same side.
+copies. The 478 spine-side and test pins are M6 strips 36 um long and
+0.032 um wide, on every third M6 track (0.192 um) and clear of the M6 straps.
+The top routes its spine buses on M7 and reaches a pin only from M7 above it.
+Each strip is crossed by 562 M7 tracks (0.064 um pitch), so every spine-side
+wire can drop onto its pin on a track of its own.
+
+The strips run from x = 24.3 um to 60.3 um, east of the two macro columns and
+their row halo. Over the macros M6 is the only horizontal layer that the
+partition has, because the macros block M1 to M4, and the first column's
+wires cross the second column there. With the strips starting at the west
+edge, every free M6 track over the macros lay beside a strip, and the router
+was left with 1,109 violations. Starting at 24.3 um it closes with none.
+``clk`` stays a 3 um strip at the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +77,7 @@ be reached on a track of their own from the same side.
        ``spine_ret_*`` around ``clk``; ``spine_err``, ``rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out`` above them
    * - west, ``clk``
-     - y = 75.024 um, the M6 track nearest the middle of the edge, in every copy
+     - y = 75.024 um, the M6 track nearest the middle of the edge, x = 0 to 3 um, in every copy
    * - east
      - ``bar_*``; then for each bank b = 0 to 7 ``spad_grant[b]`` with its byte enables,
        word address and data; then ``cmd_ready``, ``cmd_valid`` and ``cmd_data``
@@ -251,5 +258,98 @@ port carries 5 fF, as at the top level. The SRAM and register file views are
 typical only, so they carry a 10% derate against the 5% of every other
 cell and net.
 
+The partition's timing views are the exception. They are written without the
+driving cell, because the view would count it into every arc, ``clk``'s
+included, and the top already times its own buffers.
+
 These budgets rest on the floorplan, not on flat timing. They are to be
 revised once from flat timing with extracted parasitics.
+
+Clock tree
+----------
+
+The clock plan allows 200 ps of insertion inside the partition and asks that
+every port register stand within 47 ps (5% of the period) of the mean
+arrival. The tree is built from LVT BUFx12, BUFx16f and BUFx24 with a skew
+limit of 20 ps, and has four levels from the root buffer. The twelve clock
+gates of the RTL are ICGx1 cells. Each drives a branch of up to 340
+registers, which needed a buffer level of its own below the gate, and the
+tree then padded every ungated branch to match. Sized up to ICGx4, a gate
+drives its branch's first level directly, and the whole tree is about 35 ps
+shorter.
+
+The six macros are taken off the clock net before the tree is built, because
+the tree builder would give them a branch of their own that arrives well ahead
+of the registers. Afterwards each macro clock pin gets a BUFx16f of its own at
+the pin, fed from the net that feeds the nearest leaf buffer. The macros then
+stand within 7 ps of the registers' mean arrival. A register file clock pin
+loads 25 fF, so two of them on one leaf buffer gave 125 ps of slew.
+
+Measured on the routed partition (``make tdma_copy-gds``, report
+``build/tdma_copy/final_clock.rpt`` from ``scripts/clock_report.tcl``) with the
+sign-off constraints and extracted parasitics. Latencies count from the clock
+source through the BUFx4 driving cell. The root column is the arrival at the
+tree's root buffer, and insertion counts from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latency, registers
+     - root
+     - insertion, largest
+     - skew
+     - port registers from the mean
+   * - slow
+     - 181 to 201 ps, mean 191 ps
+     - 29 ps
+     - 172 ps
+     - 20 ps
+     - 10.2 ps
+   * - typical
+     - 133 to 148 ps, mean 140 ps
+     - 19 ps
+     - 129 ps
+     - 16 ps
+     - 8.0 ps
+   * - fast
+     - 105 to 119 ps, mean 112 ps
+     - 15 ps
+     - 104 ps
+     - 14 ps
+     - 7.0 ps
+
+The 1,444 port registers are those on paths from the functional inputs or to
+the functional outputs. The largest clock slew at a register at the typical
+corner is 35 ps, against sign-off's 60 ps.
+
+Views for the cluster
+---------------------
+
+``make tdma_copy-abstract`` (part of ``make tdma_copy-gds``) writes the
+partition's views from the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - path
+   * - LEF
+     - ``build/tdma_copy/abstract/tdma_copy.lef``
+   * - Liberty, slow (SS)
+     - ``build/tdma_copy/abstract/tdma_copy_slow.lib``
+   * - Liberty, typical (TT)
+     - ``build/tdma_copy/abstract/tdma_copy_typical.lib``
+   * - Liberty, fast (FF)
+     - ``build/tdma_copy/abstract/tdma_copy_fast.lib``
+   * - parasitics of each view's session
+     - ``build/tdma_copy/abstract/tdma_copy_CORNER.spef``
+
+Each Liberty view is written in a session with only its corner's libraries
+loaded. With several corners in one session, every view would get the slow
+corner's clock-to-output, which hides hold misses at the top. The views are
+written with the test inputs free, so they keep the scan arcs, and without
+the driving cells. Their clock tree paths, for a sharp edge at ``clk``, are
+137 to 168 ps at the slow corner, 105 to 129 ps at the typical and 87 to
+107 ps at the fast one, with the 5% derates. Paths through the macros rest on
+their typical-only views and are estimates.

@@ -161,4 +161,4 @@ tdma_copy-route-picture: $(COPY_BUILD)/final.png
 
 $(COPY_BUILD)/%.png: $(COPY_BUILD)/%.def
 	$(call view_run,flow/common/picture.tcl,$(COPY_BUILD)/$*_picture.log,LEFS="$(COPY_LEFS)" \
-	  DEF=$(abspath $<) IMAGE=$(abspath $@))
+	  DEF=$(abspath $<) IMAGE=$(abspath $@) RESOLUTION=0.45)
