@@ -43,7 +43,7 @@ Main sizes
      - 5.4
      - between the lower and upper partition of a column, limit 12
    * - bottom band
-     - 17.28
+     - 25.92
      - network interface and return router
    * - top band
      - 4.32
@@ -55,21 +55,21 @@ Main sizes
      - 1.08 (x), 0.54 (y)
      - rows are cut back this far from every partition
    * - die
-     - 226.584 x 327.24
-     - 1.44 times as tall as wide
+     - 226.584 x 335.88
+     - 1.48 times as tall as wide
 
 The die follows from these sizes. Its width is two edge strips, two
 partitions and the spine channel, 2 x 3.24 + 2 x 104.112 + 11.88 = 226.584 um.
 Its height is the bottom band, two partitions, the pair channel and the top
-band, 17.28 + 2 x 150.12 + 5.4 + 4.32 = 327.24 um. The partitions' lower left
-corners are at (3.24, 17.28), (119.232, 17.28), (3.24, 172.8) and
-(119.232, 172.8) for partitions 0 to 3.
+band, 25.92 + 2 x 150.12 + 5.4 + 4.32 = 335.88 um. The partitions' lower left
+corners are at (3.24, 25.92), (119.232, 25.92), (3.24, 181.44) and
+(119.232, 181.44) for partitions 0 to 3.
 
 The heights are not free. A partition's M4 and M6 pins lie on its own tracks,
 which match the top's only where its origin is a whole number of both pitches
 (0.048 and 0.064 um), that is a multiple of 0.192 um. Rows are 0.27 um, so a
 band or channel that keeps whole rows on both sides makes each origin a
-multiple of 8.64 um. The bottom band is two of those steps (17.28 um). With a
+multiple of 8.64 um. The bottom band is three of those steps (25.92 um). With a
 150.12 um partition, the pair channel that keeps the upper row on track is
 5.4 um, the next one 14.04 um is over the limit, and the floorplan script
 stops if a change of sizes puts a partition off track.
@@ -82,13 +82,18 @@ partition, plus the bands and channels, so the two targets (block about 1.4,
 partition about 1.5) cannot both be met exactly. With the partition at 1.44
 the block is 1.44. A partition at 1.5 would make the block about 1.5, and one
 that gives a 1.4 block would be about 1.35. We hold both within 10% of their
-targets, which the floorplan check enforces.
+targets, which the floorplan check enforces. With the 25.92 um bottom band
+the block is 1.48, inside the 1.54 that the check allows.
 
 The first placement had a bottom band of 8.64 um (block 1.39 with the plan's
 97.2 x 135 um partition). The return buffers did not fit under the network
 ports, spread up the spine channel, and the network inputs missed their
 budget by 145 ps. Doubling the band and keeping the network ports within 60 um
-of the centre cured that, for 8.64 um of height.
+of the centre cured that, for 8.64 um of height. Once the scan chains, the
+clock tree and its hold buffers were in, global routing overflowed along the
+top of the bottom band by 7,619 tracks (3.5% of the die above capacity). A
+third step of 8.64 um took that to 315 tracks over the router's reserve, none
+of them short of real tracks ("Cluster, route").
 
 Spine area
 ----------
@@ -106,13 +111,13 @@ The rows of the bands, channels and strips hold 9,064 um², so the spine fills
      - rows (um)
      - holds
    * - bottom band
-     - 225.5 x 16.2
+     - 225.5 x 24.84
      - return buffers and router, request arbiter, multicast pool, network port buffers
    * - spine channel
      - 9.72 x 305.64
      - line grouping, router output registers, reset flops, clock trunk
    * - pair channels
-     - 104.1 x 4.32, twice
+     - 104.1 x 4.32, twice, of which 36 um beside the spine channel take cells
      - overflow of the spine channel
    * - top band
      - 225.5 x 3.24
@@ -125,6 +130,13 @@ No spine cell lands on a partition. Rows are cut at the halo around each
 partition, and a placement blockage covers each partition and its halo,
 because the global placer otherwise left cells over the partitions before
 legalization.
+
+The pair channels are open to cells only over the 36 um next to the spine
+channel, where the partitions' spine-side pins are. A soft blockage covers
+the rest, because the upper pair's return registers spread along the whole
+channel and global routing overflowed along it (167% of capacity at
+(65, 165) um). The blockage is soft so that the rows keep their taps and end
+caps.
 
 Pins
 ----
@@ -239,9 +251,15 @@ without the 0.54 um row margin.
 
 On that earlier RTL the 36 um strips left only 193 tracks of overflow and
 0.7% of the die above capacity. The top is therefore planned on strips that
-reach 36 um into the partition, about a third of its width. The partition's
-pin script draws them 3 um deep today, and must draw them 36 um deep, clear of
-its M6 supply straps. M7 over the remaining two thirds is left to the supply
+reach 36 um into the partition from its west edge, about a third of its
+width. Note that the strips must touch the west edge. The partition's
+abstract blocks all of M1 to M6 over its die, so the only way onto a strip is
+down from M7, and a cell in the spine channel reaches it only on M6 across the
+edge. The partition's routed abstract draws its strips from 24.3 to 60.3 um,
+clear of its macro columns, and with it global routing of the top overflowed
+by 197,190 tracks (38.5% of the die, 1,034% at the right column's edge),
+because the 3,469 nets between the spine channel and the partitions had no
+horizontal layer to leave the channel on ("Cluster, route"). M7 over the remaining two thirds is left to the supply
 straps and to the partition's own needs, and M6 inside the band is a third
 taken by the strips.
 
@@ -249,16 +267,35 @@ Clock
 -----
 
 clk enters at the bottom centre (x = 113.29 um) and runs up the spine channel.
-Each partition's clock pin is at the middle of its west edge, at y = 92.34 um
-for the lower pair and y = 247.86 um for the upper pair. The trunk is planned
-as an H: from the entry up the channel to the middle of the pair channel
-(y = 170.1 um), then one branch of 77.8 um down and one of 77.8 um up, each
-ending in two taps of 5.94 um to the left and right pins. Every partition clock
-pin is then about 254 um of wire from the entry, and the spine's registers hang on
-the same trunk. The planned insertion to a partition pin is at most 150 ps,
-and the tree is balanced with each pin taken as a sink with the partition's
-own insertion. hclk enters at the top, 7 um left of the centre, and clocks only
-the top band. This stage places no tree, so these are plans.
+Each partition's clock pin is on its west edge at y = 75.088 um of the
+partition, that is at y = 101.008 um for the lower pair and y = 256.528 um
+for the upper pair. The trunk is an H of five buffers, built by
+``flow/tdma_cluster/post_cts.tcl`` once the tree builder has made the spine's
+own tree: a BUFx16f root beside the port, a BUFx16f repeater half way up the
+channel, a BUFx16f branch point midway between the two rows of pins
+(y = 178.8 um), and a BUFx12 tap in the channel level with each row, which
+drives the pins 5.94 um to its left and right. Both taps are 77.8 um from the
+branch point, so the four pins are reached within a picosecond of each
+other.
+
+A partition's registers stand its own insertion behind its clk pin (the mean
+register latency less the root's arrival in its clock report: 185.2, 138.2
+and 111.9 ps at the slow, typical and fast corners). The spine's registers
+must arrive that much after the partition pins, so that both levels share
+one mean arrival. The tree builder does not see the partition pins. After
+the tree, the script compares the pins' arrival plus the partition's
+insertion with the mean of the spine's registers, and puts delay buffers
+ahead of whichever side is early until one more would leave the two further
+apart.
+
+The plan gives at most 150 ps from the clk port to a partition pin. In the
+routed layout of "Cluster, route" the pins are at 103.7 ps at the slow
+corner, within a picosecond of each other, and the spine's registers at
+246.9 ps on average. The balance was struck on the placement estimate, which
+takes clock wires at M5's resistance, and the routed trunk came out faster
+than that, so the partitions' registers now arrive 42 ps after the spine's.
+The balance must be taken from extracted parasitics. hclk enters at the top,
+7 um left of the centre, and clocks only the top band through a tree of two levels.
 
 Power grid
 ----------

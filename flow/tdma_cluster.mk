@@ -148,15 +148,19 @@ TOP_SPEF          := $(TOP_RESULTS)/6_final.spef
 FLAT_DIR          := $(TOP_BUILD)/flat
 FLAT_LIBS = $(call TOP_LIBS_CORNER,$(1)) $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
-.PHONY: tdma_cluster-flat
-tdma_cluster-flat: $(TOP_FINAL) scripts/flat_timing.tcl
-	mkdir -p $(FLAT_DIR)
-	$(foreach mode,func shift,$(call layout_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$(mode).log,MODE=$(mode) \
-	  SDC=$(abspath constraints/tdma_cluster_$(mode).sdc) TABLE=$(abspath $(FLAT_DIR)/$(mode).tsv) \
+define flat_run
+	$(call layout_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1).log,MODE=$(1) \
+	  SDC=$(abspath constraints/tdma_cluster_$(1).sdc) TABLE=$(abspath $(FLAT_DIR)/$(1).tsv) \
 	  TOP_NETLIST=$(abspath $(TOP_BUILD)/final.v) TOP_SPEF=$(TOP_SPEF) \
 	  PARTITION_NETLIST=$(abspath $(PARTITION_NETLIST)) PARTITION_SPEF=$(abspath $(PARTITION_SPEF)) \
 	  LIBS_SLOW="$(call FLAT_LIBS,SS)" LIBS_FAST="$(call FLAT_LIBS,FF)")
-	)
+endef
+
+.PHONY: tdma_cluster-flat
+tdma_cluster-flat: $(TOP_FINAL) scripts/flat_timing.tcl
+	mkdir -p $(FLAT_DIR)
+	$(call flat_run,func)
+	$(call flat_run,shift)
 	cat $(FLAT_DIR)/func.tsv $(FLAT_DIR)/shift.tsv
 
 # Placed layout as DEF, for the checks and the picture
@@ -196,6 +200,11 @@ tdma_cluster-early: $(TOP_DEF)
 # Picture of the placed layout
 tdma_cluster-picture: $(TOP_DEF)
 	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/picture.log,PLACED_DEF=$(TOP_DEF) PICTURE=runs/tdma_cluster_place.png)
+
+# Picture of the routed layout
+.PHONY: tdma_cluster-route-picture
+tdma_cluster-route-picture: $(TOP_FINAL)
+	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/route_picture.log,PLACED_DEF=$(TOP_BUILD)/final.def PICTURE=runs/tdma_cluster_route.png)
 
 # Global route of the placed layout, for the congestion of the spine buses
 tdma_cluster-route-estimate: $(TOP_PLACED) flow/tdma_cluster/route_estimate.tcl

@@ -50,6 +50,8 @@ export MAX_ROUTING_LAYER = M7
 
 export FASTROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/fastroute.tcl
 
+export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/tdma_cluster/final_report.tcl
+
 # GDS: the partition's own, merged in; its outline has none
 export PARTITION_GDS ?= $(TOP_ROOT)/build/tdma_copy/final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
