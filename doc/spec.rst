@@ -352,9 +352,12 @@ Return latency
 ~~~~~~~~~~~~~~
 
 From the spine's input register (edge 0) to the scratchpad write register
-(edge 6) a sector takes 7 cycles for the lower pair, and 8 for the upper pair
-if it needs the extra register half way. The requirement is at most 9 cycles
-without contention, so at least one cycle is left.
+(edge 6) a sector takes 7 cycles for the lower pair and 8 for the upper pair,
+which has an extra register half way up the spine channel
+(``RET_UPPER_STAGE`` = 1). Without it the return wire to partition 3 missed
+by 227 ps in the first flat timing of the top. The requirement is at most 9
+cycles without contention, so at least one cycle is left. The bench's
+``return_latency_cycles`` figure reads 8.
 
 Grant path
 ~~~~~~~~~~

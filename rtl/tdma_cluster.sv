@@ -1,6 +1,6 @@
 // DOTTEREL-TDMA cluster: the spine and four copy partitions
 module tdma_cluster #(
-  parameter int RET_UPPER_STAGE = 0
+  parameter int RET_UPPER_STAGE = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

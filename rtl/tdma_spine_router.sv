@@ -67,9 +67,12 @@ module tdma_spine_router #(
   assign arrive_first = {{DEPTH{1'b0}}, arrive[DEPTH-1:0]};
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    // The lowest free entry of a channel loads the channel every cycle, whether a sector
+    // arrives or not. The gate's enable then comes from flops alone, because the port's valid
+    // arrives too late in the cycle for a clock gate.
     tdma_clock_gate u_gate (
       .clk       (clk),
-      .enable    (arrive[e]),
+      .enable    (free_slot[e / DEPTH][e % DEPTH]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[e])
     );
