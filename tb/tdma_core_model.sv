@@ -67,16 +67,19 @@ module tdma_core_model
       cmd_data  <= {7{$urandom}};
     end
 
-    // Scratchpad writes
+    // Scratchpad writes; outputs are not judged while rst_n is low
     granted_bytes = core_word_writes[k] * 4;
-    for (int b = 0; b < 8; b++) begin
+    if (!rst_n)
+      for (int b = 0; b < 8; b++)
+        held[b] = 0;
+    for (int b = 0; b < 8 && rst_n; b++) begin
       logic [3:0]  be;
       logic [11:0] addr;
       logic [31:0] data;
       be   = spad_wr_be[4 * b +: 4];
       addr = spad_wr_addr[12 * b +: 12];
       data = spad_wr_data[32 * b +: 32];
-      if (held[b] && rst_n && (be !== held_be[b] || addr !== held_addr[b] || data !== held_data[b]))
+      if (held[b] && (be !== held_be[b] || addr !== held_addr[b] || data !== held_data[b]))
         fail($sformatf("bank %0d changed its word while the grant was low", b));
       held[b] = 0;
       if (be != 0) begin
@@ -103,7 +106,7 @@ module tdma_core_model
     end
 
     // Barrier updates
-    if (bar_valid) begin
+    if (bar_valid && rst_n) begin
       core_bar_total[k][bar_id] += bar_bytes;
       core_bar_sum[k] += bar_bytes;
       if (bar_error)

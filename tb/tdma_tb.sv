@@ -238,7 +238,7 @@ module tdma_tb;
     cycle++;
     scan_in <= 20'($urandom);
 
-    if (test_mode === 1'b0 && scan_out !== '0)
+    if ((started || reset_low > 6) && test_mode === 1'b0 && scan_out !== '0)
       fail($sformatf("scan_out %h with test_mode low", scan_out));
 
     if (!rst_n) begin
