@@ -45,9 +45,13 @@ core edge or stands beside a fully cut channel, so no short row is left
 beside a macro. Macro y positions are multiples of the M4 pitch (0.048 um),
 so that their pins sit on tracks.
 
-The supply grid has M1 and M2 rails on the rows, M5 straps every 5.4 um and
-M6 strap pairs (0.544 um wide, 0.256 um apart) every 10.8 um. The macros'
-M4 rails join the M5 straps that pass over them.
+The supply grid has M1 and M2 rails on the rows, M5 strap pairs every 2.7 um
+and M6 strap pairs (0.544 um wide, 0.256 um apart) every 10.8 um. The macros'
+M4 rails join the M5 straps that pass over them. Each register file draws
+about 9 mW through the narrow M5 straps above it, so their pitch sets the
+drop. At 5.4 um sign-off read 1.48% on VDD and 1.77% on VSS at the second
+column's staging array, against the partition's 1.0%. At 2.7 um an estimate
+with the same power read 0.82% and 0.87%.
 
 Pins
 ----

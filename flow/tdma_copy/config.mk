@@ -35,7 +35,9 @@ export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 0.54
 
 # Supply straps, read by the grid and by the pin placement
-export STRAP_M5_PITCH   = 5.4
+# M5 pairs every 2.7 um: at 5.4 um the register files, which draw their 9 mW
+# through the M5 straps above them, dropped 1.8% of the supply.
+export STRAP_M5_PITCH   = 2.7
 export STRAP_M6_PITCH   = 10.8
 export STRAP_M6_WIDTH   = 0.544
 export STRAP_M6_SPACING = 0.256
