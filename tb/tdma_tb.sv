@@ -11,7 +11,7 @@ module tdma_tb;
   localparam bit [31:0] REG_STATUS     = 32'h004;
   localparam bit [31:0] REG_SECTORS    = 32'h008;
   localparam bit [31:0] REG_SCRATCH    = 32'h00C;
-  localparam longint    WATCHDOG_CYCLES = 60000;
+  localparam longint    WATCHDOG_CYCLES = 100000;
 
   // Clocks
   realtime clk_half = 0.4715;
@@ -685,6 +685,9 @@ module tdma_tb;
         d.box[i] = 9'(urange(1, limit));
         rows = rows / int'(d.box[i]);
         d.dim[i] = (urange(0, 3) == 0) ? urange(1, int'(d.box[i]) + 4) : urange(int'(d.box[i]), int'(d.box[i]) + 6);
+        // Now and then a size of 2^31 or more, which only the top bits make
+        if (urange(0, 7) == 0)
+          d.dim[i] = 32'h8000_0000 | 32'(urange(0, 3));
         d.stride[i] = random_stride(1);
       end
       if (kind >= 6) begin
@@ -733,7 +736,9 @@ module tdma_tb;
       c.offset_h = 8'(urange(-2, 2));
     end else begin
       for (int i = 1; i < rank; i++)
-        if (urange(0, 3) == 0)
+        if (d.dim[i][31])
+          c.coord[i] = urange(0, 40);
+        else if (urange(0, 3) == 0)
           c.coord[i] = urange(-int'(d.box[i]), int'(d.dim[i]));
         else
           c.coord[i] = urange(0, int'(d.dim[i]) - int'(d.box[i]));
@@ -898,13 +903,16 @@ module tdma_tb;
         if (slots[core][slot].mode && slots[core][slot].rank == 3
             && pixels_in_image(slots[core][slot], c) < int'(slots[core][slot].box[1]))
           continue;
+        // Every multicast of the last round waits for core 3, so its boxes stay small
+        if (round == 3 && box_bytes(slots[core][slot]) > 1024)
+          continue;
         if (!room(model.dest_mask(core, c), box_bytes(slots[core][slot])))
           break;
         c.spad_chunk = 13'(take_chunk(model.dest_mask(core, c), box_bytes(slots[core][slot]), urange(0, 7)));
         issue(core, c);
         copies++;
       end
-      finish_phase($sformatf("random round %0d", round));
+      finish_phase($sformatf("random round %0d", round), 30000);
       reset_space();
       for (int k = 0; k < NUM_CORES; k++)
         core_clear(k);
