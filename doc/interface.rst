@@ -331,7 +331,8 @@ Im2col mode walks ``box[1]`` pixels, each a row of ``box[0]`` channels (dimensio
 ``dim[1] + upper_w`` it returns to ``lower_w`` and ``h`` advances; when ``h``
 reaches ``dim[2] + upper_h`` it returns to ``lower_h`` and ``n`` advances. The
 row is read at position ``(w + offset_w, h + offset_h, n)``. With rank 3, ``n`` is
-not part of the address and ``dim[3]`` counts as 1.
+not part of the address and ``dim[3]`` counts as 1, so every pixel after ``n``
+has advanced is out of bounds and written as zeros.
 
 A byte at element coordinates ``(e0, e1, e2, e3, e4)`` is in bounds when
 ``0 <= e_d < dim[d]`` for every dimension. An out-of-bounds byte is not read and
@@ -500,6 +501,14 @@ waits with ``ahb_hreadyout`` low until the crossing has completed.
 too. A write of 1 to a ``STATUS`` bit clears it, unless the same bit is set by an
 event in the same clk cycle, in which case it stays set.
 
+The status events of partition ``k`` are these. ``cannot_run`` is set by the
+partition that took the copy, once per copy that cannot run, multicast or
+not. ``error_return`` is set by each partition that writes a sector of a copy
+as zeros because it returned with its error flag, so a multicast sets it in
+every destination. ``fill_failed`` is set when a slot of the partition becomes
+``failed``; a descriptor sector that returns with its error flag sets only
+``fill_failed``.
+
 An OKAY response has ``ahb_hreadyout`` high and ``ahb_hresp`` low in its last
 cycle. An ERROR response takes two cycles: ``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high.
@@ -535,6 +544,11 @@ In shift mode (``test_mode`` 1, ``scan_en`` 1) every register is on one of the
 chains. Chains never mix clk and hclk registers. A partition's four chains
 start and end at its spine-side edge. ``scan_out`` reads 0 whenever
 ``test_mode`` is 0.
+
+With ``test_mode`` 1 and ``scan_en`` 0 (capture) the design works as in the
+functional mode, except that the clk-domain resets come straight from the
+``rst_n`` pin, past their synchronizers, and ``scan_out`` shows the chains'
+last flops.
 
 Copy partition ports
 --------------------
