@@ -33,6 +33,7 @@ export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 0.54
+export TRACKING_X          = 60.0
 
 # Supply straps, read by the grid and by the pin placement
 # M5 pairs every 2.7 um: at 5.4 um the register files, which draw their 9 mW
@@ -50,9 +51,10 @@ export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 export PORT_BUFFER           = BUFx2_ASAP7_75t_L
 
 # Clock tree
-# A tree of BUFx12 and larger has four levels and stays under 200 ps of
-# insertion. The skew limit leaves room inside the 47 ps that port registers
-# may stand from the mean arrival.
+# A tree of BUFx12 and larger, with a skew limit that leaves room inside the
+# 47 ps that port registers may stand from the mean arrival. At 30 ps the tree
+# has five levels instead of seven and about 30 ps less insertion, but the
+# repairs then left spine_sec_ready's path 10 ps short, so it stays at 20.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_L

@@ -1,11 +1,13 @@
 # Macro placement from the data flow
-# Staging and tracking arrays stand in two columns against the west (spine)
-# edge, mirrored so that their pins face the pick and window logic to the
-# east. The descriptor cache stands in the north-east corner with its pins
-# facing west, towards command intake and the walker. The channel between
-# the columns is as wide as the two row halos, so it holds no rows and only
-# carries wires. Positions are whole
-# multiples of the M4 pitch in y, so that the macros' M4 pins sit on tracks.
+# The four staging arrays stand in one column against the west (spine) edge,
+# mirrored so that their pins face the pick and window logic to the east.
+# With a second column, the first column's wires crossed it on M6, the only
+# horizontal layer over a macro, under the spine-side pin strips, and the
+# router did not close. The tracking table stands on the south edge 60 um in,
+# clear of the strips' ends, with its pins facing west. The descriptor cache
+# stands in the north-east corner with its pins facing west, towards command
+# intake and the walker. Positions are whole multiples of the M4 pitch in y,
+# so that the macros' M4 pins sit on tracks.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -42,23 +44,18 @@ set m4_pitch 0.048
 set array_width 8.36
 set array_height 33.6
 set array_gap 1.056
-set channel 4.32
 
-# West columns, centred on the core height
-set column_height [expr {3 * $array_height + 2 * $array_gap}]
+# Staging column against the west edge, centred on the core height
+set column_height [expr {4 * $array_height + 3 * $array_gap}]
 set first_y [on_grid [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2}] $m4_pitch]
-set second_x [expr {$core_left + $array_width + $channel}]
-set slots [list \
-  [list [lindex $staging 0] $core_left 0] \
-  [list [lindex $staging 1] $core_left 1] \
-  [list [lindex $staging 2] $core_left 2] \
-  [list [lindex $staging 3] $second_x 0] \
-  [list [lindex $tracking 0] $second_x 1]]
-foreach slot $slots {
-  lassign $slot inst x row
+for {set row 0} {$row < 4} {incr row} {
   set y [expr {$first_y + $row * ($array_height + $array_gap)}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+  place_macro -macro_name [[lindex $staging $row] getName] -location [list $core_left $y] -orientation MY
 }
+
+# Tracking table on the south edge, pins facing west
+set tracking_x [on_grid [expr {$core_left + $::env(TRACKING_X)}] 0.054]
+place_macro -macro_name [[lindex $tracking 0] getName] -location [list $tracking_x $core_bottom] -orientation R0
 
 # Descriptor cache in the north-east corner
 set cache_inst [lindex $cache 0]

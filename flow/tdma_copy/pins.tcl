@@ -1,13 +1,12 @@
 # Pin placement
-# Spine-side ports are M6 strips 36 um long, so that the top can drop onto
-# each of them from M7 on a track of its own. With 3 um strips only about 47
-# M7 tracks could reach the pins, against 478 spine-side wires. The strips
-# start 24.3 um in, east of the two macro columns and their row halo: over
-# the macros M6 is the only free horizontal layer, and strips there left the
-# router 1,109 violations. Core-side ports go on the east edge on M4. Pins are
-# ordered by y only, so one order serves the R0 and the mirrored (MY) copies.
-# clk is a short strip at the middle of the west edge, the same point in
-# every copy. West pins skip the M6 supply straps.
+# Spine-side ports go on the west edge as M6 strips that reach 36 um inward,
+# so that the top can drop onto each of them from M7. With 3 um strips only
+# about 47 M7 tracks could reach the pins, against 478 spine-side wires. Over
+# the staging column the strips leave the partition's own wires alone, since
+# no wire has to cross the column. Core-side ports go on the east edge on M4.
+# Pins are ordered by y only, so one order serves the R0 and the mirrored (MY)
+# copies. clk sits at the middle of the west edge, the same point in every
+# copy. West pins skip the M6 supply straps.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -58,8 +57,6 @@ set m6_offset 0.016
 set m6_pitch 0.064
 set west_step 3
 set strip_length 36.0
-set strip_start 24.3
-set clock_length 3.0
 set clock_y [expr {$m6_offset + round(($die_top / 2 - $m6_offset) / $m6_pitch) * $m6_pitch}]
 
 set lower [port_list $block {spine_trk_valid spine_trk_tag* spine_trk_entry* spine_sec_valid spine_sec_ready \
@@ -74,8 +71,8 @@ foreach name [concat $lower $middle $upper] {
   while {1} {
     set y [expr {$m6_offset + $track * $m6_pitch}]
     if {!$clock_placed && $y >= $clock_y - $west_step * $m6_pitch} {
-      place_pin -pin_name clk -layer M6 -location [list [expr {$clock_length / 2}] $clock_y] \
-        -pin_size [list $clock_length 0.032]
+      place_pin -pin_name clk -layer M6 -location [list [expr {$strip_length / 2}] $clock_y] \
+        -pin_size [list $strip_length 0.032]
       set clock_placed 1
       set track [expr {int(round(($clock_y - $m6_offset) / $m6_pitch)) + $west_step}]
       continue
@@ -83,7 +80,7 @@ foreach name [concat $lower $middle $upper] {
     if {[clear_of_straps $y]} break
     incr track
   }
-  place_pin -pin_name $name -layer M6 -location [list [expr {$strip_start + $strip_length / 2}] $y] \
+  place_pin -pin_name $name -layer M6 -location [list [expr {$strip_length / 2}] $y] \
     -pin_size [list $strip_length 0.032]
   incr track $west_step
 }
