@@ -83,7 +83,8 @@
       "+test=reload",
       "+test=errors",
       "+test=clk_reset",
-      "+test=hclk_reset"
+      "+test=hclk_reset",
+      "+test=pool"
     ]
   },
   "spec": "doc/interface.rst",

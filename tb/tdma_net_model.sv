@@ -41,6 +41,10 @@ module tdma_net_model
   // State
   response_t pending [$];
   longint    credit_due [$];
+  int        credit_epoch [$];
+  int        epoch;
+  int        driven_epoch;
+  int        outstanding;
   int        ret_credits [2];
   int        req_credits;
   bit        tag_busy [NUM_CORES][128];
@@ -54,6 +58,7 @@ module tdma_net_model
   longint unsigned requests;
   longint unsigned sectors_requested;
   longint unsigned multicast_sectors;
+  int              outstanding_peak;
   int              multicast_busy;
   int              multicast_peak;
   longint unsigned busy_cycles;
@@ -78,6 +83,12 @@ module tdma_net_model
   function automatic void release_all();
     foreach (pending[i])
       if (pending[i].ready == HELD)
+        pending[i].ready = cycle;
+  endfunction
+
+  function automatic void release_unicast();
+    foreach (pending[i])
+      if (pending[i].tag < 64 && pending[i].ready == HELD)
         pending[i].ready = cycle;
   endfunction
 
@@ -145,6 +156,12 @@ module tdma_net_model
     if (req_credits <= 0)
       fail("request sent without a credit");
     req_credits--;
+    // Requests since the reset whose own credit has not come back
+    outstanding++;
+    if (outstanding > outstanding_peak)
+      outstanding_peak = outstanding;
+    if (outstanding > REQ_CREDITS)
+      fail($sformatf("%0d requests without a credit, more than %0d", outstanding, REQ_CREDITS));
     if (req_data[79:77] != 0)
       fail("request reserved bits set");
     if (mask == 0)
@@ -194,8 +211,15 @@ module tdma_net_model
     latency = (credit_delay_max > credit_delay_min)
               ? credit_delay_min + int'($urandom_range(credit_delay_max - credit_delay_min))
               : credit_delay_min;
-    credit_due.push_back(cycle + latency - 1);
-    credit_due.sort();
+    // Credits go back in the order they fall due
+    begin
+      int place;
+      place = credit_due.size();
+      while (place > 0 && credit_due[place - 1] > cycle + latency - 1)
+        place--;
+      credit_due.insert(place, cycle + latency - 1);
+      credit_epoch.insert(place, epoch);
+    end
   endtask
 
   initial begin
@@ -212,6 +236,10 @@ module tdma_net_model
     multicast_sectors = 0;
     multicast_busy = 0;
     multicast_peak = 0;
+    outstanding_peak = 0;
+    epoch = 0;
+    driven_epoch = -1;
+    outstanding = 0;
     last_valid_cycle = 0;
     sectors_sent = 0;
     sectors_total = 0;
@@ -225,9 +253,13 @@ module tdma_net_model
 
     cycle++;
     if (!rst_n) begin
-      // Responses to requests from before the reset are dropped
+      // Responses and credits of requests from before the reset are dropped
       pending.delete();
       credit_due.delete();
+      credit_epoch.delete();
+      epoch++;
+      driven_epoch = -1;
+      outstanding = 0;
       ret_credits[0] = RET_DEPTH;
       ret_credits[1] = RET_DEPTH;
       req_credits = REQ_CREDITS;
@@ -253,12 +285,16 @@ module tdma_net_model
 
       if (req_valid)
         take_request();
-      if (req_credit)
+      if (req_credit) begin
         req_credits++;
+        if (driven_epoch == epoch)
+          outstanding--;
+      end
 
       // Request credits back to the cluster
       if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
+        driven_epoch = credit_epoch.pop_front();
         req_credit <= 1;
       end else begin
         req_credit <= 0;

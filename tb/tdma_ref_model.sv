@@ -17,9 +17,8 @@ package tdma_ref_model_pkg;
     int              error_updates [NUM_CORES][16];
     longint unsigned words     [NUM_CORES];
 
-    // Status bits that must be set, and those that may be set
-    bit [31:0] status_must;
-    bit [31:0] status_may;
+    // Status bits that the copies so far must have set, and no others
+    bit [31:0] status;
 
     int copies_run;
     int copies_refused;
@@ -41,8 +40,7 @@ package tdma_ref_model_pkg;
         for (int s = 0; s < 16; s++)
           slot_state[k][s] = SLOT_INVALID;
       reset_expect();
-      status_must = 0;
-      status_may  = 0;
+      status = 0;
     endfunction
 
     // Forget the results checked so far, keeping the slots
@@ -109,13 +107,11 @@ package tdma_ref_model_pkg;
           failed = 1;
       end
       slot_desc[core][slot] = desc_unpack(line);
-      if (failed)
-        status_may[4 * core + 1] = 1;
       if (!failed && desc_ok(slot_desc[core][slot])) begin
         slot_state[core][slot] = SLOT_VALID;
       end else begin
         slot_state[core][slot] = SLOT_FAILED;
-        status_must[4 * core + 2] = 1;
+        status[4 * core + 2] = 1;
         fills_failed++;
       end
     endfunction
@@ -183,9 +179,8 @@ package tdma_ref_model_pkg;
           if (dests[k]) begin
             bar_error[k][c.bar_id] = 1;
             error_updates[k][c.bar_id]++;
-            status_may[4 * k] = 1;
           end
-        status_must[4 * core] = 1;
+        status[4 * core] = 1;
         copies_refused++;
         return;
       end
@@ -209,11 +204,9 @@ package tdma_ref_model_pkg;
           words[k] += box_bytes / 4;
           if (sector_error) begin
             bar_error[k][c.bar_id] = 1;
-            status_must[4 * k + 1] = 1;
+            status[4 * k + 1] = 1;
           end
         end
-      if (sector_error)
-        status_may[4 * core + 1] = 1;
       sectors_needed += copy_sectors.num();
       copies_run++;
     endfunction

@@ -381,6 +381,13 @@ module tdma_tb;
       spad_next[k] = 0;
   endfunction
 
+  // Every needed sector is requested at least once per copy; some phases need exactly once
+  longint unsigned requested_mark = 0;
+  longint unsigned needed_mark = 0;
+  bit              phase_reset = 0;
+  bit              exact_requests = 0;
+
+  // A fill sends no barrier update, so the phase also waits for every needed sector's request
   function automatic bit all_done();
     for (int k = 0; k < cores; k++) begin
       if (core_commands[k].size() != 0 || cmd_valid[k])
@@ -390,6 +397,8 @@ module tdma_tb;
             || core_bar_error_updates[k][b] < model.error_updates[k][b])
           return 0;
     end
+    if (!phase_reset && u_net.sectors_requested - requested_mark < model.sectors_needed - needed_mark)
+      return 0;
     return u_net.idle();
   endfunction
 
@@ -489,14 +498,12 @@ module tdma_tb;
   // SECTORS against the network's count, STATUS against the model, then clear STATUS
   task automatic check_registers(string phase);
     bit [31:0] data;
-    bit [31:0] allowed;
     ahb_read(REG_SECTORS, data);
     if (data != u_net.sectors_sent[31:0])
       fail($sformatf("%s: SECTORS %0d, network sent %0d", phase, data, u_net.sectors_sent));
     ahb_read(REG_STATUS, data);
-    allowed = model.status_must | model.status_may;
-    if ((data & model.status_must) != model.status_must || (data & ~allowed) != 0)
-      fail($sformatf("%s: STATUS %h, must have %h, may have %h", phase, data, model.status_must, allowed));
+    if (data != model.status)
+      fail($sformatf("%s: STATUS %h, expected %h", phase, data, model.status));
     ahb_write(REG_STATUS, 0);
     ahb_expect(REG_STATUS, data);
     for (int bit_index = 0; bit_index < 32 && data != 0; bit_index++)
@@ -505,8 +512,7 @@ module tdma_tb;
         ahb_write(REG_STATUS, 32'h1 << bit_index);
         ahb_expect(REG_STATUS, data);
       end
-    model.status_must = 0;
-    model.status_may = 0;
+    model.status = 0;
   endtask
 
   // All phases end through one checker process, which keeps the compiled bench small
@@ -514,12 +520,6 @@ module tdma_tb;
   int    check_limit;
   event  check_start;
   event  check_done;
-
-  // Every needed sector is requested at least once per copy; some phases need exactly once
-  longint unsigned requested_mark = 0;
-  longint unsigned needed_mark = 0;
-  bit              phase_reset = 0;
-  bit              exact_requests = 0;
 
   task automatic check_requests(string phase);
     longint unsigned requested;
@@ -746,17 +746,6 @@ module tdma_tb;
     return c;
   endfunction
 
-  // Pixels left before the walk moves to the next n; rank-3 im2col copies stay within one image
-  function automatic int pixels_in_image(desc_t d, cmd_t c);
-    int w_end;
-    int h_end;
-    int width;
-    w_end = int'(d.dim[1]) + $signed(d.upper_w);
-    h_end = int'(d.dim[2]) + $signed(d.upper_h);
-    width = w_end - $signed(d.lower_w);
-    return (h_end - 1 - $signed(c.coord[2])) * width + (w_end - $signed(c.coord[1]));
-  endfunction
-
   //--------------------------------------------------------------------------
   // Tests
   //--------------------------------------------------------------------------
@@ -900,9 +889,6 @@ module tdma_tb;
         if (round == 3)
           dest = 4'($urandom_range(0, 7)) | 4'h8;
         c = random_cmd(core, slots[core][slot], slot, dest);
-        if (slots[core][slot].mode && slots[core][slot].rank == 3
-            && pixels_in_image(slots[core][slot], c) < int'(slots[core][slot].box[1]))
-          continue;
         // Every multicast of the last round waits for core 3, so its boxes stay small
         if (round == 3 && box_bytes(slots[core][slot]) > 1024)
           continue;
@@ -1056,8 +1042,6 @@ module tdma_tb;
         d = random_desc(2048, 1);
         load(k, 10 + i % 6, d);
         c = random_cmd(k, d, 10 + i % 6, (i % 4 == 3) ? 4'($urandom_range(1, 15)) : 4'd0);
-        if (d.rank == 3 && pixels_in_image(d, c) < int'(d.box[1]))
-          continue;
         c.spad_chunk = 13'(take_chunk(model.dest_mask(k, c), box_bytes(d), urange(0, 7)));
         issue(k, c);
       end
@@ -1080,6 +1064,54 @@ module tdma_tb;
       issue(s, copy_cmd(7, 8, 4'hF, take_chunk(4'hF, 1024, 7), 0, 480));
     end
     finish_phase("16-byte rows");
+
+    reset_space();
+    for (int k = 0; k < NUM_CORES; k++)
+      core_clear(k);
+    model.reset_expect();
+
+    // Windows that wrap w and h many times, and rank-3 windows that run into the next image
+    for (int i = 0; i < 48; i++) begin
+      int core;
+      int w_end;
+      int h_end;
+      core = i % NUM_CORES;
+      d = desc_default();
+      d.base = new_base();
+      d.mode = 1;
+      d.rank = (i % 3 == 2) ? 3'd4 : 3'd3;
+      d.esize = 2'(i % 4);
+      d.swizzle = 2'(i / 4);
+      d.box[0] = 9'((16 << (i % 2)) >> d.esize);
+      d.dim[0] = d.box[0];
+      d.dim[1] = 3 + i % 4;
+      d.dim[2] = 2 + (i / 3) % 3;
+      d.dim[3] = (d.rank == 4) ? 2 : 32'h7FFF_FFFF;
+      d.stride[1] = 48'(32 + 16 * (i % 5));
+      d.stride[2] = d.stride[1] * (d.dim[1] + 1);
+      d.stride[3] = d.stride[2] * (d.dim[2] + 2);
+      d.lower_w = 8'((i % 5) - 2);
+      d.upper_w = 8'(((i / 5) % 4) - 1);
+      d.lower_h = 8'(((i / 2) % 4) - 2);
+      d.upper_h = 8'((i % 3) - 1);
+      w_end = int'(d.dim[1]) + $signed(d.upper_w);
+      h_end = int'(d.dim[2]) + $signed(d.upper_h);
+      if (w_end <= $signed(d.lower_w))
+        d.upper_w = 8'(int'($signed(d.lower_w)) + 1 - int'(d.dim[1]));
+      if (h_end <= $signed(d.lower_h))
+        d.upper_h = 8'(int'($signed(d.lower_h)) + 1 - int'(d.dim[2]));
+      w_end = int'(d.dim[1]) + $signed(d.upper_w);
+      h_end = int'(d.dim[2]) + $signed(d.upper_h);
+      d.box[1] = 9'(24 + 7 * (i % 5));
+      load(core, 8 + i % 8, d);
+      c = copy_cmd(8 + i % 8, i % 16, (i % 7 == 6) ? 4'b0101 : 0, 0, 0,
+                   w_end - 1 - (i % 2), h_end - 1 - ((i / 4) % 2), i % 2);
+      c.offset_w = 8'((i % 3) - 1);
+      c.offset_h = 8'(((i / 3) % 3) - 1);
+      c.spad_chunk = 13'(take_chunk(model.dest_mask(core, c), box_bytes(d), i % 8));
+      issue(core, c);
+    end
+    finish_phase("im2col wraps");
   endtask
 
   // Bounds and zero fill at every edge, all element sizes, tile-major, five dimensions
@@ -1174,6 +1206,22 @@ module tdma_tb;
     load(3, 0, d);
     issue(3, copy_cmd(0, 2, 0, 5, 0, -1, 0));
     finish_phase("wrap and largest box", 60000);
+
+    // Boxes wholly outside the tensor: their ZERO sectors retire in back-to-back cycles
+    for (int i = 0; i < 9; i++) begin
+      int row;
+      int rows;
+      row = (i < 6) ? 32 * (i + 1) : 16;
+      rows = (i < 6) ? 1 : 2 * i - 8;
+      if (i == 5)
+        row = 256;
+      for (int k = 0; k < NUM_CORES; k++) begin
+        d = tile_desc(1, 128, 64, row / 2, rows, k);
+        load(k, 11, d);
+        issue(k, copy_cmd(11, i, 0, take_chunk(4'(1 << k), row * rows, k), 0, (k % 2) ? 64 : -rows));
+      end
+      finish_phase($sformatf("outside the tensor, %0d bytes", row * rows), 3000);
+    end
   endtask
 
   // Descriptor reloads, a copy waiting for its fill, and two loads of one slot out of order
@@ -1446,6 +1494,232 @@ module tdma_tb;
       issue(k, copy_cmd(6, 15 - k, 4'hF & ~4'(1 << k), take_chunk(4'hF, 32, 1), 0, 41));
     end
     finish_phase("errors on every barrier", 60000);
+
+    stale_error_tag();
+  endtask
+
+  task automatic wait_flag(bit [3:0] dests, int bar);
+    int waited;
+    waited = 0;
+    while (waited < 3000) begin
+      bit seen;
+      seen = 1;
+      for (int k = 0; k < NUM_CORES; k++)
+        if (dests[k] && !core_bar_flag[k][bar])
+          seen = 0;
+      if (seen)
+        return;
+      @(posedge clk);
+      waited++;
+    end
+    fail($sformatf("no update with bar_error on barrier %0d of cores %b", bar, dests));
+  endtask
+
+  // A sector that returns with its error flag, then a ZERO sector that takes the same tag
+  task automatic stale_error_tag();
+    desc_t d [NUM_CORES];
+    for (int k = 0; k < NUM_CORES; k++) begin
+      d[k] = tile_desc(1, 64, 64, 16, 1, k);
+      load(k, 12, d[k]);
+      for (int row = 0; row < 4; row++)
+        error_sectors[(d[k].base >> 5) + 4 * row + 1] = 1;
+    end
+    finish_phase("stale error bit, fills");
+
+    for (int round = 0; round < 4; round++) begin
+      bit [3:0] dests;
+      int dest;
+      int bar;
+      dest = (round < 2) ? 0 : (round == 2) ? 4'b0011 : 4'b1111;
+      bar = 2 * round;
+      for (int k = 0; k < NUM_CORES; k++) begin
+        cmd_t c;
+        if (dest != 0 && k != 0)
+          continue;
+        dests = model.dest_mask(k, copy_cmd(12, bar, dest, 0));
+        // Row 1 is the error sector, row -3 lies wholly below the tensor
+        c = copy_cmd(12, bar, dest, take_chunk(dests, 32), 16, round);
+        issue(k, c);
+        wait_flag(dests, bar);
+        c = copy_cmd(12, bar + 1, dest, take_chunk(dests, 32), 16, -3);
+        issue(k, c);
+      end
+      finish_phase($sformatf("stale error bit, round %0d", round));
+    end
+  endtask
+
+  // Multicast pool at its limit, tags freed out of order, line groups while the spine stalls
+  task automatic test_pool();
+    desc_t d;
+    longint unsigned requests_before;
+    int expected;
+
+    // Every core multicasts to all four while the network holds each sector long
+    u_net.latency_min = 150;
+    u_net.latency_max = 170;
+    u_net.channel_mode = 1;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      d = tile_desc(1, 128, 128, 64, 64, k);
+      load(k, 0, d);
+      issue(k, copy_cmd(0, k, 4'hF, take_chunk(4'hF, 8192, 1), 0, 16 * k));
+    end
+    exact_requests = 1;
+    finish_phase("multicast from every core", 30000);
+    $display("multicast from every core: at most %0d multicast sectors in the network", u_net.multicast_peak);
+
+    // The network keeps every multicast sector: the pool runs dry, and unicast copies go on
+    u_net.hold = 1;
+    u_net.multicast_peak = 0;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      d = tile_desc(1, 64, 64, 16, 48, k);
+      d.stride[1] = 4096;
+      load(k, 1, d);
+      if (k < 3)
+        issue(k, copy_cmd(1, 4, 4'hF, take_chunk(4'hF, 1536, 1), 16 * k));
+    end
+    for (int i = 0; i < 4; i++)
+      issue(3, copy_cmd(1, 5 + i, 0, take_chunk(4'h8, 1536, i), 16 * i));
+    begin
+      int waited;
+      int steady;
+      waited = 0;
+      steady = 0;
+      while (waited < 3000 && steady < 400) begin
+        u_net.release_unicast();
+        clocks(1);
+        waited++;
+        steady = (u_net.multicast_busy == 64) ? steady + 1 : 0;
+      end
+      $display("multicast pool: %0d multicast sectors in the network at cycle %0d", u_net.multicast_busy, cycle);
+      if (steady < 400)
+        fail($sformatf("the network holds %0d multicast sectors, the pool has 64 tags", u_net.multicast_busy));
+      for (int i = 0; i < 4; i++)
+        if (core_bar_total[3][5 + i] != 1536)
+          fail($sformatf("core 3 unicast copy %0d counted %0d bytes while the pool was empty", i, core_bar_total[3][5 + i]));
+    end
+    for (int waited = 0; waited < 5000 && !all_done(); waited++) begin
+      u_net.release_all();
+      clocks(1);
+    end
+    u_net.hold = 0;
+    exact_requests = 1;
+    finish_phase("multicast pool at its limit", 30000);
+    if (u_net.multicast_peak != 64)
+      fail($sformatf("at most %0d multicast tags in use", u_net.multicast_peak));
+    reset_space();
+    for (int k = 0; k < NUM_CORES; k++)
+      core_clear(k);
+    model.reset_expect();
+
+    // One fast core and three that grant nothing for a while and hold their tags
+    u_net.latency_min = 4;
+    u_net.latency_max = 12;
+    for (int fast = 0; fast < NUM_CORES; fast++) begin
+      for (int k = 0; k < NUM_CORES; k++) begin
+        grant_mode[k] = (k == fast) ? 0 : 1;
+        grant_percent[k] = 0;
+      end
+      for (int k = 0; k < NUM_CORES; k++) begin
+        bit [3:0] dest;
+        dest = 4'(1 << fast) | ((k == fast) ? 4'(1 << ((fast + 1) % 4)) : 4'(1 << k));
+        d = tile_desc(1, 128, 128, 64, 32, (k + fast) % 4);
+        load(k, 1, d);
+        issue(k, copy_cmd(1, 4 + k, dest, take_chunk(dest, 4096, k), 0, 8 * fast));
+        d = tile_desc(2, 64, 64, 8, 64, k);
+        d.stride[1] = 32;
+        load(k, 2, d);
+        issue(k, copy_cmd(2, 8 + k, dest, take_chunk(dest, 2048, 3), 16, 0));
+      end
+      fork
+        begin
+          clocks(1500);
+          for (int k = 0; k < NUM_CORES; k++)
+            grant_percent[k] = 20;
+        end
+      join_none
+      exact_requests = 1;
+      finish_phase($sformatf("multicast with core %0d fast", fast), 30000);
+      reset_space();
+      for (int k = 0; k < NUM_CORES; k++) begin
+        core_clear(k);
+        grant_mode[k] = 0;
+      end
+      model.reset_expect();
+    end
+
+    // One slow core shares every multicast with a fast one, so each tag is freed by the slow core last
+    for (int slow = 0; slow < NUM_CORES; slow++) begin
+      int fast;
+      bit [3:0] pair;
+      fast = (slow + 2) % 4;
+      pair = 4'(1 << slow) | 4'(1 << fast);
+      for (int k = 0; k < NUM_CORES; k++) begin
+        grant_mode[k] = (k == slow) ? 1 : 0;
+        grant_percent[k] = 6;
+      end
+      for (int i = 0; i < 3; i++) begin
+        d = tile_desc(1, 64, 64, 16, 64, i);
+        d.stride[1] = 128;
+        load(slow, 8 + i, d);
+        issue(slow, copy_cmd(8 + i, 12 + i, pair, take_chunk(pair, 2048, i), 16 * i));
+        load(fast, 8 + i, d);
+        issue(fast, copy_cmd(8 + i, 12 + i, pair, take_chunk(pair, 2048, i + 4), 16 * (3 - i)));
+      end
+      exact_requests = 1;
+      finish_phase($sformatf("multicast with core %0d slow", slow), 30000);
+      reset_space();
+      for (int k = 0; k < NUM_CORES; k++) begin
+        core_clear(k);
+        grant_mode[k] = 0;
+      end
+      model.reset_expect();
+    end
+
+    // Credits come back late, so the spine stalls every partition's sectors
+    u_net.latency_min = 10;
+    u_net.latency_max = 10;
+    u_net.credit_delay_min = 25;
+    u_net.credit_delay_max = 25;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      d = tile_desc(1, 256, 64, 16, 24, k);
+      d.stride[1] = 4096;
+      load(k, 3, d);
+      d = tile_desc(1, 48, 16, 48, 16, k);
+      d.stride[1] = 96;
+      load(k, 4, d);
+      d = tile_desc(1, 32, 8, 32, 8, k);
+      d.stride[1] = 0;
+      load(k, 5, d);
+      d = tile_desc(1, 8, 64, 8, 64, k);
+      d.stride[1] = 16;
+      load(k, 6, d);
+      d = tile_desc(1, 8, 64, 8, 20, k);
+      d.stride[1] = 128;
+      load(k, 7, d);
+    end
+    finish_phase("line groups, fills");
+    requests_before = u_net.requests;
+    expected = 0;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      bit [3:0] pair;
+      pair = 4'(1 << k) | 4'(1 << ((k + 1) % 4));
+      // One sector a line
+      issue(k, copy_cmd(3, 1, 0, take_chunk(4'(1 << k), 768, 1), 16 * k));
+      // 96-byte rows end to end: one request a line
+      issue(k, copy_cmd(4, 2, 0, take_chunk(4'(1 << k), 1536, 2)));
+      // A stride of 0 fetches one line again for every row
+      issue(k, copy_cmd(5, 3, 0, take_chunk(4'(1 << k), 512, 3)));
+      issue(k, copy_cmd(3, 4, pair, take_chunk(pair, 768, 4), 16 * ((k + 2) % 4)));
+      // 16-byte rows end to end, then 16-byte rows in lines of their own
+      issue(k, copy_cmd(6, 5, 0, take_chunk(4'(1 << k), 1024, 5)));
+      issue(k, copy_cmd(7, 6, 0, take_chunk(4'(1 << k), 320, 6), 0, 3));
+      expected += 24 + 12 + 8 + 24 + 8 + 20;
+    end
+    finish_phase("line groups while the spine stalls", 30000);
+    if (u_net.requests - requests_before != expected)
+      fail($sformatf("line groups: %0d requests, expected %0d", u_net.requests - requests_before, expected));
+    u_net.credit_delay_min = 2;
+    u_net.credit_delay_max = 2;
   endtask
 
   // Register map, sizes and decoding
@@ -1466,12 +1740,10 @@ module tdma_tb;
         fail("byte write of SCRATCH answered ERROR");
     end
     ahb_expect(REG_SCRATCH, 32'h1E2D_3C4B);
-    // A write to a read-only register may answer either way, and changes nothing
-    begin
-      bit error;
-      u_ahb.write(REG_ID, 32'h0, error);
-      u_ahb.write(REG_SECTORS, 32'hFFFF_0000, error);
-    end
+    // Writes to read-only registers answer OKAY and change nothing
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_SECTORS, 32'hFFFF_0000);
+    ahb_write(32'h7700_0008, 32'hFFFF_FFFF);
     ahb_expect(REG_ID, ID_VALUE);
     ahb_expect(REG_SECTORS, u_net.sectors_sent[31:0]);
     for (int i = 0; i < 4; i++) begin
@@ -1595,6 +1867,53 @@ module tdma_tb;
       end
     join
     finish_phase("after AHB across clk resets");
+
+    credit_across_reset();
+  endtask
+
+  // One request sent before a reset whose credit is still owed: the network keeps that credit
+  task automatic credit_across_reset();
+    desc_t one_sector;
+    desc_t d [NUM_CORES];
+    int waited;
+
+    one_sector = tile_desc(1, 64, 64, 16, 1);
+    load(0, 2, one_sector);
+    finish_phase("one-sector copy, fill");
+    u_net.latency_min = 40;
+    u_net.latency_max = 40;
+    u_net.credit_delay_min = 30;
+    u_net.credit_delay_max = 30;
+    issue(0, copy_cmd(2, 1, 0, take_chunk(4'h1, 32), 0, 3));
+    waited = 0;
+    while (net_req_valid !== 1'b1 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (net_req_valid !== 1'b1)
+      fail("one-sector copy sent no request");
+    clocks(3);
+    clk_reset(8);
+    wait_up();
+    reset_space();
+
+    // Enough requests to use every credit, whose credits come back late
+    u_net.latency_min = 20;
+    u_net.latency_max = 20;
+    u_net.credit_delay_min = 60;
+    u_net.credit_delay_max = 60;
+    u_net.outstanding_peak = 0;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      d[k] = tile_desc(1, 128, 128, 64, 16, k);
+      load(k, 4, d[k]);
+      issue(k, copy_cmd(4, 1, 0, take_chunk(4'(1 << k), 2048, 1), 0, 2));
+    end
+    finish_phase("credits after a reset");
+    $display("credits after a reset: at most %0d requests without a credit", u_net.outstanding_peak);
+    if (u_net.outstanding_peak != 8)
+      fail($sformatf("at most %0d requests were waiting for a credit, the test needs 8", u_net.outstanding_peak));
+    u_net.credit_delay_min = 2;
+    u_net.credit_delay_max = 2;
   endtask
 
   // Returns 0.1 ns after the edge that took the transfer's address phase
@@ -1739,6 +2058,7 @@ module tdma_tb;
       "errors":     test_errors();
       "clk_reset":  test_clk_reset();
       "hclk_reset": test_hclk_reset();
+      "pool":       test_pool();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
