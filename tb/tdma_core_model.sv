@@ -109,6 +109,8 @@ module tdma_core_model
     if (bar_valid && rst_n) begin
       core_bar_total[k][bar_id] += bar_bytes;
       core_bar_sum[k] += bar_bytes;
+      if (int'(bar_bytes) > core_bar_largest[k])
+        core_bar_largest[k] = int'(bar_bytes);
       if (bar_error)
         core_bar_flag[k][bar_id] = 1;
       if (bar_error && bar_bytes == 0)

@@ -1090,6 +1090,12 @@ module tdma_tb;
       d.stride[1] = 48'(32 + 16 * (i % 5));
       d.stride[2] = d.stride[1] * (d.dim[1] + 1);
       d.stride[3] = d.stride[2] * (d.dim[2] + 2);
+      // Strides of up to 2^28 bytes give wrap steps with every bit in play
+      if (i >= 24) begin
+        d.stride[1] = random_stride(2);
+        d.stride[2] = random_stride(1) << (i % 5);
+        d.stride[3] = random_stride(1) << 4;
+      end
       d.lower_w = 8'((i % 5) - 2);
       d.upper_w = 8'(((i / 5) % 4) - 1);
       d.lower_h = 8'(((i / 2) % 4) - 2);
@@ -1112,6 +1118,60 @@ module tdma_tb;
       issue(core, c);
     end
     finish_phase("im2col wraps");
+    reset_space();
+    for (int k = 0; k < NUM_CORES; k++)
+      core_clear(k);
+    model.reset_expect();
+
+    // Large images: the counts of pixels to the next wrap take every bit
+    for (int i = 0; i < 32; i++) begin
+      int core;
+      int widths [8];
+      int heights [8];
+      int w_end;
+      int h_end;
+      widths = '{1, 2, 5, 33, 64, 97, 130, 255};
+      heights = '{40, 33, 64, 100, 130, 200, 255, 37};
+      if (i >= 16) begin
+        widths = '{3, 7, 1 << 20, 5, 32'h7FFF_FFF0, 9, 1 << 27, 2};
+        heights = '{1 << 24, 32'h7FFF_FFFF, 6, 1 << 30, 4, 1 << 17, 3, 32'h4000_0001};
+      end
+      core = i % NUM_CORES;
+      d = desc_default();
+      d.base = new_base();
+      d.mode = 1;
+      d.rank = (i % 2) ? 3'd4 : 3'd3;
+      d.esize = 2'(i % 3);
+      d.swizzle = 2'(i % 4);
+      d.box[0] = 9'(16 >> d.esize);
+      d.dim[0] = d.box[0];
+      d.dim[1] = widths[i % 8];
+      d.dim[2] = heights[(i + i / 8) % 8];
+      d.dim[3] = 3;
+      d.stride[1] = 16;
+      d.stride[2] = 48'(16 * widths[i % 8] + 32);
+      d.stride[3] = d.stride[2] * (d.dim[2] + 1);
+      if (i >= 16) begin
+        d.stride[1] = random_stride(1);
+        d.stride[2] = random_stride(1) << 3;
+        d.stride[3] = random_stride(1) << 6;
+      end
+      d.lower_w = 8'(-(i % 3));
+      d.upper_w = 8'(i % 2);
+      d.lower_h = 8'((i % 4) - 1);
+      d.upper_h = 8'(-(i % 2));
+      d.box[1] = 256;
+      w_end = int'(d.dim[1]) + $signed(d.upper_w);
+      h_end = int'(d.dim[2]) + $signed(d.upper_h);
+      load(core, 8 + i % 8, d);
+      c = copy_cmd(8 + i % 8, i % 16, 0, 0, 0, w_end - 1 - (i / 4) % (w_end - $signed(d.lower_w)),
+                   h_end - 1 - (i % 3), 1);
+      c.offset_w = 8'((i % 3) - 1);
+      c.offset_h = 8'(i % 2);
+      c.spad_chunk = 13'(take_chunk(model.dest_mask(core, c), box_bytes(d), i % 8));
+      issue(core, c);
+    end
+    finish_phase("im2col wraps on large images");
   endtask
 
   // Bounds and zero fill at every edge, all element sizes, tile-major, five dimensions
@@ -1496,6 +1556,90 @@ module tdma_tb;
     finish_phase("errors on every barrier", 60000);
 
     stale_error_tag();
+    status_clear_race();
+    refused_stream();
+  endtask
+
+  // Updates of copies that cannot run go first, so core 0's counts pile up behind them
+  task automatic refused_stream();
+    desc_t d;
+    u_net.latency_min = 4;
+    u_net.latency_max = 4;
+    d = tile_desc(1, 128, 128, 64, 64, 0);
+    for (int k = 1; k < NUM_CORES; k++)
+      load(k, 13, d);
+    finish_phase("refused stream, fills");
+    for (int k = 1; k < NUM_CORES; k++)
+      issue(k, copy_cmd(13, 3, 4'h1, take_chunk(4'h1, 8192, k), 0, 16 * k));
+    clocks(60);
+    for (int i = 0; i < 300; i++) begin
+      issue(0, copy_cmd(14, 4 + i % 8, 0, 0));
+      if (i % 3 == 0)
+        issue(1 + i % 3, copy_cmd(14, 12 + i % 4, 4'h1, 0));
+    end
+    finish_phase("refused stream", 30000);
+    $display("refused stream: largest barrier update of core 0 %0d bytes", core_bar_largest[0]);
+  endtask
+
+  // A write of 1 to cannot_run of core 0 at every distance from a refused copy's event
+  task automatic status_clear_race();
+    bit seen_set;
+    bit seen_clear;
+    seen_set = 0;
+    seen_clear = 0;
+    for (int delta = -12; delta < 36; delta++) begin
+      longint accepted_at;
+      longint updated_at;
+      longint posted_at;
+      longint done_at;
+      longint unsigned accepted_before;
+      int updates_before;
+      int id;
+      bit [31:0] data;
+
+      accepted_before = core_accepted[0];
+      updates_before = core_bar_error_updates[0][15];
+      accepted_at = -1;
+      updated_at = -1;
+      fork
+        begin
+          if (delta > 0)
+            clocks(delta);
+          posted_at = cycle;
+          id = u_ahb.post(1, REG_STATUS, 32'h1);
+          u_ahb.wait_done(id);
+          done_at = cycle;
+        end
+        begin
+          if (delta < 0)
+            clocks(-delta);
+          issue(0, copy_cmd(14, 15, 0, 0));
+          while (updated_at < 0) begin
+            @(posedge clk);
+            if (accepted_at < 0 && core_accepted[0] != accepted_before)
+              accepted_at = cycle;
+            if (core_bar_error_updates[0][15] != updates_before)
+              updated_at = cycle;
+          end
+        end
+      join
+      clocks(20);
+      ahb_read(REG_STATUS, data);
+      if (data[0])
+        seen_set = 1;
+      else
+        seen_clear = 1;
+      if (done_at < accepted_at && !data[0])
+        fail($sformatf("cannot_run event after a STATUS clear ended was lost (delta %0d)", delta));
+      if (posted_at > updated_at + 20 && data[0])
+        fail($sformatf("STATUS clear %0d cycles after a cannot_run event left the bit set", posted_at - updated_at));
+      ahb_write(REG_STATUS, 32'h1);
+      ahb_expect(REG_STATUS, 32'h0);
+    end
+    if (!seen_set || !seen_clear)
+      fail("STATUS clears never met the cannot_run event from both sides");
+    model.status[0] = 0;
+    finish_phase("STATUS clear against events");
   endtask
 
   task automatic wait_flag(bit [3:0] dests, int bar);
@@ -1665,8 +1809,10 @@ module tdma_tb;
         load(fast, 8 + i, d);
         issue(fast, copy_cmd(8 + i, 12 + i, pair, take_chunk(pair, 2048, i + 4), 16 * (3 - i)));
       end
+      u_net.multicast_peak = 0;
       exact_requests = 1;
       finish_phase($sformatf("multicast with core %0d slow", slow), 30000);
+      $display("multicast with core %0d slow: at most %0d multicast sectors in the network", slow, u_net.multicast_peak);
       reset_space();
       for (int k = 0; k < NUM_CORES; k++) begin
         core_clear(k);
@@ -2074,6 +2220,8 @@ module tdma_tb;
              test_name, cycle, u_net.sectors_total, model.copies_run, model.copies_refused, model.fills_failed);
     $display("test %s: %0d bytes read, %0d bytes zero-filled, %0d multicast sectors, at most %0d in the network",
              test_name, model.bytes_read, model.bytes_filled, u_net.multicast_sectors, u_net.multicast_peak);
+    $display("test %s: largest barrier update %0d bytes", test_name,
+             core_bar_largest.max() with (item)[0]);
     if (total == 0)
       $display("BENCH PASS");
     else

@@ -51,6 +51,7 @@ package tdma_tb_pkg;
   bit              core_bar_flag [NUM_CORES][16];
   int              core_bar_error_updates [NUM_CORES][16];
   longint unsigned core_bar_sum [NUM_CORES];
+  int              core_bar_largest [NUM_CORES];
   longint          core_first_write [NUM_CORES];
   longint          core_last_write [NUM_CORES];
   longint unsigned core_accepted [NUM_CORES];
