@@ -52,22 +52,23 @@ export PORT_BUFFER           = BUFx2_ASAP7_75t_L
 
 # Clock tree
 # A tree of BUFx12 and larger, with a skew limit that leaves room inside the
-# 47 ps that port registers may stand from the mean arrival. At 30 ps the tree
-# has five levels instead of seven and about 30 ps less insertion, but the
-# repairs then left spine_sec_ready's path 10 ps short, so it stays at 20.
+# 47 ps that port registers may stand from the mean arrival. At 20 ps the tree
+# builder, balancing both corners, padded the tree to seven levels; at 30 ps
+# it has five and about 30 ps less insertion.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_L
-export CTS_SKEW_LIMIT         = 20
+export CTS_SKEW_LIMIT         = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # Repair margins
-# Setup read 16 ps worse after extraction than at global route, so repairs
-# up to global route keep 20 ps in hand. Hold keeps 8 ps for the partition's
-# registers timed flat in the cluster.
-export SETUP_SLACK_MARGIN = 20
+# Setup read up to 28 ps worse after extraction than at global route, on the
+# path from spine_sec_ready into the request issue, so repairs up to global
+# route keep 35 ps in hand. Hold keeps 8 ps for the partition's registers
+# timed flat in the cluster.
+export SETUP_SLACK_MARGIN = 35
 export HOLD_SLACK_MARGIN  = 8
 
 # Routing
