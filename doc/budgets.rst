@@ -29,29 +29,33 @@ utilization that needs a core of about 15,000 um².
    * - die
      - 104.112 x 150.12 um, 1.08 um of margin on every side
    * - utilization after placement
-     - 55.5% (cells, taps and macros over the core)
+     - 50.3% (cells, taps and macros over the core)
    * - routing layers
      - M2 to M6; supply pins are the M6 straps
 
-The four staging arrays and the tracking array stand in two columns against
-the west edge. The first column (staging 0 to 2) is flush with the core edge,
-and the second (staging 3 and tracking) stands 4.32 um further east. All five
-are mirrored, so that their M4 pins face east towards the pick logic and the
-window. The channel between the columns is as wide as the two row halos
-(2.16 um each), so it holds no rows, needs no taps and only carries wires.
-The descriptor cache stands in the north-east corner with its pins facing
-west, towards the command intake and the walker. Every macro is flush with a
-core edge or stands beside a fully cut channel, so no short row is left
+The four staging arrays stand in one column against the west edge, flush with
+the core edge and centred on its height. They are mirrored, so that their M4
+pins face east towards the pick logic and the window. The tracking array
+stands on the south edge 60 um in, with its pins facing west, clear of the
+ends of the spine-side pin strips. The descriptor cache stands in the
+north-east corner with its pins facing west, towards the command intake and
+the walker. Every macro is flush with a core edge, so no short row is left
 beside a macro. Macro y positions are multiples of the M4 pitch (0.048 um),
 so that their pins sit on tracks.
+
+An earlier floorplan had the staging and tracking arrays in two columns, and
+the first column's wires crossed the second on M6, the only horizontal layer
+over a macro. Under the 36 um pin strips, which take every third M6 track
+there, detailed routing stopped with 1,109 violations. With one column no wire
+has to cross a macro, and routing closes with none.
 
 The supply grid has M1 and M2 rails on the rows, M5 strap pairs every 2.7 um
 and M6 strap pairs (0.544 um wide, 0.256 um apart) every 10.8 um. The macros'
 M4 rails join the M5 straps that pass over them. Each register file draws
 about 9 mW through the narrow M5 straps above it, so their pitch sets the
-drop. At 5.4 um sign-off read 1.48% on VDD and 1.77% on VSS at the second
-column's staging array, against the partition's 1.0%. At 2.7 um an estimate
-with the same power read 0.82% and 0.87%.
+drop. At 5.4 um sign-off read 1.48% on VDD and 1.77% on VSS at a staging
+array, against the partition's 1.0%. At 2.7 um it reads 0.87%, as the run record
+"Copy partition, clock tree to routed GDS" gives.
 
 Pins
 ----
@@ -63,13 +67,8 @@ The top routes its spine buses on M7 and reaches a pin only from M7 above it.
 Each strip is crossed by 562 M7 tracks (0.064 um pitch), so every spine-side
 wire can drop onto its pin on a track of its own.
 
-The strips run from x = 24.3 um to 60.3 um, east of the two macro columns and
-their row halo. Over the macros M6 is the only horizontal layer that the
-partition has, because the macros block M1 to M4, and the first column's
-wires cross the second column there. With the strips starting at the west
-edge, every free M6 track over the macros lay beside a strip, and the router
-was left with 1,109 violations. Starting at 24.3 um it closes with none.
-``clk`` stays a 3 um strip at the west edge.
+The strips run from the west edge to x = 36 um, over the staging column and
+the logic east of it. ``clk`` is a strip of the same length.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +80,7 @@ was left with 1,109 violations. Starting at 24.3 um it closes with none.
        ``spine_ret_*`` around ``clk``; ``spine_err``, ``rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out`` above them
    * - west, ``clk``
-     - y = 75.024 um, the M6 track nearest the middle of the edge, x = 0 to 3 um, in every copy
+     - y = 75.024 um, the M6 track nearest the middle of the edge, in every copy
    * - east
      - ``bar_*``; then for each bank b = 0 to 7 ``spad_grant[b]`` with its byte enables,
        word address and data; then ``cmd_ready``, ``cmd_valid`` and ``cmd_data``
@@ -275,25 +274,27 @@ Clock tree
 The clock plan allows 200 ps of insertion inside the partition and asks that
 every port register stand within 47 ps (5% of the period) of the mean
 arrival. The tree is built from LVT BUFx12, BUFx16f and BUFx24 with a skew
-limit of 20 ps, and has four levels from the root buffer. The twelve clock
-gates of the RTL are ICGx1 cells. Each drives a branch of up to 340
-registers, which needed a buffer level of its own below the gate, and the
-tree then padded every ungated branch to match. Sized up to ICGx4, a gate
-drives its branch's first level directly, and the whole tree is about 35 ps
-shorter.
+limit of 30 ps, and has five levels. With a limit of 20 ps the tree builder,
+which balances the slow and the fast corner together, padded it to seven
+levels and about 30 ps more. The twelve clock gates of the RTL are ICGx1
+cells. Each drives a branch of up to 340 registers, which needed a buffer
+level of its own below the gate, and the tree then padded every ungated
+branch to match. Sized up to ICGx4, a gate drives its branch's first level
+directly, and the whole tree is about 35 ps shorter.
 
 The six macros are taken off the clock net before the tree is built, because
 the tree builder would give them a branch of their own that arrives well ahead
 of the registers. Afterwards each macro clock pin gets a BUFx16f of its own at
 the pin, fed from the net that feeds the nearest leaf buffer. The macros then
-stand within 7 ps of the registers' mean arrival. A register file clock pin
+stand within 5 ps of the registers' mean arrival. A register file clock pin
 loads 25 fF, so two of them on one leaf buffer gave 125 ps of slew.
 
 Measured on the routed partition (``make tdma_copy-gds``, report
 ``build/tdma_copy/final_clock.rpt`` from ``scripts/clock_report.tcl``) with the
 sign-off constraints and extracted parasitics. Latencies count from the clock
-source through the BUFx4 driving cell. The root column is the arrival at the
-tree's root buffer, and insertion counts from there.
+source through the BUFx4 driving cell and the 36 um ``clk`` strip. The root
+column is the arrival at the tree's root buffer, and insertion counts from
+there.
 
 .. list-table::
    :header-rows: 1
@@ -305,27 +306,27 @@ tree's root buffer, and insertion counts from there.
      - skew
      - port registers from the mean
    * - slow
-     - 181 to 201 ps, mean 191 ps
-     - 29 ps
-     - 172 ps
-     - 20 ps
-     - 10.2 ps
-   * - typical
-     - 133 to 148 ps, mean 140 ps
-     - 19 ps
-     - 129 ps
+     - 199 to 215 ps, mean 206 ps
+     - 40 ps
+     - 174 ps
      - 16 ps
-     - 8.0 ps
+     - 7.8 ps
+   * - typical
+     - 146 to 159 ps, mean 151 ps
+     - 28 ps
+     - 131 ps
+     - 13 ps
+     - 6.9 ps
    * - fast
-     - 105 to 119 ps, mean 112 ps
-     - 15 ps
-     - 104 ps
+     - 115 to 129 ps, mean 121 ps
+     - 22 ps
+     - 107 ps
      - 14 ps
-     - 7.0 ps
+     - 6.5 ps
 
 The 1,444 port registers are those on paths from the functional inputs or to
 the functional outputs. The largest clock slew at a register at the typical
-corner is 35 ps, against sign-off's 60 ps.
+corner is 30 ps, against sign-off's 60 ps.
 
 Views for the cluster
 ---------------------
@@ -354,6 +355,6 @@ loaded. With several corners in one session, every view would get the slow
 corner's clock-to-output, which hides hold misses at the top. The views are
 written with the test inputs free, so they keep the scan arcs, and without
 the driving cells. Their clock tree paths, for a sharp edge at ``clk``, are
-137 to 168 ps at the slow corner, 105 to 129 ps at the typical and 87 to
-107 ps at the fast one, with the 5% derates. Paths through the macros rest on
+149 to 178 ps at the slow corner, 117 to 139 ps at the typical and 96 to
+117 ps at the fast one, with the 5% derates. Paths through the macros rest on
 their typical-only views and are estimates.
