@@ -46,9 +46,9 @@ export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PART
 
 # Partition insertion by corner: mean register latency less the tree root's
 # arrival, from the routed partition's clock report
-PARTITION_INSERTION_SLOW    ?= 185.2
-PARTITION_INSERTION_TYPICAL ?= 138.2
-PARTITION_INSERTION_FAST    ?= 111.9
+PARTITION_INSERTION_SLOW    ?= 174.4
+PARTITION_INSERTION_TYPICAL ?= 130.6
+PARTITION_INSERTION_FAST    ?= 107.0
 export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
 
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
@@ -73,7 +73,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl taps.tcl pdn.tcl scan_stitch.tcl place_repair.tcl) \
+TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl fastroute.tcl taps.tcl pdn.tcl scan_stitch.tcl place_repair.tcl wire_rc.tcl) \
                   flow/common/scan_swap.tcl
 $(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(VIEWS_STAMP) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_FLOW_FILES)
 	rm -rf $(TOP_WORK)
@@ -93,7 +93,7 @@ $(TOP_CTS): $(TOP_PLACED) $(addprefix flow/tdma_cluster/,pre_cts.tcl post_cts.tc
 
 # Global route, judged by its overflow before detailed routing starts
 TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_GRT): $(TOP_CTS) flow/tdma_cluster/fastroute.tcl
+$(TOP_GRT): $(TOP_CTS) flow/tdma_cluster/layer_rc.tcl
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_GRT) > $(TOP_BUILD)/grt_run.log 2>&1 || { tail -30 $(TOP_BUILD)/grt_run.log; exit 1; }
 	grep -E "^(Total|\[INFO GRT-(0096|9011)\]|\[INFO RSZ-00(32|40)\]|\[WARNING RSZ-006[24]\])" \
@@ -132,13 +132,16 @@ define tdma_cluster_clock
 	  LIBS_TYPICAL="$(call TOP_LIBS_CORNER,TT) $(PARTITION_LIB_TYPICAL)" LIBS_FAST="$(call TOP_LIBS_CORNER,FF) $(PARTITION_LIB_FAST)" \
 	  INSERTION_SLOW=$(PARTITION_INSERTION_SLOW) INSERTION_TYPICAL=$(PARTITION_INSERTION_TYPICAL) \
 	  INSERTION_FAST=$(PARTITION_INSERTION_FAST) RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl)
+	  PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl LAYER_RC=$(CURDIR)/flow/tdma_cluster/layer_rc.tcl)
 	cat $(3).rpt
 endef
 
-.PHONY: tdma_cluster-clock
+.PHONY: tdma_cluster-clock tdma_cluster-clock-grt
 tdma_cluster-clock: $(TOP_CTS) scripts/clock_report_top.tcl $(PARTITION_LIB_TYPICAL)
 	$(call tdma_cluster_clock,$(TOP_CTS),placement,$(TOP_BUILD)/cts_clock)
+
+tdma_cluster-clock-grt: $(TOP_GRT) scripts/clock_report_top.tcl $(PARTITION_LIB_TYPICAL)
+	$(call tdma_cluster_clock,$(TOP_GRT),global_routing,$(TOP_BUILD)/grt_clock)
 
 # Flat timing across both levels, in each mode, at the slow and fast corners
 # The partition's final netlist and parasitics are its own run's.
@@ -148,16 +151,37 @@ TOP_SPEF          := $(TOP_RESULTS)/6_final.spef
 FLAT_DIR          := $(TOP_BUILD)/flat
 FLAT_LIBS = $(call TOP_LIBS_CORNER,$(1)) $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
+FLAT_TOP_NETLIST   = $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF      = $(TOP_SPEF)
 define flat_run
 	$(call layout_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1).log,MODE=$(1) \
 	  SDC=$(abspath constraints/tdma_cluster_$(1).sdc) TABLE=$(abspath $(FLAT_DIR)/$(1).tsv) \
-	  TOP_NETLIST=$(abspath $(TOP_BUILD)/final.v) TOP_SPEF=$(TOP_SPEF) \
+	  TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
 	  PARTITION_NETLIST=$(abspath $(PARTITION_NETLIST)) PARTITION_SPEF=$(abspath $(PARTITION_SPEF)) \
 	  LIBS_SLOW="$(call FLAT_LIBS,SS)" LIBS_FAST="$(call FLAT_LIBS,FF)")
 endef
 
 .PHONY: tdma_cluster-flat
 tdma_cluster-flat: $(TOP_FINAL) scripts/flat_timing.tcl
+	mkdir -p $(FLAT_DIR)
+	$(call flat_run,func)
+	$(call flat_run,shift)
+	cat $(FLAT_DIR)/func.tsv $(FLAT_DIR)/shift.tsv
+
+# Flat timing of the globally routed top, with the router's estimated
+# parasitics, for a layout that detailed routing has not closed
+TOP_GRT_NETLIST := $(TOP_BUILD)/grt.v
+TOP_GRT_SPEF    := $(TOP_BUILD)/grt.spef
+$(TOP_GRT_NETLIST): $(TOP_GRT) flow/tdma_cluster/grt_views.tcl flow/tdma_cluster/layer_rc.tcl
+	$(call layout_run,flow/tdma_cluster/grt_views.tcl,$(TOP_BUILD)/grt_views.log,DATABASE=$(TOP_GRT) \
+	  LIBS="$(call TOP_LIBS_CORNER,SS) $(PARTITION_LIB_SLOW)" PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  LAYER_RC=$(CURDIR)/flow/tdma_cluster/layer_rc.tcl NETLIST_OUT=$(abspath $@) SPEF_OUT=$(abspath $(TOP_GRT_SPEF)))
+
+.PHONY: tdma_cluster-flat-grt
+tdma_cluster-flat-grt: FLAT_DIR = $(TOP_BUILD)/flat_grt
+tdma_cluster-flat-grt: FLAT_TOP_NETLIST = $(TOP_GRT_NETLIST)
+tdma_cluster-flat-grt: FLAT_TOP_SPEF = $(TOP_GRT_SPEF)
+tdma_cluster-flat-grt: $(TOP_GRT_NETLIST) scripts/flat_timing.tcl
 	mkdir -p $(FLAT_DIR)
 	$(call flat_run,func)
 	$(call flat_run,shift)

@@ -13,6 +13,10 @@ source $::env(SDC)
 set_propagated_clock [all_clocks]
 if {$::env(PARASITICS) eq "extracted"} {
   extract_parasitics -ext_model_file $::env(RC_RULES)
+} elseif {$::env(PARASITICS) eq "global_routing"} {
+  source $::env(PLATFORM_RC)
+  source $::env(LAYER_RC)
+  estimate_parasitics -global_routing
 } else {
   source $::env(PLATFORM_RC)
   set_wire_rc -clock -layer M5

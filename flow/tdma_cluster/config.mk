@@ -44,11 +44,19 @@ export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/tdma_cluster/floorplan.tcl
 export TAPCELL_TCL = $(TOP_ROOT)/flow/tdma_cluster/taps.tcl
 export PDN_TCL = $(TOP_ROOT)/flow/tdma_cluster/pdn.tcl
 
-# Routing layers: signals to M7, M8 and M9 carry supply alone
+# Routing layers: signals to M8, M9 carries supply alone
+# The partition's abstract blocks M2 to M6 over its whole die, its pin strips
+# aside, so a wire from the spine channel can enter a partition's spine-side
+# band only on M8 above it and drop to its strip through M7.
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MAX_ROUTING_LAYER = M8
 
 export FASTROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/layer_rc.tcl
+# Global routing ends with overflow in the lower spine channel beside the
+# return pins, and the layout goes on to detailed routing, which is judged by
+# its own violations ("Cluster, route").
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/tdma_cluster/final_report.tcl
 
@@ -63,6 +71,9 @@ endif
 
 # Placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
+export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/scan_stitch.tcl
@@ -79,6 +90,11 @@ export PRE_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 20
-export PARTITION_INSERTION_PS ?= 185.2
+export PARTITION_INSERTION_PS ?= 174.4
+# After routing and extraction the trunk and the spine's tree both come out
+# faster than the placement estimate, the spine's by more. In the run on the
+# outline the estimate left the partitions 2.5 ps late and extraction 42.0 ps,
+# so the trunk aims 39.5 ps further early.
+export CLOCK_ROUTED_SHIFT_PS ?= 39.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 4

@@ -30,10 +30,17 @@ add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch
 # 4 um to its right, so that bumps at a 40 um pitch land on a strap of their
 # net. Offsets count from the core, which starts a margin in from the die.
 # The M8 pattern is centred in the die height, so that no strap crosses an edge.
+# M8 also carries the spine's wires over the partitions' edges, so its straps
+# stay under 0.5 um wide: a wider strap needs 0.5 to 1.0 um of space beside a
+# long parallel wire, and 1.0 um straps 1.0 um apart left M8 no track.
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set m8_pairs [expr {int(($die_height - 3.0) / 4.0) + 1}]
-set m8_offset [expr {($die_height - (4.0 * ($m8_pairs - 1) + 3.0)) / 2 + 0.5 - $::env(CORE_MARGIN_UM)}]
-add_pdn_stripe -grid spine -layer M8 -width 1.0 -spacing 1.0 -pitch 4.0 -offset $m8_offset -starts_with POWER -extend_to_boundary
+set m8_width 0.48
+set m8_spacing [expr {2.0 - $m8_width}]
+set m8_pair [expr {2 * $m8_width + $m8_spacing}]
+set m8_pairs [expr {int(($die_height - $m8_pair) / 4.0) + 1}]
+set m8_offset [expr {($die_height - (4.0 * ($m8_pairs - 1) + $m8_pair)) / 2 + $m8_width / 2 - $::env(CORE_MARGIN_UM)}]
+add_pdn_stripe -grid spine -layer M8 -width $m8_width -spacing $m8_spacing -pitch 4.0 -offset $m8_offset \
+  -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset [expr {4.0 - $::env(CORE_MARGIN_UM)}] \
   -starts_with POWER -extend_to_boundary
 

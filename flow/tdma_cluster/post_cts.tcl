@@ -89,11 +89,12 @@ proc mismatch {scene} {
   set spine [expr {$spine / [llength $::spine_sample]}]
   utl::info FLW 143 [format "clock trunk: partition pins %.1f ps, partition registers %.1f ps, spine registers %.1f ps" \
     $pins [expr {$pins + $::env(PARTITION_INSERTION_PS)}] $spine]
-  return [expr {$pins + $::env(PARTITION_INSERTION_PS) - $spine}]
+  return [expr {$pins + $::env(PARTITION_INSERTION_PS) - $spine + $::env(CLOCK_ROUTED_SHIFT_PS)}]
 }
 
 # Delay ahead of the early side
-# Buffers go one at a time between the clk port and the root of whichever
+# The gap is taken as it will be after routing: the placement estimate is
+# CLOCK_ROUTED_SHIFT_PS short of the extracted gap. Buffers go one at a time between the clk port and the root of whichever
 # side is early, spine tree or trunk. A buffer that leaves the two further
 # apart than before is taken out again.
 set gap [mismatch $scene]

@@ -2,6 +2,7 @@
 # Clock wires run on M4 to M7, so they are estimated with M5's resistance
 # (19 ohm/um) in place of the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Partition clock pins off the tree
 # The trunk of post_cts.tcl feeds them, so the tree builder sees only the
