@@ -31,7 +31,9 @@ PARTITION_LIB_TYPICAL := $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_typical.lib
 PARTITION_LIB_FAST    := $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_fast.lib
 PARTITION_GDS         :=
 else
-PARTITION_LEF         := $(CURDIR)/build/tdma_copy/abstract/tdma_copy.lef
+PARTITION_ABSTRACT    := $(CURDIR)/build/tdma_copy/abstract/tdma_copy.lef
+PARTITION_DEF         := $(CURDIR)/build/tdma_copy/final.def
+PARTITION_LEF         := $(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef
 PARTITION_LIB_SLOW    := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_slow.lib
 PARTITION_LIB_TYPICAL := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_typical.lib
 PARTITION_LIB_FAST    := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_fast.lib
@@ -50,6 +52,14 @@ PARTITION_INSERTION_SLOW    ?= 174.4
 PARTITION_INSERTION_TYPICAL ?= 130.6
 PARTITION_INSERTION_FAST    ?= 107.0
 export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
+
+# The partition's abstract blocks all of M6. Over its spine-side pin band the
+# top takes the partition's routed M6 from its final DEF instead, so that the
+# spine's wires can cross the partition's edge on the free tracks there.
+PIN_BAND_UM := 36.2
+$(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py
+	mkdir -p $(@D)
+	python3 flow/tdma_cluster/band_abstract.py --lef $(PARTITION_ABSTRACT) --def $(PARTITION_DEF) --band $(PIN_BAND_UM) --out $@
 
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef: $(OUTLINE_INPUTS)

@@ -43,6 +43,26 @@ set groups {
   scan_out        out -   {scan_out*}
 }
 
+# Where the worst setup path of a group crosses into or out of the copy,
+# against the mean clock arrival: the time spent outside for an input, inside
+# for an output. The hierarchical pin is no point of a flat path, so an input
+# is read at the first cell pin inside the copy and an output at the last.
+proc pin_time {pins partition direction corner} {
+  set paths [find_timing_paths -through $pins -path_delay max -scene $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { return "" }
+  set inside {}
+  foreach point [get_property [lindex $paths 0] points] {
+    if {[string match $partition/* [get_full_name [get_property $point pin]]]} {
+      lappend inside [get_property $point arrival]
+    }
+  }
+  if {![llength $inside]} {
+    error "flat timing: the worst path through [get_full_name [lindex $pins 0]] has no point inside $partition"
+  }
+  set arrival [expr {$direction eq "in" ? [lindex $inside 0] : [lindex $inside end]}]
+  return [expr {$arrival - [mean_clock_arrival clk $corner]}]
+}
+
 proc worst {pins side corner} {
   set paths [find_timing_paths -through $pins -path_delay $side -scene $corner -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} { return "" }
@@ -50,7 +70,12 @@ proc worst {pins side corner} {
 }
 
 set out [open $::env(TABLE) w]
-puts $out [join {mode group dir budget_ps instance setup_slow_ps setup_fast_ps hold_slow_ps hold_fast_ps} "\t"]
+# The split gives each side half of the flat slack at the slow corner: an
+# input's budget is the time spent outside plus that half, an output's is
+# what the period less setup uncertainty leaves after the time inside and
+# that half.
+set share [expr {943.0 - 28.0}]
+puts $out [join {mode group dir budget_ps instance setup_slow_ps setup_fast_ps hold_slow_ps hold_fast_ps pin_ps split_ps} "\t"]
 foreach {group direction budget patterns} $groups {
   foreach partition $partitions {
     set pins {}
@@ -66,6 +91,18 @@ foreach {group direction budget patterns} $groups {
         set slack [worst $pins $side $corner]
         lappend row [expr {$slack eq "" ? "untimed" : $slack}]
       }
+    }
+    set slack [lindex $row 5]
+    if {$budget eq "-" || $slack eq "untimed"} {
+      lappend row - -
+    } else {
+      set time [pin_time $pins $partition $direction slow]
+      if {$direction eq "in"} {
+        set split [expr {$time + $slack / 2.0}]
+      } else {
+        set split [expr {$share - $time - $slack / 2.0}]
+      }
+      lappend row [format "%.1f" $time] [format "%.0f" [expr {5 * round($split / 5.0)}]]
     }
     puts $out [join $row "\t"]
   }

@@ -45,17 +45,16 @@ export TAPCELL_TCL = $(TOP_ROOT)/flow/tdma_cluster/taps.tcl
 export PDN_TCL = $(TOP_ROOT)/flow/tdma_cluster/pdn.tcl
 
 # Routing layers: signals to M8, M9 carries supply alone
-# The partition's abstract blocks M2 to M6 over its whole die, its pin strips
-# aside, so a wire from the spine channel can enter a partition's spine-side
-# band only on M8 above it and drop to its strip through M7.
+# The spine's wires leave the channel over the partitions' pin bands on the
+# free M6 tracks there and on M8, and drop onto the pin strips from M7.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M8
 
 export FASTROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/layer_rc.tcl
-# Global routing ends with overflow in the lower spine channel beside the
-# return pins, and the layout goes on to detailed routing, which is judged by
-# its own violations ("Cluster, route").
+# Global routing ends with a few hundred tracks over the router's reserve,
+# and the layout goes on to detailed routing, which is judged by its own
+# violations ("Cluster, route").
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/tdma_cluster/final_report.tcl
