@@ -56,6 +56,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/layer_rc.tcl
 # and the layout goes on to detailed routing, which is judged by its own
 # violations ("Cluster, route").
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# No repair at global route. The router's repair there buffered 51,145 nets
+# (59,906 buffers) against coupling on wires over the partitions, which no
+# limit asks for, and legalization then failed on 4,172 cells at 97.7% of the
+# rows. Setup and hold are repaired after the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/tdma_cluster/final_report.tcl
 
