@@ -70,13 +70,19 @@ proc worst {pins side corner} {
 }
 
 set out [open $::env(TABLE) w]
-# The split gives each side half of the flat slack at the slow corner: an
-# input's budget is the time spent outside plus that half, an output's is
-# what the period less setup uncertainty leaves after the time inside and
-# that half.
+# Time spent outside and inside a copy at the slow corner, and the rebudget
+# One budget serves all four copies, so it is taken from the longest time
+# outside and the longest inside over the copies, whose sum leaves the
+# combined slack. A spine-side budget splits that slack in half. A core-side
+# budget is the time outside, because the core's own share is a limit of the
+# specification, and the slack stays with the partition.
 set share [expr {943.0 - 28.0}]
-puts $out [join {mode group dir budget_ps instance setup_slow_ps setup_fast_ps hold_slow_ps hold_fast_ps pin_ps split_ps} "\t"]
+set core_groups {cmd cmd_ready spad_grant spad_wr bar}
+puts $out [join {mode group dir budget_ps instance setup_slow_ps setup_fast_ps hold_slow_ps hold_fast_ps outside_ps inside_ps} "\t"]
+set summary {}
 foreach {group direction budget patterns} $groups {
+  set outside_max ""
+  set inside_max ""
   foreach partition $partitions {
     set pins {}
     foreach pattern $patterns {
@@ -97,15 +103,32 @@ foreach {group direction budget patterns} $groups {
       lappend row - -
     } else {
       set time [pin_time $pins $partition $direction slow]
+      set other [expr {$share - $time - $slack}]
       if {$direction eq "in"} {
-        set split [expr {$time + $slack / 2.0}]
+        set outside $time
+        set inside $other
       } else {
-        set split [expr {$share - $time - $slack / 2.0}]
+        set outside $other
+        set inside $time
       }
-      lappend row [format "%.1f" $time] [format "%.0f" [expr {5 * round($split / 5.0)}]]
+      lappend row [format "%.1f" $outside] [format "%.1f" $inside]
+      if {$outside_max eq "" || $outside > $outside_max} { set outside_max $outside }
+      if {$inside_max eq "" || $inside > $inside_max} { set inside_max $inside }
     }
     puts $out [join $row "\t"]
   }
+  if {$outside_max ne ""} {
+    set combined [expr {$share - $outside_max - $inside_max}]
+    if {$group in $core_groups} {
+      set after [expr {int(ceil($outside_max))}]
+    } else {
+      set after [expr {int(round($outside_max + $combined / 2.0))}]
+    }
+    lappend summary [format "# rebudget %s %s %s %d combined %.1f" $group $direction $budget $after $combined]
+  }
+}
+foreach line $summary {
+  puts $out $line
 }
 
 # Whole design

@@ -3,8 +3,10 @@ include = "signoff/tdma_cluster.limits.toml"
 design = "design.json"
 related_clocks = []
 
+# The partition's abstract as the top's layout reads it, with its routed M6
+# over the spine-side pin band in place of a blockage
 [vars]
-partition_lef = "build/tdma_copy/abstract/tdma_copy.lef"
+partition_lef = "build/tdma_cluster/partition/tdma_copy.lef"
 partition_lib_slow = "build/tdma_copy/abstract/tdma_copy_slow.lib"
 partition_lib_typical = "build/tdma_copy/abstract/tdma_copy_typical.lib"
 partition_lib_fast = "build/tdma_copy/abstract/tdma_copy_fast.lib"
