@@ -125,7 +125,8 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", body)
         special = "+ SPECIAL" in body
         pin = {"net": match.group(2), "layer": layer.group(1) if layer else None, "special": special,
-               "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None}
+               "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+               "rect": tuple(int(value) / scale for value in layer.groups()[1:]) if layer else None}
         design["pins"][match.group(1)] = pin
 
     section = section_of(text, "BLOCKAGES")
@@ -518,10 +519,14 @@ def check_partition(design, macros, settings, report):
     for port, pin in design["pins"].items():
         if pin["special"] or pin["at"] is None:
             continue
+        # A pin is on its edge when its shape reaches the edge; spine-side pins are long strips
         x, y = pin["at"]
+        left, right = x, x
+        if pin["rect"] is not None:
+            left, right = x + pin["rect"][0], x + pin["rect"][2]
         core = port.startswith(CORE_PREFIXES)
-        edge = die[2] if core else die[0]
-        if abs(x - edge) > 3.5:
+        distance = abs(right - die[2]) if core else abs(left - die[0])
+        if distance > 3.5:
             misplaced.append(port)
     clock = design["pins"].get("clk")
     middle = clock is not None and clock["at"] is not None and abs(clock["at"][1] - (die[1] + die[3]) / 2) <= 2.0
