@@ -103,7 +103,7 @@ $(TOP_CTS): $(TOP_PLACED) $(addprefix flow/tdma_cluster/,pre_cts.tcl post_cts.tc
 
 # Global route, judged by its overflow before detailed routing starts
 TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_GRT): $(TOP_CTS) flow/tdma_cluster/layer_rc.tcl flow/tdma_cluster/grt_hold.tcl
+$(TOP_GRT): $(TOP_CTS) flow/tdma_cluster/layer_rc.tcl
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_GRT) > $(TOP_BUILD)/grt_run.log 2>&1 || { tail -30 $(TOP_BUILD)/grt_run.log; exit 1; }
 	grep -E "^(Total|\[INFO GRT-(0096|9011)\]|\[INFO RSZ-00(32|40)\]|\[WARNING RSZ-006[24]\])" \

@@ -59,10 +59,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # No repair at global route. The router's repair there buffered 51,145 nets
 # (59,906 buffers) against coupling on wires over the partitions, which no
 # limit asks for, and legalization then failed on 4,172 cells at 97.7% of the
-# rows. Setup and hold are repaired after the clock tree, and hold once more
-# on the global routes.
+# rows. Setup and hold are repaired after the clock tree. A hold repair on
+# the global routes alone added 8,916 buffers, and detailed routing then
+# stopped with 439 violations, 41 of them shorts.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/grt_hold.tcl
 
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/tdma_cluster/final_report.tcl
 
