@@ -78,6 +78,9 @@ set out [open $::env(TABLE) w]
 # specification, and the slack stays with the partition.
 set share [expr {943.0 - 28.0}]
 set core_groups {cmd cmd_ready spad_grant spad_wr bar}
+# rst_n is held to one period by set_max_delay at the top, not to the clock,
+# so its flat slack says nothing of the split and it keeps its budget.
+set kept_groups {rst_n}
 puts $out [join {mode group dir budget_ps instance setup_slow_ps setup_fast_ps hold_slow_ps hold_fast_ps outside_ps inside_ps} "\t"]
 set summary {}
 foreach {group direction budget patterns} $groups {
@@ -119,7 +122,9 @@ foreach {group direction budget patterns} $groups {
   }
   if {$outside_max ne ""} {
     set combined [expr {$share - $outside_max - $inside_max}]
-    if {$group in $core_groups} {
+    if {$group in $kept_groups} {
+      set after $budget
+    } elseif {$group in $core_groups} {
       set after [expr {int(ceil($outside_max))}]
     } else {
       set after [expr {int(round($outside_max + $combined / 2.0))}]
