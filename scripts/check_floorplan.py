@@ -423,7 +423,7 @@ def reaches(design, port, instance, pin, depth=6):
     return False
 
 
-def follow(design, net, wanted, through=("BUF", "HB", "INV"), depth=16):
+def follow(design, net, wanted, through=("BUF", "HB", "INV", "CKINV"), depth=16):
     """Ends of kind wanted (a pin name, or PIN for ports) on the net or behind a few buffers.
 
     Repair can put a dozen buffers or inverters on the long wire from a
@@ -463,7 +463,7 @@ def trace_chain(design, start, end):
         if len(sinks) > 1:
             return flops, "forks after %d flops" % flops
         if not sinks:
-            ports = follow(design, net, "PIN", through=("BUF", "HB", "INV", "AND"))
+            ports = follow(design, net, "PIN", through=("BUF", "HB", "INV", "CKINV", "AND"))
             if ("PIN", end) in ports:
                 return flops, ""
             return flops, "ends after %d flops away from %s" % (flops, end)
