@@ -10,14 +10,15 @@ the partitions' registers together. The SRAMs inside the partitions have only
 a typical view and carry 10% each way, every other cell and net 5%. The run
 is ``make tdma_cluster-flat`` (``scripts/flat_timing.tcl``), once per mode,
 at the slow and fast corners. It writes ``build/tdma_cluster/flat/func.tsv``
-and ``shift.tsv``, one line per partition port group and copy.
+and ``shift.tsv``, one line per partition port group and copy, and the
+rebudget of each group at the end of ``func.tsv``.
 
-This is the table before the rebudget. The top in it was laid out on the
-partition outline (``PARTITION_VIEWS=outline``, see "Cluster, route"),
-because global routing on the partition's abstract did not close. Its wires
-reach the partition pins where the outline draws them, so the spine-side
-figures are estimates of the wire between the levels. The partition side is
-the routed partition at commit 4f42719.
+The layout is the top of "Cluster, route", on the partition's routed
+abstract, with the partition at commit c947487. In it the partitions'
+registers arrive 17.0 ps after the spine's mean at the slow corner.
+``make tdma_cluster-flat-grt`` gives the same table from the global routes
+and the router's estimated parasitics, for a layout that detailed routing
+has not closed.
 
 Functional mode
 ---------------
@@ -25,7 +26,7 @@ Functional mode
 Each cell gives the worst setup slack at the slow corner and the worst hold
 slack at the fast corner (ps) of the paths through that group's pins on that
 copy. The budget is the group's initial budget from "Copy partition
-floorplan and port budgets".
+floorplan and port budgets". This is the table before the rebudget.
 
 .. list-table::
    :header-rows: 1
@@ -40,114 +41,238 @@ floorplan and port budgets".
    * - ``spine_ret``
      - in
      - 335
-     - 99.1 / 50.6
-     - 90.6 / 51.3
-     - -89.9 / 59.1
-     - -227.2 / 49.0
+     - 156.0 / 71.8
+     - 70.3 / 89.9
+     - -69.9 / 55.5
+     - 32.3 / 42.3
    * - ``spine_trk``
      - in
      - 740
-     - 376.7 / 32.6
-     - 396.4 / 37.9
-     - 413.9 / 34.9
-     - 483.8 / 36.0
+     - 362.3 / 54.3
+     - 385.4 / 60.5
+     - 370.7 / 37.2
+     - 378.5 / 43.4
    * - ``spine_sec``
      - out
      - 750
-     - 312.7 / 39.6
-     - 238.9 / 37.1
-     - 223.2 / 113.4
-     - 239.8 / 102.4
+     - 261.3 / -2.2
+     - 183.1 / -7.8
+     - 144.2 / -1.4
+     - 9.2 / -7.9
    * - ``spine_sec_ready``
      - in
      - 665
-     - 454.8 / 76.2
-     - 447.0 / 87.4
-     - 285.0 / 167.7
-     - 222.9 / 204.2
+     - 255.6 / 171.4
+     - 321.7 / 145.0
+     - 40.7 / 262.0
+     - 117.5 / 252.9
    * - ``spine_free``
      - out
      - 745
-     - 550.9 / 65.5
-     - 507.4 / 68.6
-     - 619.4 / 32.5
-     - 597.6 / 36.2
+     - 545.7 / 38.9
+     - 514.3 / 50.1
+     - 313.6 / 142.8
+     - 249.2 / 178.0
    * - ``spine_err``
      - out
      - 735
-     - 470.4 / 79.3
-     - 508.4 / 103.2
-     - 589.1 / 52.4
-     - 602.1 / 46.3
+     - 378.1 / 113.1
+     - 375.4 / 97.1
+     - 642.8 / 2.2
+     - 583.5 / 33.5
    * - ``rst_n``
      - in
      - 760
-     - 448.1 / 69.8
-     - 414.2 / 84.2
-     - 524.2 / 65.0
-     - 517.8 / 67.0
+     - 191.4 / 229.1
+     - 171.0 / 223.3
+     - 479.8 / 90.8
+     - 426.8 / 108.5
    * - ``cmd``
      - in
      - 460
-     - 1.4 / 18.2
-     - -8.8 / 18.6
-     - -5.7 / 18.4
-     - -30.3 / 21.3
+     - 98.7 / 0.1
+     - 99.1 / -0.6
+     - 101.3 / -3.3
+     - 101.3 / -2.8
    * - ``cmd_ready``
      - out
      - 460
-     - 208.3 / 69.8
-     - 209.8 / 69.2
-     - 205.1 / 77.7
-     - 221.5 / 82.7
+     - 162.1 / 73.2
+     - 161.9 / 73.4
+     - 174.5 / 85.8
+     - 167.8 / 81.0
    * - ``spad_grant``
      - in
      - 648
-     - -123.7 / 49.2
-     - -123.9 / 50.2
-     - -118.1 / 48.2
-     - -118.9 / 48.7
+     - 6.1 / 5.8
+     - 6.6 / 5.4
+     - 8.6 / 2.9
+     - 8.6 / 3.0
    * - ``spad_wr``
      - out
      - 648
-     - 47.6 / 40.4
-     - 47.7 / 40.2
-     - 50.1 / 44.5
-     - 61.9 / 51.3
+     - 38.7 / 39.2
+     - 37.5 / 39.6
+     - 51.0 / 52.0
+     - 43.7 / 47.3
    * - ``bar``
      - out
      - 415
-     - 303.9 / 44.8
-     - 289.4 / 45.5
-     - 311.8 / 48.7
-     - 306.8 / 55.5
+     - 277.3 / 42.5
+     - 277.0 / 43.0
+     - 289.2 / 55.2
+     - 281.8 / 50.4
 
-The misses are of three kinds. ``spine_ret`` fails on the upper pair
-(-89.9 and -227.2 ps) while the lower pair has 90 to 99 ps to spare, against
-a budget that assumed 10 um of wire from the return output registers.
-``spad_grant`` fails by 118 to 124 ps on all four copies, and ``cmd`` by up
-to 30 ps. Both are core-side inputs that run from the block's port through
-one buffer to the partition pin. Note that in this layout the partition's
-registers arrive 42 ps after the spine's at the slow corner ("Cluster,
-route"), which moves the mean that every budget counts from. The paths
-behind these misses have not been traced yet. Every group meets hold.
+At the slow corner every group meets setup on every copy but ``spine_ret``
+into ``u_part2`` (-69.9 ps). Its return data reach the copy's first cell
+858 ps after the mean clock arrival, against 599 ps on ``u_part0``, so the
+place of its return output registers in the channel and their gated clock
+decide it.
+The tightest others are ``spad_grant`` (6.1 ps) and ``spine_sec`` from
+``u_part3`` (9.2 ps). Hold misses at the fast corner on ``spine_sec`` (up to
+-7.9 ps) and ``cmd`` (up to -3.3 ps).
 
-The worst paths of the whole design at the slow corner are a ``spine_ret``
-path into ``u_part3`` (-227.2 ps) and the enables of the return router's
-entry clock gates (``u_router.g_entry[k].u_gate.u_icg/ENA``, -195 to
--206 ps). The clock gates sit high in the spine's tree, about 100 ps before
-the registers that drive their enables.
+The worst paths of the whole design are inside the spine. The half-way
+return registers of the upper pair miss setup by up to 110.7 ps
+(``u_router.g_part[3].g_stage.mid_payload[*]``, from ``u_router.valid[*]``).
+The entry select is decoded at the router in the bottom band, and crosses
+several hundred picoseconds of buffered wire to the payload multiplexer
+beside the half-way register, whose gated clock also comes earlier than the
+launching register's. The same registers miss hold on their scan inputs by
+up to 52.4 ps at the fast corner and 47.4 ps at the slow one.
+
+Rebudget
+--------
+
+For every group and copy the table file also gives the time spent outside
+the copy and inside it at the slow corner, measured at the first cell inside
+the copy for an input and the last one for an output. One budget serves all
+four copies, so the longest time outside and the longest inside over the
+copies are taken, and the period less setup uncertainty (915 ps) less both
+leaves the combined slack. A spine-side budget splits that slack in half
+between the spine and the partition. A core-side budget is the time outside
+(the core's share is a limit of the specification), and the slack stays with
+the partition. ``rst_n`` is held to one period by ``set_max_delay`` at the
+top, so its flat slack says nothing of the split and it keeps its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - dir
+     - before (ps)
+     - after (ps)
+     - combined slack (ps)
+     - spine or top / partition left (ps)
+   * - ``spine_ret``
+     - in
+     - 335
+     - 806
+     - -102.6
+     - -51.7 / -50.9
+   * - ``spine_trk``
+     - in
+     - 740
+     - 578
+     - 325.1
+     - 162.6 / 162.5
+   * - ``spine_sec``
+     - out
+     - 750
+     - 772
+     - 9.2
+     - 4.6 / 4.6
+   * - ``spine_sec_ready``
+     - in
+     - 665
+     - 660
+     - 35.7
+     - 17.4 / 18.3
+   * - ``spine_free``
+     - out
+     - 745
+     - 637
+     - 238.0
+     - 119.4 / 118.6
+   * - ``spine_err``
+     - out
+     - 735
+     - 574
+     - 366.9
+     - 183.4 / 183.5
+   * - ``rst_n``
+     - in
+     - 760
+     - 760
+     - kept
+     - kept
+   * - ``cmd``
+     - in
+     - 460
+     - 509
+     - 98.6
+     - 0.5 / 98.1
+   * - ``cmd_ready``
+     - out
+     - 460
+     - 503
+     - 159.3
+     - 0.2 / 159.1
+   * - ``spad_grant``
+     - in
+     - 648
+     - 676
+     - 4.8
+     - 0.9 / 3.9
+   * - ``spad_wr``
+     - out
+     - 648
+     - 720
+     - 35.1
+     - 0.2 / 34.8
+   * - ``bar``
+     - out
+     - 415
+     - 473
+     - 274.0
+     - 0.9 / 273.0
+
+The large moves are ``spine_ret``, whose return register drives the
+partition's input register through an input buffer alone, so the spine can
+take about 800 ps of the period, and ``spine_trk`` and ``spine_err``, whose
+spine sides need far less than they had. ``spine_ret`` has no split that
+both sides meet. The longest time outside (858 ps, ``u_part2``) and the
+longest inside (160 ps, ``u_part0``) leave 102.6 ps short, so its budget
+cannot be settled until the spine's return registers stand closer to the
+upper copies. On the core side, the top's connection from the block port to
+the partition pin takes 60 to 110 ps at the slow corner, not the 35 ps of
+the initial budgets.
+
+These values are proposed for ``constraints/tdma_copy_ports.tcl``. They are
+not in it yet, so the partition has not been laid out again on them.
+
+After the rebudget
+------------------
+
+Flat slack does not depend on the budgets, only on the two layouts. With
+the same layouts and the new budgets, the last column above gives what each
+level keeps at the slow corner against its own budget. Every entry is
+positive but ``spine_ret``, where both levels miss by about 51 ps. The flat
+table after the rebudget needs the partition laid out on the new budgets
+and the top on that partition, which has not been run.
 
 Shift mode
 ----------
 
-Every port has 2 ns of the 10 ns period. Setup passes with at least 6.7 ns
-to spare at either corner. Hold fails on one path at both corners, into the
-scan input of ``u_ahb.u_req_sync.stage1`` (-17.7 ps at the fast corner).
-Across the partition ports the worst shift hold is 18.2 ps.
+Every port has 2 ns of the 10 ns period. Setup passes with at least
+7,145 ps to spare at either corner. Across the partition ports the worst
+shift hold is -7.9 ps (``spine_sec``, fast corner), the same paths as in
+the functional mode. Inside the spine, hold fails on the scan inputs of the
+upper pair's half-way return registers (-52.4 ps at the fast corner), and on
+one hclk scan input (``u_ahb.held_wdata[5]``, -1.5 ps).
 
 Not covered
 -----------
 
-The typical corner was not run. The rebudget from this table, and the
-"after" table that must show no negative slack, are still to come.
+The typical corner was not run. The partition has not been laid out on the
+new budgets, so the table after the rebudget is not a new run.

@@ -14,12 +14,13 @@ between the lower and upper partitions.
 
 The floorplan is built by ``flow/tdma_cluster/die.tcl`` and
 ``flow/tdma_cluster/floorplan.tcl``, which take the partition's size from its
-LEF and the gaps from ``flow/tdma_cluster/config.mk``. Until the partition's
-abstract is written, the top is placed on an outline of the partition's die
-(``flow/tdma_cluster/partition_outline.py``), with its pins laid out as the
-partition's pin script lays them. Every figure below is from the run recorded
-in "Cluster, first placement" and rests on that outline, so the partition's
-timing view in it is an estimate.
+LEF and the gaps from ``flow/tdma_cluster/config.mk``. The top is laid out
+on the routed partition's abstract and timing views. An outline of the
+partition's die (``flow/tdma_cluster/partition_outline.py``, with
+``PARTITION_VIEWS=outline``) still serves before a partition is routed. The
+sizes and the spine area below are from the run recorded in "Cluster, first
+placement", on that outline. The routing and clock figures are from the run
+on the abstract in "Cluster, route".
 
 Main sizes
 ----------
@@ -252,16 +253,27 @@ without the 0.54 um row margin.
 On that earlier RTL the 36 um strips left only 193 tracks of overflow and
 0.7% of the die above capacity. The top is therefore planned on strips that
 reach 36 um into the partition from its west edge, about a third of its
-width. Note that the strips must touch the west edge. The partition's
-abstract blocks all of M1 to M6 over its die, so the only way onto a strip is
-down from M7, and a cell in the spine channel reaches it only on M6 across the
-edge. The partition's routed abstract draws its strips from 24.3 to 60.3 um,
-clear of its macro columns, and with it global routing of the top overflowed
-by 197,190 tracks (38.5% of the die, 1,034% at the right column's edge),
-because the 3,469 nets between the spine channel and the partitions had no
-horizontal layer to leave the channel on ("Cluster, route"). M7 over the remaining two thirds is left to the supply
-straps and to the partition's own needs, and M6 inside the band is a third
-taken by the strips.
+width. M7 over the remaining two thirds is left to the supply straps and to
+the partition's own needs.
+
+The strips must touch the west edge, and the spine's wires must be able to
+cross the partition's edge on more than the strips alone. The partition's
+routed abstract blocks all of M1 to M6 over its die. On it the top's global
+routing overflowed by about 10,000 tracks even with M8 open to signals,
+because the 2,500 nets of the middle of the lower spine channel had no way
+out of it but the channel's own ends and M8. The partition's own wires take
+about 27% of the M6 track length in the band and the strips 20%, so half of
+M6 there is free. The top therefore reads the partition through
+``flow/tdma_cluster/band_abstract.py``, which replaces the abstract's M6
+blockage over the band (x < 36.2 um) by the partition's routed M6 shapes,
+wires, via pads and straps, from its final DEF. With those free tracks open,
+global routing ends 910 tracks over the router's reserve, none of them short of real tracks ("Cluster, route").
+The partition's own abstract should give the same view, so that the top no
+longer has to build it.
+
+Signals are routed up to M8. An upper partition's buses climb over the
+spine-side band of the partition below on M7, and a wire from a channel cell
+reaches a strip on the free M6 tracks or over M8 and down through M7.
 
 Clock
 -----
@@ -278,24 +290,29 @@ drives the pins 5.94 um to its left and right. Both taps are 77.8 um from the
 branch point, so the four pins are reached within a picosecond of each
 other.
 
-A partition's registers stand its own insertion behind its clk pin (the mean
-register latency less the root's arrival in its clock report: 185.2, 138.2
-and 111.9 ps at the slow, typical and fast corners). The spine's registers
-must arrive that much after the partition pins, so that both levels share
-one mean arrival. The tree builder does not see the partition pins. After
-the tree, the script compares the pins' arrival plus the partition's
-insertion with the mean of the spine's registers, and puts delay buffers
-ahead of whichever side is early until one more would leave the two further
-apart.
+A partition's registers stand its own insertion behind its clk pin (the
+insertion in its clock report after routing: 174.4, 130.6 and 107.0 ps at
+the slow, typical and fast corners). The spine's registers must arrive that
+much after the partition pins, so that both levels share one mean arrival.
+The tree builder does not see the partition pins. After the tree, the script
+compares the pins' arrival plus the partition's insertion with the mean of
+the spine's registers, and puts delay buffers ahead of whichever side is
+early until one more would leave the two further apart.
+
+That comparison runs on the placement estimate, which takes clock wires at
+M5's resistance. Once routed and extracted, both the trunk and the spine's
+tree come out faster, the spine's by more. In the run on the outline the
+estimate left the partitions 2.5 ps late and extraction 42.0 ps, so the
+script now aims the estimate 39.5 ps the other way (``CLOCK_ROUTED_SHIFT_PS``
+in ``flow/tdma_cluster/config.mk``). Each delay buffer moves the balance by
+about 31 ps, which bounds how close it can get.
 
 The plan gives at most 150 ps from the clk port to a partition pin. In the
-routed layout of "Cluster, route" the pins are at 103.7 ps at the slow
-corner, within a picosecond of each other, and the spine's registers at
-246.9 ps on average. The balance was struck on the placement estimate, which
-takes clock wires at M5's resistance, and the routed trunk came out faster
-than that, so the partitions' registers now arrive 42 ps after the spine's.
-The balance must be taken from extracted parasitics. hclk enters at the top,
-7 um left of the centre, and clocks only the top band through a tree of two levels.
+routed layout of "Cluster, route" the pins are at 112.3 ps at the slow
+corner, within a picosecond of each other, the spine's registers at 269.7 ps
+on average and the partitions' at 286.7 ps, 17.0 ps later. hclk enters at
+the top, 7 um left of the centre, and clocks only the top band through a
+tree of two levels.
 
 Power grid
 ----------
@@ -317,15 +334,18 @@ Power grid
      - 0.544, 8.0 (six pairs)
    * - M8
      - horizontal mesh over the whole block
-     - 1.0, 4.0 per net
+     - 0.48, 4.0 per net
    * - M9
      - vertical mesh, VDD centred on x = 4 + 8n, VSS on x = 8 + 8n
      - 1.6, 8.0 per net
 
 The M5 straps reach M8 through stacked vias where they cross it, and the
 partitions' M6 pins reach M8 through the M7 straps, with a cut pitch of
-0.08 um on the M6, M7 and M8 vias and 0.114 um on the M8 to M9 vias. No top
-signal uses M8 or M9. Leaving M7 bare over the partitions' spine-side halves
+0.08 um on the M6, M7 and M8 vias and 0.114 um on the M8 to M9 vias. The M8
+straps are kept under 0.5 um wide because signals use M8 too, and a wider
+strap needs 0.5 to 1.0 um of space beside a long parallel wire. With the
+earlier 1.0 um straps 1.0 um apart M8 had no free track. No top signal uses
+M9. Leaving M7 bare over the partitions' spine-side halves
 means the current for that half flows sideways in the partition's own M6
 straps, over at most 52 um.
 
@@ -360,7 +380,7 @@ on the left and R0 on the right, every channel between facing partitions at
 most 12 um, a blockage over each partition and no cell on one, a tap within
 30 um along every row, every port on its planned edge and every core port
 level with its partition pin, clk at the bottom centre, the partition chains
-on their scan ports and four spine chains stitched, signals on M2 to M7,
+on their scan ports and four spine chains stitched, signals on M2 to M8,
 partition pins at or below M6 with supply on M6, and every bump on an M9 strap
 of its net with no supply strap past the die. Given a partition's DEF it
 checks its shape, utilization (54% within 5 points), SRAM orientation, pin

@@ -2,40 +2,124 @@ Cluster, route
 ==============
 
 This run took the top from the spine's synthesis through scan, placement,
-the clock tree, global and detailed routing to a final DEF, netlist and GDS,
-by ``make PARTITION_VIEWS=outline tdma_cluster-final`` on 8 layout threads.
-It was made on the partition outline, not on the partition's routed
-abstract, for the reason in the last section, so its GDS holds an empty
-``tdma_copy`` cell and its partition timing is the outline's estimate with
-the routed partition's clock insertion (185.2, 138.2 and 111.9 ps at the
-slow, typical and fast corners).
+the clock tree, global and detailed routing to a final DEF, netlist and a GDS
+merged with the partition's, by ``make tdma_cluster-final`` on 8 layout
+threads. It is laid out on the routed partition's abstract and timing views
+(partition flow at commit c947487, one staging column, pin strips from the
+west edge), not on the outline that the earlier run used.
 
-Scan
+Global routing on the abstract
+------------------------------
+
+With the pin strips moved back to the partition's west edge, global routing
+still failed. The abstract blocks all of M1 to M6 over the partition's die,
+so a wire from the spine channel could leave the channel only at its ends,
+and the router counted too few tracks across the channel's edges::
+
+    [WARNING GRT-1285] 2865 nets must cross the edge of the area from (106.6, 26.2) to (119.7, 175.0) um,
+      but at these settings the router counts 1189 tracks across it, so the route can't finish.
+
+We first opened M8 to signals. That needed narrower M8 straps (0.48 um in
+place of 1.0 um), because a 1.0 um strap wants 1.0 um of space beside a long
+parallel wire and the old straps left no M8 track free. Overflow fell from
+116,644 to about 28,000 tracks, all of it in the lower spine channel around
+the return pins, and detailed routing of that layout stopped with 189,332
+violations, most of them shorts on M8.
+
+The outline had left M6 open between the strips, and the real partition
+uses only about 27% of the M6 track length in the band for its own wires.
+``flow/tdma_cluster/band_abstract.py`` now rewrites the abstract for the top
+with the partition's routed M6 shapes over the band (x < 36.2 um), read from
+its final DEF, in place of the blockage. With that view global routing ends
+910 tracks over the router's reserve, none of them short of real tracks::
+
+    [INFO GRT-9011] Tightest area (148.2, 30.8) (150.5, 33.1) um: 122% of what detailed routing can fill;
+      9.3% of the die is above 100%.
+    [INFO GRT-9010] 903 gcell edges exceed the adjusted capacity by 910 tracks; all have free tracks.
+
+The router's repair at global route then buffered 51,145 nets (59,906
+buffers) against coupling on wires over the partitions, which no limit asks
+for, and legalization failed on 4,172 cells at 97.7% of the rows. That
+repair is now off (``SKIP_INCREMENTAL_REPAIR``). Setup and hold are repaired
+after the clock tree on placement estimates, with signal wires taken at M5's
+resistance. Each ``scan_in`` port now gets a buffer beside its pin, which the
+stock port buffering skips under case analysis. Detailed routing ended with
+ten violations::
+
+    [INFO DRT-0199]   Number of violations = 10.
+
+All ten are M8 minimum-step faults on five nets (``_07721_``, ``net12712``,
+``net19831``, ``net19974`` and ``net12688``), two on each, eight of them at
+x = 71.41 um, which the router's last passes did not clear.
+
+Runs
 ----
 
-The spine's 6,740 flops are swapped for scan flops after the floorplan and
-stitched by place after global placement (``flow/tdma_cluster/scan_stitch.tcl``).
-The clk registers form chains 16 to 18 (2,218, 2,219 and 2,219 flops), the
-hclk registers chain 19 (84 flops), each from and back to the top edge, and
-test_mode gates each chain's end onto its ``scan_out``. The floorplan check
-passes all 26 items, and the scan shift simulation (``make scan-shift-top``)
-passed on the placed, stitched netlist::
+.. list-table::
+   :header-rows: 1
 
-    SCAN PASS: 20 chains, 33564 flops, 100952 shift cycles
+   * - views and settings
+     - stage reached
+     - overflow (tracks)
+     - DRC
+     - note
+   * - outline, signals to M7 (earlier run)
+     - final
+     - 1,447 over the reserve
+     - 0
+     - partition timing estimated
+   * - abstract, signals to M7
+     - global route
+     - 116,644 (20.5% of the die over)
+     - not run
+     - no way out of the spine channel
+   * - abstract, signals to M8, 0.48 um M8 straps
+     - detailed route
+     - 28,426 (11.6% of the die over)
+     - 189,332
+     - extraction refused the shorts
+   * - M6 of the band opened, with repair at global route
+     - global route
+     - 227
+     - not run
+     - 59,906 buffers, legalization failed
+   * - the same, no repair at global route
+     - final
+     - 227
+     - 6
+     - flat setup -138.9 ps, hold -23.4 ps
+   * - the same, hold repair on the global routes
+     - detailed route
+     - 227
+     - 439
+     - 8,916 hold buffers, 41 shorts, taken out again
+   * - no repair at global route, scan input buffers
+     - final
+     - 910
+     - 10
+     - this layout, flat setup -110.7 ps, hold -52.4 ps
+
+The layout holds 37,452 cells besides taps, fill and the partitions, with
+5,673 um² of cell area, of which 15,360 are repair buffers (4,356 of them for
+hold after the tree) and 787 clock buffers. The flow's own drop analysis
+reads 11.5 mV on VDD and 11.8 mV on VSS. A small change of the placement,
+such as the 20 scan input buffers, moves the global overflow and the flat
+results by this much, so the two final rows differ by more than their one
+change.
 
 Clock tree
 ----------
 
-The tree builder makes the spine's tree with the partitions' clock pins
-taken off the net. ``flow/tdma_cluster/post_cts.tcl`` then builds the trunk
-to the four pins and compares the two sides::
+The trunk to the partitions is built as before, and the delay ahead of the
+spine's tree is now chosen for the routed result: the placement estimate
+leaves the partitions 39.5 ps later against the spine than extraction does
+(``CLOCK_ROUTED_SHIFT_PS``, from the outline run). With the partition's
+routed insertion (174.4, 130.6 and 107.0 ps at the slow, typical and fast
+corners) the script put one delay buffer ahead of the spine::
 
-    clock trunk: partition pins 174.8 ps, partition registers 360.0 ps, spine registers 357.5 ps
-    clock trunk: 0 delay buffers ahead of the spine, 2.5 ps left between them
+    [INFO FLW-0144] clock trunk: 1 delay buffers ahead of the spine, 0.1 ps left between them
 
-Those figures use the placement estimate, with clock wires at M5's
-resistance. After routing and extraction the trunk is much faster than
-estimated, and the two sides part by 42 ps (``make tdma_cluster-clock-final``):
+Extracted (``make tdma_cluster-clock-final``):
 
 .. list-table::
    :header-rows: 1
@@ -47,112 +131,47 @@ estimated, and the two sides part by 42 ps (``make tdma_cluster-clock-final``):
      - partition registers (ps)
      - port registers off the mean (ps)
    * - slow
-     - 103.7
+     - 112.3
      - 0.0
-     - 205.9 / 298.0 / 246.9
-     - 288.9
-     - 30.8
+     - 241.6 / 317.2 / 269.7
+     - 286.7
+     - 25.3
    * - typical
-     - 74.2
+     - 80.2
      - 0.0
-     - 148.3 / 216.9 / 179.5
-     - 212.4
-     - 24.3
+     - 172.9 / 229.9 / 194.6
+     - 210.8
+     - 19.4
    * - fast
-     - 58.2
+     - 62.6
      - 0.0
-     - 116.6 / 172.0 / 142.4
-     - 170.1
-     - 20.5
+     - 135.1 / 181.7 / 153.0
+     - 169.6
+     - 16.0
 
-The insertion to the partition pins is within the 150 ps of the plan, and
-the spine's port registers are within the 47 ps allowed. The spine's
-registers spread over 92 ps once routed, against 17 ps in the builder's
-estimate, and the balance between the levels must be taken from extracted
-parasitics, not from the placement estimate. hclk has 68 ps of insertion at
-the slow corner and 1 ps of skew.
+The partitions' registers now stand 17.0 ps after the spine's mean at the
+slow corner, against 42.0 ps before. That is under half a delay buffer
+(about 31 ps), so it is as close as this scheme can get. The insertion to
+the partition pins (112.3 ps) is within the 150 ps of the plan, and the port
+registers are within the 47 ps allowed. hclk has 85 to 91 ps of insertion at
+the slow corner.
 
-Runs
-----
+Timing
+------
 
-.. list-table::
-   :header-rows: 1
-
-   * - floorplan and views
-     - stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - hold (ps)
-     - overflow (tracks)
-     - DRC
-     - cells
-   * - 17.28 um bottom band, outline, pair channels open
-     - global route
-     - not read
-     - not read
-     - +6.8 (fast, after the tree)
-     - 8,174 (3.3% of the die over)
-     - not run
-     - 28,460 placed
-   * - 25.92 um bottom band, outer pair channels blocked, M7 reserve 0.10, outline
-     - final
-     - -212.7 (global route)
-     - -10,476.6 (global route)
-     - +7.3 (global route)
-     - 1,447 over the reserve, none short of tracks
-     - 0
-     - 39,717
-   * - the same on the partition's routed abstract
-     - global route
-     - not read
-     - not read
-     - not read
-     - 197,190 (38.5% of the die over)
-     - not run
-     - not counted
-
-Global routing first overflowed along the top of the bottom band and along
-the pair channels, where the upper pair's return registers had spread. A
-third 8.64 um step of bottom band, a soft blockage over the outer two thirds
-of each pair channel and a reserve of 10% on M7 (25% below it) brought it to
-1,447 tracks over the router's reserve, and no gcell edge short of real
-tracks::
-
-    [INFO GRT-9010] 1299 gcell edges exceed the adjusted capacity by 1447 tracks; all have free tracks.
-    [INFO DRT-0199]   Number of violations = 0.
-
-The rule was to route in detail only with no overflow. This layout was
-routed in detail with that reserve overflow, because no edge lacked real
-tracks, and the router ended with no violation.
-
-The layout holds 39,717 cells besides taps and fill, of which about 11,300
-are hold buffers (5,563 after the tree and 5,746 at global route), most of
-them on scan paths between flops whose clocks stand up to 90 ps apart.
-
-Partition abstract
-------------------
-
-The routed partition draws its spine-side pin strips from 24.3 to 60.3 um
-inside its west edge, and its abstract blocks M1 to M6 over the whole die.
-On it the top's global route failed::
-
-    [WARNING GRT-1285] 3469 nets must cross the edge of the area from (106.6, 26.2) to (119.7, 335.9) um,
-      but at these settings the router counts 1336 tracks across it, so the route can't finish.
-    [INFO GRT-9011] Tightest area (119.7, 87.8) (122.0, 90.1) um: 1034% of what detailed routing can fill;
-      38.5% of the die is above 100%.
-
-A spine cell in the channel can reach a strip only across the partition's
-edge on M6, so the strips must start at the west edge, as the outline draws
-them. This needs a change of the partition's pins.
+Flat timing of this layout is in "Flat timing of the cluster". At the slow
+corner every partition port group meets setup but ``spine_ret`` into
+``u_part2`` (-69.9 ps). The worst paths of the whole design are inside the
+spine: the upper pair's half-way return registers miss setup by up to
+110.7 ps, and hold by up to 52.4 ps at the fast corner on their scan inputs,
+because no hold repair runs on routed wires.
 
 Not checked
 -----------
 
-Sign-off's slack and electrical checks on the final DEF with the partition's
-abstract stopped on a parasitics file that the outline's pins leave without
-connections, so they were run again on the outline's views (see the
-sign-off record in the list of open items). DRC, LVS, IR drop and the whole
-sign-off were not run on this layout. The clock-gate enables of the return
-router miss setup by up to 213 ps at global route.
+The ten M8 faults are open. Sign-off's results for this layout are listed
+in ``signoff/pending``. The typical corner was not timed flat. The partition's
+abstract for the top is built by the top's flow from the partition's final
+DEF, and the partition's own abstract should give the same view.
 
 .. image:: tdma_cluster_route.png

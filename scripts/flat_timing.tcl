@@ -70,7 +70,8 @@ proc worst {pins side corner} {
 }
 
 set out [open $::env(TABLE) w]
-# Time spent outside and inside a copy at the slow corner, and the rebudget
+# Time spent outside and inside a copy at the slow corner, and the rebudget,
+# in the functional mode
 # One budget serves all four copies, so it is taken from the longest time
 # outside and the longest inside over the copies, whose sum leaves the
 # combined slack. A spine-side budget splits that slack in half. A core-side
@@ -102,7 +103,7 @@ foreach {group direction budget patterns} $groups {
       }
     }
     set slack [lindex $row 5]
-    if {$budget eq "-" || $slack eq "untimed"} {
+    if {$budget eq "-" || $slack eq "untimed" || $::env(MODE) ne "func"} {
       lappend row - -
     } else {
       set time [pin_time $pins $partition $direction slow]
