@@ -96,6 +96,11 @@ period less the 28 ps of setup uncertainty and the budget. Every port is
 registered inside the partition. The ``-min`` delays, which set hold at the
 ports, are derived at the end of this section.
 
+The budgets below are the initial ones, and the column "after" gives the
+rebudget from flat timing of the routed cluster ("Flat timing of the
+cluster", section "Rebudget"). The new values are proposed and are not yet in
+the partition's constraints.
+
 Core side
 ~~~~~~~~~
 
@@ -112,31 +117,37 @@ BUFx4 takes about 30 ps at the slow corner) and about 3 um of wire.
      - block budget
      - partition budget
      - left inside
+     - after
    * - ``spad_grant``
      - in
      - 613 ps
      - 648 ps
      - 267 ps
+     - 676 ps
    * - ``spad_wr_be``, ``spad_wr_addr``, ``spad_wr_data``
      - out
      - 613 ps
      - 648 ps
      - 267 ps
+     - 720 ps
    * - ``cmd_valid``, ``cmd_data``
      - in
      - 425 ps
      - 460 ps
      - 455 ps
+     - 509 ps
    * - ``cmd_ready``
      - out
      - 425 ps
      - 460 ps
      - 455 ps
+     - 503 ps
    * - ``bar_valid``, ``bar_id``, ``bar_bytes``, ``bar_error``
      - out
      - 380 ps
      - 415 ps
      - 500 ps
+     - 473 ps
 
 Spine side
 ~~~~~~~~~~
@@ -170,47 +181,55 @@ are taken to be within 20 um of their pins.
      - wire spine / partition
      - fixed spine / partition
      - budget
+     - after
    * - ``spine_ret_*``
      - in
      - return output register in the channel
      - 10 / 20 um
      - 95 / 100 ps
      - 335 ps
+     - 806 ps
    * - ``spine_trk_*``
      - in
      - multicast pool register, bottom band
      - 174 / 20 um
      - 95 / 100 ps
      - 740 ps
+     - 578 ps
    * - ``spine_sec_*`` (but ready)
      - out
      - line grouping register, bottom band
      - 174 / 20 um
      - 130 / 95 ps
      - 750 ps
+     - 772 ps
    * - ``spine_sec_ready``
      - in
      - round trip through the line grouping and multicast grant
      - 348 / 40 um
      - see below
      - 665 ps
+     - 660 ps
    * - ``spine_free_*``
      - out
      - multicast pool input register, bottom band
      - 174 / 20 um
      - 70 / 95 ps
      - 745 ps
+     - 637 ps
    * - ``spine_err``
      - out
      - status register input, top band
      - 152 / 20 um
      - 70 / 95 ps
      - 735 ps
+     - 574 ps
    * - ``rst_n``
      - in
      - partition reset register, top band
      - 152 / 20 um
      - 125 / 70 ps
+     - 760 ps
      - 760 ps
 
 For example, ``spine_trk_entry`` leaves 915 - 95 - 100 = 720 ps to be
