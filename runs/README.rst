@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack is at the slow
+corner (setup) and the fast corner (hold), in ps. Each run has a record of
+its own beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - "Copy partition, first placement"
+     - tdma_copy, 8 window slots
+     - detailed placement
+     - +6.5
+     - 0
+     - +19.1
+     - not routed
+     - not routed
+     - 55.5% of the core
+   * - "Copy partition, clock tree to routed GDS", two macro columns
+     - tdma_copy
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - none
+     - 1,109 router violations under the pin strips
+     - 51.6%
+   * - "Copy partition, clock tree to routed GDS", final
+     - tdma_copy, 4 window slots
+     - GDS, whole sign-off
+     - +9.7
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 51.6%, 30,330 cells
+   * - "Cluster, first placement"
+     - tdma_cluster on the partition outline
+     - detailed placement
+     - +38.0
+     - 0
+     - +34.7
+     - not routed
+     - not routed
+     - 27,418 cells
+   * - "Cluster, route", outline
+     - tdma_cluster on the partition outline
+     - GDS
+     - -212.7 (global route)
+     - -10,477
+     - +7.3
+     - 1,447 tracks over the router's reserve
+     - 0
+     - 39,717 cells
+   * - "Cluster, route", first abstract
+     - tdma_cluster on the partition's abstract
+     - global route
+     - not read
+     - not read
+     - not read
+     - 197,190 tracks (pin strips 24.3 um inside the partition)
+     - not routed
+     - not measured
