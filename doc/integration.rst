@@ -37,7 +37,7 @@ cluster".
 Placement and routing
 ---------------------
 
-The block's outline and pin sides are given in "Floorplan of the cluster".
+The block's outline and pin sides are given in "Cluster floorplan".
 The block uses metal up to M7 for signals and M8 and M9 for its supply grid;
 the chip's grid must join its M9 straps. Core ports sit on the left and right
 edges beside their partitions, so each core's scratchpad bank arbiter should
@@ -59,7 +59,7 @@ Power
 -----
 
 The top grid was analysed with VDD and VSS bumps each at a 40 um pitch, an
-assumption of "Floorplan of the cluster" that the chip's bump plan must meet
+assumption of "Cluster floorplan" that the chip's bump plan must meet
 or replace. The static IR-drop limit of 3% per rail is split into 1.0% inside
 a partition and 2.0% in the top grid. The SRAM macro power is an estimate (3
 mW for each 128x64 and 5 mW for each 64x256 macro), so figures of power and
