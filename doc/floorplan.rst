@@ -259,7 +259,7 @@ the partition's own needs.
 The strips must touch the west edge, and the spine's wires must be able to
 cross the partition's edge on more than the strips alone. The partition's
 routed abstract blocks all of M1 to M6 over its die. On it the top's global
-routing overflowed by about 10,000 tracks even with M8 open to signals,
+routing overflowed by about 28,000 tracks even with M8 open to signals,
 because the 2,500 nets of the middle of the lower spine channel had no way
 out of it but the channel's own ends and M8. The partition's own wires take
 about 27% of the M6 track length in the band and the strips 20%, so half of
@@ -267,7 +267,8 @@ M6 there is free. The top therefore reads the partition through
 ``flow/tdma_cluster/band_abstract.py``, which replaces the abstract's M6
 blockage over the band (x < 36.2 um) by the partition's routed M6 shapes,
 wires, via pads and straps, from its final DEF. With those free tracks open,
-global routing ends 910 tracks over the router's reserve, none of them short of real tracks ("Cluster, route").
+global routing ends 910 tracks over the router's reserve, none of them short
+of real tracks ("Cluster, route").
 The partition's own abstract should give the same view, so that the top no
 longer has to build it.
 

@@ -103,4 +103,6 @@ export PARTITION_INSERTION_PS ?= 174.4
 # so the trunk aims 39.5 ps further early.
 export CLOCK_ROUTED_SHIFT_PS ?= 39.5
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 4
+# Hold is repaired on placement estimates alone, and the routed top missed
+# hold at 1,017 ends by up to 53 ps (8.9 ns in all) with a margin of 4 ps.
+export HOLD_SLACK_MARGIN = 15

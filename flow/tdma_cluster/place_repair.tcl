@@ -12,6 +12,8 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
     -buffer_name scan_in_buffer_$bit -net_name scan_in_buffered_$bit
 }
+estimate_parasitics -placement
+repair_design
 
 # Setup repair after detailed placement
 # The stock flow repairs only slew and load at placement, and the clock tree
