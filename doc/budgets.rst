@@ -123,31 +123,31 @@ BUFx4 takes about 30 ps at the slow corner) and about 3 um of wire.
      - 613 ps
      - 648 ps
      - 267 ps
-     - 676 ps
+     - 678 ps
    * - ``spad_wr_be``, ``spad_wr_addr``, ``spad_wr_data``
      - out
      - 613 ps
      - 648 ps
      - 267 ps
-     - 720 ps
+     - 716 ps
    * - ``cmd_valid``, ``cmd_data``
      - in
      - 425 ps
      - 460 ps
      - 455 ps
-     - 509 ps
+     - 513 ps
    * - ``cmd_ready``
      - out
      - 425 ps
      - 460 ps
      - 455 ps
-     - 503 ps
+     - 499 ps
    * - ``bar_valid``, ``bar_id``, ``bar_bytes``, ``bar_error``
      - out
      - 380 ps
      - 415 ps
      - 500 ps
-     - 473 ps
+     - 496 ps
 
 Spine side
 ~~~~~~~~~~
@@ -188,42 +188,42 @@ are taken to be within 20 um of their pins.
      - 10 / 20 um
      - 95 / 100 ps
      - 335 ps
-     - 806 ps
+     - 760 ps
    * - ``spine_trk_*``
      - in
      - multicast pool register, bottom band
      - 174 / 20 um
      - 95 / 100 ps
      - 740 ps
-     - 578 ps
+     - 588 ps
    * - ``spine_sec_*`` (but ready)
      - out
      - line grouping register, bottom band
      - 174 / 20 um
      - 130 / 95 ps
      - 750 ps
-     - 772 ps
+     - 724 ps
    * - ``spine_sec_ready``
      - in
      - round trip through the line grouping and multicast grant
      - 348 / 40 um
      - see below
      - 665 ps
-     - 660 ps
+     - 648 ps
    * - ``spine_free_*``
      - out
      - multicast pool input register, bottom band
      - 174 / 20 um
      - 70 / 95 ps
      - 745 ps
-     - 637 ps
+     - 628 ps
    * - ``spine_err``
      - out
      - status register input, top band
      - 152 / 20 um
      - 70 / 95 ps
      - 735 ps
-     - 574 ps
+     - 644 ps
    * - ``rst_n``
      - in
      - partition reset register, top band

@@ -15,7 +15,7 @@ rebudget of each group at the end of ``func.tsv``.
 
 The layout is the top of "Cluster, route", on the partition's routed
 abstract, with the partition at commit c947487. In it the partitions'
-registers arrive 17.0 ps after the spine's mean at the slow corner.
+registers arrive 4.1 ps before the spine's mean at the slow corner.
 ``make tdma_cluster-flat-grt`` gives the same table from the global routes
 and the router's estimated parasitics, for a layout that detailed routing
 has not closed.
@@ -41,105 +41,102 @@ floorplan and port budgets". This is the table before the rebudget.
    * - ``spine_ret``
      - in
      - 335
-     - 156.0 / 71.8
-     - 70.3 / 89.9
-     - -69.9 / 55.5
-     - 32.3 / 42.3
+     - 121.5 / 47.6
+     - 112.9 / 77.6
+     - 57.6 / 42.4
+     - 30.8 / 56.9
    * - ``spine_trk``
      - in
      - 740
-     - 362.3 / 54.3
-     - 385.4 / 60.5
-     - 370.7 / 37.2
-     - 378.5 / 43.4
+     - 406.7 / 48.3
+     - 384.6 / 50.4
+     - 339.9 / 38.1
+     - 358.7 / 32.3
    * - ``spine_sec``
      - out
      - 750
-     - 261.3 / -2.2
-     - 183.1 / -7.8
-     - 144.2 / -1.4
-     - 9.2 / -7.9
+     - 249.9 / 17.8
+     - 200.2 / 17.4
+     - 132.8 / 12.6
+     - 104.3 / 10.8
    * - ``spine_sec_ready``
      - in
      - 665
-     - 255.6 / 171.4
-     - 321.7 / 145.0
-     - 40.7 / 262.0
-     - 117.5 / 252.9
+     - 344.6 / 132.5
+     - 361.3 / 125.8
+     - 116.5 / 238.7
+     - 64.8 / 257.6
    * - ``spine_free``
      - out
      - 745
-     - 545.7 / 38.9
-     - 514.3 / 50.1
-     - 313.6 / 142.8
-     - 249.2 / 178.0
+     - 529.4 / 40.6
+     - 449.7 / 51.2
+     - 285.4 / 144.1
+     - 262.8 / 168.1
    * - ``spine_err``
      - out
      - 735
-     - 378.1 / 113.1
-     - 375.4 / 97.1
-     - 642.8 / 2.2
-     - 583.5 / 33.5
+     - 209.0 / 128.1
+     - 276.7 / 97.7
+     - 626.7 / 15.5
+     - 450.8 / 36.3
    * - ``rst_n``
      - in
      - 760
-     - 191.4 / 229.1
-     - 171.0 / 223.3
-     - 479.8 / 90.8
-     - 426.8 / 108.5
+     - 176.4 / 216.5
+     - 171.7 / 228.0
+     - 406.6 / 93.0
+     - 425.1 / 105.7
    * - ``cmd``
      - in
      - 460
-     - 98.7 / 0.1
-     - 99.1 / -0.6
-     - 101.3 / -3.3
+     - 111.6 / -3.1
      - 101.3 / -2.8
+     - 105.4 / 2.9
+     - 95.7 / 2.4
    * - ``cmd_ready``
      - out
      - 460
-     - 162.1 / 73.2
-     - 161.9 / 73.4
-     - 174.5 / 85.8
-     - 167.8 / 81.0
+     - 165.9 / 83.6
+     - 173.6 / 87.7
+     - 164.7 / 72.7
+     - 164.2 / 73.0
    * - ``spad_grant``
      - in
      - 648
-     - 6.1 / 5.8
-     - 6.6 / 5.4
-     - 8.6 / 2.9
-     - 8.6 / 3.0
+     - 9.1 / -0.2
+     - 8.5 / 0.3
+     - 2.7 / 5.8
+     - 3.1 / 5.6
    * - ``spad_wr``
      - out
      - 648
-     - 38.7 / 39.2
-     - 37.5 / 39.6
-     - 51.0 / 52.0
-     - 43.7 / 47.3
+     - 42.7 / 53.8
+     - 51.3 / 57.9
+     - 41.5 / 43.0
+     - 42.4 / 43.3
    * - ``bar``
      - out
      - 415
-     - 277.3 / 42.5
-     - 277.0 / 43.0
-     - 289.2 / 55.2
-     - 281.8 / 50.4
+     - 263.1 / 58.6
+     - 270.2 / 62.9
+     - 261.4 / 48.0
+     - 258.3 / 48.7
 
-At the slow corner every group meets setup on every copy but ``spine_ret``
-into ``u_part2`` (-69.9 ps). Its return data reach the copy's first cell
-858 ps after the mean clock arrival, against 599 ps on ``u_part0``, so the
-place of its return output registers in the channel and their gated clock
-decide it.
-The tightest others are ``spad_grant`` (6.1 ps) and ``spine_sec`` from
-``u_part3`` (9.2 ps). Hold misses at the fast corner on ``spine_sec`` (up to
--7.9 ps) and ``cmd`` (up to -3.3 ps).
+Every group meets setup on every copy at the slow corner. The tightest are
+``spad_grant`` (2.7 ps on ``u_part2``) and ``spine_ret`` on the upper pair
+(30.8 ps on ``u_part3``, now that the upper pair has its half-way return
+register). Hold misses at the fast corner on ``cmd`` into the left pair
+(-3.1 ps) and ``spad_grant`` into ``u_part0`` (-0.2 ps).
 
 The worst paths of the whole design are inside the spine. The half-way
-return registers of the upper pair miss setup by up to 110.7 ps
-(``u_router.g_part[3].g_stage.mid_payload[*]``, from ``u_router.valid[*]``).
-The entry select is decoded at the router in the bottom band, and crosses
-several hundred picoseconds of buffered wire to the payload multiplexer
-beside the half-way register, whose gated clock also comes earlier than the
-launching register's. The same registers miss hold on their scan inputs by
-up to 52.4 ps at the fast corner and 47.4 ps at the slow one.
+return registers of the upper pair miss setup by up to 85.9 ps
+(``u_router.g_part[3].g_stage.mid_payload[129]``, from the router's
+``valid`` and ``pending`` registers). The entry select is decoded at the
+router in the bottom band, and crosses several hundred picoseconds of
+buffered wire to the payload multiplexer beside the half-way register. The
+return router's entry registers (``u_router.g_entry[*].entry_payload[*]``)
+miss hold by up to 33.4 ps at the fast corner and 35.6 ps at the slow one.
 
 Rebudget
 --------
@@ -167,39 +164,39 @@ top, so its flat slack says nothing of the split and it keeps its budget.
    * - ``spine_ret``
      - in
      - 335
-     - 806
-     - -102.6
-     - -51.7 / -50.9
+     - 760
+     - 30.8
+     - 15.5 / 15.3
    * - ``spine_trk``
      - in
      - 740
-     - 578
-     - 325.1
-     - 162.6 / 162.5
+     - 588
+     - 325.9
+     - 162.7 / 163.1
    * - ``spine_sec``
      - out
      - 750
-     - 772
-     - 9.2
-     - 4.6 / 4.6
+     - 724
+     - 95.1
+     - 47.9 / 47.2
    * - ``spine_sec_ready``
      - in
      - 665
-     - 660
-     - 35.7
-     - 17.4 / 18.3
+     - 648
+     - 64.8
+     - 32.5 / 32.3
    * - ``spine_free``
      - out
      - 745
-     - 637
-     - 238.0
-     - 119.4 / 118.6
+     - 628
+     - 260.7
+     - 129.9 / 130.8
    * - ``spine_err``
      - out
      - 735
-     - 574
-     - 366.9
-     - 183.4 / 183.5
+     - 644
+     - 209.0
+     - 104.8 / 104.2
    * - ``rst_n``
      - in
      - 760
@@ -209,44 +206,40 @@ top, so its flat slack says nothing of the split and it keeps its budget.
    * - ``cmd``
      - in
      - 460
-     - 509
-     - 98.6
-     - 0.5 / 98.1
+     - 513
+     - 95.7
+     - 0.9 / 94.8
    * - ``cmd_ready``
      - out
      - 460
-     - 503
-     - 159.3
-     - 0.2 / 159.1
+     - 499
+     - 157.8
+     - 0.3 / 157.5
    * - ``spad_grant``
      - in
      - 648
-     - 676
-     - 4.8
-     - 0.9 / 3.9
+     - 678
+     - 2.7
+     - 0.2 / 2.5
    * - ``spad_wr``
      - out
      - 648
-     - 720
-     - 35.1
-     - 0.2 / 34.8
+     - 716
+     - 28.7
+     - 0.2 / 28.5
    * - ``bar``
      - out
      - 415
-     - 473
-     - 274.0
-     - 0.9 / 273.0
+     - 496
+     - 251.7
+     - 0.4 / 251.4
 
 The large moves are ``spine_ret``, whose return register drives the
 partition's input register through an input buffer alone, so the spine can
-take about 800 ps of the period, and ``spine_trk`` and ``spine_err``, whose
-spine sides need far less than they had. ``spine_ret`` has no split that
-both sides meet. The longest time outside (858 ps, ``u_part2``) and the
-longest inside (160 ps, ``u_part0``) leave 102.6 ps short, so its budget
-cannot be settled until the spine's return registers stand closer to the
-upper copies. On the core side, the top's connection from the block port to
-the partition pin takes 60 to 110 ps at the slow corner, not the 35 ps of
-the initial budgets.
+take 760 ps of the period, and ``spine_trk``, ``spine_free`` and
+``spine_err``, whose spine sides need far less than they had. On the core
+side, the top's connection from the block port to the partition pin takes
+65 to 116 ps at the slow corner, not the 35 ps of the initial budgets.
 
 These values are proposed for ``constraints/tdma_copy_ports.tcl``. They are
 not in it yet, so the partition has not been laid out again on them.
@@ -256,20 +249,18 @@ After the rebudget
 
 Flat slack does not depend on the budgets, only on the two layouts. With
 the same layouts and the new budgets, the last column above gives what each
-level keeps at the slow corner against its own budget. Every entry is
-positive but ``spine_ret``, where both levels miss by about 51 ps. The flat
-table after the rebudget needs the partition laid out on the new budgets
-and the top on that partition, which has not been run.
+level keeps at the slow corner against its own budget, and no entry is
+negative. The flat table after the rebudget needs the partition laid out on
+the new budgets and the top on that partition, which has not been run.
 
 Shift mode
 ----------
 
 Every port has 2 ns of the 10 ns period. Setup passes with at least
-7,145 ps to spare at either corner. Across the partition ports the worst
-shift hold is -7.9 ps (``spine_sec``, fast corner), the same paths as in
-the functional mode. Inside the spine, hold fails on the scan inputs of the
-upper pair's half-way return registers (-52.4 ps at the fast corner), and on
-one hclk scan input (``u_ahb.held_wdata[5]``, -1.5 ps).
+7,126 ps to spare at either corner. Across the partition ports the worst
+shift hold is -3.1 ps (``cmd`` into ``u_part0``, fast corner), the same path
+as in the functional mode, and inside the spine the same entry registers
+miss hold as there (-33.4 ps). The hclk scan inputs pass with 7.6 ps.
 
 Not covered
 -----------

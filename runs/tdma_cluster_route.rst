@@ -31,26 +31,27 @@ uses only about 27% of the M6 track length in the band for its own wires.
 ``flow/tdma_cluster/band_abstract.py`` now rewrites the abstract for the top
 with the partition's routed M6 shapes over the band (x < 36.2 um), read from
 its final DEF, in place of the blockage. With that view global routing ends
-910 tracks over the router's reserve, none of them short of real tracks::
+207 tracks over the router's reserve, one gcell edge short of real tracks::
 
-    [INFO GRT-9011] Tightest area (148.2, 30.8) (150.5, 33.1) um: 122% of what detailed routing can fill;
-      9.3% of the die is above 100%.
-    [INFO GRT-9010] 903 gcell edges exceed the adjusted capacity by 910 tracks; all have free tracks.
+    Total          4539941       1584954           34.91%             5 /  2 / 207
+    [WARNING GRT-9014] 1 gcell edges have more wires than free tracks. Detailed routing has to find their way.
+    [INFO GRT-9011] Tightest area (150.5, 31.9) (152.8, 34.2) um: 122% of what detailed routing can fill;
+      9.0% of the die is above 100%.
 
 The router's repair at global route then buffered 51,145 nets (59,906
 buffers) against coupling on wires over the partitions, which no limit asks
 for, and legalization failed on 4,172 cells at 97.7% of the rows. That
 repair is now off (``SKIP_INCREMENTAL_REPAIR``). Setup and hold are repaired
 after the clock tree on placement estimates, with signal wires taken at M5's
-resistance. Each ``scan_in`` port now gets a buffer beside its pin, which the
-stock port buffering skips under case analysis. Detailed routing ended with
-ten violations::
+resistance, and hold with a margin of 15 ps. Each ``scan_in`` port now gets
+a buffer beside its pin, which the stock port buffering skips under case
+analysis, and the nets behind these buffers are repaired for slew. Detailed
+routing ended with twenty violations::
 
-    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 20.
 
-All ten are M8 minimum-step faults on five nets (``_07721_``, ``net12712``,
-``net19831``, ``net19974`` and ``net12688``), two on each, eight of them at
-x = 71.41 um, which the router's last passes did not clear.
+All twenty are M8 minimum-step faults on ten nets, two on each, which the
+router's last passes did not clear.
 
 Runs
 ----
@@ -97,15 +98,20 @@ Runs
      - final
      - 910
      - 10
-     - this layout, flat setup -110.7 ps, hold -52.4 ps
+     - flat setup -110.7 ps, hold -52.4 ps
+   * - the same, slew repair behind them, hold margin 15 ps
+     - final
+     - 207
+     - 20
+     - this layout, flat setup -85.9 ps, hold -35.6 ps
 
-The layout holds 37,452 cells besides taps, fill and the partitions, with
-5,673 um² of cell area, of which 15,360 are repair buffers (4,356 of them for
-hold after the tree) and 787 clock buffers. The flow's own drop analysis
-reads 11.5 mV on VDD and 11.8 mV on VSS. A small change of the placement,
-such as the 20 scan input buffers, moves the global overflow and the flat
-results by this much, so the two final rows differ by more than their one
-change.
+The layout holds 39,295 cells besides taps, fill and the partitions, with
+5,925 um² of cell area, of which 17,139 are repair buffers (6,112 of them for
+hold after the tree) and 850 clock buffers. The flow's own drop analysis
+reads 18.0 mV on VDD and 15.3 mV on VSS, against 11.5 and 11.8 mV in the
+run before. A small change of the placement, such as the 20 scan input
+buffers, moves the global overflow and the flat results by as much as the
+rows above show, so neighbouring rows differ by more than their one change.
 
 Clock tree
 ----------
@@ -117,7 +123,7 @@ leaves the partitions 39.5 ps later against the spine than extraction does
 routed insertion (174.4, 130.6 and 107.0 ps at the slow, typical and fast
 corners) the script put one delay buffer ahead of the spine::
 
-    [INFO FLW-0144] clock trunk: 1 delay buffers ahead of the spine, 0.1 ps left between them
+    [INFO FLW-0144] clock trunk: 1 delay buffers ahead of the spine, -1.9 ps left between them
 
 Extracted (``make tdma_cluster-clock-final``):
 
@@ -133,25 +139,27 @@ Extracted (``make tdma_cluster-clock-final``):
    * - slow
      - 112.3
      - 0.0
-     - 241.6 / 317.2 / 269.7
+     - 246.9 / 318.5 / 290.8
      - 286.7
-     - 25.3
+     - 21.0
    * - typical
      - 80.2
      - 0.0
-     - 172.9 / 229.9 / 194.6
+     - 177.1 / 229.3 / 210.1
      - 210.8
-     - 19.4
+     - 17.5
    * - fast
      - 62.6
      - 0.0
-     - 135.1 / 181.7 / 153.0
+     - 138.5 / 180.6 / 165.3
      - 169.6
-     - 16.0
+     - 15.3
 
-The partitions' registers now stand 17.0 ps after the spine's mean at the
-slow corner, against 42.0 ps before. That is under half a delay buffer
-(about 31 ps), so it is as close as this scheme can get. The insertion to
+The partitions' registers now stand 4.1 ps before the spine's mean at the
+slow corner, against 42.0 ps after it before. One delay buffer moves the
+balance by about 31 ps, so that is as close as this scheme can get. The run
+before, with fewer hold buffers on the spine's tree, left 17.0 ps the other
+way. The insertion to
 the partition pins (112.3 ps) is within the 150 ps of the plan, and the port
 registers are within the 47 ps allowed. hclk has 85 to 91 ps of insertion at
 the slow corner.
@@ -160,16 +168,16 @@ Timing
 ------
 
 Flat timing of this layout is in "Flat timing of the cluster". At the slow
-corner every partition port group meets setup but ``spine_ret`` into
-``u_part2`` (-69.9 ps). The worst paths of the whole design are inside the
-spine: the upper pair's half-way return registers miss setup by up to
-110.7 ps, and hold by up to 52.4 ps at the fast corner on their scan inputs,
-because no hold repair runs on routed wires.
+corner every partition port group meets setup, the tightest by 2.7 ps
+(``spad_grant``). The worst paths of the whole design are inside the spine:
+the upper pair's half-way return registers miss setup by up to 85.9 ps, and
+the return router's entry registers miss hold by up to 33.4 ps at the fast
+corner, because no hold repair runs on routed wires.
 
 Not checked
 -----------
 
-The ten M8 faults are open. Sign-off's results for this layout are listed
+The twenty M8 faults are open. Sign-off's results for this layout are listed
 in ``signoff/pending``. The typical corner was not timed flat. The partition's
 abstract for the top is built by the top's flow from the partition's final
 DEF, and the partition's own abstract should give the same view.
