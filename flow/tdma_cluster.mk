@@ -41,9 +41,12 @@ PARTITION_GDS         := $(CURDIR)/build/tdma_copy/final.gds
 endif
 PARTITION_LIB := $(PARTITION_LIB_SLOW)
 
-# A change of views must lay the top out again
+# A change of views or of the top routing layer must lay the top out again
+MAX_ROUTING_LAYER ?= M7
 VIEWS_STAMP := $(TOP_BUILD)/partition_views
-$(shell mkdir -p $(TOP_BUILD) && (echo $(PARTITION_VIEWS) | cmp -s - $(VIEWS_STAMP) || echo $(PARTITION_VIEWS) > $(VIEWS_STAMP)))
+$(shell mkdir -p $(TOP_BUILD) && (echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) | cmp -s - $(VIEWS_STAMP) \
+  || echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) > $(VIEWS_STAMP)))
+export MAX_ROUTING_LAYER
 export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PARTITION_LIB_FAST PARTITION_GDS
 
 # Partition insertion by corner: mean register latency less the tree root's

@@ -44,11 +44,15 @@ export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/tdma_cluster/floorplan.tcl
 export TAPCELL_TCL = $(TOP_ROOT)/flow/tdma_cluster/taps.tcl
 export PDN_TCL = $(TOP_ROOT)/flow/tdma_cluster/pdn.tcl
 
-# Routing layers: signals to M8, M9 carries supply alone
+# Routing layers: signals to M7, M8 and M9 carry supply alone
 # The spine's wires leave the channel over the partitions' pin bands on the
-# free M6 tracks there and on M8, and drop onto the pin strips from M7.
+# free M6 tracks there, and drop onto the pin strips from M7. With M7 as the
+# top layer global routing does not close on the partition's abstract. The
+# trial of "Cluster, route" on M8 is made with MAX_ROUTING_LAYER=M8 in the
+# environment, which also narrows the M8 straps; the plan keeps M8 for
+# supply, so that layout fails sign-off's layer check.
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M8
+export MAX_ROUTING_LAYER ?= M7
 
 export FASTROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/layer_rc.tcl

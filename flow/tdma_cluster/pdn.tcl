@@ -30,11 +30,11 @@ add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch
 # 4 um to its right, so that bumps at a 40 um pitch land on a strap of their
 # net. Offsets count from the core, which starts a margin in from the die.
 # The M8 pattern is centred in the die height, so that no strap crosses an edge.
-# M8 also carries the spine's wires over the partitions' edges, so its straps
-# stay under 0.5 um wide: a wider strap needs 0.5 to 1.0 um of space beside a
-# long parallel wire, and 1.0 um straps 1.0 um apart left M8 no track.
+# Where signals use M8 too, its straps stay under 0.5 um wide: a wider strap
+# needs 0.5 to 1.0 um of space beside a long parallel wire, and 1.0 um straps
+# 1.0 um apart leave M8 no track.
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set m8_width 0.48
+set m8_width [expr {$::env(MAX_ROUTING_LAYER) eq "M8" ? 0.48 : 1.0}]
 set m8_spacing [expr {2.0 - $m8_width}]
 set m8_pair [expr {2 * $m8_width + $m8_spacing}]
 set m8_pairs [expr {int(($die_height - $m8_pair) / 4.0) + 1}]
