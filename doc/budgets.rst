@@ -98,8 +98,8 @@ ports, are derived at the end of this section.
 
 The budgets below are the initial ones, and the column "after" gives the
 rebudget from flat timing of the routed cluster ("Flat timing of the
-cluster", section "Rebudget"). The new values are proposed and are not yet in
-the partition's constraints.
+cluster", section "Rebudget"), on the trial layout with top signals on M8. The
+new values are proposed and are not yet in the partition's constraints.
 
 Core side
 ~~~~~~~~~

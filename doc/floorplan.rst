@@ -259,22 +259,23 @@ the partition's own needs.
 The strips must touch the west edge, and the spine's wires must be able to
 cross the partition's edge on more than the strips alone. The partition's
 routed abstract blocks all of M1 to M6 over its die. On it the top's global
-routing overflowed by about 28,000 tracks even with M8 open to signals,
-because the 2,500 nets of the middle of the lower spine channel had no way
-out of it but the channel's own ends and M8. The partition's own wires take
+routing overflowed by 116,644 tracks, because the nets of the spine channel
+had no way out of it but the channel's own ends. The partition's own wires take
 about 27% of the M6 track length in the band and the strips 20%, so half of
 M6 there is free. The top therefore reads the partition through
 ``flow/tdma_cluster/band_abstract.py``, which replaces the abstract's M6
 blockage over the band (x < 36.2 um) by the partition's routed M6 shapes,
 wires, via pads and straps, from its final DEF. With those free tracks open,
-global routing ends 910 tracks over the router's reserve, none of them short
-of real tracks ("Cluster, route").
-The partition's own abstract should give the same view, so that the top no
-longer has to build it.
+global routing on M2 to M7 still overflows by 21,547 tracks, along the lower
+pair's spine-side edges. It closes only with M8 open to signals as well, which
+the plan keeps for supply ("Cluster, route"). The partition's own abstract
+should give the band's real M6, so that the top no longer has to build it,
+and the top needs more free M6 in the band than the partition's routing now
+leaves, for example every other track kept free of the partition's wires.
 
-Signals are routed up to M8. An upper partition's buses climb over the
+Signals are routed on M2 to M7. An upper partition's buses climb over the
 spine-side band of the partition below on M7, and a wire from a channel cell
-reaches a strip on the free M6 tracks or over M8 and down through M7.
+reaches a strip on the free M6 tracks or through M7.
 
 Clock
 -----
@@ -335,18 +336,17 @@ Power grid
      - 0.544, 8.0 (six pairs)
    * - M8
      - horizontal mesh over the whole block
-     - 0.48, 4.0 per net
+     - 1.0, 4.0 per net
    * - M9
      - vertical mesh, VDD centred on x = 4 + 8n, VSS on x = 8 + 8n
      - 1.6, 8.0 per net
 
 The M5 straps reach M8 through stacked vias where they cross it, and the
 partitions' M6 pins reach M8 through the M7 straps, with a cut pitch of
-0.08 um on the M6, M7 and M8 vias and 0.114 um on the M8 to M9 vias. The M8
-straps are kept under 0.5 um wide because signals use M8 too, and a wider
-strap needs 0.5 to 1.0 um of space beside a long parallel wire. With the
-earlier 1.0 um straps 1.0 um apart M8 had no free track. No top signal uses
-M9. Leaving M7 bare over the partitions' spine-side halves
+0.08 um on the M6, M7 and M8 vias and 0.114 um on the M8 to M9 vias. No top
+signal uses M8 or M9. In the trial with signals on M8 the M8 straps are
+0.48 um wide, because a 1.0 um strap needs 1.0 um of space beside a long
+parallel wire and leaves M8 no track. Leaving M7 bare over the partitions' spine-side halves
 means the current for that half flows sideways in the partition's own M6
 straps, over at most 52 um.
 
@@ -359,8 +359,10 @@ array is an assumption of this document, not a given.
 
 The static IR budget is 3% per rail, split into 1.0% inside a partition and
 2.0% in the top grid, since the two drops add. The top's 2.0% is its limit in
-sign-off. The drop has not been analysed yet, because it needs the
-partitions' power from their own runs.
+sign-off. On the trial layout with signals on M8 sign-off read 8.24% on VDD
+and 10.88% on VSS, both in the middle of a partition, where the M7 straps
+stop ("Cluster, route"). The grid with 1.0 um M8 straps has not been
+analysed.
 
 Taps
 ----
@@ -381,7 +383,7 @@ on the left and R0 on the right, every channel between facing partitions at
 most 12 um, a blockage over each partition and no cell on one, a tap within
 30 um along every row, every port on its planned edge and every core port
 level with its partition pin, clk at the bottom centre, the partition chains
-on their scan ports and four spine chains stitched, signals on M2 to M8,
+on their scan ports and four spine chains stitched, signals on M2 to M7,
 partition pins at or below M6 with supply on M6, and every bump on an M9 strap
 of its net with no supply strap past the die. Given a partition's DEF it
 checks its shape, utilization (54% within 5 points), SRAM orientation, pin
