@@ -15,8 +15,9 @@ rebudget of each group at the end of ``func.tsv``.
 
 The layout is the top of "Cluster, route" that routed on the partition's
 abstract, with the partition at commit c947487. It is the trial with signals
-on M8 as well, which the plan keeps for supply, because with signals on M2 to
-M7 global routing does not close. Its wires across the spine channel are
+on M8 as well (``MAX_ROUTING_LAYER=M8`` in the environment), which the plan
+keeps for supply, because with signals on M2 to M7 global routing does not
+close. Its wires across the spine channel are
 therefore shorter than a layout within the plan could have. In it the partitions'
 registers arrive 4.1 ps before the spine's mean at the slow corner.
 ``make tdma_cluster-flat-grt`` gives the same table from the global routes
