@@ -172,7 +172,13 @@ The global-route slack is the repair's own figure. The clock tree and routed
 rows come from ``scripts/clock_report.tcl`` with the sign-off constraints.
 
 The whole sign-off passed 27 checks and failed one, ``record``, because
-``runs/signoff.csv`` has no row for the partition yet. Its figures: setup
+``runs/signoff.csv`` had no row for the partition yet. A run with
+``--record`` wrote the row, and the next whole run on the same layout ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tdma_copy: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures: setup
 +9.7 ps from ``spine_sec_ready`` to ``u_front.u_issue.spine_sec_mcast`` (the
 RTL-bound path of the first placement), hold +6.0 ps on a scan shift path at
 the fast corner, clock skew 16 ps, port registers within 7.8 ps of the mean,
