@@ -181,7 +181,8 @@ Sign-off
 
 The whole sign-off (``signoff run signoff/tdma_cluster.toml -j 4``) ran on
 the M8 layout. It passed lock, placement, size, design, grid, equiv, macros,
-rtl, coverage, parasitics, corners, power and bench, and failed these::
+rtl, coverage, parasitics, corners, power, bench and gatesim, and failed
+these::
 
     fail setup/func/SS: -0.088804 ns (at least 0), net_ret1_data[146] to u_router.g_entry[8].entry_payload[146]$_DFF_P_/D
     fail hold/func/FF: -0.030673 ns (at least 0), u_router.g_entry[5].entry_payload[223]$_DFF_P_/QN to u_router.g_entry[0].entry_payload[212]$_DFF_P_/SI
@@ -202,8 +203,12 @@ top's wires in the pin band meet the partition's blockage at x = 36.2 um.
 Not checked
 -----------
 
-SIGNOFF_REST The M7 layout, which is the flow's default, was not signed off
-and not timed flat. The typical corner was not timed flat. The partition's
+DRC, mutants, clocks, sdc,
+constrained, exceptions, levels, goals and faults had not reported after 39
+minutes, when this record was written, so they are unchecked here. Levels
+cannot pass while the partition's own whole run ends FAIL on its record row.
+The M7 layout, which is the flow's default, was not signed off and not timed
+flat. The typical corner was not timed flat. The partition's
 abstract for the top is built by the top's flow from the partition's final
 DEF, and the partition's own abstract should give the same view.
 
