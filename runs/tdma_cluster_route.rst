@@ -205,8 +205,8 @@ Not checked
 
 DRC, mutants, clocks, sdc,
 constrained, exceptions, levels, goals and faults had not reported after 39
-minutes, when this record was written, so they are unchecked here. Levels
-cannot pass while the partition's own whole run ends FAIL on its record row.
+minutes, when this record was written, so they are unchecked here. The
+partition's own whole run, which levels reads, now passes.
 The M7 layout, which is the flow's default, was not signed off and not timed
 flat. The typical corner was not timed flat. The partition's
 abstract for the top is built by the top's flow from the partition's final
