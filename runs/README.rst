@@ -71,3 +71,21 @@ its own beside this table.
      - 197,190 tracks (pin strips 24.3 um inside the partition)
      - not routed
      - not measured
+   * - "Cluster, route", pin band opened, signals to M7
+     - tdma_cluster on the partition's abstract
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 21,547
+     - 67,289 and rising
+     - not measured
+   * - "Cluster, route", trial with signals on M8
+     - tdma_cluster on the partition's abstract
+     - GDS, whole sign-off
+     - -85.9 (flat), -88.8 (sign-off)
+     - -2,180
+     - -33.4 (flat), -30.7 (sign-off)
+     - 207 tracks over the router's reserve
+     - 20 (M8 minimum step)
+     - 39,295 cells, 5,925 um²
