@@ -157,3 +157,10 @@ floorplan, and the last column names the test or run that covers it.
        address, write flag and data have no reset, so the write is done whole
        with stable values.
      - bench reset run: hclk reset 1 ns after a write transfer
+
+Two of these fixes are not yet shown to hold. For R2-2, the top built on the
+partition's abstract with its pin strips still does not route with signals on
+M2 to M7; only a trial with signals on M8 routes. For R2-5, the top's drop
+check now carries the partitions' power and reads 8.24% on VDD and 10.88% on
+VSS against 2.0%, because the top's M7 straps stop at the partitions'
+core-side halves. Both stand in the pending list.
