@@ -34,6 +34,14 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 0.54
 export TRACKING_X          = 60.0
+# Spine-side pin strips on M6, from the west edge inward. The top's wires to
+# both partitions of a column climb on M7 over the lower one and drop onto
+# the strips, so the strips' length sets how many M7 tracks can serve them:
+# 1,125 at 72 um against 958 wires a column ("Cluster, route").
+export STRIP_LENGTH_UM     = 72.0
+# Length of the strips while the cells are placed
+export PLACE_STRIP_UM      = 1.0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/strip_keepout.tcl
 
 # Supply straps, read by the grid and by the pin placement
 # M5 pairs every 2.7 um: at 5.4 um the register files, which draw their 9 mW

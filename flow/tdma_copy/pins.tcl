@@ -1,7 +1,9 @@
 # Pin placement
-# Spine-side ports go on the west edge as M6 strips that reach 36 um inward,
-# so that the top can drop onto each of them from M7. With 3 um strips only
-# about 47 M7 tracks could reach the pins, against 478 spine-side wires. Over
+# Spine-side ports go on the west edge as M6 strips that reach
+# STRIP_LENGTH_UM inward, so that the top can drop onto each of them from M7.
+# With 3 um strips only about 47 M7 tracks could reach the pins, against 478
+# spine-side wires; with 36 um strips, 562 M7 tracks per column had to carry
+# both partitions' 958 wires, and the top did not route on M2 to M7. Over
 # the staging column the strips leave the partition's own wires alone, since
 # no wire has to cross the column. Core-side ports go on the east edge on M4.
 # Pins are ordered by y only, so one order serves the R0 and the mirrored (MY)
@@ -56,7 +58,16 @@ proc clear_of_straps {y} {
 set m6_offset 0.016
 set m6_pitch 0.064
 set west_step 3
-set strip_length 36.0
+# The strips are short while the cells are placed, and pin_strips.tcl
+# lengthens them before routing. The router reaches a port only at the die
+# edge, and the placer puts a port's buffer by the middle of its pin: with
+# 72 um strips from the start, the buffers stood 36 um in and their wires ran
+# back to the edge, and the ports missed their budgets by up to 39 ps.
+if {[info exists ::pin_strip_length]} {
+  set strip_length $::pin_strip_length
+} else {
+  set strip_length $::env(PLACE_STRIP_UM)
+}
 set clock_y [expr {$m6_offset + round(($die_top / 2 - $m6_offset) / $m6_pitch) * $m6_pitch}]
 
 set lower [port_list $block {spine_trk_valid spine_trk_tag* spine_trk_entry* spine_sec_valid spine_sec_ready \
