@@ -43,25 +43,25 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$outside -min 0 $barrier
 
   # Spine return, from the output registers in the channel beside the partition
-  set_input_delay {*}$outside -max 335 $return
+  set_input_delay {*}$outside -max 700 $return
   set_input_delay {*}$outside -min $launch_min $return
 
   # Spine tracking writes, from the multicast pool in the bottom band
-  set_input_delay {*}$outside -max 740 $tracking
+  set_input_delay {*}$outside -max 588 $tracking
   set_input_delay {*}$outside -min $launch_min $tracking
 
   # Spine sectors and ready, a round trip to the line grouping in the bottom band
-  set_output_delay {*}$outside -max 750 $sector
+  set_output_delay {*}$outside -max 724 $sector
   set_output_delay {*}$outside -min 0 $sector
-  set_input_delay {*}$outside -max 665 [get_ports spine_sec_ready]
+  set_input_delay {*}$outside -max 648 [get_ports spine_sec_ready]
   set_input_delay {*}$outside -min $launch_min [get_ports spine_sec_ready]
 
   # Spine tag release, to the multicast pool in the bottom band
-  set_output_delay {*}$outside -max 745 $free
+  set_output_delay {*}$outside -max 628 $free
   set_output_delay {*}$outside -min 0 $free
 
   # Spine error events and partition reset, to and from the top band
-  set_output_delay {*}$outside -max 735 [get_ports spine_err*]
+  set_output_delay {*}$outside -max 644 [get_ports spine_err*]
   set_output_delay {*}$outside -min 0 [get_ports spine_err*]
   set_input_delay {*}$outside -max 760 [get_ports rst_n]
   set_input_delay {*}$outside -min $launch_min [get_ports rst_n]

@@ -98,8 +98,14 @@ ports, are derived at the end of this section.
 
 The budgets below are the initial ones, and the column "after" gives the
 rebudget from flat timing of the routed cluster ("Flat timing of the
-cluster", section "Rebudget"), on the trial layout with top signals on M8. The
-new values are proposed and are not yet in the partition's constraints.
+cluster", section "Rebudget"), on the trial layout with top signals on M8.
+The spine-side values of that column are now in the partition's constraints
+(``constraints/tdma_copy_ports.tcl``), with one change: ``spine_ret_*`` takes
+700 ps, not 760 ps. With the 72 um pin strips each spine-side port carries
+about 20 fF of strip, and at 760 ps the return inputs missed by 16.5 ps in
+the partition, where the input buffer must also meet hold. The core-side
+values stay at their initial budgets: the routed top with signals on M2 to
+M7 has not yet been timed flat, so the core side has no new evidence.
 
 Core side
 ~~~~~~~~~
@@ -188,7 +194,7 @@ are taken to be within 20 um of their pins.
      - 10 / 20 um
      - 95 / 100 ps
      - 335 ps
-     - 760 ps
+     - 760 ps proposed, 700 ps applied
    * - ``spine_trk_*``
      - in
      - multicast pool register, bottom band

@@ -245,8 +245,10 @@ take 760 ps of the period, and ``spine_trk``, ``spine_free`` and
 side, the top's connection from the block port to the partition pin takes
 65 to 116 ps at the slow corner, not the 35 ps of the initial budgets.
 
-These values are proposed for ``constraints/tdma_copy_ports.tcl``. They are
-not in it yet, so the partition has not been laid out again on them.
+The spine-side values are now in ``constraints/tdma_copy_ports.tcl``, with
+``spine_ret_*`` at 700 ps instead of 760 ps (doc/budgets.rst gives the
+reason), and the partition has been laid out again on them. The core-side
+values are not applied.
 
 After the rebudget
 ------------------
