@@ -18,9 +18,10 @@ PARTITION_WIDTH  := 104.112
 PARTITION_HEIGHT := 150.12
 PARTITION_VIEWS  ?= abstract
 
-# The spine-side M6 pin strips must reach 36 um into the partition, so that
-# the spine buses on M7 over it can drop onto them anywhere in that band.
-SPINE_PIN_DEPTH  := 36.0
+# The spine-side M6 pin strips reach this far into the partition, so that
+# the spine buses on M7 over it can drop onto them anywhere in that band. The
+# partition's flow sets it.
+SPINE_PIN_DEPTH  := $(shell sed -n 's/^export STRIP_LENGTH_UM *= *//p' flow/tdma_copy/config.mk)
 OUTLINE_DIR      := $(TOP_BUILD)/outline
 OUTLINE          := python3 flow/tdma_cluster/partition_outline.py --package rtl/tdma_pkg.sv --rtl rtl/tdma_copy.sv \
                       --width $(PARTITION_WIDTH) --height $(PARTITION_HEIGHT) --spine-pin-depth $(SPINE_PIN_DEPTH)
@@ -59,10 +60,15 @@ export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
 # The partition's abstract blocks all of M6. Over its spine-side pin band the
 # top takes the partition's routed M6 from its final DEF instead, so that the
 # spine's wires can cross the partition's edge on the free tracks there.
-PIN_BAND_UM := 36.2
-$(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py
+# The top reaches each strip on a 1 um segment, at one of this many places
+# across the band in turn, so that its wires climb on M7 spread over the band
+PIN_SEGMENT_SLOTS := 35
+PIN_BAND_UM := $(shell awk 'BEGIN { print $(SPINE_PIN_DEPTH) + 0.2 }')
+export PIN_BAND_UM
+$(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py flow/tdma_cluster.mk
 	mkdir -p $(@D)
-	python3 flow/tdma_cluster/band_abstract.py --lef $(PARTITION_ABSTRACT) --def $(PARTITION_DEF) --band $(PIN_BAND_UM) --out $@
+	python3 flow/tdma_cluster/band_abstract.py --lef $(PARTITION_ABSTRACT) --def $(PARTITION_DEF) --band $(PIN_BAND_UM) \
+	  --slots $(PIN_SEGMENT_SLOTS) --out $@
 
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef: $(OUTLINE_INPUTS)

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
 """Partition abstract for the top, with its M6 as routed over the pin band."""
+# Each spine-side pin strip is also given to the top as a short pin segment,
+# the rest of the strip blocked. The global router takes a block's pin where
+# the pin meets the block's edge, so with whole strips every wire ran to the
+# spine channel's edge and along M6 over the band, and M7 over the band stayed
+# three quarters empty. The segments stand at SLOTS places across the band,
+# in turn by height, so that the wires climb on M7 spread over it.
 # The partition's own abstract blocks all of M6. Over the band of spine-side
 # pin strips the top needs the free M6 tracks between the partition's wires,
 # so there the blockage is replaced by the partition's routed M6 shapes, read
@@ -69,12 +75,50 @@ def def_shapes(path, band):
     return [shape for shape in shapes if shape[0] < band]
 
 
+STRIP = re.compile(r"(  PIN (\S+)\n(?:(?!  END ).*\n)*?      LAYER M6 ;\n        RECT  )0 ([\d.]+) ([\d.]+) ([\d.]+)( ;)")
+
+
+def segments(lef, band, slots, length):
+    """Short pin segments in turn across the band; the rest of each strip is blocked."""
+    strips = []
+    for match in STRIP.finditer(lef):
+        name, y0, x1, y1 = match.group(2), float(match.group(3)), float(match.group(4)), float(match.group(5))
+        if name == "clk" or x1 < band - 1.0:
+            continue
+        strips.append((y0, match))
+    if len(strips) < 400:
+        sys.exit(f"band_abstract: only {len(strips)} pin strips found")
+    strips.sort(key=lambda item: item[0])
+    first, last = 1.0, band - 1.5 - length
+    pitch = (last - first) / max(slots - 1, 1)
+    blocked = []
+    edits = {}
+    for index, (y0, match) in enumerate(strips):
+        x0 = round((first + (index % slots) * pitch) / 0.064) * 0.064
+        x1, y1 = float(match.group(4)), float(match.group(5))
+        edits[match.start()] = (match, f"{match.group(1)}{x0:.3f} {y0:.3f} {x0 + length:.3f} {y1:.3f}{match.group(6)}")
+        blocked.append(f"     RECT  0.000 {y0:.3f} {x0:.3f} {y1:.3f} ;")
+        blocked.append(f"     RECT  {x0 + length:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;")
+    out = []
+    position = 0
+    for start in sorted(edits):
+        match, text = edits[start]
+        out.append(lef[position:match.start()])
+        out.append(text)
+        position = match.end()
+    out.append(lef[position:])
+    print(f"band_abstract: {len(strips)} pin strips cut to {length} um segments at {slots} places")
+    return "".join(out), blocked
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--band", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--slots", type=int, default=0, help="segment places across the band; 0 keeps whole strips")
+    parser.add_argument("--segment", type=float, default=1.0, help="segment length, um")
     args = parser.parse_args()
 
     lef = open(args.lef).read()
@@ -90,6 +134,9 @@ def main():
     if not shapes:
         sys.exit("band_abstract: no routed M6 found in the pin band")
     lines = ["    LAYER M6 ;", f"     RECT  {args.band:.3f} 0 {width:.3f} {height:.3f} ;"]
+    if args.slots:
+        lef, blocked = segments(lef, args.band, args.slots, args.segment)
+        lines.extend(blocked)
     for x0, y0, x1, y1 in shapes:
         lines.append(f"     RECT  {max(x0, 0.0):.3f} {max(y0, 0.0):.3f} {min(x1, args.band):.3f} {min(y1, height):.3f} ;")
     open(args.out, "w").write(lef.replace(blockage.group(1), "\n".join(lines), 1))

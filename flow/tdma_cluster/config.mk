@@ -33,9 +33,10 @@ export CORE_MARGIN_UM = 0.54
 export EDGE_STRIP_UM = 3.24
 export SPINE_CHANNEL_UM = 11.88
 export PAIR_CHANNEL_UM = 5.4
-export BOTTOM_BAND_UM = 25.92
+export BOTTOM_BAND_UM = 34.56
 export TOP_BAND_UM = 4.32
-export PAIR_CHANNEL_OPEN_UM = 36.0
+export PAIR_CHANNEL_OPEN_UM = 72.0
+export SPINE_CHANNEL_CELLS = 0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO = 0 0
@@ -109,4 +110,4 @@ export CLOCK_ROUTED_SHIFT_PS ?= 39.5
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired on placement estimates alone, and the routed top missed
 # hold at 1,017 ends by up to 53 ps (8.9 ns in all) with a margin of 4 ps.
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN ?= 15

@@ -56,6 +56,22 @@ foreach inst $partitions {
   set x1 [expr {double([$box xMax]) / $dbu + $::env(MACRO_ROWS_HALO_X)}]
   set y1 [expr {double([$box yMax]) / $dbu + $::env(MACRO_ROWS_HALO_Y)}]
   create_blockage -region [list $x0 $y0 $x1 $y1]
+
+  # The partition's view opens M6 over its pin band and blocks it beyond.
+  # The top's wires must not end against that edge, where an end of line
+  # meets the blockage (2,108 M6 end-of-line faults in sign-off at a 36 um
+  # band), so the last micron of the band is kept from the top's M6.
+  set band $::env(PIN_BAND_UM)
+  set px0 [expr {double([$box xMin]) / $dbu}]
+  set px1 [expr {double([$box xMax]) / $dbu}]
+  if {$column == 0} {
+    set bx0 [expr {$px1 - $band}]
+  } else {
+    set bx0 [expr {$px0 + $band - 1.0}]
+  }
+  set m6 [$tech findLayer M6]
+  odb::dbObstruction_create $block $m6 [expr {round($bx0 * $dbu)}] [$box yMin] \
+    [expr {round(($bx0 + 1.0) * $dbu)}] [$box yMax]
 }
 
 # Pair channels
@@ -71,6 +87,18 @@ set inner_right [expr {$inner_left + $::env(SPINE_CHANNEL_UM)}]
 # The blockages are soft because the rows keep their taps and end caps.
 create_blockage -soft -region [list 0 $low [expr {$inner_left - $open}] $high]
 create_blockage -soft -region [list [expr {$inner_right + $open}] $low $die_width $high]
+
+# Spine channel
+# The global placer keeps cells out of the spine channel, which carries the
+# clock trunk, the spine's vertical wires and the repeaters that repair puts
+# there. Cells in the channel pulled the buses to the partitions' edges, where
+# a wire can leave the channel only on the few free M6 tracks of the band:
+# with 9,800 cells there, global routing overflowed by 21,547 tracks along
+# the lower pair's edges while M7 over the bands stayed three quarters empty.
+if {$::env(SPINE_CHANNEL_CELLS) == 0} {
+  create_blockage -soft -region [list $inner_left $::env(BOTTOM_BAND_UM) $inner_right \
+    [expr {$die_height - $::env(TOP_BAND_UM)}]]
+}
 
 # Core ports
 # Each core port faces the partition pin on its net, on the same layer and

@@ -1,5 +1,5 @@
 # Power grid of tdma_cluster: rails and M5 in the spine, M8 and M9 over all,
-# M7 over the partitions' core-side halves down to their M6 supply pins
+# M7 over the partitions down to their M6 supply pins
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -50,18 +50,23 @@ add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch 0.08
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
-# M7 straps cover only the core-side half of each partition, so that the
-# spine-side half stays free for the spine buses on M7. The left column is
-# mirrored, so its core side is at the left of the instance.
+# M7 strap pairs over each partition at a 16 um pitch, across its whole
+# width, down to its M6 supply straps. With pairs only over the core-side
+# half, the current for the spine-side half ran up to 52 um sideways in the
+# partition's M6 straps, and sign-off read 8.2% and 10.9% of drop there
+# ("Cluster, route"). A pair takes about 25 of the M7 tracks that the spine
+# buses use over the pin band, a tenth of them.
 set partition [[ord::get_db] findMaster tdma_copy]
-set half [expr {double([$partition getWidth]) / $dbu / 2}]
-set straps [expr {int(($half - 4.0) / 8.0)}]
-foreach {orient offset} [list MY 2.0 R0 [expr {$half + 2.0}]] {
+set width [expr {double([$partition getWidth]) / $dbu}]
+set m7_pitch 16.0
+set m7_offset 4.0
+set straps [expr {int(($width - $m7_offset - 1.408) / $m7_pitch) + 1}]
+foreach orient {MY R0} {
   define_pdn_grid -name partition_$orient -macro -cells tdma_copy -orient $orient \
     -voltage_domains CORE -halo [list $halo_x $::env(MACRO_ROWS_HALO_Y) $halo_x $::env(MACRO_ROWS_HALO_Y)] \
     -grid_over_boundary
-  add_pdn_stripe -grid partition_$orient -layer M7 -width 0.544 -spacing 0.32 -pitch 8.0 \
-    -offset $offset -number_of_straps $straps
+  add_pdn_stripe -grid partition_$orient -layer M7 -width 0.544 -spacing 0.32 -pitch $m7_pitch \
+    -offset $m7_offset -number_of_straps $straps
   add_pdn_connect -grid partition_$orient -layers {M6 M7} -cut_pitch 0.08
   add_pdn_connect -grid partition_$orient -layers {M7 M8} -cut_pitch 0.08
 }
