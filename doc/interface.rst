@@ -463,7 +463,10 @@ Configuration registers
 -----------------------
 
 The AHB-Lite slave decodes ``ahb_haddr[11:2]``; higher bits are not decoded. Any
-transfer size reads or writes the whole word. An access to an offset not listed
+transfer size reads or writes the whole word. A transfer is taken when
+``ahb_htrans[1]`` is high (NONSEQ or SEQ), so ``ahb_htrans[0]`` is not read, and
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` do not change an access and are
+not read either: each beat of a burst is a single register access. An access to an offset not listed
 gets an ERROR response. A write to a read-only register is ignored and gets an
 OKAY response. Registers live in the clk domain, so every access
 waits with ``ahb_hreadyout`` low until the crossing has completed.

@@ -63,6 +63,19 @@ from = ["u_ahb.held_rdata", "u_ahb.held_error"]
 reason = "held while the acknowledge is up, and read in hclk only after the synchronized acknowledge"
 
 # Resets
+# In the functional mode test_mode is 0 and each partition's rst_n comes from
+# its clk register u_reset.part_rst_q. Synthesis made the test bypass an
+# OA222 with the consensus term (rst_n | part_rst_q), which a structural trace
+# follows from rst_n; with test_mode at 0 the output is part_rst_q AND that
+# term, which equals part_rst_q, so rst_n cannot move the pin. This entry is
+# taken on its reason and is not verified by the check.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+modes = ["func"]
+reason = "the test bypass's consensus term (rst_n | part_rst_q) is masked while test_mode is 0; the pins follow the clk register part_rst_q"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -75,11 +88,47 @@ from = ["u_reset.hresetn_q"]
 modes = ["func"]
 reason = "the bus reset, registered in hclk, copied into clk for the clk half of the register crossing"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "u_reset.hresetn_q"]
-modes = ["shift"]
-reason = "test_mode takes the clk-domain resets past their synchronizers from rst_n, which stays high while the chains shift"
+# In the shift mode rst_n is timed as a clk input and held high, and the
+# search finds no crossing, so that mode has no entry.
+
+# Top inputs that the logic does not read, each by the interface
+# specification (doc/interface.rst, "Configuration registers" and the return
+# format)
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "registers are whole words: the slave decodes ahb_haddr[11:2] only"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+         "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+         "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+         "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes ahb_haddr[11:2]; higher bits are not decoded, the system's decoder selects the slave by ahb_hsel"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize"]
+reason = "any transfer size reads or writes the whole register word"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both have htrans[1] set and IDLE and BUSY both clear, so bit 1 alone tells a transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "register accesses behave the same for every burst type, protection and lock; each beat is a single access"
+
+[[allow]]
+what = "unread_input"
+names = ["net_ret0_data[268]", "net_ret0_data[269]", "net_ret0_data[270]", "net_ret0_data[271]",
+         "net_ret0_data[272]", "net_ret0_data[273]", "net_ret0_data[274]", "net_ret0_data[275]",
+         "net_ret1_data[268]", "net_ret1_data[269]", "net_ret1_data[270]", "net_ret1_data[271]",
+         "net_ret1_data[272]", "net_ret1_data[273]", "net_ret1_data[274]", "net_ret1_data[275]"]
+reason = "bits 275:268 of a returned sector are reserved and ignored"
 
 # Scan chains of the spine are stitched after placement
 [[inserted]]
