@@ -12,8 +12,13 @@ set_load 5 [all_inputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Earliest launch from the spine and the core, at the fast corner
+# Earliest launch from the spine, at the fast corner. Core inputs arrive at
+# the block's ports with -min 0 and reach the partition through the top's
+# edge buffer alone, so they take 5 ps: with 30 ps, the top padded about
+# 2,200 core inputs with hold buffers in its 1.6 um edge strips, and detailed
+# routing did not close there.
 set launch_min 30
+set core_launch_min 5
 
 if {$sdc_mode eq "func"} {
   set core_inputs [get_ports {cmd_valid cmd_data*}]
@@ -28,13 +33,13 @@ if {$sdc_mode eq "func"} {
 
   # Core command
   set_input_delay {*}$outside -max 460 $core_inputs
-  set_input_delay {*}$outside -min $launch_min $core_inputs
+  set_input_delay {*}$outside -min $core_launch_min $core_inputs
   set_output_delay {*}$outside -max 460 [get_ports cmd_ready]
   set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
   # Core scratchpad write and bank grant
   set_input_delay {*}$outside -max 648 $grant
-  set_input_delay {*}$outside -min $launch_min $grant
+  set_input_delay {*}$outside -min $core_launch_min $grant
   set_output_delay {*}$outside -max 648 $spad_outputs
   set_output_delay {*}$outside -min 0 $spad_outputs
 
@@ -75,13 +80,16 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$outside -max 300 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
-  set inputs [get_ports {cmd_valid cmd_data* spad_grant* spine_ret_* spine_trk_* spine_sec_ready rst_n}]
+  set inputs [get_ports {spine_ret_* spine_trk_* spine_sec_ready rst_n}]
+  set core_inputs [get_ports {cmd_valid cmd_data* spad_grant*}]
   set test_inputs [get_ports {test_mode scan_en scan_in*}]
   set outputs [all_outputs]
 
   # Every port at 2 ns of the 10 ns shift period
   set_input_delay {*}$outside -max 2000 $inputs
   set_input_delay {*}$outside -min $launch_min $inputs
+  set_input_delay {*}$outside -max 2000 $core_inputs
+  set_input_delay {*}$outside -min $core_launch_min $core_inputs
   set_input_delay {*}$outside -max 2000 $test_inputs
   set_input_delay {*}$outside -min 0 $test_inputs
   set_output_delay {*}$outside -max 2000 $outputs

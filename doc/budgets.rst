@@ -269,8 +269,14 @@ earliest it can reach the pin is therefore the fast-corner clock-to-output of
 an LVT DFFHQNx1 (about 29 ps at a 10 ps clock slew and 1.4 fF) and an LVT
 BUFx4 driving the port (about 18 ps at 5 fF), 45 ps after the 5% early
 derate. We keep 15 ps of that for the launching register standing early
-against the mean arrival, so every functional input has ``-min 30``, in both
-modes. Outputs keep ``-min 0``, which asks that no output change before the
+against the mean arrival, so every spine-side functional input has
+``-min 30``, in both modes. The core-side inputs (``cmd_*`` and
+``spad_grant``) are launched in the core, and the block's own constraints
+give them ``-min 0`` at the block's ports, from which only the top's edge
+buffer and about 3 um of wire lead to the partition pin. They have ``-min 5``.
+With ``-min 30`` on them too, the top had to pad about 2,200 core inputs
+with hold buffers in its 1.6 um edge strips, and its detailed routing did not
+close at the strips' lower ends ("Cluster, route on M7"). Outputs keep ``-min 0``, which asks that no output change before the
 mean arrival plus the 8 ps of hold uncertainty.
 
 With every ``-min`` at 0, a trial clock tree needed 2,191 hold buffers, most of

@@ -48,11 +48,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # Core side: the block budgets plus 35 ps of top-level port buffer and wire.
-# Inputs launch no earlier than 30 ps after the mean arrival, at the fast corner.
+# Inputs arrive no earlier than 5 ps after the mean arrival, at the fast
+# corner: -min 0 at the block's port, then the top's edge buffer.
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.030, 0.460]
+input_ns = [0.005, 0.460]
 output_ns = [0.0, 0.460]
 
 [[timing.port]]
@@ -63,39 +64,40 @@ output_ns = [0.0, 0.648]
 [[timing.port]]
 name = "spad_grant*"
 modes = ["func"]
-input_ns = [0.030, 0.648]
+input_ns = [0.005, 0.648]
 
 [[timing.port]]
 name = "bar_*"
 modes = ["func"]
 output_ns = [0.0, 0.415]
 
-# Spine side: each register-to-register path split by floorplan distance
+# Spine side: each register-to-register path split by floorplan distance,
+# then rebudgeted from flat timing (doc/budgets.rst, "Spine side")
 [[timing.port]]
 name = "spine_ret_*"
 modes = ["func"]
-input_ns = [0.030, 0.335]
+input_ns = [0.030, 0.700]
 
 [[timing.port]]
 name = "spine_trk_*"
 modes = ["func"]
-input_ns = [0.030, 0.740]
+input_ns = [0.030, 0.588]
 
 [[timing.port]]
 name = "spine_sec_*"
 modes = ["func"]
-input_ns = [0.030, 0.665]
-output_ns = [0.0, 0.750]
+input_ns = [0.030, 0.648]
+output_ns = [0.0, 0.724]
 
 [[timing.port]]
 name = "spine_free_*"
 modes = ["func"]
-output_ns = [0.0, 0.745]
+output_ns = [0.0, 0.628]
 
 [[timing.port]]
 name = "spine_err*"
 modes = ["func"]
-output_ns = [0.0, 0.735]
+output_ns = [0.0, 0.644]
 
 [[timing.port]]
 name = "rst_n"
