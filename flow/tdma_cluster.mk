@@ -68,7 +68,7 @@ export PIN_BAND_UM
 $(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py flow/tdma_cluster.mk
 	mkdir -p $(@D)
 	python3 flow/tdma_cluster/band_abstract.py --lef $(PARTITION_ABSTRACT) --def $(PARTITION_DEF) --band $(PIN_BAND_UM) \
-	  --slots $(PIN_SEGMENT_SLOTS) --out $@
+	  --slots $(PIN_SEGMENT_SLOTS) --straps 4.0,16.0,1.408 --out $@
 
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef: $(OUTLINE_INPUTS)

@@ -78,7 +78,7 @@ def def_shapes(path, band):
 STRIP = re.compile(r"(  PIN (\S+)\n(?:(?!  END ).*\n)*?      LAYER M6 ;\n        RECT  )0 ([\d.]+) ([\d.]+) ([\d.]+)( ;)")
 
 
-def segments(lef, band, slots, length):
+def segments(lef, band, slots, length, straps=None):
     """Short pin segments in turn across the band; the rest of each strip is blocked."""
     strips = []
     for match in STRIP.finditer(lef):
@@ -89,12 +89,28 @@ def segments(lef, band, slots, length):
     if len(strips) < 400:
         sys.exit(f"band_abstract: only {len(strips)} pin strips found")
     strips.sort(key=lambda item: item[0])
+    # Places on the M7 track grid across the band, clear of the strap pairs
+    # by 0.3 um, and SLOTS of them evenly spread
     first, last = 1.0, band - 1.5 - length
-    pitch = (last - first) / max(slots - 1, 1)
+    places = []
+    step = 0.064
+    x = round(first / step) * step
+    while x <= last:
+        clear = True
+        if straps:
+            offset, strap_pitch, strap_width = straps
+            phase = (x - offset) % strap_pitch
+            clear = not (phase > strap_pitch - length - 0.3 or phase < strap_width + 0.3)
+        if clear:
+            places.append(x)
+        x += step
+    if len(places) < slots:
+        sys.exit(f"band_abstract: only {len(places)} places for {slots} slots")
+    chosen = [places[round(k * (len(places) - 1) / max(slots - 1, 1))] for k in range(slots)]
     blocked = []
     edits = {}
     for index, (y0, match) in enumerate(strips):
-        x0 = round((first + (index % slots) * pitch) / 0.064) * 0.064
+        x0 = chosen[index % slots]
         x1, y1 = float(match.group(4)), float(match.group(5))
         edits[match.start()] = (match, f"{match.group(1)}{x0:.3f} {y0:.3f} {x0 + length:.3f} {y1:.3f}{match.group(6)}")
         blocked.append(f"     RECT  0.000 {y0:.3f} {x0:.3f} {y1:.3f} ;")
@@ -119,6 +135,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--slots", type=int, default=0, help="segment places across the band; 0 keeps whole strips")
     parser.add_argument("--segment", type=float, default=1.0, help="segment length, um")
+    parser.add_argument("--straps", default="", help="OFFSET,PITCH,WIDTH of the top's M7 strap pairs over the partition; segments keep clear of them")
     args = parser.parse_args()
 
     lef = open(args.lef).read()
@@ -135,7 +152,8 @@ def main():
         sys.exit("band_abstract: no routed M6 found in the pin band")
     lines = ["    LAYER M6 ;", f"     RECT  {args.band:.3f} 0 {width:.3f} {height:.3f} ;"]
     if args.slots:
-        lef, blocked = segments(lef, args.band, args.slots, args.segment)
+        straps = tuple(float(value) for value in args.straps.split(",")) if args.straps else None
+        lef, blocked = segments(lef, args.band, args.slots, args.segment, straps)
         lines.extend(blocked)
     for x0, y0, x1, y1 in shapes:
         lines.append(f"     RECT  {max(x0, 0.0):.3f} {max(y0, 0.0):.3f} {min(x1, args.band):.3f} {min(y1, height):.3f} ;")

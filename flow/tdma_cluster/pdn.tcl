@@ -61,7 +61,13 @@ set width [expr {double([$partition getWidth]) / $dbu}]
 set m7_pitch 16.0
 set m7_offset 4.0
 set straps [expr {int(($width - $m7_offset - 1.408) / $m7_pitch) + 1}]
+# The mirrored copies take an offset that puts their straps over the same
+# places of the partition as the others', so that the pin segments of the
+# top's view (band_abstract.py) can keep clear of both. With one offset for
+# both, signal vias onto segments under a mirrored pair met its straps.
+set offsets [dict create R0 $m7_offset MY [expr {fmod($width - 1.408 - $m7_offset, $m7_pitch)}]]
 foreach orient {MY R0} {
+  set m7_offset [dict get $offsets $orient]
   define_pdn_grid -name partition_$orient -macro -cells tdma_copy -orient $orient \
     -voltage_domains CORE -halo [list $halo_x $::env(MACRO_ROWS_HALO_Y) $halo_x $::env(MACRO_ROWS_HALO_Y)] \
     -grid_over_boundary

@@ -47,16 +47,42 @@ proc clock_port {net} {
   return ""
 }
 
-# Registers by clock
+# Clock gate behind a clock pin, through buffers and inverters, or "" for a
+# register on the free tree
+proc clock_gate {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Registers by clock, and within a clock by clock gate
 set domains [dict create clk {} hclk {}]
+set ::gates [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_port $clock_net]
   if {![dict exists $domains $clock]} {
     utl::error FLW 122 "scan stitch: [$inst getName] is clocked from '$clock', not clk or hclk"
   }
   lassign [$inst getLocation] x y
   dict lappend domains $clock [list $x $y $inst]
+  dict set ::gates [$inst getName] [clock_gate $clock_net]
 }
 
 # Order of a group: strips of 16 rows from the top down, alternating direction
@@ -85,8 +111,33 @@ set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx3_ASAP7_75t_L]
 set chains [dict create clk {16 17 18} hclk {19}]
 
+# Order of a clock's registers: the registers behind each clock gate stay
+# together, in serpentine order, and the groups follow one another by the
+# height of their middle. A chain then crosses from one gated branch of the
+# tree to another only between groups. Stitched by place alone, the chains
+# crossed branches at every few flops, and hold repair after the tree met
+# 3,454 shift-path ends up to 69 ps short and stopped at its buffer limit.
+proc gated_order {flops strip_height} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [dict get $::gates [[lindex $flop 2] getName]] $flop
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach flop $members { incr sum [lindex $flop 1] }
+    lappend keyed [list [expr {-double($sum) / [llength $members]}] $gate]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend order {*}[serpentine [dict get $groups [lindex $entry 1]] $strip_height]
+  }
+  utl::info FLW 126 "scan stitch: [llength $flops] flops behind [dict size $groups] clock gates or the free tree"
+  return $order
+}
+
 dict for {clock numbers} $chains {
-  set order [serpentine [dict get $domains $clock] $strip_height]
+  set order [gated_order [dict get $domains $clock] $strip_height]
   set count [llength $order]
   if {$count < [llength $numbers]} {
     utl::error FLW 123 "scan stitch: only $count $clock registers for chains $numbers"
