@@ -3,15 +3,15 @@ tdma_copy,bench_mcast_tile_cycles,256
 tdma_copy,bench_return_latency_cycles,8
 tdma_copy,bench_return_rate_2core_x100,200
 tdma_copy,bench_return_rate_4core_x100,200
-tdma_copy,cell_area_um2,4758.34
+tdma_copy,cell_area_um2,4745.1
 tdma_copy,core_area_um2,15084.8
 tdma_copy,die_area_um2,15629.3
 tdma_copy,excepted_endpoints,0
 tdma_copy,exceptions,4
-tdma_copy,hold_slack_ns,0.006048
+tdma_copy,hold_slack_ns,0.005947
 tdma_copy,period_ns,0.943
-tdma_copy,power_mw,62.2677
-tdma_copy,setup_slack_ns,0.009678
-tdma_copy,synth_cells,26265
+tdma_copy,power_mw,62.1707
+tdma_copy,setup_slack_ns,0.033248
+tdma_copy,synth_cells,26250
 tdma_copy,timed_endpoints,29246
-tdma_copy,wire_length_um,229546
+tdma_copy,wire_length_um,217902

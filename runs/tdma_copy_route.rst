@@ -190,4 +190,94 @@ files rests on their typical-only views, so it is an estimate. Flat timing
 with the cluster was not run, and hold inside a block has read 4 to 6 ps
 worse there than alone, which leaves little of the hold margin.
 
+Pin strips of 72 um
+-------------------
+
+The top did not route with signals on M2 to M7 on 36 um strips ("Cluster,
+route"), since the 562 M7 tracks over a column's pin band had to carry both
+partitions' 958 wires. The strips now reach 72 um in (1,125 tracks). These
+runs rebuilt the partition from the same netlist, ``make tdma_copy-gds`` on 8
+layout threads, about three minutes each. Slack is the flow's own extraction
+at the slow corner (``build/tdma_copy/final_clock.rpt``), which has read 5 to
+30 ps worse than sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins while placed and routed
+     - budgets
+     - worst path
+     - setup
+     - router faults
+   * - 72 um strips throughout
+     - initial
+     - ``spine_sec_ready`` into the request registers; the router reached
+       ``spine_sec_ready`` at x = 36 um, its buffer stood at x = 15 um
+     - -17.4 ps (-6.3 ps in sign-off)
+     - 0
+   * - the same, setup margin 50 ps
+     - initial
+     - output ``spine_sec_addr[20]``: its buffer at x = 32 um, the wire run back
+       to the pin's end at the edge
+     - -38.0 ps
+     - 0
+   * - 1 um pins at the edge, lengthened before routing
+     - initial
+     - ``spine_trk_entry[23]``, 24.9 fF on the port
+     - -21.8 ps
+     - 0
+   * - 1 um pins and a keep-out on each strip's track, lengthened after the ECO
+     - initial
+     - ``spine_trk_entry[23]``: the ECO had +17.4 ps with the short pins, and
+       each strip then added about 20 fF
+     - -22.6 ps
+     - 1,916 at the joints of pin and keep-out, gone once lengthened
+   * - the same, lengthened before the ECO extracts
+     - initial
+     - ``spine_trk_entry``
+     - -14.6 ps
+     - 0
+   * - the same
+     - spine side rebudgeted, return 760 ps
+     - ``spine_ret_data[48]``: 183 ps left, an HB1 input buffer for hold
+     - -16.5 ps
+     - 0
+   * - the same, a 0.3 um gap between pin and keep-out
+     - return 700 ps
+     - two strips touched other nets' wires in the gap; extraction stopped
+     - none
+     - 0, then 2 shorts
+   * - keep-out abutting the pin again
+     - return 700 ps
+     - request registers from ``spine_sec_ready``
+     - -2.3 ps
+     - 0
+   * - the same
+     - core inputs from 5 ps (hold)
+     - request registers
+     - -2.6 ps, sign-off +33.2 ps
+     - 0
+
+The router reaches a port only at some access point of its pin, which for a
+72 um strip was sometimes its middle and sometimes its end at the edge, while
+the placer put the port's buffer by the pin's middle. Short pins during
+placement and routing put the buffers by the edge and the access points
+there. The strips are real metal of their nets, so they add their
+capacitance to the ports, and the ECO must see it: it now lengthens the pins
+before it extracts. The rebudget of the spine side (doc/budgets.rst) is in
+the constraints, with the return inputs at 700 ps.
+
+Sign-off of the last row, whole (``signoff run signoff/tdma_copy.toml -j 4``):
+every check passed but ``sdc``, since ``signoff/tdma_copy.toml`` still held
+the initial port budgets, and ``record``, since the figures had moved. With
+the budgets of the rebudget in ``signoff/tdma_copy.toml``, the same layout
+passed whole with ``--record``::
+
+    SIGNOFF PASS tdma_copy: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +33.2 ps, hold +5.9 ps, port registers within 7.0 ps of
+the mean at the slow corner, clock slew 35.1 ps, static drop 0.84% (VDD) and
+0.87% (VSS) against 1.0%, 62.2 mW, wire 217,900 um (229,550 um before), cell
+area 4,745 um². The picture below is this layout.
+
 .. image:: tdma_copy_route.png
