@@ -52,9 +52,9 @@ export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PART
 
 # Partition insertion by corner: mean register latency less the tree root's
 # arrival, from the routed partition's clock report
-PARTITION_INSERTION_SLOW    ?= 174.4
-PARTITION_INSERTION_TYPICAL ?= 130.6
-PARTITION_INSERTION_FAST    ?= 107.0
+PARTITION_INSERTION_SLOW    ?= 175.6
+PARTITION_INSERTION_TYPICAL ?= 129.7
+PARTITION_INSERTION_FAST    ?= 105.5
 export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
 
 # The partition's abstract blocks all of M6. Over its spine-side pin band the

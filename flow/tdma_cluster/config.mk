@@ -69,6 +69,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # stopped with 439 violations, 41 of them shorts.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ECO on the routed database, ahead of fill, on extracted parasitics
+export PRE_FILLCELL_TCL = $(TOP_ROOT)/flow/tdma_cluster/route_eco.tcl
+
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/tdma_cluster/final_report.tcl
 
 # GDS: the partition's own, merged in; its outline has none
@@ -81,6 +84,11 @@ export GDS_ALLOW_EMPTY = fake.*
 endif
 
 # Placement
+# No slew or setup margin: with a fifth of each slew limit and 20 ps of setup
+# kept in hand, repair after the tree added 1,093 buffers and 2,200 more for
+# hold, global routing went from 4,354 to 8,404 tracks over, and detailed
+# routing still had 15,881 faults after 12 passes. The misses that detours
+# leave are mended by the ECO on the routed database instead.
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
@@ -101,11 +109,16 @@ export PRE_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 20
-export PARTITION_INSERTION_PS ?= 174.4
+export PARTITION_INSERTION_PS ?= 175.6
 # After routing and extraction the trunk and the spine's tree both come out
 # faster than the placement estimate, the spine's by more. In the run on the
-# outline the estimate left the partitions 2.5 ps late and extraction 42.0 ps,
-# so the trunk aims 39.5 ps further early.
+# outline the estimate left the partitions 2.5 ps late and extraction 42.0 ps
+# (a shift of 39.5 ps). In the first route on M2 to M7, with the spine out of
+# its channel, the estimate left them 26.7 ps early and extraction 28.1 ps
+# late, a shift of 54.8 ps. One delay buffer ahead of the spine moves the
+# balance by about 62 ps there, since it also unloads the trunk's root, so
+# no shift brings the two within 28 ps; the shift stays at 39.5 ps, and the
+# ECO on the routed database pads the few hold misses that the 28 ps leave.
 export CLOCK_ROUTED_SHIFT_PS ?= 39.5
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired on placement estimates alone, and the routed top missed

@@ -1,0 +1,150 @@
+# ECO of the routed top, ahead of fill
+# Timing is taken from extracted parasitics, as sign-off takes it. The
+# repairs on placement estimates leave nets that the router detoured: the
+# first route on M2 to M7 missed setup by 107 ps on seven upper-pair return
+# bits, one wire of about 300 um behind a BUFx3. Setup and hold are repaired
+# here, input ports get back a buffer of their own, and the nets of every
+# new, resized or moved cell are routed again. Slew and load are not
+# repaired here: on extracted parasitics repair_design resized 2,619 cells
+# and added 3,555 buffers, the setup repair then met 764 failing ends, and
+# the incremental route of 23,765 nets overflowed; the placement's repair
+# keeps a slew margin instead (SLEW_MARGIN).
+set_propagated_clock [all_clocks]
+
+# Extraction reaches the timer only through a SPEF file in the router.
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+extract 5_3_eco_before
+
+# Port delays count from the mean arrival of this layout, as at sign-off.
+# The test inputs are left free, so that the scan paths get hold repair.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+
+proc slacks {label} {
+  foreach side {max min} {
+    utl::info FLW 171 [format "ECO %s: worst %s slack %.1f ps, %d endpoints below 0" $label \
+      [expr {$side eq "max" ? "setup" : "hold"}] [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
+      [sta::endpoint_violation_count $side]]
+  }
+}
+slacks before
+
+set block [ord::get_db_block]
+
+# Cells as they stand
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  dict set nets_before [$net getName] [lsort $pins]
+}
+
+# Input ports: a port's net holds only its buffer. Repair had joined a gate
+# of the reset bypass to rst_n beside the port's buffer, and sign-off's port
+# check fails a port that meets logic directly.
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+  set buffer ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "input*" [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set buffer $inst
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {$buffer eq "" || ![llength $others]} continue
+  set out [[$buffer findITerm Y] getNet]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $out
+    incr moved
+  }
+}
+utl::info FLW 172 "ECO: $moved loads moved behind their input port's buffer"
+
+# Slew: each load pin over its limit gets a buffer half way from its
+# driver, which detailed placement then legalizes
+report_check_types -max_slew -violators -no_line_splits > $::env(REPORTS_DIR)/5_3_eco_slew.rpt
+set slew_pins {}
+set report [open $::env(REPORTS_DIR)/5_3_eco_slew.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    lappend slew_pins $pin
+  }
+}
+close $report
+global_route -start_incremental -allow_congestion
+set slew_buffers 0
+foreach pin [lsort -unique $slew_pins] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [regsub -all {([][])} $pin {\\\1}]]
+  }
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { set driver $other }
+  }
+  if {$driver eq ""} continue
+  lassign [$iterm getAvgXY] found x1 y1
+  lassign [$driver getAvgXY] found x0 y0
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name eco_slew -net_name eco_slew
+  incr slew_buffers
+}
+utl::info FLW 174 "ECO: [llength $slew_pins] pins over their slew limit, $slew_buffers buffers put before them"
+
+# Setup and hold
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing_helper -setup -sequence "size,buffer,vt_swap" -skip_pin_swap -skip_gate_cloning
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing_helper -hold
+}
+detailed_placement
+
+# Nets of new, resized and moved cells, and nets whose pins changed, lose
+# their wires
+set changed {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $pins]} {
+    dict set changed [$net getName] $net
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+utl::info FLW 173 "ECO: [dict size $changed] nets routed again"
+
+# Routing of the changed nets
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+extract 5_3_eco_after
+slacks after
