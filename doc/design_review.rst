@@ -158,9 +158,11 @@ floorplan, and the last column names the test or run that covers it.
        with stable values.
      - bench reset run: hclk reset 1 ns after a write transfer
 
-Two of these fixes are not yet shown to hold. For R2-2, the top built on the
-partition's abstract with its pin strips still does not route with signals on
-M2 to M7; only a trial with signals on M8 routes. For R2-5, the top's drop
-check now carries the partitions' power and reads 8.24% on VDD and 10.88% on
-VSS against 2.0%, because the top's M7 straps stop at the partitions'
-core-side halves. Both stand in the pending list.
+Both of the fixes that the earlier layout did not show to hold now do, on
+route A of "Cluster, route on M7". For R2-2, the strips reach 72 um into the
+partition, the top reads each as a 1 um segment spread across the band, and
+the spine's cells keep out of the spine channel; the top routes with
+signals on M2 to M7 and no detailed-routing fault, and sign-off's layer
+check passes. For R2-5, the top's drop check carries the partitions' power
+and reads 0.81% on VDD and 1.19% on VSS against 2.0%, with M7 strap pairs
+over the whole of each partition.

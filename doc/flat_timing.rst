@@ -253,11 +253,123 @@ values are not applied.
 After the rebudget
 ------------------
 
-Flat slack does not depend on the budgets, only on the two layouts. With
-the same layouts and the new budgets, the last column above gives what each
-level keeps at the slow corner against its own budget, and no entry is
-negative. The flat table after the rebudget needs the partition laid out on
-the new budgets and the top on that partition, which has not been run.
+This table is a new run: the partition laid out on the applied spine-side
+budgets with 72 um pin strips, signed off whole, and the top of route B in
+"Cluster, route on M7", with signals on M2 to M7. Each cell gives the worst
+setup slack at the slow corner and the worst hold slack at the fast corner,
+in ps, through that copy's pins; the budget column is the one that the
+partition's constraints now hold. In this layout the partitions' registers
+arrive 28.1 ps after the spine's mean at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget (ps)
+     - u_part0
+     - u_part1
+     - u_part2
+     - u_part3
+   * - ``spine_ret``
+     - 700
+     - 174.9 / 66.1
+     - 163.4 / 48.5
+     - 106.2 / 46.5
+     - -51.6 / 45.8
+   * - ``spine_trk``
+     - 588
+     - 273.8 / 36.5
+     - 431.6 / 31.7
+     - 307.6 / 30.0
+     - 289.0 / 29.4
+   * - ``spine_sec``
+     - 724
+     - 90.6 / 41.7
+     - 133.8 / 42.8
+     - 92.9 / 44.2
+     - 55.5 / 41.7
+   * - ``spine_sec_ready``
+     - 648
+     - 430.6 / 95.0
+     - 388.5 / 103.0
+     - 303.6 / 170.3
+     - 272.4 / 186.7
+   * - ``spine_free``
+     - 628
+     - 257.9 / 177.6
+     - 472.3 / 87.7
+     - 32.8 / 238.7
+     - 193.8 / 173.5
+   * - ``spine_err``
+     - 644
+     - 208.0 / 201.6
+     - 131.3 / 230.0
+     - 459.9 / 101.8
+     - 463.2 / 62.4
+   * - ``rst_n``
+     - 760
+     - 156.5 / 168.5
+     - 162.0 / 174.0
+     - 289.2 / 109.2
+     - 368.1 / 73.3
+   * - ``cmd``
+     - 460
+     - 95.4 / 8.9
+     - 94.9 / 15.5
+     - 117.3 / 25.1
+     - 118.3 / 21.0
+   * - ``cmd_ready``
+     - 460
+     - 154.4 / 95.1
+     - 161.5 / 100.9
+     - 149.6 / 86.7
+     - 148.5 / 87.6
+   * - ``spad_grant``
+     - 648
+     - -5.0 / 6.3
+     - -27.2 / 6.7
+     - -6.6 / 4.7
+     - -5.5 / 5.2
+   * - ``spad_wr``
+     - 648
+     - 42.7 / 54.1
+     - 51.7 / 59.1
+     - 37.5 / 48.1
+     - 37.6 / 48.0
+   * - ``bar``
+     - 415
+     - 277.5 / 60.8
+     - 292.7 / 70.0
+     - 210.5 / 54.9
+     - 223.4 / 54.6
+   * - ``test``
+     - -
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_out``
+     - -
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+
+``test`` and ``scan_out`` are untimed in the functional mode, as before.
+Two groups miss setup. ``spine_ret`` into ``u_part3`` (-51.6 ps) is launched
+by the upper pair's output registers, which stand spread from the bottom band
+to the top band and get their clock about 200 ps after the spine's mean
+("Cluster, route on M7"). ``spad_grant`` misses on every copy (-5.0 to
+-27.2 ps): the top takes 702 to 724 ps from the block port to the partition
+pin against the 648 ps that the partition's budget leaves it, since the
+ECO's hold buffers on the core inputs (the partitions' registers stand
+28 ps late) lengthen that path. Hold is met everywhere (worst +4.7 ps on
+``spad_grant`` of ``u_part2`` at the fast corner). In the shift mode setup
+keeps at least 297.5 ps and hold at least 4.7 ps.
+
+The script's own rebudget of this run would move ``spine_ret`` to 823 ps
+and ``spad_grant`` to 724 ps, that is take time from the partition, whose
+return inputs already need 243 ps with the strips; it is not applied.
 
 Shift mode
 ----------
@@ -271,5 +383,5 @@ miss hold as there (-33.4 ps). The hclk scan inputs pass with 7.6 ps.
 Not covered
 -----------
 
-The typical corner was not run. The partition has not been laid out on the
-new budgets, so the table after the rebudget is not a new run.
+The typical corner was not run. The table after the rebudget is from route B
+of the top, which misses setup and the top's IR limit in its own sign-off.

@@ -44,7 +44,7 @@ Main sizes
      - 5.4
      - between the lower and upper partition of a column, limit 12
    * - bottom band
-     - 25.92
+     - 34.56
      - network interface and return router
    * - top band
      - 4.32
@@ -56,21 +56,21 @@ Main sizes
      - 1.08 (x), 0.54 (y)
      - rows are cut back this far from every partition
    * - die
-     - 226.584 x 335.88
-     - 1.48 times as tall as wide
+     - 226.584 x 344.52
+     - 1.52 times as tall as wide
 
 The die follows from these sizes. Its width is two edge strips, two
 partitions and the spine channel, 2 x 3.24 + 2 x 104.112 + 11.88 = 226.584 um.
 Its height is the bottom band, two partitions, the pair channel and the top
-band, 25.92 + 2 x 150.12 + 5.4 + 4.32 = 335.88 um. The partitions' lower left
-corners are at (3.24, 25.92), (119.232, 25.92), (3.24, 181.44) and
-(119.232, 181.44) for partitions 0 to 3.
+band, 34.56 + 2 x 150.12 + 5.4 + 4.32 = 344.52 um. The partitions' lower left
+corners are at (3.24, 34.56), (119.232, 34.56), (3.24, 190.08) and
+(119.232, 190.08) for partitions 0 to 3.
 
 The heights are not free. A partition's M4 and M6 pins lie on its own tracks,
 which match the top's only where its origin is a whole number of both pitches
 (0.048 and 0.064 um), that is a multiple of 0.192 um. Rows are 0.27 um, so a
 band or channel that keeps whole rows on both sides makes each origin a
-multiple of 8.64 um. The bottom band is three of those steps (25.92 um). With a
+multiple of 8.64 um. The bottom band is four of those steps (34.56 um). With a
 150.12 um partition, the pair channel that keeps the upper row on track is
 5.4 um, the next one 14.04 um is over the limit, and the floorplan script
 stops if a change of sizes puts a partition off track.
@@ -83,8 +83,8 @@ partition, plus the bands and channels, so the two targets (block about 1.4,
 partition about 1.5) cannot both be met exactly. With the partition at 1.44
 the block is 1.44. A partition at 1.5 would make the block about 1.5, and one
 that gives a 1.4 block would be about 1.35. We hold both within 10% of their
-targets, which the floorplan check enforces. With the 25.92 um bottom band
-the block is 1.48, inside the 1.54 that the check allows.
+targets, which the floorplan check enforces. With the 34.56 um bottom band
+the block is 1.52, inside the 1.54 that the check allows.
 
 The first placement had a bottom band of 8.64 um (block 1.39 with the plan's
 97.2 x 135 um partition). The return buffers did not fit under the network
@@ -94,7 +94,10 @@ of the centre cured that, for 8.64 um of height. Once the scan chains, the
 clock tree and its hold buffers were in, global routing overflowed along the
 top of the bottom band by 7,619 tracks (3.5% of the die above capacity). A
 third step of 8.64 um took that to 315 tracks over the router's reserve, none
-of them short of real tracks ("Cluster, route").
+of them short of real tracks ("Cluster, route"). A fourth step came with the
+spine channel's closing to cells (below): the channel's 9,800 cells then went
+to the bands, and with 25.92 um global routing overflowed by 83,760 tracks,
+with 34.56 um by 3,924 ("Cluster, route on M7").
 
 Spine area
 ----------
@@ -102,8 +105,9 @@ Spine area
 Synthesis of the spine gave 20,919 cells (6,739 registers) and 3,479 um² of
 cells, against the estimate of 14,000 cells. Placement adds 3,216 port
 buffers and the repairs, and ends at 27,418 cells and 3,933 um² without taps.
-The rows of the bands, channels and strips hold 9,064 um², so the spine fills
-43% of them.
+The rows of the bands, channels and strips held 9,064 um² on the first
+floorplan, so the spine filled 43% of them. The table gives the present
+floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -112,14 +116,14 @@ The rows of the bands, channels and strips hold 9,064 um², so the spine fills
      - rows (um)
      - holds
    * - bottom band
-     - 225.5 x 24.84
-     - return buffers and router, request arbiter, multicast pool, network port buffers
+     - 225.5 x 33.48
+     - return buffers and router, request arbiter, multicast pool, line grouping, lower pair's output registers, network port buffers
    * - spine channel
      - 9.72 x 305.64
-     - line grouping, router output registers, reset flops, clock trunk
+     - clock trunk and the repeaters that repair puts there; the global placer keeps other cells out
    * - pair channels
-     - 104.1 x 4.32, twice, of which 36 um beside the spine channel take cells
-     - overflow of the spine channel
+     - 104.1 x 4.32, twice, of which 72 um beside the spine channel take cells
+     - upper pair's return registers and repeaters
    * - top band
      - 225.5 x 3.24
      - AHB-Lite slave, registers, test ports
@@ -132,12 +136,22 @@ partition, and a placement blockage covers each partition and its halo,
 because the global placer otherwise left cells over the partitions before
 legalization.
 
-The pair channels are open to cells only over the 36 um next to the spine
-channel, where the partitions' spine-side pins are. A soft blockage covers
+The pair channels are open to cells only over the 72 um next to the spine
+channel, under the partitions' spine-side pin bands. A soft blockage covers
 the rest, because the upper pair's return registers spread along the whole
 channel and global routing overflowed along it (167% of capacity at
 (65, 165) um). The blockage is soft so that the rows keep their taps and end
 caps.
+
+A soft blockage also covers the whole spine channel. With the line grouping,
+the router's output registers and their repair buffers there (9,800 cells),
+every bus went from the bottom band up the channel and then sideways into
+the pin band, where a wire can cross the partition's edge only on the free
+M6 tracks between the partition's own wires. Global routing then overflowed
+along the lower pair's edges (M3, M5 and M6) while M7 over the bands stayed
+three quarters empty. With the channel closed to the global placer, the
+buses rise from the bottom band straight up on M7 over the pin bands and drop
+onto their pins.
 
 Pins
 ----
@@ -203,12 +217,14 @@ buses must pass the lower pair.
      - 1,626
    * - M7 over the partition's spine-side half
      - 813
-   * - M7 over the 36 um band of spine-side pins
+   * - M7 over the 36 um band of the first strips
      - 562
+   * - M7 over the 72 um band of the present strips
+     - 1,125
    * - spine channel, 11.88 um (M3, M5, M7)
      - 330, 247, 185
-   * - M7 taken by the supply straps, core-side half only
-     - about 140
+   * - M7 taken by the supply straps over the 72 um band (a pair every 16 um)
+     - about 110
 
 The buses are routed vertically on M7. An upper partition's buses climb over
 the spine-side band of the partition below it, cross the pair channel and
@@ -273,9 +289,31 @@ should give the band's real M6, so that the top no longer has to build it,
 and the top needs more free M6 in the band than the partition's routing now
 leaves, for example every other track kept free of the partition's wires.
 
-Signals are routed on M2 to M7. An upper partition's buses climb over the
-spine-side band of the partition below on M7, and a wire from a channel cell
-reaches a strip on the free M6 tracks or through M7.
+The present strips reach 72 um into the partition, which gives 1,125 M7
+tracks over each band against the column's 958 wires. The partition places
+and routes with 1 um pins at its west edge, where the router reaches them
+beside their port buffers, and a keep-out on the rest of each strip's track
+(``flow/tdma_copy/strip_keepout.tcl``). Its ECO stage then lengthens the pins
+to 72 um (``flow/tdma_copy/pin_strips.tcl``) before it extracts and repairs,
+since each strip adds about 20 fF to its port. With 72 um pins from the
+start, the router reached some in their middle, 20 to 36 um from the
+buffer, and the ports missed their budgets by up to 39 ps.
+
+The global router takes a block's pin at the point where it meets the
+block's edge. With whole strips in the top's view every wire ran to the
+spine channel's edge, and the M6 of the band overflowed. The top therefore
+reads each strip as a 1 um segment, the rest of the strip blocked, at one of
+35 places across the band in turn by height (``--slots`` of
+``band_abstract.py``), so that the buses climb spread over M7. The last
+micron of the band is kept from the top's M6 (a routing blockage), so that
+no top wire ends against the abstract's blockage beyond the band, where
+sign-off had counted 2,108 end-of-line faults.
+
+Signals are routed on M2 to M7. A lower partition's buses rise from the
+bottom band on M7 over its band and drop onto their segments. An upper
+partition's buses climb over the band of the partition below, through the
+pair channel, where the return registers and repeaters stand, and drop onto
+theirs ("Cluster, route on M7").
 
 Clock
 -----
@@ -332,8 +370,8 @@ Power grid
      - straps in the bands, channels and strips, one pair in each edge strip and in the spine channel
      - 0.12, about 5.33
    * - M7
-     - straps over each partition's core-side half, to its M6 supply pins
-     - 0.544, 8.0 (six pairs)
+     - strap pairs over each partition, to its M6 supply pins
+     - 0.544, 16.0 (seven pairs)
    * - M8
      - horizontal mesh over the whole block
      - 1.0, 4.0 per net
@@ -343,7 +381,10 @@ Power grid
 
 The M5 straps reach M8 through stacked vias where they cross it, and the
 partitions' M6 pins reach M8 through the M7 straps, with a cut pitch of
-0.08 um on the M6, M7 and M8 vias and 0.114 um on the M8 to M9 vias. No top
+0.08 um on the M6, M7 and M8 vias and 0.114 um on the M8 to M9 vias. The
+M7 pairs stand at 4 + 16k um of the partition in both orientations (the
+mirrored copies take the offset that maps onto the same places), and the
+pin segments of the top's view keep 0.3 um clear of them. No top
 signal uses M8 or M9. In the trial with signals on M8 the M8 straps are
 0.48 um wide, because a 1.0 um strap needs 1.0 um of space beside a long
 parallel wire and leaves M8 no track. Leaving M7 bare over the partitions' spine-side halves

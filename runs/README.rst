@@ -89,3 +89,30 @@ its own beside this table.
      - 207 tracks over the router's reserve
      - 20 (M8 minimum step)
      - 39,295 cells, 5,925 um²
+   * - "Copy partition, clock tree to routed GDS", 72 um strips
+     - tdma_copy, strips placed and routed short, lengthened before the ECO
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +33.2
+     - 0
+     - +5.9
+     - none
+     - 0
+     - 4,745 um² of cells
+   * - "Cluster, route on M7", bottom band 34.56 um, channel closed to the placer
+     - tdma_cluster on the 72 um partition
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 3,924
+     - 1,757 after 8 passes
+     - not measured
+   * - "Cluster, route on M7", route A
+     - tdma_cluster, core inputs from 5 ps, chains by clock gate, straps aligned
+     - GDS, sign-off of slack, electrical, ir, routing
+     - -107.4 (sign-off)
+     - -343.9
+     - -10.3 (sign-off)
+     - 4,354
+     - 0
+     - not measured

@@ -24,15 +24,16 @@ set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Partition port groups and their initial budgets (ps) from the partition's
-# port table; a group is timed through its pins on each copy.
+# Partition port groups and their budgets (ps) as the partition's
+# constraints now hold them (constraints/tdma_copy_ports.tcl, the spine side
+# rebudgeted); a group is timed through its pins on each copy.
 set groups {
-  spine_ret       in  335 {spine_ret_*}
-  spine_trk       in  740 {spine_trk_*}
-  spine_sec       out 750 {spine_sec_valid spine_sec_addr* spine_sec_tag* spine_sec_mcast spine_sec_dest* spine_sec_last spine_sec_entry*}
-  spine_sec_ready in  665 {spine_sec_ready}
-  spine_free      out 745 {spine_free_*}
-  spine_err       out 735 {spine_err*}
+  spine_ret       in  700 {spine_ret_*}
+  spine_trk       in  588 {spine_trk_*}
+  spine_sec       out 724 {spine_sec_valid spine_sec_addr* spine_sec_tag* spine_sec_mcast spine_sec_dest* spine_sec_last spine_sec_entry*}
+  spine_sec_ready in  648 {spine_sec_ready}
+  spine_free      out 628 {spine_free_*}
+  spine_err       out 644 {spine_err*}
   rst_n           in  760 {rst_n}
   cmd             in  460 {cmd_valid cmd_data*}
   cmd_ready       out 460 {cmd_ready}
