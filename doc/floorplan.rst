@@ -387,9 +387,10 @@ mirrored copies take the offset that maps onto the same places), and the
 pin segments of the top's view keep 0.3 um clear of them. No top
 signal uses M8 or M9. In the trial with signals on M8 the M8 straps are
 0.48 um wide, because a 1.0 um strap needs 1.0 um of space beside a long
-parallel wire and leaves M8 no track. Leaving M7 bare over the partitions' spine-side halves
-means the current for that half flows sideways in the partition's own M6
-straps, over at most 52 um.
+parallel wire and leaves M8 no track. With M7 pairs only over the
+partitions' core-side halves, as first planned, the current for the
+spine-side half flowed sideways in the partition's own M6 straps over up to
+52 um.
 
 We assume a bump array above the block with VDD and VSS bumps each at a 40 um
 pitch, VSS offset by 20 um in both directions: VDD at (4 + 40i, 20 + 40j) and
@@ -402,8 +403,12 @@ The static IR budget is 3% per rail, split into 1.0% inside a partition and
 2.0% in the top grid, since the two drops add. The top's 2.0% is its limit in
 sign-off. On the trial layout with signals on M8 sign-off read 8.24% on VDD
 and 10.88% on VSS, both in the middle of a partition, where the M7 straps
-stop ("Cluster, route"). The grid with 1.0 um M8 straps has not been
-analysed.
+stopped ("Cluster, route"). With the pairs over the whole of each partition
+and 1.0 um M8 straps, route B of "Cluster, route on M7" reads 2.47% on VDD
+and 2.43% on VSS in the whole sign-off, which carries each partition's power
+from its own run, against the 2.0% limit; still in the middle of the
+partitions. A run of the ir check alone, without the partitions' power,
+read 0.81% and 1.19%.
 
 Taps
 ----

@@ -116,3 +116,12 @@ its own beside this table.
      - 4,354
      - 0
      - not measured
+   * - "Cluster, route on M7", route B
+     - tdma_cluster, route A with the ECO on the routed database
+     - GDS, whole sign-off
+     - -80.2 (sign-off), -51.6 (flat)
+     - -275.3
+     - -0.6 (sign-off), +4.7 (flat)
+     - 4,354
+     - 0
+     - not measured
