@@ -367,6 +367,11 @@ ECO's hold buffers on the core inputs (the partitions' registers stand
 ``spad_grant`` of ``u_part2`` at the fast corner). In the shift mode setup
 keeps at least 297.5 ps and hold at least 4.7 ps.
 
+Route C, the same flow with the grid's stacked vias changed (see "Cluster,
+route on M7"), read ``spine_sec`` out of ``u_part0`` -140.6 ps and
+``spine_ret`` into the upper pair -87.8 and -73.5 ps, hold met at every
+port: the spine's placement still moves that much from run to run.
+
 The script's own rebudget of this run would move ``spine_ret`` to 823 ps
 and ``spad_grant`` to 724 ps, that is take time from the partition, whose
 return inputs already need 243 ps with the strips; it is not applied.

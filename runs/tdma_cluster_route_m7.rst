@@ -197,3 +197,57 @@ against 0.2663 ns at the slow corner). Holding those registers to the pair
 channel is the cure that the region runs aimed at, but both blew up hold
 repair after the tree, for a reason not yet found, and the trunk's balance
 still comes from the placement estimate rather than from extraction.
+
+Route B, whole sign-off
+-----------------------
+
+``signoff run signoff/tdma_cluster.toml -j 8`` on route B, after the
+partition's own whole run had passed on the same partition GDS::
+
+    PASS  lock, placement, size, structure, grid, design, crossings, equiv,
+          macros, rtl, bench, parasitics, corners, coverage, routing, power,
+          gatesim, exceptions, clocks, constrained, sdc, mutants, levels, goals
+    FAIL  slack        setup/func/SS: -0.080214 ns, u_router.g_part[3].out_register[203]
+                       to u_part3/spine_ret_data[203]; 16 of 16764 endpoints miss
+                       hold/func/FF, hold/shift/FF: -0.000586 ns, core2_spad_grant[6]
+                       to u_part2/spad_grant[6]; 3 endpoints
+    OPEN  electrical   slew/func/SS: 16 pins over; worst
+                       u_router.g_part[3].out_register[171]/SI 0.7944 ns (at most 0.32)
+    FAIL  ir           drop/VDD: 2.4696 % (at most 2), 17.3 mV at u_part3 (171.288, 264.86)
+                       drop/VSS: 2.4327 % (at most 2), 17 mV at u_part2 (55.296, 264.06)
+    FAIL  drc          rule/M6.W.2: 886 of 'Max. vertical width of M6 : 640nm' at (113.20, 11.26)
+                       rule/V7.M7.EN.1: 89 of 'Min. enclosure of V7 by M7 on at least two
+                       opposite sides : 11nm' at (107.87, 19.74)
+    OPEN  lvs          wells: 1196 n-wells reach no tap (fill every row): 158.841,294.57 um
+    figures: synth_cells=21912 die_area_um2=78063 cell_area_um2=5875.5 power_mw=269.64
+             setup_slack_ns=-0.080214 hold_slack_ns=-0.000586 wire_length_um=8.3761e+05
+    SIGNOFF FAIL tdma_cluster (not signed off): 24 passed; failed: ir, drc, slack, record;
+             open: lvs, electrical
+
+The drop with the partitions' power peaks in the middle of the upper
+partitions. The two DRC rules come from the grid's stacked vias from the
+spine's M5 straps to the 1.0 um M8 straps: each stack's M6 pad was
+0.054 x 0.912 um (M6 is at most 0.64 um across its direction) and its M7 pad
+held 13 V7 cuts with no enclosure at the ends. With the 0.48 um M8 straps of
+the earlier M8 trial neither arose.
+
+Route C took the kit's single vias for that connect with at most four rows
+of cuts (``add_pdn_connect -fixed_vias {VIA56 VIA67 VIA78} -max_rows 4``),
+which gives pads of 0.23 to 0.29 um and 11 nm of enclosure in the database.
+Its global route ended 3,387 tracks over and detailed routing with no fault,
+but the trunk took a delay buffer ahead of the spine this time, and its
+whole sign-off read setup -179.3 ps (``u_part0/spine_sec_entry[40]`` into
+the spine's sector intake, 84 ends), 23 slew pins, and a VDD drop of 10.18%
+at the top band (``load_slew20607`` at (58.0, 341.6) um), where the stacks
+with four cuts now carry the band's current; VSS read 2.43% as before. The
+change is therefore not in the flow: route B stays the flow's result, and
+the via stacks need more cuts in a stack that stays within M6's width,
+for example two stacks side by side on each crossing.
+
+``record`` fails because the top has no row in
+``runs/signoff.csv`` for a layout that is not signed off. ``lvs``'s wells
+item has stood since the first merged GDS; the partition passes it alone,
+and its 2,037 taps are in the merged GDS unchanged (counted with the klayout
+module), so the cause lies in how the merged GDS is read, not yet found.
+
+.. image:: tdma_cluster_route_m7.png
