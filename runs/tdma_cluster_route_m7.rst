@@ -239,10 +239,13 @@ but the trunk took a delay buffer ahead of the spine this time, and its
 whole sign-off read setup -179.3 ps (``u_part0/spine_sec_entry[40]`` into
 the spine's sector intake, 84 ends), 23 slew pins, and a VDD drop of 10.18%
 at the top band (``load_slew20607`` at (58.0, 341.6) um), where the stacks
-with four cuts now carry the band's current; VSS read 2.43% as before. The
-change is therefore not in the flow: route B stays the flow's result, and
-the via stacks need more cuts in a stack that stays within M6's width,
-for example two stacks side by side on each crossing.
+with four cuts now carry the band's current; VSS read 2.43% as before. Its drc
+check no longer found the two rules of route B, but 8,421 markers of
+``V6.S.1-2-3`` (V6 cuts 45 nm apart at least), since the kit's VIA67 array
+took a cut pitch of 0.066 um. The change is therefore not in the flow: route
+B stays the flow's result. The next grid keeps four rows of cuts, sets
+``-cut_pitch 0.08`` on that connect, and gives the top band more stacks or
+straps, so that its drop stays in the limit.
 
 ``record`` fails because the top has no row in
 ``runs/signoff.csv`` for a layout that is not signed off. ``lvs``'s wells
