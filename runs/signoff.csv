@@ -1,4 +1,21 @@
 name,figure,value
+tdma_cluster,bench_mcast_tile_cycles,256
+tdma_cluster,bench_return_latency_cycles,8
+tdma_cluster,bench_return_rate_2core_x100,200
+tdma_cluster,bench_return_rate_4core_x100,200
+tdma_cluster,cell_area_um2,5875.48
+tdma_cluster,core_area_um2,77447.1
+tdma_cluster,die_area_um2,78062.7
+tdma_cluster,excepted_endpoints,502
+tdma_cluster,exceptions,16
+tdma_cluster,hold_slack_ns,-0.000586
+tdma_cluster,max_delays_ns,0.943
+tdma_cluster,period_ns,0.943
+tdma_cluster,power_mw,269.641
+tdma_cluster,setup_slack_ns,-0.080214
+tdma_cluster,synth_cells,21912
+tdma_cluster,timed_endpoints,37052
+tdma_cluster,wire_length_um,837613
 tdma_copy,bench_mcast_tile_cycles,256
 tdma_copy,bench_return_latency_cycles,8
 tdma_copy,bench_return_rate_2core_x100,200

@@ -247,7 +247,14 @@ B stays the flow's result. The next grid keeps four rows of cuts, sets
 ``-cut_pitch 0.08`` on that connect, and gives the top band more stacks or
 straps, so that its drop stays in the limit.
 
-``record`` fails because the top has no row in
+A second whole run on route B with ``--record``, with every miss above in
+``signoff/pending``, ended::
+
+    SIGNOFF OPEN tdma_cluster (not signed off): 24 passed; open: ir, drc, lvs,
+    slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote the top's first row to ``runs/signoff.csv``. In the first run
+``record`` failed because the top had no row in
 ``runs/signoff.csv`` for a layout that is not signed off. ``lvs``'s wells
 item has stood since the first merged GDS; the partition passes it alone,
 and its 2,037 taps are in the merged GDS unchanged (counted with the klayout
