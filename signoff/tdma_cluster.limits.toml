@@ -91,3 +91,11 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_mcast_tile_cycles"   # FIGURE mcast_tile_cycles from the workload run
 max = 256
+
+# Outline at RTL freeze: four partitions at their 54% outline (about
+# 15,050 um2 each), the spine channel, the pair channel, the edge strips and
+# the bands as placed at the freeze give about 75,500 um2; 2% is left for
+# the spine's bands.
+[[goal]]
+figure = "die_area_um2"
+max = 77000

@@ -25,3 +25,11 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 54% utilization. The frozen design routes with
+# 7,784 um2 of cells, taps and macros, so the core is 14,414 um2 and the die,
+# with its 1.08 um ring, about 14,950 um2; 1% is left for the repair that a
+# smaller outline adds.
+[[goal]]
+figure = "die_area_um2"
+max = 15100
