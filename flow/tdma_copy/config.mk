@@ -23,9 +23,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# Core 101.952 x 147.96 um (1888 sites, 548 rows), 1.08 um to the die edge.
-export DIE_AREA  = 0 0 104.112 150.12
-export CORE_AREA = 1.08 1.08 103.032 149.04
+# Core 100.224 x 142.56 um (1856 sites, 528 rows), 1.08 um to the die edge.
+# The site count is a multiple of 32, so that the right column's origin in
+# the cluster stays on the 0.192 um grid of both M5 and M7.
+export DIE_AREA  = 0 0 102.384 144.72
+export CORE_AREA = 1.08 1.08 101.304 143.64
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/../common/scan_swap.tcl
