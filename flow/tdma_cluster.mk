@@ -240,14 +240,29 @@ tdma_cluster-check-fails: $(TOP_DEF) tests/cases/tdma_cluster_wide_channel.awk
 tdma_cluster-early: $(TOP_DEF)
 	$(SIGNOFF) run signoff/tdma_cluster.toml --early $(TOP_DEF)
 
-# Picture of the placed layout
+# Pictures of the placed and the routed layout
+# 2,400 pixels for the die's height, about 1.9 pixels a row. The README
+# takes a small one of the routed layout.
+TOP_PICTURE_HEIGHT := 2400
+TOP_PICTURE_DIR    ?= runs
 tdma_cluster-picture: $(TOP_DEF)
-	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/picture.log,PLACED_DEF=$(TOP_DEF) PICTURE=runs/tdma_cluster_place.png)
+	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/picture.log,DEF=$(TOP_DEF) \
+	  PICTURE=$(TOP_PICTURE_DIR)/tdma_cluster_place.png HEIGHT=$(TOP_PICTURE_HEIGHT))
 
-# Picture of the routed layout
-.PHONY: tdma_cluster-route-picture
+.PHONY: tdma_cluster-route-picture tdma_cluster-readme-picture tdma_cluster-unit-picture
 tdma_cluster-route-picture: $(TOP_FINAL)
-	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/route_picture.log,PLACED_DEF=$(TOP_BUILD)/final.def PICTURE=runs/tdma_cluster_route.png)
+	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/route_picture.log,DEF=$(TOP_BUILD)/final.def \
+	  PICTURE=$(TOP_PICTURE_DIR)/tdma_cluster_route.png HEIGHT=$(TOP_PICTURE_HEIGHT))
+
+tdma_cluster-readme-picture: $(TOP_FINAL)
+	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/readme_picture.log,DEF=$(TOP_BUILD)/final.def \
+	  PICTURE=$(TOP_PICTURE_DIR)/tdma_cluster.png HEIGHT=480)
+
+# The routed layout with the spine's cells coloured by unit and a legend
+tdma_cluster-unit-picture: $(TOP_FINAL)
+	$(call view_run,flow/tdma_cluster/unit_picture.tcl,$(TOP_BUILD)/unit_picture.log,DEF=$(TOP_BUILD)/final.def \
+	  PICTURE=$(TOP_PICTURE_DIR)/tdma_cluster_units.png HEIGHT=$(TOP_PICTURE_HEIGHT))
+	grep -E "^(spine cells|unit )" $(TOP_BUILD)/unit_picture.log
 
 # Global route of the placed layout, for the congestion of the spine buses
 tdma_cluster-route-estimate: $(TOP_PLACED) flow/tdma_cluster/route_estimate.tcl

@@ -155,10 +155,13 @@ tdma_copy-equiv: tdma_copy-gp
 	tail -3 $(COPY_EQUIV)/equiv.log
 
 # Pictures of the placed and the routed partition
+# 2,000 pixels for the die's height give about 3.7 pixels a row, enough to
+# tell the rows, cells, straps and pin strips apart.
 .PHONY: tdma_copy-picture tdma_copy-route-picture
 tdma_copy-picture: $(COPY_BUILD)/placed.png
 tdma_copy-route-picture: $(COPY_BUILD)/final.png
 
-$(COPY_BUILD)/%.png: $(COPY_BUILD)/%.def
+$(COPY_BUILD)/%.png: $(COPY_BUILD)/%.def flow/common/picture.tcl
 	$(call view_run,flow/common/picture.tcl,$(COPY_BUILD)/$*_picture.log,LEFS="$(COPY_LEFS)" \
-	  DEF=$(abspath $<) IMAGE=$(abspath $@) RESOLUTION=0.45)
+	  DEF=$(abspath $<) IMAGE=$(abspath $@) HEIGHT=2000)
+	tail -1 $(COPY_BUILD)/$*_picture.log
