@@ -16,7 +16,7 @@ help:
 	@echo "make check      checks that run on every landing (the test command)"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off and the project's own checks"
 	@echo "make model      the protocol models (outside CI)"
-	@echo "make handoff    the hand-off views of both levels in build/handoff"
+	@echo "make views      the hand-off views of both levels in build/views"
 
 # Function and constraints of both levels, and the partition through global placement
 .PHONY: check check-function check-layout check-floorplan
@@ -62,15 +62,102 @@ signoff:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# Hand-off views of both levels
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: tdma_cluster-gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tdma_copy $(HANDOFF)/tdma_cluster
-	cp $(COPY_BUILD)/final.gds $(COPY_BUILD)/final.v $(COPY_RESULTS)/6_final.spef $(HANDOFF)/tdma_copy/
-	cp $(COPY_BUILD)/abstract/tdma_copy.lef $(COPY_BUILD)/abstract/tdma_copy_*.lib $(HANDOFF)/tdma_copy/
-	cp constraints/tdma_copy_func.sdc constraints/tdma_copy_shift.sdc constraints/tdma_copy_ports.tcl $(HANDOFF)/tdma_copy/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/tdma_cluster/
-	cp constraints/tdma_cluster_func.sdc constraints/tdma_cluster_shift.sdc $(HANDOFF)/tdma_cluster/
-	cp -r $(TOP_BUILD)/flat $(HANDOFF)/tdma_cluster/flat_timing
-	ls -l $(HANDOFF)/*
+# Hand-off views of both levels, for chip integration
+# They are gathered from the final databases of a make signoff tree, which
+# is not laid out again. The partition's abstract, the clock reports and flat
+# timing are made again by the flow's own rules from those databases, since a
+# report left in build/ may be from an older layout. Every file is held to
+# the sign-off record of its run, and a view that is missing or from another
+# run fails the target.
+VIEWS_DIR          ?= build/views
+VIEWS_COPY_RESULTS ?= $(COPY_RESULTS)
+VIEWS_TOP_RESULTS  ?= $(TOP_RESULTS)
+VIEWS_WORK         := $(VIEWS_DIR)/work
+VIEWS_ABSTRACT     := $(VIEWS_WORK)/abstract
+VIEWS_THREADS      := 3
+
+# Destination in the views, and its source
+VIEWS_COPY := \
+  tdma_copy/tdma_copy.gds=$(COPY_BUILD)/final.gds \
+  tdma_copy/tdma_copy.lef=$(VIEWS_ABSTRACT)/tdma_copy.lef \
+  $(foreach corner,slow typical fast,tdma_copy/tdma_copy_$(corner).lib=$(VIEWS_ABSTRACT)/tdma_copy_$(corner).lib) \
+  tdma_copy/tdma_copy.v=$(SIGNOFF_OUT)/tdma_copy/layout/final.v \
+  tdma_copy/tdma_copy.pg.v=$(SIGNOFF_OUT)/tdma_copy/layout/final.pg.v \
+  $(foreach corner,SS TT FF,tdma_copy/tdma_copy_$(corner).spef=$(SIGNOFF_OUT)/tdma_copy/parasitics/$(corner).spef) \
+  $(foreach file,tdma_copy_func.sdc tdma_copy_shift.sdc tdma_copy_ports.tcl,tdma_copy/constraints/$(file)=constraints/$(file)) \
+  tdma_copy/clock.rpt=$(VIEWS_WORK)/tdma_copy_clock.rpt
+VIEWS_TOP := \
+  tdma_cluster/tdma_cluster.gds=$(TOP_BUILD)/final.gds \
+  tdma_cluster/tdma_cluster.v=$(SIGNOFF_OUT)/tdma_cluster/layout/final.v \
+  tdma_cluster/tdma_cluster.pg.v=$(SIGNOFF_OUT)/tdma_cluster/layout/final.pg.v \
+  $(foreach corner,SS TT FF,tdma_cluster/tdma_cluster_$(corner).spef=$(SIGNOFF_OUT)/tdma_cluster/parasitics/$(corner).spef) \
+  $(foreach file,tdma_cluster_func.sdc tdma_cluster_shift.sdc,tdma_cluster/constraints/$(file)=constraints/$(file)) \
+  tdma_cluster/clock.rpt=$(VIEWS_WORK)/tdma_cluster_clock.rpt \
+  $(foreach file,func.tsv func.log shift.tsv shift.log,tdma_cluster/flat/$(file)=$(VIEWS_WORK)/flat/$(file))
+VIEWS_BUDGETS := \
+  budgets/budgets.rst=doc/budgets.rst \
+  budgets/port_budgets.csv=$(VIEWS_WORK)/port_budgets.csv
+
+# Checks
+# Sign-off records the hash of every file it reads, but not of the flow's
+# databases, so a results folder is tied to its run by the DEF in it.
+VIEWS_CHECKS := \
+  $(foreach level,tdma_copy tdma_cluster,--signoff $(level)=$(SIGNOFF_OUT)/$(level)) \
+  --signed $(COPY_BUILD)/final.def --signed $(TOP_BUILD)/final.def --signed $(PARTITION_LEF) \
+  --signed $(VIEWS_COPY_RESULTS)/6_final.def=$(COPY_BUILD)/final.def \
+  --signed $(VIEWS_TOP_RESULTS)/6_final.def=$(TOP_BUILD)/final.def \
+  $(foreach corner,slow typical fast,--record tdma_copy/tdma_copy_$(corner).lib=$(COPY_BUILD)/abstract/tdma_copy_$(corner).lib) \
+  --outline partition_gds=$(COPY_BUILD)/final.gds:tdma_copy --outline partition_def=$(COPY_BUILD)/final.def \
+  --outline partition_abstract=$(VIEWS_ABSTRACT)/tdma_copy.lef --outline top_partition_lef=$(PARTITION_LEF) \
+  --outline top_gds_partition=$(TOP_BUILD)/final.gds:tdma_copy \
+  --log $(VIEWS_WORK)/port_budgets.csv=$(VIEWS_WORK)/port_budgets.log --log $(VIEWS_WORK)=$(VIEWS_WORK)/make.log \
+  --origin '$(VIEWS_ABSTRACT)=make tdma_copy-abstract on $(VIEWS_COPY_RESULTS)' \
+  --origin '$(VIEWS_WORK)/tdma_copy_clock=scripts/clock_report.tcl on $(VIEWS_COPY_RESULTS)' \
+  --origin '$(VIEWS_WORK)/tdma_cluster_clock=scripts/clock_report_top.tcl on $(VIEWS_TOP_RESULTS)' \
+  --origin '$(VIEWS_WORK)/flat=scripts/flat_timing.tcl on $(VIEWS_TOP_RESULTS) and $(VIEWS_COPY_RESULTS)' \
+  --origin '$(VIEWS_WORK)/port_budgets.csv=scripts/port_budgets.py from doc/budgets.rst' \
+  --gap 'tdma_cluster/flat at the typical corner=scripts/flat_timing.tcl times the slow and fast corners only' \
+  --gap 'tdma_cluster/tdma_cluster.lef and .lib=no rule writes an abstract or timing view of the cluster itself'
+
+.PHONY: views handoff
+handoff: views
+
+# The abstract and the reports are made in a second make, which runs on
+# after a failure (-k) and takes the views' folders for the partition's.
+# Every step runs, and a failed step fails the target at the end.
+VIEWS_MAKE := $(MAKE) --no-print-directory -k VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_COPY_RESULTS=$(abspath $(VIEWS_COPY_RESULTS)) VIEWS_TOP_RESULTS=$(abspath $(VIEWS_TOP_RESULTS)) \
+  LAYOUT_THREADS=$(VIEWS_THREADS) COPY_RESULTS=$(abspath $(VIEWS_COPY_RESULTS)) COPY_ABSTRACT=$(abspath $(VIEWS_ABSTRACT))
+views:
+	rm -rf $(addprefix $(VIEWS_DIR)/,tdma_copy tdma_cluster budgets work MANIFEST.tsv MISSING.txt PROVENANCE.txt)
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_MAKE) tdma_copy-abstract views-clock-copy views-clock-top views-flat > $(VIEWS_WORK)/make.log 2>&1 \
+	  || echo "abstract and reports" >> $(VIEWS_WORK)/failed
+	python3 scripts/port_budgets.py --csv $(VIEWS_WORK)/port_budgets.csv > $(VIEWS_WORK)/port_budgets.log 2>&1 \
+	  || echo "port budgets" >> $(VIEWS_WORK)/failed
+	python3 scripts/handoff_views.py --out $(VIEWS_DIR) $(addprefix --view ,$(VIEWS_COPY) $(VIEWS_TOP) $(VIEWS_BUDGETS)) \
+	  $(VIEWS_CHECKS) || echo "views and their checks" >> $(VIEWS_WORK)/failed
+	@if [ -s $(VIEWS_WORK)/failed ]; then echo "views: failed: $$(paste -sd, $(VIEWS_WORK)/failed)"; exit 1; fi
+
+# Clock reports and flat timing of the views, by the flow's own macros
+.PHONY: views-clock-copy views-clock-top views-flat
+views-clock-copy views-clock-top views-flat: LAYOUT_THREADS = $(VIEWS_THREADS)
+views-clock-top: PARTITION_LIB_SLOW = $(abspath $(VIEWS_ABSTRACT))/tdma_copy_slow.lib
+views-clock-top: PARTITION_LIB_TYPICAL = $(abspath $(VIEWS_ABSTRACT))/tdma_copy_typical.lib
+views-clock-top: PARTITION_LIB_FAST = $(abspath $(VIEWS_ABSTRACT))/tdma_copy_fast.lib
+views-flat: FLAT_DIR = $(VIEWS_WORK)/flat
+views-flat: FLAT_TOP_NETLIST = $(VIEWS_TOP_RESULTS)/6_final.v
+views-flat: FLAT_TOP_SPEF = $(VIEWS_TOP_RESULTS)/6_final.spef
+views-flat: PARTITION_NETLIST = $(VIEWS_COPY_RESULTS)/6_final.v
+views-flat: PARTITION_SPEF = $(VIEWS_COPY_RESULTS)/6_final.spef
+
+views-clock-copy:
+	$(call tdma_copy_clock,$(abspath $(VIEWS_COPY_RESULTS))/6_final.odb,$(COPY_SDC),extracted,$(VIEWS_WORK)/tdma_copy_clock)
+
+views-clock-top:
+	$(call tdma_cluster_clock,$(abspath $(VIEWS_TOP_RESULTS))/6_final.odb,extracted,$(VIEWS_WORK)/tdma_cluster_clock)
+
+views-flat:
+	mkdir -p $(FLAT_DIR)
+	$(call flat_run,func)
+	$(call flat_run,shift)

@@ -107,6 +107,12 @@ the partition, where the input buffer must also meet hold. The core-side
 values stay at their initial budgets: the routed top with signals on M2 to
 M7 has not yet been timed flat, so the core side has no new evidence.
 
+The two tables below are the source of the budgets' machine-readable copy.
+``scripts/port_budgets.py`` writes them as CSV, one row per port group, with
+the budget that ``constraints/tdma_copy_ports.tcl`` applies beside them, and
+fails where the constraints hold a figure that the row does not give.
+``make views`` puts the file in ``build/views/budgets/port_budgets.csv``.
+
 Core side
 ~~~~~~~~~
 
