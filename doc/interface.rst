@@ -220,6 +220,17 @@ LOAD_DESC fetches one 128-byte line from global memory into the slot. It sends
 no barrier update. Its slot is in the ``filling`` state until all four sectors
 have landed, and then ``valid`` or ``failed``.
 
+Multicast sectors go into a partition's tracking table ahead of the
+partition's own entries. The table has one write port, and a multicast copy
+must stream one sector per cycle into every destination. While the spine
+allocates a multicast sector for a core in every cycle, that core's unicast
+copies (those that cannot run included) and its descriptor loads wait, for as
+long as the multicast copies of all cores keep this up. They go on in the first
+cycle without such a sector, and the core's next unicast request then leaves
+within 16 cycles of the last multicast request for that core, as long as
+request credits are available. The order between the two streams is otherwise
+free.
+
 Descriptor
 ----------
 
@@ -392,6 +403,17 @@ Barrier update
 partition per cycle; bytes of one barrier from several sectors may be added up
 into one update.
 
+Updates of copies that cannot run go first. While a partition sends one in
+every cycle, its other updates wait, so a steady stream of such copies, from
+the core itself or multicast by other cores, holds back the counts of every
+other copy for as long as it lasts. Apart from those cycles, counts leave
+promptly: a written byte is reported in an update that leaves at most 22
+cycles after the grant of the last word of its 32-byte global sector, not
+counting cycles in which the partition sends an update of a copy that cannot
+run. For example, a sector whose last word is granted in cycle 100, followed by
+an update of a refused copy in each of cycles 101 to 150, is reported by cycle
+172 at the latest.
+
 Network request
 ---------------
 
@@ -501,8 +523,18 @@ waits with ``ahb_hreadyout`` low until the crossing has completed.
      - free for software
 
 ``STATUS`` and ``SECTORS`` are reset by ``rst_n``; ``SCRATCH`` is reset by ``rst_n``
-too. A write of 1 to a ``STATUS`` bit clears it, unless the same bit is set by an
-event in the same clk cycle, in which case it stays set.
+too. A write of 1 to a ``STATUS`` bit clears it, and an event sets it, each at
+a rising edge of ``clk``. When a clear and an event on the same bit fall on the
+same edge, the bit stays set, so no event is lost to a clear.
+
+The clk half of the register crossing carries out a write at the third ``clk``
+edge after the ``hclk`` edge that takes the write data (the end of the first
+data-phase cycle), when no earlier transfer is still in the crossing. The
+request passes a two-flop synchronizer, which in silicon can take one ``clk``
+cycle more. A copy that cannot run because its slot is not ``valid`` or its
+``op`` is reserved sets ``cannot_run`` at the fourth ``clk`` edge after the edge
+that took the command, when the partition holds no earlier command. Other
+events have no fixed distance from a port.
 
 The status events of partition ``k`` are these. ``cannot_run`` is set by the
 partition that took the copy, once per copy that cannot run, multicast or
@@ -662,6 +694,10 @@ into every destination partition at a tag of the multicast pool (64 to 127)
 before the request leaves. Sectors of one line group are consecutive on
 ``spine_sec_*``, lie in one 128-byte line, are at most four, are all unicast or
 all multicast with one ``dest``, and end with ``spine_sec_last``.
+
+An entry on ``spine_trk_*`` takes the tracking table's write port in the next
+cycle, and the partition writes an entry of its own only in a cycle that
+follows one with ``spine_trk_valid`` low.
 
 Tracking entry
 --------------

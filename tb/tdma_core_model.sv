@@ -27,6 +27,18 @@ module tdma_core_model
   bit          held      [8];
   int          gap_left  [8];
 
+  // Written bytes still to be reported, each with the count of counted cycles at its last grant
+  typedef struct {
+    longint unsigned bytes;
+    longint          start;
+    longint          grant_cycle;
+  } owed_t;
+
+  owed_t  owed [$];
+  longint counted_cycles;
+  longint last_grant_count;
+  longint last_grant_cycle;
+
   task automatic fail(string text);
     core_errors[index]++;
     if (core_errors[index] <= 20)
@@ -38,6 +50,9 @@ module tdma_core_model
     cmd_data   = '0;
     spad_grant = '1;
     cycle = 0;
+    counted_cycles = 0;
+    last_grant_count = 0;
+    last_grant_cycle = 0;
     for (int b = 0; b < 8; b++) begin
       held[b] = 0;
       gap_left[b] = 0;
@@ -47,6 +62,8 @@ module tdma_core_model
   always @(posedge clk) begin
     longint unsigned granted_bytes;
     bit taken;
+    bit presented;
+    bit error_update;
     int k;
 
     k = index;
@@ -69,6 +86,8 @@ module tdma_core_model
 
     // Scratchpad writes; outputs are not judged while rst_n is low
     granted_bytes = core_word_writes[k] * 4;
+    presented = 0;
+    error_update = bar_valid && bar_error && bar_bytes == 0;
     if (!rst_n)
       for (int b = 0; b < 8; b++)
         held[b] = 0;
@@ -83,6 +102,7 @@ module tdma_core_model
         fail($sformatf("bank %0d changed its word while the grant was low", b));
       held[b] = 0;
       if (be != 0) begin
+        presented = 1;
         if (be !== 4'hF)
           fail($sformatf("bank %0d byte enables %b", b, be));
         if (spad_grant[b]) begin
@@ -93,6 +113,8 @@ module tdma_core_model
               core_spad[k][word * 4 + lane] = data[8 * lane +: 8];
           core_written[k][word] = 1;
           core_word_writes[k]++;
+          last_grant_count = counted_cycles + !error_update;
+          last_grant_cycle = cycle;
           if (core_first_write[k] < 0)
             core_first_write[k] = cycle;
           core_last_write[k] = cycle;
@@ -120,6 +142,33 @@ module tdma_core_model
       if (core_bar_sum[k] > granted_bytes)
         fail($sformatf("barrier %0d update brings the count to %0d bytes, only %0d written before it",
                        bar_id, core_bar_sum[k], granted_bytes));
+    end
+
+    // Reporting bound. In a cycle with no word presented every sector written so far is whole, so all
+    // its bytes must be reported within REPORT_CYCLES of the last grant, not counting the cycles that
+    // carry an update of a copy that cannot run.
+    if (!rst_n || core_restart[k]) begin
+      owed.delete();
+      core_restart[k] = 0;
+    end else begin
+      longint unsigned written;
+      if (!error_update)
+        counted_cycles++;
+      written = core_word_writes[k] * 4;
+      if (!presented && written > core_bar_sum[k] && (owed.size() == 0 || owed[$].bytes < written))
+        owed.push_back('{bytes: written, start: last_grant_count, grant_cycle: last_grant_cycle});
+      while (owed.size() > 0 && core_bar_sum[k] >= owed[0].bytes) begin
+        if (int'(counted_cycles - owed[0].start) > core_report_delay[k])
+          core_report_delay[k] = int'(counted_cycles - owed[0].start);
+        if (int'(cycle - owed[0].grant_cycle) > core_report_span[k])
+          core_report_span[k] = int'(cycle - owed[0].grant_cycle);
+        void'(owed.pop_front());
+      end
+      if (owed.size() > 0 && counted_cycles - owed[0].start > REPORT_CYCLES) begin
+        fail($sformatf("%0d written bytes not reported %0d cycles after their last grant (%0d reported)",
+                       owed[0].bytes, REPORT_CYCLES, core_bar_sum[k]));
+        owed.delete();
+      end
     end
 
     // Grants for the next cycle

@@ -1282,6 +1282,46 @@ module tdma_tb;
       end
       finish_phase($sformatf("outside the tensor, %0d bytes", row * rows), 3000);
     end
+
+    deep_boxes();
+  endtask
+
+  // Five dimensions with boxes of up to 100 in dimensions 1 to 4, so that each level's reload count
+  // differs from its neighbours' in the high bits
+  task automatic deep_boxes();
+    int shapes [4][4];
+    desc_t d;
+    shapes = '{'{1, 1, 33, 2}, '{2, 1, 2, 40}, '{1, 2, 64, 3}, '{100, 1, 1, 2}};
+    reset_space();
+    for (int k = 0; k < NUM_CORES; k++)
+      core_clear(k);
+    model.reset_expect();
+    for (int k = 0; k < NUM_CORES; k++)
+      for (int i = 0; i < 4; i++) begin
+        int shape;
+        shape = (i + k) % 4;
+        d = desc_default();
+        d.base = new_base();
+        d.rank = 5;
+        d.esize = 1;
+        d.swizzle = 2'(i);
+        d.dim[0] = 8;
+        d.box[0] = 8;
+        for (int j = 1; j < 5; j++) begin
+          d.box[j] = 9'(shapes[shape][j - 1]);
+          d.dim[j] = shapes[shape][j - 1] + 1;
+        end
+        // Half of the copies run past the end of dimension 3, which zero-fills those rows
+        if (i % 2)
+          d.dim[3] = d.dim[3] / 2;
+        d.stride[1] = 16;
+        d.stride[2] = d.stride[1] * d.dim[1] + 32;
+        d.stride[3] = d.stride[2] * d.dim[2] + 64;
+        d.stride[4] = d.stride[3] * d.dim[3] + 16;
+        load(k, 12 + i, d);
+        issue(k, copy_cmd(12 + i, 12 + i, 0, take_chunk(4'(1 << k), box_bytes(d), i), 0, i % 2, 0, 0, i / 2));
+      end
+    finish_phase("deep boxes in five dimensions", 20000);
   endtask
 
   // Descriptor reloads, a copy waiting for its fill, and two loads of one slot out of order
@@ -1581,63 +1621,83 @@ module tdma_tb;
     $display("refused stream: largest barrier update of core 0 %0d bytes", core_bar_largest[0]);
   endtask
 
-  // A write of 1 to cannot_run of core 0 at every distance from a refused copy's event
+  // Clk edges of the ports' events: the edge that took each core's last command, and the third edge after
+  // the hclk edge that took the data of the last STATUS write
+  longint edges = 0;
+  longint accept_edge [NUM_CORES];
+  longint clear_edge = -1;
+  realtime status_data_time = -1;
+  bit     status_address = 0;
+  int     clear_count = 0;
+
+  always @(posedge clk) begin
+    edges++;
+    for (int k = 0; k < NUM_CORES; k++)
+      if (rst_n && cmd_valid[k] === 1'b1 && cmd_ready[k] === 1'b1)
+        accept_edge[k] = edges;
+    if (status_data_time >= 0 && $realtime > status_data_time) begin
+      clear_count++;
+      if (clear_count == 3) begin
+        clear_edge = edges;
+        status_data_time = -1;
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (status_address) begin
+      status_data_time = $realtime;
+      clear_count = 0;
+    end
+    status_address = hresetn && ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hreadyout
+                     && ahb_hwrite && ahb_haddr[11:2] == REG_STATUS[11:2];
+  end
+
+  // A write of 1 to cannot_run of core 0 against a refused copy's event, one clk cycle further apart each
+  // time. The event sets the bit at the fourth edge after the edge that took the copy, the write clears it
+  // at clear_edge, and an event at that same edge leaves the bit set.
   task automatic status_clear_race();
-    bit seen_set;
-    bit seen_clear;
-    seen_set = 0;
-    seen_clear = 0;
-    for (int delta = -12; delta < 36; delta++) begin
-      longint accepted_at;
-      longint updated_at;
-      longint posted_at;
-      longint done_at;
-      longint unsigned accepted_before;
+    bit seen [int];
+    // A full sweep, then the distances near the edge again until the event has met the clear exactly;
+    // which of those comes out at 0 depends on the phase of hclk
+    for (int attempt = 0; attempt < 48; attempt++) begin
+      int delay;
+      longint event_edge;
       int updates_before;
       int id;
+      bit expect_set;
       bit [31:0] data;
 
-      accepted_before = core_accepted[0];
+      if (attempt >= 16 && seen.exists(-1) && seen.exists(0) && seen.exists(1))
+        break;
+      delay = (attempt < 16) ? attempt : 2 + attempt % 4;
       updates_before = core_bar_error_updates[0][15];
-      accepted_at = -1;
-      updated_at = -1;
+      @(posedge hclk);
       fork
         begin
-          if (delta > 0)
-            clocks(delta);
-          posted_at = cycle;
           id = u_ahb.post(1, REG_STATUS, 32'h1);
           u_ahb.wait_done(id);
-          done_at = cycle;
         end
         begin
-          if (delta < 0)
-            clocks(-delta);
+          clocks(delay);
           issue(0, copy_cmd(14, 15, 0, 0));
-          while (updated_at < 0) begin
+          for (int waited = 0; waited < 200 && core_bar_error_updates[0][15] == updates_before; waited++)
             @(posedge clk);
-            if (accepted_at < 0 && core_accepted[0] != accepted_before)
-              accepted_at = cycle;
-            if (core_bar_error_updates[0][15] != updates_before)
-              updated_at = cycle;
-          end
         end
       join
       clocks(20);
       ahb_read(REG_STATUS, data);
-      if (data[0])
-        seen_set = 1;
-      else
-        seen_clear = 1;
-      if (done_at < accepted_at && !data[0])
-        fail($sformatf("cannot_run event after a STATUS clear ended was lost (delta %0d)", delta));
-      if (posted_at > updated_at + 20 && data[0])
-        fail($sformatf("STATUS clear %0d cycles after a cannot_run event left the bit set", posted_at - updated_at));
+      event_edge = accept_edge[0] + 4;
+      expect_set = event_edge >= clear_edge;
+      seen[int'(event_edge - clear_edge)] = 1;
+      if (data[0] != expect_set)
+        fail($sformatf("cannot_run event at edge %0d, STATUS clear at edge %0d: bit reads %0d", event_edge,
+                       clear_edge, data[0]));
       ahb_write(REG_STATUS, 32'h1);
       ahb_expect(REG_STATUS, 32'h0);
     end
-    if (!seen_set || !seen_clear)
-      fail("STATUS clears never met the cannot_run event from both sides");
+    if (!seen.exists(-1) || !seen.exists(0) || !seen.exists(1))
+      fail("STATUS clears never met the cannot_run event one edge before, at and after its own edge");
     model.status[0] = 0;
     finish_phase("STATUS clear against events");
   endtask
@@ -1866,6 +1926,73 @@ module tdma_tb;
       fail($sformatf("line groups: %0d requests, expected %0d", u_net.requests - requests_before, expected));
     u_net.credit_delay_min = 2;
     u_net.credit_delay_max = 2;
+
+    held_tags();
+  endtask
+
+  // Pool tags requested for a core that grants nothing; that core still holds every one of them
+  bit   watch_held = 0;
+  int   watch_core;
+  bit   held_tag [128];
+  int   held_count;
+
+  always @(posedge clk) begin
+    if (watch_held && rst_n && net_req_valid === 1'b1)
+      for (int s = 0; s < 4; s++) begin
+        int tag;
+        tag = int'(net_req_data[49 + 7 * s +: 7]);
+        if (net_req_data[41 + s] && tag >= 64) begin
+          if (held_tag[tag])
+            fail($sformatf("pool tag %0d requested again while core %0d still holds it", tag, watch_core));
+          else if (net_req_data[45 + watch_core]) begin
+            held_tag[tag] = 1;
+            held_count++;
+          end
+        end
+      end
+  end
+
+  // One core grants nothing while the other destination of a multicast frees each tag at once, so
+  // every pool tag is held by the slow core alone. The pool must run dry, with no tag taken twice.
+  task automatic held_tags();
+    desc_t d;
+    reset_space();
+    for (int k = 0; k < NUM_CORES; k++)
+      core_clear(k);
+    model.reset_expect();
+    u_net.latency_min = 8;
+    u_net.latency_max = 16;
+    for (int round = 0; round < 2; round++) begin
+      int slow;
+      int issuer;
+      bit [3:0] pair;
+      slow = (round == 0) ? 3 : 0;
+      issuer = (slow + 2) % 4;
+      pair = 4'(1 << slow) | 4'(1 << issuer);
+      grant_mode[slow] = 1;
+      grant_percent[slow] = 0;
+      d = tile_desc(1, 128, 128, 64, 64, round);
+      load(issuer, 6, d);
+      finish_phase($sformatf("held pool tags, fill of core %0d", issuer));
+      held_tag = '{default: 0};
+      held_count = 0;
+      watch_core = slow;
+      watch_held = 1;
+      issue(issuer, copy_cmd(6, 7, pair, take_chunk(pair, 8192, 0), 0, 32 * round));
+      clocks(600);
+      watch_held = 0;
+      $display("held pool tags: core %0d holds %0d pool tags", slow, held_count);
+      if (held_count != 64)
+        fail($sformatf("core %0d holds %0d pool tags while it grants nothing, the pool has 64", slow, held_count));
+      grant_percent[slow] = 100;
+      exact_requests = 1;
+      finish_phase($sformatf("held pool tags, core %0d slow", slow), 20000);
+      grant_mode[slow] = 0;
+    end
+    reset_space();
+    for (int k = 0; k < NUM_CORES; k++)
+      core_clear(k);
+    model.reset_expect();
   endtask
 
   // Register map, sizes and decoding
@@ -2153,6 +2280,114 @@ module tdma_tb;
     test_mode = 0;
   endtask
 
+  // Updates of refused copies in a row at each core's barrier port
+  int error_run [NUM_CORES];
+  int error_run_longest [NUM_CORES];
+
+  always @(posedge clk) begin
+    for (int k = 0; k < NUM_CORES; k++)
+      if (rst_n && bar_valid[k] === 1'b1 && bar_error[k] === 1'b1 && bar_bytes[k] == 0) begin
+        error_run[k]++;
+        if (error_run[k] > error_run_longest[k])
+          error_run_longest[k] = error_run[k];
+      end else begin
+        error_run[k] = 0;
+      end
+  end
+
+  // Network requests of core 1: its last multicast sector and the unicast requests after it
+  bit     watch_requests = 0;
+  longint last_mcast_request;
+  longint unicast_requests [$];
+
+  always @(posedge clk) begin
+    if (watch_requests && rst_n && net_req_valid === 1'b1) begin
+      bit mcast;
+      mcast = 0;
+      for (int s = 0; s < 4; s++)
+        if (net_req_data[41 + s] && net_req_data[49 + 7 * s + 6])
+          mcast = 1;
+      if (mcast && net_req_data[46])
+        last_mcast_request = edges;
+      if (!mcast && net_req_data[48:45] == 4'b0010)
+        unicast_requests.push_back(edges);
+    end
+  end
+
+  task automatic test_streams();
+    refused_flood();
+    multicast_flood();
+  endtask
+
+  // Cores 1 to 3 send core 0 a stream of copies that cannot run, as fast as the spine takes multicast
+  // sectors, with a one-sector copy into core 0 now and then. Each such copy's bytes are counted behind
+  // the refused copies' updates and wait for as long as those come in every cycle.
+  task automatic refused_flood();
+    desc_t d;
+    u_net.latency_min = 4;
+    u_net.latency_max = 4;
+    for (int k = 1; k < NUM_CORES; k++) begin
+      d = tile_desc(1, 64, 64, 16, 1, k);
+      load(k, 2, d);
+    end
+    finish_phase("refused flood, fills");
+    error_run_longest = '{default: 0};
+    core_report_span = '{default: 0};
+    core_report_delay = '{default: 0};
+    for (int i = 0; i < 160; i++)
+      for (int k = 1; k < NUM_CORES; k++)
+        if (i % 40 == k)
+          issue(k, copy_cmd(2, i % 8, 4'h1, take_chunk(4'h1, 32), 0, i));
+        else
+          issue(k, copy_cmd(14, 8 + (i + k) % 8, 4'h1, 0));
+    finish_phase("refused flood", 30000);
+    $display("refused flood: core 0 sent up to %0d updates of refused copies in a row", error_run_longest[0]);
+    $display("refused flood: bytes reported at most %0d cycles after their last grant, %0d without those updates",
+             core_report_span[0], core_report_delay[0]);
+  endtask
+
+  // Cores 0, 2 and 3 multicast to all four cores while core 1 runs a unicast copy of its own
+  task automatic multicast_flood();
+    desc_t d;
+    int first_after;
+    longint issued_at;
+    reset_space();
+    for (int k = 0; k < NUM_CORES; k++)
+      core_clear(k);
+    model.reset_expect();
+    u_net.latency_min = 32;
+    u_net.latency_max = 32;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      d = tile_desc(1, 128, 128, 64, 64, k);
+      load(k, 1, d);
+    end
+    finish_phase("multicast flood, fills");
+    watch_requests = 1;
+    last_mcast_request = -1;
+    unicast_requests.delete();
+    issue(0, copy_cmd(1, 1, 4'hF, take_chunk(4'hF, 8192, 0)));
+    issue(2, copy_cmd(1, 2, 4'hF, take_chunk(4'hF, 8192, 0), 64, 0));
+    issue(3, copy_cmd(1, 3, 4'hF, take_chunk(4'hF, 8192, 0), 0, 64));
+    issue(0, copy_cmd(1, 4, 4'hF, take_chunk(4'hF, 8192, 0), 64, 64));
+    clocks(120);
+    issued_at = edges;
+    issue(1, copy_cmd(1, 5, 0, take_chunk(4'h2, 8192, 0)));
+    finish_phase("multicast flood", 30000);
+    watch_requests = 0;
+    first_after = -1;
+    foreach (unicast_requests[i])
+      if (unicast_requests[i] > last_mcast_request) begin
+        first_after = int'(unicast_requests[i] - last_mcast_request);
+        break;
+      end
+    $display("multicast flood: %0d unicast requests of core 1, the first %0d cycles after it was issued",
+             unicast_requests.size(), unicast_requests.size() ? unicast_requests[0] - issued_at : -1);
+    $display("multicast flood: first unicast request of core 1 %0d cycles after the last multicast one", first_after);
+    if (first_after > 16)
+      fail($sformatf("core 1's unicast requests went on %0d cycles after its last multicast request, more than 16",
+                     first_after));
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -2205,6 +2440,7 @@ module tdma_tb;
       "clk_reset":  test_clk_reset();
       "hclk_reset": test_hclk_reset();
       "pool":       test_pool();
+      "streams":    test_streams();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2222,6 +2458,8 @@ module tdma_tb;
              test_name, model.bytes_read, model.bytes_filled, u_net.multicast_sectors, u_net.multicast_peak);
     $display("test %s: largest barrier update %0d bytes", test_name,
              core_bar_largest.max() with (item)[0]);
+    $display("test %s: longest wait for a barrier report %0d cycles, %0d with updates of refused copies",
+             test_name, core_report_delay.max() with (item)[0], core_report_span.max() with (item)[0]);
     if (total == 0)
       $display("BENCH PASS");
     else

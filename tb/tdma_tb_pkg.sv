@@ -52,6 +52,9 @@ package tdma_tb_pkg;
   int              core_bar_error_updates [NUM_CORES][16];
   longint unsigned core_bar_sum [NUM_CORES];
   int              core_bar_largest [NUM_CORES];
+  int              core_report_delay [NUM_CORES];
+  int              core_report_span [NUM_CORES];
+  bit              core_restart [NUM_CORES];
   longint          core_first_write [NUM_CORES];
   longint          core_last_write [NUM_CORES];
   longint unsigned core_accepted [NUM_CORES];
@@ -71,7 +74,11 @@ package tdma_tb_pkg;
     core_bar_sum[k] = 0;
     core_first_write[k] = -1;
     core_last_write[k] = -1;
+    core_restart[k] = 1;
   endfunction
+
+  // Cycles, other than those with an update of a copy that cannot run, within which a written byte is reported
+  localparam int REPORT_CYCLES = 22;
 
   function automatic bit [7:0] hash_byte(longint unsigned addr);
     bit [63:0] x;
