@@ -32,10 +32,16 @@ check-layout: tdma_copy-ci
 	$(MAKE) --no-print-directory PARTITION_VIEWS=outline tdma_cluster-synth
 	$(SIGNOFF) run signoff/tdma_cluster.toml --early $(TOP_NETLIST) -j 4 --out $(CI_OUT)/tdma_cluster.early
 
-# The placed partition, and the placed top on the partition's outline
-check-floorplan: tdma_copy-gp
-	python3 scripts/check_floorplan.py --def $(COPY_BUILD)/placed_gp.def --config flow/tdma_copy/config.mk \
+# The partition after placement and its repair, which bring its utilization
+# within half a point of the routed one, and the placed top on the
+# partition's outline
+check-floorplan: tdma_copy-place
+	python3 scripts/check_floorplan.py --def $(COPY_BUILD)/placed.def --config flow/tdma_copy/config.mk \
 	  $(addprefix --lef ,$(COPY_LEFS))
+	awk -f tests/cases/tdma_copy_sparse.awk $(COPY_BUILD)/placed.def > $(COPY_BUILD)/sparse.def
+	! python3 scripts/check_floorplan.py --def $(COPY_BUILD)/sparse.def --config flow/tdma_copy/config.mk \
+	  $(addprefix --lef ,$(COPY_LEFS)) > $(COPY_BUILD)/sparse.log
+	grep "FAIL  utilization" $(COPY_BUILD)/sparse.log
 	$(MAKE) --no-print-directory PARTITION_VIEWS=outline tdma_cluster-check tdma_cluster-check-fails
 
 # SLVT share of each level's final netlist, and the check on a bad netlist

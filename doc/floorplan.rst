@@ -32,8 +32,8 @@ Main sizes
      - size (um)
      - note
    * - partition
-     - 104.112 x 150.12
-     - the partition's die, 1.44 times as tall as wide
+     - 102.384 x 144.72
+     - the partition's die, 1.41 times as tall as wide
    * - edge strip, left and right
      - 3.24
      - rows for the core ports' buffers, margin included
@@ -41,7 +41,7 @@ Main sizes
      - 11.88
      - between the columns, limit 12
    * - pair channel
-     - 5.4
+     - 10.8
      - between the lower and upper partition of a column, limit 12
    * - bottom band
      - 34.56
@@ -56,35 +56,112 @@ Main sizes
      - 1.08 (x), 0.54 (y)
      - rows are cut back this far from every partition
    * - die
-     - 226.584 x 344.52
+     - 223.128 x 339.12
      - 1.52 times as tall as wide
 
 The die follows from these sizes. Its width is two edge strips, two
-partitions and the spine channel, 2 x 3.24 + 2 x 104.112 + 11.88 = 226.584 um.
+partitions and the spine channel, 2 x 3.24 + 2 x 102.384 + 11.88 = 223.128 um.
 Its height is the bottom band, two partitions, the pair channel and the top
-band, 34.56 + 2 x 150.12 + 5.4 + 4.32 = 344.52 um. The partitions' lower left
-corners are at (3.24, 34.56), (119.232, 34.56), (3.24, 190.08) and
-(119.232, 190.08) for partitions 0 to 3.
+band, 34.56 + 2 x 144.72 + 10.8 + 4.32 = 339.12 um, so the die is
+75,667 um² against the 77,000 um² goal. The partitions' lower left corners
+are at (3.24, 34.56), (117.504, 34.56), (3.24, 190.08) and (117.504, 190.08)
+for partitions 0 to 3.
 
 The heights are not free. A partition's M4 and M6 pins lie on its own tracks,
 which match the top's only where its origin is a whole number of both pitches
 (0.048 and 0.064 um), that is a multiple of 0.192 um. Rows are 0.27 um, so a
 band or channel that keeps whole rows on both sides makes each origin a
 multiple of 8.64 um. The bottom band is four of those steps (34.56 um). With a
-150.12 um partition, the pair channel that keeps the upper row on track is
-5.4 um, the next one 14.04 um is over the limit, and the floorplan script
-stops if a change of sizes puts a partition off track.
+144.72 um partition, the pair channel that keeps the upper row on track is
+2.16 um or 10.8 um (the next, 19.44 um, is over the limit), and the floorplan script stops if a change of sizes puts
+a partition off track. The right column's origin must also sit on the
+0.192 um grid for M5 and M7, which holds when the partition's core is a
+multiple of 32 sites wide.
 
 Shape
 -----
 
+The partition's outline follows from its utilization. The frozen design
+routes with 7,784 um² of cells, taps and macros, so 54% of the core is about
+14,400 um². The core is a whole number of rows (0.27 um) and of sites
+(0.054 um), its width a multiple of 32 sites as above, and the die adds
+1.08 um all round.
+
 Two partitions stacked make the block about as tall for its width as a
 partition, plus the bands and channels, so the two targets (block about 1.4,
-partition about 1.5) cannot both be met exactly. With the partition at 1.44
-the block is 1.44. A partition at 1.5 would make the block about 1.5, and one
-that gives a 1.4 block would be about 1.35. We hold both within 10% of their
-targets, which the floorplan check enforces. With the 34.56 um bottom band
-the block is 1.52, inside the 1.54 that the check allows.
+partition about 1.5) cannot both be met. With the bands, channels and strips
+fixed, the block's height is 44.28 um plus twice the partition's height plus
+the pair channel, and its width 18.36 um plus twice the partition's width.
+The pair channel must hold the upper pair's output banks and the repeaters of
+the upper pair's buses (below), which takes at least 9.72 um of channel. The
+table walks the partition's height in steps of four rows, with the width
+nearest 54% and the narrowest pair channel of at least 9.72 um that keeps
+the upper row on track (the figures are arithmetic on the sizes above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition (um)
+     - utilization
+     - partition die (um²)
+     - partition aspect
+     - pair channel (um)
+     - block aspect
+     - worse of the two
+   * - 104.112 x 142.56
+     - 54.4%
+     - 14,842
+     - 1.369 (-8.7%)
+     - 12.96 (over the limit)
+     - 1.487 (+6.2%)
+     - 8.7%
+   * - 104.112 x 143.64
+     - 54.0%
+     - 14,955
+     - 1.380 (-8.0%)
+     - 11.88
+     - 1.492 (+6.6%)
+     - 8.0%
+   * - 104.112 x 144.72
+     - 53.6%
+     - 15,067
+     - 1.390 (-7.3%)
+     - 10.80
+     - 1.497 (+6.9%)
+     - 7.3%
+   * - **102.384 x 144.72**
+     - **54.5%**
+     - **14,817**
+     - **1.414 (-5.8%)**
+     - **10.80**
+     - **1.520 (+8.6%)**
+     - **8.6%**
+   * - 102.384 x 145.80
+     - 54.1%
+     - 14,928
+     - 1.424 (-5.1%)
+     - 9.72
+     - 1.525 (+8.9%)
+     - 8.9%
+   * - 100.656 x 147.96
+     - 54.2%
+     - 14,893
+     - 1.470 (-2.0%)
+     - 16.20 (over the limit)
+     - 1.598 (+14.1%)
+     - 14.1%
+
+The nearest pair is 1.390 and 1.497, but that partition leaves only 0.2% of
+the 15,100 um² goal for the repair that a smaller outline adds, and the one
+at 14,955 um² leaves under 1%. We use 102.384 x 144.72 um: the partition at
+1.414 and the block at 1.520, 5.8% and 8.6% from their targets, with 1.9%
+left under the partition's goal. Without the pair channel's 9.72 um the
+nearest pair would be 1.414 and 1.481, but the 2.16 um channel that gives it
+had no room for the repeaters ("Cluster at the 54% outline"). The block
+stays above 1.47, which the requirements' "about 1.4" does not reach, so its
+aspect is listed among the open items with this figure. A block of 1.4
+would need partitions of about 1.3, and partitions of 1.5 a block of about
+1.6. The floorplan check holds both within 10% of their targets.
 
 The first placement had a bottom band of 8.64 um (block 1.39 with the plan's
 97.2 x 135 um partition). The return buffers did not fit under the network
@@ -116,19 +193,19 @@ floorplan.
      - rows (um)
      - holds
    * - bottom band
-     - 225.5 x 33.48
+     - 222.0 x 33.48
      - return buffers and router, request arbiter, multicast pool, line grouping, lower pair's output registers, network port buffers
    * - spine channel
-     - 9.72 x 305.64
+     - 9.72 x 291.6
      - clock trunk and the repeaters that repair puts there; the global placer keeps other cells out
    * - pair channels
-     - 104.1 x 4.32, twice, of which 72 um beside the spine channel take cells
-     - upper pair's return registers and repeaters
+     - 102.4 x 9.72, twice, of which 72 um beside the spine channel take cells
+     - upper pair's output register banks, repeaters of the upper pair's buses
    * - top band
-     - 225.5 x 3.24
+     - 222.0 x 3.24
      - AHB-Lite slave, registers, test ports
    * - edge strips
-     - 1.62 x 300, twice
+     - 1.62 x 290, twice
      - buffers of the 2,496 core ports
 
 No spine cell lands on a partition. Rows are cut at the halo around each
@@ -152,6 +229,51 @@ along the lower pair's edges (M3, M5 and M6) while M7 over the bands stayed
 three quarters empty. With the channel closed to the global placer, the
 buses rise from the bottom band straight up on M7 over the pin bands and drop
 onto their pins.
+
+Return pipeline
+---------------
+
+A returned sector for partition k leaves the return router's select logic in
+the bottom band and is registered in ``u_router.g_part[k].out_register``
+(264 bits, under a clock gate of its own) before it reaches the partition's
+``spine_ret_*`` pins. The partition gives the top 700 ps of the cycle from
+that register to its pins (``constraints/tdma_copy_ports.tcl``). For the
+upper pair the router first registers the sector in the half-way bank
+``g_stage.mid_payload`` and then in ``out_register``, one more cycle.
+
+The distances set where the banks go. The select logic sits around the
+channel's foot at about y = 20 um. The lower pair's return pins are at
+y = 87.6 to 148.6 um and the upper pair's at 243.2 to 304.1 um, each spread
+over the 72 um pin band. A repeated M7 wire costs about 35 ps per 100 um at
+the slow corner (a BUFx4 every 100 um, about 20 ps of buffer and 9 ps of
+wire delay on 1.25 kohm and 14.7 fF per 100 um), so even the 285 um from the
+router to the top of an upper pin band, plus up to 72 um across the band,
+fits the 700 ps of the output stage with room to spare. What does not fit is a late clock. Left to the placer,
+each upper bank's registers spread from the bottom band to the top band
+under their one clock gate, their branch arrived about 200 ps after the
+spine's mean, and the upper return bits missed setup by 80 ps in route B.
+
+We therefore place the two upper output banks ourselves
+(``flow/tdma_cluster/place_banks.tcl``): each in the open part of the pair
+channel below its partition, beside the spine channel, half way between the
+router and its pins. The registers, the inverter after each (the scan flops
+have only QN), the valid register and the clock gate are packed a register
+every 2.7 um along the rows and set FIRM, so every run places them alike.
+The half-way stage then carries about 165 um of wire in a whole cycle, and
+the output stage 58 to 120 um in its 700 ps. The tree builder hung the bank
+gates deep in its tree when they stood that far up the channel (110 to 200 ps
+late, and 6,500 hold buffers), so each gate is fed from the clock trunk's
+branch point beside it, through delay cells chosen until its registers'
+mean arrival is within a few picoseconds of the spine's
+(``flow/tdma_cluster/post_cts.tcl``).
+
+The lower pair's output banks and the half-way banks stay with the placer,
+which keeps them in the bottom band beside the router. We tried holding
+them as dense banks at the top of the band as well, and beside their pins in
+the spine channel. Both made global routing worse than route B, the first by
+a factor of three to fifteen in the band, the second by a factor of sixty
+since every return wire then had to turn into the channel on M6
+("Cluster at the 54% outline").
 
 Pins
 ----
@@ -213,10 +335,10 @@ buses must pass the lower pair.
 
    * - where
      - vertical tracks
-   * - M7 over one partition (104.112 um at 0.064 um)
-     - 1,626
+   * - M7 over one partition (102.384 um at 0.064 um)
+     - 1,599
    * - M7 over the partition's spine-side half
-     - 813
+     - 800
    * - M7 over the 36 um band of the first strips
      - 562
    * - M7 over the 72 um band of the present strips
@@ -373,15 +495,25 @@ Power grid
      - strap pairs over each partition, to its M6 supply pins
      - 0.544, 16.0 (seven pairs)
    * - M8
-     - horizontal mesh over the whole block
+     - horizontal mesh over the whole block, the top pair centred on the top band
      - 1.0, 4.0 per net
    * - M9
      - vertical mesh, VDD centred on x = 4 + 8n, VSS on x = 8 + 8n
-     - 1.6, 8.0 per net
+     - 2.0, 8.0 per net
 
 The M5 straps reach M8 through stacked vias where they cross it, and the
 partitions' M6 pins reach M8 through the M7 straps, with a cut pitch of
-0.08 um on the M6, M7 and M8 vias and 0.114 um on the M8 to M9 vias. The
+0.08 um on the M6, M7 and M8 vias and 0.114 um on the M8 to M9 vias. A stack
+from M5 to M8 holds at most seven rows of cuts at a 0.09 um row pitch. With
+the 1.0 um M8 straps' full twelve or thirteen rows, every stack's M6 pad was
+0.934 um across its direction, over the 0.64 um that M6 allows (886
+M6.W.2 markers in route B), and where an M5 strap ends inside an M8 strap
+V7 took one row more than V6 and its end cuts lacked M7 enclosure
+(V7.M7.EN.1). The kit's own via arrays, tried instead in route C, broke V6
+spacing. The top M8 pair is centred on the top band, so that the band's M5
+straps meet both nets over their full width; with the pattern centred in
+the die height, the band's VDD straps reached M8 only through two or three
+cuts at their ends. The
 M7 pairs stand at 4 + 16k um of the partition in both orientations (the
 mirrored copies take the offset that maps onto the same places), and the
 pin segments of the top's view keep 0.3 um clear of them. No top
@@ -394,7 +526,9 @@ spine-side half flowed sideways in the partition's own M6 straps over up to
 
 We assume a bump array above the block with VDD and VSS bumps each at a 40 um
 pitch, VSS offset by 20 um in both directions: VDD at (4 + 40i, 20 + 40j) and
-VSS at (24 + 40i, 40 + 40j), 48 of each on this die. The M9 pattern is chosen
+VSS at (24 + 40i, 40 + 40j). The VSS column at x = 224 falls past this die's
+right edge and stands at x = 216 instead, so there are 48 bumps of each
+rail. The M9 pattern is chosen
 so that every bump sits on a strap of its own net, and sign-off's IR check is
 fed at these points (``signoff/tdma_cluster.toml``, ``[power]``). This bump
 array is an assumption of this document, not a given.
@@ -409,6 +543,17 @@ and 2.43% on VSS in the whole sign-off, which carries each partition's power
 from its own run, against the 2.0% limit; still in the middle of the
 partitions. A run of the ir check alone, without the partitions' power,
 read 0.81% and 1.19%.
+
+The router's own drop analysis, with each partition drawing its 62.2 mW
+from route B's sign-off, the spine's power spread over its taps and the
+bumps above as sources, shows where the drop builds up on this outline.
+About half of it at a partition is the spreading from the bumps in M9, 15%
+(VDD) to 33% (VSS) the sideways flow in M8, and M7 with its vias down to the
+partitions' M6 pins only 0.13 points, so more M7 pairs would gain little.
+The 2.0 um M9 and the stacks above took the estimate at the partitions from
+1.22% to 1.04% on VDD and from 1.77% to 1.63% on VSS, and the VSS column at
+x = 216 took the right-hand partitions' VSS from about 1.6% to 1.0%. These
+are estimates for comparing grids, not sign-off figures.
 
 Taps
 ----
@@ -432,7 +577,9 @@ level with its partition pin, clk at the bottom centre, the partition chains
 on their scan ports and four spine chains stitched, signals on M2 to M7,
 partition pins at or below M6 with supply on M6, and every bump on an M9 strap
 of its net with no supply strap past the die. Given a partition's DEF it
-checks its shape, utilization (54% within 5 points), SRAM orientation, pin
-sides, layers and four chains. ``make -f flow/tdma_cluster.mk
-tdma_cluster-check-fails`` shows it failing on a layout with partition 0
-lowered by 8 um (pair channel 13.4 um).
+checks its shape, utilization (54% within 1 point, on the partition after
+placement and its repair, 53.2% on this outline, against 54.5% routed), SRAM
+orientation, pin sides, layers and four chains. ``make check-floorplan``
+shows it failing on a partition with every other cell taken out (37.2%), and
+``make tdma_cluster-check-fails`` on a layout with partition 0 lowered by
+12 um (pair channel 22.8 um).

@@ -14,8 +14,8 @@ TOP_RTL     := rtl/tdma_pkg.sv rtl/tdma_sync.sv rtl/tdma_clock_gate.sv \
 # The partition's abstract and GDS from its own flow. PARTITION_VIEWS=outline
 # puts an outline of the partition's die in its place, with its pin plan and
 # estimated timing, so that the top can be laid out before the partition is.
-PARTITION_WIDTH  := 104.112
-PARTITION_HEIGHT := 150.12
+PARTITION_WIDTH  := 102.384
+PARTITION_HEIGHT := 144.72
 PARTITION_VIEWS  ?= abstract
 
 # The spine-side M6 pin strips reach this far into the partition, so that
@@ -52,9 +52,9 @@ export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PART
 
 # Partition insertion by corner: mean register latency less the tree root's
 # arrival, from the routed partition's clock report
-PARTITION_INSERTION_SLOW    ?= 175.6
-PARTITION_INSERTION_TYPICAL ?= 129.7
-PARTITION_INSERTION_FAST    ?= 105.5
+PARTITION_INSERTION_SLOW    ?= 178.0
+PARTITION_INSERTION_TYPICAL ?= 132.9
+PARTITION_INSERTION_FAST    ?= 108.3
 export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
 
 # The partition's abstract blocks all of M6. Over its spine-side pin band the
@@ -92,7 +92,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl fastroute.tcl taps.tcl pdn.tcl scan_stitch.tcl place_repair.tcl wire_rc.tcl) \
+TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl fastroute.tcl taps.tcl pdn.tcl place_banks.tcl scan_stitch.tcl place_repair.tcl wire_rc.tcl) \
                   flow/common/scan_swap.tcl
 $(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(VIEWS_STAMP) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_FLOW_FILES)
 	rm -rf $(TOP_WORK)
@@ -112,7 +112,7 @@ $(TOP_CTS): $(TOP_PLACED) $(addprefix flow/tdma_cluster/,pre_cts.tcl post_cts.tc
 
 # Global route, judged by its overflow before detailed routing starts
 TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_GRT): $(TOP_CTS) flow/tdma_cluster/layer_rc.tcl
+$(TOP_GRT): $(TOP_CTS) flow/tdma_cluster/layer_rc.tcl flow/tdma_cluster/grt_repair.tcl
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_GRT) > $(TOP_BUILD)/grt_run.log 2>&1 || { tail -30 $(TOP_BUILD)/grt_run.log; exit 1; }
 	grep -E "^(Total|\[INFO GRT-(0096|9011)\]|\[INFO RSZ-00(32|40)\]|\[WARNING RSZ-006[24]\])" \

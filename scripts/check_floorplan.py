@@ -509,8 +509,9 @@ def check_partition(design, macros, settings, report):
             max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + ROW_HEIGHT)
     utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
     report.item("utilization", not unknown and abs(utilization - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                "%.1f%% of the core in cells, taps and macros (target %.0f%% within %.0f points)%s"
+                "%.1f%% of the core in cells, taps and macros (target %.0f%% within %.0f point%s)%s"
                 % (utilization * 100, PARTITION_UTILIZATION * 100, UTILIZATION_TOLERANCE * 100,
+                   "" if round(UTILIZATION_TOLERANCE * 100) == 1 else "s",
                    (", no LEF for " + ", ".join(sorted(unknown))) if unknown else ""))
 
     srams = [(name, comp) for name, comp in design["components"].items()

@@ -137,7 +137,8 @@ ports = ["scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
 stage = "layout"
 reason = "the spine's four chains are stitched into the netlist after the first placement"
 
-# Bumps at a 40 um pitch for each rail, VDD and VSS staggered by 20 um
+# Bumps at a 40 um pitch for each rail, VDD and VSS staggered by 20 um; the
+# VSS column that falls past the right edge (x = 224) stands at x = 216
 [power]
 sources.VDD = [
   ["M9", 4.0, 20.0], ["M9", 44.0, 20.0], ["M9", 84.0, 20.0], ["M9", 124.0, 20.0], ["M9", 164.0, 20.0], ["M9", 204.0, 20.0],
@@ -150,12 +151,12 @@ sources.VDD = [
   ["M9", 4.0, 300.0], ["M9", 44.0, 300.0], ["M9", 84.0, 300.0], ["M9", 124.0, 300.0], ["M9", 164.0, 300.0], ["M9", 204.0, 300.0],
 ]
 sources.VSS = [
-  ["M9", 24.0, 40.0], ["M9", 64.0, 40.0], ["M9", 104.0, 40.0], ["M9", 144.0, 40.0], ["M9", 184.0, 40.0], ["M9", 224.0, 40.0],
-  ["M9", 24.0, 80.0], ["M9", 64.0, 80.0], ["M9", 104.0, 80.0], ["M9", 144.0, 80.0], ["M9", 184.0, 80.0], ["M9", 224.0, 80.0],
-  ["M9", 24.0, 120.0], ["M9", 64.0, 120.0], ["M9", 104.0, 120.0], ["M9", 144.0, 120.0], ["M9", 184.0, 120.0], ["M9", 224.0, 120.0],
-  ["M9", 24.0, 160.0], ["M9", 64.0, 160.0], ["M9", 104.0, 160.0], ["M9", 144.0, 160.0], ["M9", 184.0, 160.0], ["M9", 224.0, 160.0],
-  ["M9", 24.0, 200.0], ["M9", 64.0, 200.0], ["M9", 104.0, 200.0], ["M9", 144.0, 200.0], ["M9", 184.0, 200.0], ["M9", 224.0, 200.0],
-  ["M9", 24.0, 240.0], ["M9", 64.0, 240.0], ["M9", 104.0, 240.0], ["M9", 144.0, 240.0], ["M9", 184.0, 240.0], ["M9", 224.0, 240.0],
-  ["M9", 24.0, 280.0], ["M9", 64.0, 280.0], ["M9", 104.0, 280.0], ["M9", 144.0, 280.0], ["M9", 184.0, 280.0], ["M9", 224.0, 280.0],
-  ["M9", 24.0, 320.0], ["M9", 64.0, 320.0], ["M9", 104.0, 320.0], ["M9", 144.0, 320.0], ["M9", 184.0, 320.0], ["M9", 224.0, 320.0],
+  ["M9", 24.0, 40.0], ["M9", 64.0, 40.0], ["M9", 104.0, 40.0], ["M9", 144.0, 40.0], ["M9", 184.0, 40.0], ["M9", 216.0, 40.0],
+  ["M9", 24.0, 80.0], ["M9", 64.0, 80.0], ["M9", 104.0, 80.0], ["M9", 144.0, 80.0], ["M9", 184.0, 80.0], ["M9", 216.0, 80.0],
+  ["M9", 24.0, 120.0], ["M9", 64.0, 120.0], ["M9", 104.0, 120.0], ["M9", 144.0, 120.0], ["M9", 184.0, 120.0], ["M9", 216.0, 120.0],
+  ["M9", 24.0, 160.0], ["M9", 64.0, 160.0], ["M9", 104.0, 160.0], ["M9", 144.0, 160.0], ["M9", 184.0, 160.0], ["M9", 216.0, 160.0],
+  ["M9", 24.0, 200.0], ["M9", 64.0, 200.0], ["M9", 104.0, 200.0], ["M9", 144.0, 200.0], ["M9", 184.0, 200.0], ["M9", 216.0, 200.0],
+  ["M9", 24.0, 240.0], ["M9", 64.0, 240.0], ["M9", 104.0, 240.0], ["M9", 144.0, 240.0], ["M9", 184.0, 240.0], ["M9", 216.0, 240.0],
+  ["M9", 24.0, 280.0], ["M9", 64.0, 280.0], ["M9", 104.0, 280.0], ["M9", 144.0, 280.0], ["M9", 184.0, 280.0], ["M9", 216.0, 280.0],
+  ["M9", 24.0, 320.0], ["M9", 64.0, 320.0], ["M9", 104.0, 320.0], ["M9", 144.0, 320.0], ["M9", 184.0, 320.0], ["M9", 216.0, 320.0],
 ]

@@ -32,10 +32,13 @@ export SDC_TEST_FREE = 1
 export CORE_MARGIN_UM = 0.54
 export EDGE_STRIP_UM = 3.24
 export SPINE_CHANNEL_UM = 11.88
-export PAIR_CHANNEL_UM = 5.4
+# With the 144.72 um partition, the upper row stays on the tracks with a pair
+# channel of 2.16 um or 10.8 um. The narrower one left no room for the
+# repeaters of the upper pair's buses, which went to the edge strips.
+export PAIR_CHANNEL_UM = 10.8
 export BOTTOM_BAND_UM = 34.56
 export TOP_BAND_UM = 4.32
-export PAIR_CHANNEL_OPEN_UM = 72.0
+export PAIR_CHANNEL_OPEN_UM ?= 72.0
 export SPINE_CHANNEL_CELLS = 0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
@@ -43,6 +46,13 @@ export MACRO_PLACE_HALO = 0 0
 export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/tdma_cluster/die.tcl
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/tdma_cluster/floorplan.tcl
 export TAPCELL_TCL = $(TOP_ROOT)/flow/tdma_cluster/taps.tcl
+# Taps: the partition's own master, from its first Vt, so that one tap cell
+# serves the merged layout. With the platform's default for the top's first
+# Vt (TAPCELL_ASAP7_75t_R), sign-off's well check of the merged GDS counted
+# only the top's master as a tap and read 1,196 of the partitions' n-wells
+# as reaching none.
+PARTITION_FIRST_VT := $(firstword $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TOP_ROOT)/flow/tdma_copy/config.mk))
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(PARTITION_FIRST_VT:%VT=%)
 export PDN_TCL = $(TOP_ROOT)/flow/tdma_cluster/pdn.tcl
 
 # Routing layers: signals to M7, M8 and M9 carry supply alone
@@ -68,6 +78,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # the global routes alone added 8,916 buffers, and detailed routing then
 # stopped with 439 violations, 41 of them shorts.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/grt_repair.tcl
 
 # ECO on the routed database, ahead of fill, on extracted parasitics
 export PRE_FILLCELL_TCL = $(TOP_ROOT)/flow/tdma_cluster/route_eco.tcl
@@ -90,7 +101,15 @@ endif
 # routing still had 15,881 faults after 12 passes. The misses that detours
 # leave are mended by the ECO on the routed database instead.
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/place_banks.tcl
+# Upper output banks in the pair channels, a register every 2.7 um along a
+# row (half the row)
+export BANK_GAP_SITES = 25
+export BANK_HALO_Y_UM = $(MACRO_ROWS_HALO_Y)
+# Multicast pool at the right end of the bottom band (x, y of two corners, um),
+# where route B's placer had put it; the left end gave four times the
+# overflow ("Cluster at the 54% outline")
+export MCAST_BOX_UM ?= 180 0.54 222.5 34.02
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export GPL_TIMING_DRIVEN = 1
@@ -109,7 +128,7 @@ export PRE_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 20
-export PARTITION_INSERTION_PS ?= 175.6
+export PARTITION_INSERTION_PS ?= 178.0
 # After routing and extraction the trunk and the spine's tree both come out
 # faster than the placement estimate, the spine's by more. In the run on the
 # outline the estimate left the partitions 2.5 ps late and extraction 42.0 ps
@@ -119,7 +138,8 @@ export PARTITION_INSERTION_PS ?= 175.6
 # balance by about 62 ps there, since it also unloads the trunk's root, so
 # no shift brings the two within 28 ps; the shift stays at 39.5 ps, and the
 # ECO on the routed database pads the few hold misses that the 28 ps leave.
-export CLOCK_ROUTED_SHIFT_PS ?= 39.5
+export CLOCK_ROUTED_SHIFT_PS ?= 33.5
+export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired on placement estimates alone, and the routed top missed
 # hold at 1,017 ends by up to 53 ps (8.9 ns in all) with a margin of 4 ps.

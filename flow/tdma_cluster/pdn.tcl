@@ -29,24 +29,33 @@ add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch
 # M9 straps of each net repeat every 8 um, VDD centred on x = 4 + 8n and VSS
 # 4 um to its right, so that bumps at a 40 um pitch land on a strap of their
 # net. Offsets count from the core, which starts a margin in from the die.
-# The M8 pattern is centred in the die height, so that no strap crosses an edge.
+# The top M8 pair is centred on the top band, so that the band's short M5
+# straps meet both nets over their full width. With the pattern centred in the
+# die height, the VDD strap overlapped the band's rows by 0.04 um and its M5
+# straps reached M8 only through stacks of three cuts at their ends.
 # Where signals use M8 too, its straps stay under 0.5 um wide: a wider strap
 # needs 0.5 to 1.0 um of space beside a long parallel wire, and 1.0 um straps
 # 1.0 um apart leave M8 no track.
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set m8_width [expr {$::env(MAX_ROUTING_LAYER) eq "M8" ? 0.48 : 1.0}]
 set m8_spacing [expr {2.0 - $m8_width}]
-set m8_pair [expr {2 * $m8_width + $m8_spacing}]
-set m8_pairs [expr {int(($die_height - $m8_pair) / 4.0) + 1}]
-set m8_offset [expr {($die_height - (4.0 * ($m8_pairs - 1) + $m8_pair)) / 2 + $m8_width / 2 - $::env(CORE_MARGIN_UM)}]
+set top_vdd [expr {$die_height - $::env(TOP_BAND_UM) / 2 - ($m8_width + $m8_spacing) / 2}]
+set m8_offset [expr {fmod($top_vdd, 4.0) - $::env(CORE_MARGIN_UM)}]
 add_pdn_stripe -grid spine -layer M8 -width $m8_width -spacing $m8_spacing -pitch 4.0 -offset $m8_offset \
   -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset [expr {4.0 - $::env(CORE_MARGIN_UM)}] \
+# M9 at 2.0 um, the widest the kit allows. About half of the drop at the
+# partitions is spread from the bumps in M9.
+add_pdn_stripe -grid spine -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset [expr {4.0 - $::env(CORE_MARGIN_UM)}] \
   -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
-add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch 0.08
+# Stacks from M5 to M8
+# At most seven rows of cuts, so that the M6 pad stays under the 0.64 um that
+# M6 allows across its direction. The 0.09 um row pitch gives V5, V6 and V7 the
+# same number of rows where an M5 strap ends inside an M8 strap. With 0.08 um
+# V7 took one row more than V6 there, and its end cuts lacked M7 enclosure.
+add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch {0.08 0.09} -max_rows 7
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions

@@ -68,13 +68,28 @@ proc rise_latency {pin scene} {
   utl::error FLW 142 "clock trunk: no clk arrival at [get_full_name $pin]"
 }
 
+# The upper output banks are clocked from the trunk below, so they stay out
+# of the spine's sample.
 set ::spine_sample {}
+set ::bank_pins [dict create]
 set index 0
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} continue
+  if {[regexp {g_part\\?\[([23])\\?\]\.out_register} [get_full_name $cell] -> part]} {
+    dict lappend ::bank_pins out$part $pin
+    continue
+  }
   if {[incr index] % 8 == 0} {
     lappend ::spine_sample $pin
   }
+}
+proc spine_mean {scene} {
+  set spine 0.0
+  foreach pin $::spine_sample {
+    set spine [expr {$spine + [rise_latency $pin $scene]}]
+  }
+  expr {$spine / [llength $::spine_sample]}
 }
 proc mismatch {scene} {
   set pins 0.0
@@ -94,9 +109,34 @@ proc mismatch {scene} {
 
 # Delay ahead of the early side
 # The gap is taken as it will be after routing: the placement estimate is
-# CLOCK_ROUTED_SHIFT_PS short of the extracted gap. Buffers go one at a time between the clk port and the root of whichever
-# side is early, spine tree or trunk. A buffer that leaves the two further
-# apart than before is taken out again.
+# CLOCK_ROUTED_SHIFT_PS short of the extracted gap. Buffers go one at a time
+# between the clk port and the root of whichever side is early, spine tree or
+# trunk. Each step tries every delay cell and keeps the one that leaves the
+# smallest gap: a BUFx4 alone moved the balance by about 62 ps, since it
+# also unloads the trunk's root, and the stronger cells give finer steps.
+proc remove_delay_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+proc insert_delay_buffer {cell loads location side} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+    -buffer_name clk_${side}_delay -net_name clk_${side}_delay]
+  set name [expr {[catch {$buffer getName} name] ? [get_full_name $buffer] : $name}]
+  estimate_parasitics -placement
+  return $name
+}
+
 set gap [mismatch $scene]
 set side [expr {$gap > 0 ? "spine" : "trunk"}]
 set loads {}
@@ -108,35 +148,110 @@ foreach iterm [$port_net getITerms] {
   }
 }
 set location [list [expr {double($centre) / $units}] [expr {double($bottom) / $units}]]
+set delay_cells $::env(CLOCK_DELAY_CELLS)
 set count 0
 while {$count < 20 && ($side eq "spine") == ($gap > 0)} {
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location $location \
-    -buffer_name clk_${side}_delay -net_name clk_${side}_delay]
-  set name [expr {[catch {$buffer getName} name] ? [get_full_name $buffer] : $name}]
-  estimate_parasitics -placement
-  set before $gap
-  set gap [mismatch $scene]
-  if {abs($gap) > abs($before)} {
-    set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
+  set best_cell ""
+  set best_gap $gap
+  foreach cell $delay_cells {
+    set name [insert_delay_buffer $cell $loads $location $side]
+    set trial [mismatch $scene]
+    utl::info FLW 145 [format "clock trunk: %s ahead of the %s leaves %.1f ps" $cell $side $trial]
+    remove_delay_buffer $name
+    if {abs($trial) < abs($best_gap)} {
+      set best_cell $cell
+      set best_gap $trial
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-    set gap [mismatch $scene]
-    break
   }
+  if {$best_cell eq ""} break
+  set name [insert_delay_buffer $best_cell $loads $location $side]
+  set gap [mismatch $scene]
   lappend ::trunk_cells $name
   set loads [get_pins $name/A]
   incr count
 }
 utl::info FLW 144 [format "clock trunk: %d delay buffers ahead of the %s, %.1f ps left between them" $count $side $gap]
+
+# Upper output banks from the trunk
+# The banks in the pair channel stand beside the trunk's branch point. Fed
+# by the tree builder, bank gates that far up the channel hung deep in the
+# tree, their registers came 110 to 200 ps after the spine's mean, and hold
+# repair took 6,500 buffers. Each gate is fed from the branch point instead,
+# through delay cells chosen one at a time as ahead of the trunk, until its
+# registers' mean is nearest the spine's, with the same routed shift as the
+# partitions.
+proc bank_gap {bank scene} {
+  set sum 0.0
+  set count 0
+  foreach pin [dict get $::bank_pins $bank] {
+    if {[incr count] % 4} continue
+    set sum [expr {$sum + [rise_latency $pin $scene]}]
+  }
+  expr {$sum / ($count / 4) - [spine_mean $scene] + $::env(CLOCK_ROUTED_SHIFT_PS)}
+}
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { return }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} { return }
+    set input [[$driver findITerm A] getNet]
+    utl::info FLW 149 "return banks: [$driver getName] left without a load, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+set gates [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_router\.g_part\\?\[([23])\\?\]\.u_out_gate\.} [$inst getName] -> part]} {
+    dict set gates out$part $inst
+  }
+}
+set branch_net [[[$block findInst clk_trunk_branch] findITerm Y] getNet]
+foreach bank {out2 out3} {
+  if {![dict exists $gates $bank] || ![dict exists $::bank_pins $bank]} {
+    utl::error FLW 146 "return banks: no clock gate or registers for $bank"
+  }
+  set gate_inst [dict get $gates $bank]
+  set gate_pin [$gate_inst findITerm CLK]
+  set old_net [$gate_pin getNet]
+  $gate_pin disconnect
+  $gate_pin connect $branch_net
+  remove_unloaded_buffers $old_net
+  estimate_parasitics -placement
+  lassign [$gate_pin getAvgXY] found gx gy
+  set location [list [expr {double($gx) / $units}] [expr {double($gy) / $units}]]
+  set loads [get_pins [$gate_inst getName]/CLK]
+  if {[llength $loads] != 1} {
+    utl::error FLW 148 "return banks: no clock pin found for [$gate_inst getName]"
+  }
+  set gap [bank_gap $bank $scene]
+  set count 0
+  while {$count < 20 && $gap < 0} {
+    set best_cell ""
+    set best_gap $gap
+    foreach cell $delay_cells {
+      set name [insert_delay_buffer $cell $loads $location $bank]
+      set trial [bank_gap $bank $scene]
+      remove_delay_buffer $name
+      if {abs($trial) < abs($best_gap)} {
+        set best_cell $cell
+        set best_gap $trial
+      }
+    }
+    if {$best_cell eq ""} break
+    set name [insert_delay_buffer $best_cell $loads $location $bank]
+    set gap [bank_gap $bank $scene]
+    lappend ::trunk_cells $name
+    set loads [get_pins $name/A]
+    incr count
+  }
+  utl::info FLW 147 [format "return banks: %s from the trunk's branch through %d delay cells, %.1f ps from the spine's mean" \
+    $bank $count $gap]
+}
 
 # Trunk and delay buffers stay as built
 foreach name $::trunk_cells {

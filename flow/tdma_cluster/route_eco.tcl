@@ -1,14 +1,13 @@
 # ECO of the routed top, ahead of fill
-# Timing is taken from extracted parasitics, as sign-off takes it. The
-# repairs on placement estimates leave nets that the router detoured: the
-# first route on M2 to M7 missed setup by 107 ps on seven upper-pair return
-# bits, one wire of about 300 um behind a BUFx3. Setup and hold are repaired
-# here, input ports get back a buffer of their own, and the nets of every
-# new, resized or moved cell are routed again. Slew and load are not
-# repaired here: on extracted parasitics repair_design resized 2,619 cells
-# and added 3,555 buffers, the setup repair then met 764 failing ends, and
-# the incremental route of 23,765 nets overflowed; the placement's repair
-# keeps a slew margin instead (SLEW_MARGIN).
+# Timing is taken from extracted parasitics, as sign-off takes it. Slew
+# misses get a buffer each, setup is mended by resizing alone and hold by
+# buffers, input ports get back a buffer of their own, and the nets of every
+# new, resized or moved cell are routed again. Setup buffering moved to the
+# global routes (grt_repair.tcl): here it added 1,569 buffers, the router
+# left 903 faults in the crowded edge strips, and the nets it detoured cost
+# up to 470 ps. Slew and load are not repaired in full here: on extracted
+# parasitics repair_design resized 2,619 cells and added 3,555 buffers, and
+# the incremental route of 23,765 nets overflowed.
 set_propagated_clock [all_clocks]
 
 # Extraction reaches the timer only through a SPEF file in the router.
@@ -111,7 +110,7 @@ utl::info FLW 174 "ECO: [llength $slew_pins] pins over their slew limit, $slew_b
 
 # Setup and hold
 if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing_helper -setup -sequence "size,buffer,vt_swap" -skip_pin_swap -skip_gate_cloning
+  repair_timing_helper -setup -sequence "size,vt_swap" -skip_pin_swap -skip_gate_cloning
 }
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing_helper -hold
@@ -145,6 +144,24 @@ utl::info FLW 173 "ECO: [dict size $changed] nets routed again"
 
 # Routing of the changed nets
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+proc drc_count {path} {
+  set count 0
+  set report [open $path]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+  }
+  close $report
+  return $count
+}
+
+# The router may stop with faults left where the ECO's cells crowd the
+# strips (903 after its first call on the 54% outline); each further call
+# goes on from there.
+set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+for {set call 2} {$call <= 4 && [drc_count $drc_report] > 0} {incr call} {
+  utl::info FLW 175 "ECO: [drc_count $drc_report] routing faults left, call $call of the router"
+  detailed_route -output_drc $drc_report -verbose 1
+}
 extract 5_3_eco_after
 slacks after
