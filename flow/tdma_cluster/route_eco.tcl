@@ -74,6 +74,34 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 172 "ECO: $moved loads moved behind their input port's buffer"
 
+# An input port whose buffer repair took out gets one again (scan_in[19]
+# met its first scan flop directly after the setup repair on the global
+# routes)
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+  set loads {}
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {([string match BUF* $master] || [string match HB* $master]) && [llength [$net getITerms]] == 1} {
+      set buffered 1
+    }
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {$buffered || ![llength $loads]} continue
+  set pins [lmap load $loads { get_pins $load }]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name eco_port -net_name eco_port
+  incr port_buffers
+}
+utl::info FLW 176 "ECO: $port_buffers input ports given a buffer again"
+
 # Slew: each load pin over its limit gets a buffer half way from its
 # driver, which detailed placement then legalizes
 report_check_types -max_slew -violators -no_line_splits > $::env(REPORTS_DIR)/5_3_eco_slew.rpt
