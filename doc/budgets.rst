@@ -12,8 +12,9 @@ below is taken for the copy that has the longest wire on that interface.
 Floorplan
 ---------
 
-The size comes from the first full synthesis of the partition (8 window slots)
-at the slow corner. Synthesis gave 29,817 cells, 8,006 of them registers, and
+The size was first taken from the first full synthesis of the partition (8
+window slots) at the slow corner, as below, and is now set by the routed
+design at 54% ("Cluster floorplan", section Shape). Synthesis gave 29,817 cells, 8,006 of them registers, and
 4,500 um² of cells. The scan swap replaces each DFFHQNx1 (0.29 um²) by an
 SDFHx1 (0.36 um²), which adds about 570 um², and the macros take 2,961 um²
 (one 33.25 x 46.8 um SRAM and five 8.36 x 33.6 um register files). At 54%
@@ -25,11 +26,11 @@ utilization that needs a core of about 15,000 um².
    * - item
      - value
    * - core
-     - 101.952 x 147.96 um (1,888 sites by 548 rows), 1.45 times as tall as wide
+     - 100.224 x 142.56 um (1,856 sites by 528 rows), 1.42 times as tall as wide
    * - die
-     - 104.112 x 150.12 um, 1.08 um of margin on every side
-   * - utilization after placement
-     - 50.3% (cells, taps and macros over the core)
+     - 102.384 x 144.72 um, 1.08 um of margin on every side, 14,817 um²
+   * - utilization
+     - 53.2% after placement and its repair, 54.5% routed (cells, taps and macros over the core)
    * - routing layers
      - M2 to M6; supply pins are the M6 straps
 

@@ -253,13 +253,15 @@ values are not applied.
 After the rebudget
 ------------------
 
-This table is a new run: the partition laid out on the applied spine-side
-budgets with 72 um pin strips, signed off whole, and the top of route B in
-"Cluster, route on M7", with signals on M2 to M7. Each cell gives the worst
-setup slack at the slow corner and the worst hold slack at the fast corner,
-in ps, through that copy's pins; the budget column is the one that the
-partition's constraints now hold. In this layout the partitions' registers
-arrive 28.1 ps after the spine's mean at the slow corner.
+This table is from the final layouts: the partition on its 54% outline
+(102.384 x 144.72 um) with the applied spine-side budgets, signed off whole,
+and route D of the top in "Cluster at the 54% outline". Each cell gives the
+worst setup slack at the slow corner and the worst hold slack at the fast
+corner, in ps, through that copy's pins; the budget column is the one that
+the partition's constraints now hold. In this layout the partitions'
+registers arrive 4.3 ps after the spine's mean at the slow corner and
+10.6 ps after it at the fast corner. The table is printed by
+``scripts/flat_table.py`` from ``build/tdma_cluster/flat/func.tsv``.
 
 .. list-table::
    :header-rows: 1
@@ -272,76 +274,76 @@ arrive 28.1 ps after the spine's mean at the slow corner.
      - u_part3
    * - ``spine_ret``
      - 700
-     - 174.9 / 66.1
-     - 163.4 / 48.5
-     - 106.2 / 46.5
-     - -51.6 / 45.8
+     - 156.4 / 81.7
+     - 198.6 / 80.2
+     - 196.5 / 74.8
+     - 155.3 / 63.1
    * - ``spine_trk``
      - 588
-     - 273.8 / 36.5
-     - 431.6 / 31.7
-     - 307.6 / 30.0
-     - 289.0 / 29.4
+     - 320.3 / 70.3
+     - 319.1 / 69.6
+     - 296.2 / 51.9
+     - 296.3 / 45.9
    * - ``spine_sec``
      - 724
-     - 90.6 / 41.7
-     - 133.8 / 42.8
-     - 92.9 / 44.2
-     - 55.5 / 41.7
+     - 119.9 / 29.8
+     - 151.9 / 26.1
+     - 107.2 / 33.0
+     - 49.9 / 34.6
    * - ``spine_sec_ready``
      - 648
-     - 430.6 / 95.0
-     - 388.5 / 103.0
-     - 303.6 / 170.3
-     - 272.4 / 186.7
+     - 376.4 / 126.5
+     - 388.3 / 115.7
+     - 224.5 / 208.7
+     - 261.3 / 215.8
    * - ``spine_free``
      - 628
-     - 257.9 / 177.6
-     - 472.3 / 87.7
-     - 32.8 / 238.7
-     - 193.8 / 173.5
+     - 268.6 / 132.4
+     - 484.1 / 73.1
+     - 188.2 / 221.4
+     - 153.3 / 178.4
    * - ``spine_err``
      - 644
-     - 208.0 / 201.6
-     - 131.3 / 230.0
-     - 459.9 / 101.8
-     - 463.2 / 62.4
+     - 333.4 / 174.6
+     - 333.4 / 160.3
+     - 513.9 / 61.7
+     - 613.3 / 40.6
    * - ``rst_n``
      - 760
-     - 156.5 / 168.5
-     - 162.0 / 174.0
-     - 289.2 / 109.2
-     - 368.1 / 73.3
+     - 386.5 / 97.3
+     - 328.4 / 113.5
+     - 405.8 / 108.6
+     - 353.7 / 89.9
    * - ``cmd``
      - 460
-     - 95.4 / 8.9
-     - 94.9 / 15.5
-     - 117.3 / 25.1
-     - 118.3 / 21.0
+     - 106.8 / 14.0
+     - 106.8 / 24.8
+     - 105.0 / 14.4
+     - 107.2 / 14.7
    * - ``cmd_ready``
      - 460
-     - 154.4 / 95.1
-     - 161.5 / 100.9
-     - 149.6 / 86.7
-     - 148.5 / 87.6
+     - 171.4 / 99.3
+     - 157.2 / 89.3
+     - 144.8 / 88.1
+     - 150.9 / 85.9
    * - ``spad_grant``
      - 648
-     - -5.0 / 6.3
-     - -27.2 / 6.7
-     - -6.6 / 4.7
-     - -5.5 / 5.2
+     - -6.0 / 8.2
+     - -5.9 / 8.3
+     - -6.7 / 8.6
+     - -6.0 / 8.1
    * - ``spad_wr``
      - 648
-     - 42.7 / 54.1
-     - 51.7 / 59.1
-     - 37.5 / 48.1
-     - 37.6 / 48.0
+     - 75.0 / 44.5
+     - 87.7 / 37.1
+     - 64.0 / 33.1
+     - 81.8 / 34.9
    * - ``bar``
      - 415
-     - 277.5 / 60.8
-     - 292.7 / 70.0
-     - 210.5 / 54.9
-     - 223.4 / 54.6
+     - 273.9 / 49.7
+     - 264.6 / 51.8
+     - 260.4 / 38.5
+     - 259.3 / 48.2
    * - ``test``
      - -
      - untimed
@@ -356,37 +358,36 @@ arrive 28.1 ps after the spine's mean at the slow corner.
      - untimed
 
 ``test`` and ``scan_out`` are untimed in the functional mode, as before.
-Two groups miss setup. ``spine_ret`` into ``u_part3`` (-51.6 ps) is launched
-by the upper pair's output registers, which stand spread from the bottom band
-to the top band and get their clock about 200 ps after the spine's mean
-("Cluster, route on M7"). ``spad_grant`` misses on every copy (-5.0 to
--27.2 ps): the top takes 702 to 724 ps from the block port to the partition
-pin against the 648 ps that the partition's budget leaves it, since the
-ECO's hold buffers on the core inputs (the partitions' registers stand
-28 ps late) lengthen that path. Hold is met everywhere (worst +4.7 ps on
-``spad_grant`` of ``u_part2`` at the fast corner). In the shift mode setup
-keeps at least 297.5 ps and hold at least 4.7 ps.
+Every group meets setup and hold on every copy except ``spad_grant``, which
+misses setup by 5.9 to 6.7 ps on all four. Its flat path is the core's
+613 ps, the top's port wire and edge buffer (38 ps) and the partition's own
+grant logic, whose budget leaves it 4 ps. The top alone reads it 31.9 ps
+short, since there the mean-arrival reference is taken late and the
+partition's clock pin early. Moving the budget to 690 ps in a trial left the
+partition 9.4 ps short on the same path, so the path needs time that neither
+level has. Inside the spine, flat timing reads the sector intake of
+``u_part3`` 8.2 ps short and the network return inputs 2.4 ps short of hold
+at the fast corner; those are the top's own paths and are covered by its
+sign-off. The budgets are not moved again: the script's rebudget of this run
+would take 30 ps from the partition's grant logic, which does not have it.
 
-Route C, the same flow with the grid's stacked vias changed (see "Cluster,
-route on M7"), read ``spine_sec`` out of ``u_part0`` -140.6 ps and
-``spine_ret`` into the upper pair -87.8 and -73.5 ps, hold met at every
-port: the spine's placement still moves that much from run to run.
-
-The script's own rebudget of this run would move ``spine_ret`` to 823 ps
-and ``spad_grant`` to 724 ps, that is take time from the partition, whose
-return inputs already need 243 ps with the strips; it is not applied.
+The earlier tables (route B on the old outline, and route C) read
+``spine_ret`` into the upper pair at -51.6 ps and -87.8 ps, since the upper
+output registers were launched about 200 ps late. With the upper output
+banks held in the pair channels and clocked from the trunk, ``spine_ret`` now
+has 155 ps or more on every copy.
 
 Shift mode
 ----------
 
-Every port has 2 ns of the 10 ns period. Setup passes with at least
-7,126 ps to spare at either corner. Across the partition ports the worst
-shift hold is -3.1 ps (``cmd`` into ``u_part0``, fast corner), the same path
-as in the functional mode, and inside the spine the same entry registers
-miss hold as there (-33.4 ps). The hclk scan inputs pass with 7.6 ps.
+Every port has 2 ns of the 10 ns period. On route D setup keeps at least
+6,837 ps (``scan_out`` of ``u_part0``) and hold at least 8.1 ps
+(``spad_grant`` of ``u_part3`` at the fast corner) across the partition
+ports, from ``build/tdma_cluster/flat/shift.tsv``.
 
 Not covered
 -----------
 
-The typical corner was not run. The table after the rebudget is from route B
-of the top, which misses setup and the top's IR limit in its own sign-off.
+The typical corner was not run. The table after the rebudget is from route D
+of the top, whose own sign-off still misses setup on the bank grant and its
+static drop limit.

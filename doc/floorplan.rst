@@ -244,11 +244,14 @@ upper pair the router first registers the sector in the half-way bank
 The distances set where the banks go. The select logic sits around the
 channel's foot at about y = 20 um. The lower pair's return pins are at
 y = 87.6 to 148.6 um and the upper pair's at 243.2 to 304.1 um, each spread
-over the 72 um pin band. A repeated M7 wire costs about 35 ps per 100 um at
-the slow corner (a BUFx4 every 100 um, about 20 ps of buffer and 9 ps of
-wire delay on 1.25 kohm and 14.7 fF per 100 um), so even the 285 um from the
-router to the top of an upper pin band, plus up to 72 um across the band,
-fits the 700 ps of the output stage with room to spare. What does not fit is a late clock. Left to the placer,
+over the 72 um pin band. We estimate a repeated M7 wire at about 35 ps per 100 um at
+the slow corner, from the platform's M7 figures (1.25 kohm and 14.7 fF per
+100 um, about 9 ps of wire delay) and a BUFx4 every 100 um (about 20 ps);
+this is arithmetic, not a measurement. Even the 285 um from the router to
+the top of an upper pin band, plus up to 72 um across the band, then fits
+the 700 ps of the output stage with room to spare. In route D the output
+stage of ``u_part2``'s bit 200 takes 406 ps at the slow corner from the
+register's clock to the pin, through the inverter and six repair buffers. What does not fit is a late clock. Left to the placer,
 each upper bank's registers spread from the bottom band to the top band
 under their one clock gate, their branch arrived about 200 ps after the
 spine's mean, and the upper return bits missed setup by 80 ps in route B.
@@ -440,41 +443,73 @@ theirs ("Cluster, route on M7").
 Clock
 -----
 
-clk enters at the bottom centre (x = 113.29 um) and runs up the spine channel.
-Each partition's clock pin is on its west edge at y = 75.088 um of the
-partition, that is at y = 101.008 um for the lower pair and y = 256.528 um
-for the upper pair. The trunk is an H of five buffers, built by
-``flow/tdma_cluster/post_cts.tcl`` once the tree builder has made the spine's
-own tree: a BUFx16f root beside the port, a BUFx16f repeater half way up the
-channel, a BUFx16f branch point midway between the two rows of pins
-(y = 178.8 um), and a BUFx12 tap in the channel level with each row, which
-drives the pins 5.94 um to its left and right. Both taps are 77.8 um from the
-branch point, so the four pins are reached within a picosecond of each
-other.
+clk enters at the bottom centre (x = 111.564 um) and runs up the spine
+channel. Each partition's clock pin is on its west edge at y = 72.336 um of
+the partition, that is at y = 106.896 um for the lower pair and
+y = 262.416 um for the upper pair. The trunk is an H of five buffers, built
+by ``flow/tdma_cluster/post_cts.tcl`` once the tree builder has made the
+spine's own tree: a BUFx16f root beside the port, a BUFx16f repeater half
+way up the channel, a BUFx16f branch point midway between the two rows of
+pins (y = 184.656 um, level with the pair channels), and a BUFx12 tap in the
+channel level with each row, which drives the pins 5.94 um to its left and
+right. Both taps are 77.76 um from the branch point, so the four pins are
+reached at the same time.
 
 A partition's registers stand its own insertion behind its clk pin (the
-insertion in its clock report after routing: 174.4, 130.6 and 107.0 ps at
+insertion in its clock report after routing: 178.0, 132.9 and 108.3 ps at
 the slow, typical and fast corners). The spine's registers must arrive that
 much after the partition pins, so that both levels share one mean arrival.
 The tree builder does not see the partition pins. After the tree, the script
 compares the pins' arrival plus the partition's insertion with the mean of
-the spine's registers, and puts delay buffers ahead of whichever side is
-early until one more would leave the two further apart.
+the spine's registers, and puts delay cells ahead of whichever side is
+early, one at a time. Each step tries five buffer sizes (BUFx2 to BUFx24)
+and keeps the one that leaves the smallest gap, since a lone BUFx4 moved the
+balance by about 62 ps, and it stops when no size brings the two closer.
+The upper pair's output banks hang on the branch point the same way, each
+through its own delay cells (see "Return pipeline").
 
 That comparison runs on the placement estimate, which takes clock wires at
 M5's resistance. Once routed and extracted, both the trunk and the spine's
-tree come out faster, the spine's by more. In the run on the outline the
-estimate left the partitions 2.5 ps late and extraction 42.0 ps, so the
-script now aims the estimate 39.5 ps the other way (``CLOCK_ROUTED_SHIFT_PS``
-in ``flow/tdma_cluster/config.mk``). Each delay buffer moves the balance by
-about 31 ps, which bounds how close it can get.
+tree come out faster, the spine's by more, so the script aims the estimate
+``CLOCK_ROUTED_SHIFT_PS`` the other way (``flow/tdma_cluster/config.mk``).
+With 39.5 ps, r4 of "Cluster at the 54% outline" came out with the
+partitions' registers 11.0 ps early at the slow corner and 3.1 ps late at
+the fast one. With 33.5 ps, route D comes out as below.
 
-The plan gives at most 150 ps from the clk port to a partition pin. In the
-routed layout of "Cluster, route" the pins are at 112.3 ps at the slow
-corner, within a picosecond of each other, the spine's registers at 269.7 ps
-on average and the partitions' at 286.7 ps, 17.0 ps later. hclk enters at
-the top, 7 um left of the centre, and clocks only the top band through a
-tree of two levels.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - partition pins (ps)
+     - spine registers, mean (ps)
+     - partition registers (ps)
+     - partitions after the spine (ps)
+     - port registers off the mean (ps)
+   * - slow
+     - 118.4
+     - 292.1
+     - 296.4
+     - +4.3
+     - 26.0
+   * - typical
+     - 84.4
+     - 209.5
+     - 217.3
+     - +7.8
+     - 17.6
+   * - fast
+     - 65.7
+     - 163.4
+     - 174.0
+     - +10.6
+     - 12.9
+
+The figures are from ``scripts/clock_report_top.tcl`` on route D's final
+database with extracted parasitics; the four pins are reached within 0.1 ps
+of each other. The plan gives at most 150 ps from the clk port to a
+partition pin. hclk enters at the top, 7 um left of the centre, and clocks
+only the top band through a tree of two levels (90.6 to 93.2 ps at the slow
+corner).
 
 Power grid
 ----------

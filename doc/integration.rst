@@ -6,16 +6,16 @@ Integration notes
    so each of these must be checked against its first signed-off run.
 
 .. |partition die| replace:: 102.384 x 144.72 um
-.. |cluster die| replace:: 223.128 x 330.48 um
-.. |pair channel| replace:: 2.16 um
+.. |cluster die| replace:: 223.128 x 339.12 um
+.. |pair channel| replace:: 10.8 um
 .. |centre x| replace:: 111.564 um
 .. |corner 0| replace:: (3.24, 34.56)
 .. |corner 1| replace:: (117.504, 34.56)
-.. |corner 2| replace:: (3.24, 181.44)
-.. |corner 3| replace:: (117.504, 181.44)
+.. |corner 2| replace:: (3.24, 190.08)
+.. |corner 3| replace:: (117.504, 190.08)
 .. |clk pin y| replace:: 72.336 um
 .. |lower core ports| replace:: 40.572 to 130.284 um
-.. |upper core ports| replace:: 187.452 to 277.164 um
+.. |upper core ports| replace:: 196.092 to 285.804 um
 
 ``tdma_cluster`` is one block of the GPU's core column, |cluster die|. It
 holds four placed copies of the hardened partition ``tdma_copy``

@@ -125,3 +125,39 @@ its own beside this table.
      - 4,354
      - 0
      - not measured
+   * - "Cluster at the 54% outline", partition
+     - tdma_copy, 102.384 x 144.72 um
+     - GDS, whole sign-off
+     - +1.6 (flow, extracted)
+     - 0
+     - +6.3 (flow, fast corner)
+     - none
+     - 0
+     - 54.5% of the core, 14,817 um² of die
+   * - "Cluster at the 54% outline", r1a to r1d
+     - tdma_cluster, return banks in the spine channel or the band, pair channel 2.16 or 10.8 um
+     - global route
+     - not read
+     - not read
+     - 1,053 to 6,476 hold buffers
+     - 11,729 to 282,243
+     - not routed
+     - 75,667 um² of die (10.8 um channel)
+   * - "Cluster at the 54% outline", r2 and r4
+     - tdma_cluster, upper output banks in the pair channels, clocked from the trunk
+     - r4: detailed route and ECO
+     - -168.0 before the ECO, -470.4 after it (flow, extracted)
+     - not read
+     - +3.5 (flow)
+     - 3,088
+     - 0 before the ECO, 903 left by its first router call
+     - 75,667 um²
+   * - "Cluster at the 54% outline", r5 to r11
+     - tdma_cluster, the multicast pool held in turn in the spine channel, the band, the pair channel; edge strips closed
+     - global route
+     - -34.7 to -258.8 (placement estimate after the tree)
+     - not read
+     - not read
+     - 4,533 to 152,689
+     - not routed
+     - 75,667 um²
