@@ -361,7 +361,7 @@ registers arrive 4.3 ps after the spine's mean at the slow corner and
 Every group meets setup and hold on every copy except ``spad_grant``, which
 misses setup by 5.9 to 6.7 ps on all four. Its flat path is the core's
 613 ps, the top's port wire and edge buffer (38 ps) and the partition's own
-grant logic, whose budget leaves it 4 ps. The top alone reads it 31.9 ps
+grant logic, whose budget leaves it 4 ps. The top alone reads it 32.8 ps
 short, since there the mean-arrival reference is taken late and the
 partition's clock pin early. Moving the budget to 690 ps in a trial left the
 partition 9.4 ps short on the same path, so the path needs time that neither

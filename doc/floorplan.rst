@@ -573,10 +573,12 @@ The static IR budget is 3% per rail, split into 1.0% inside a partition and
 sign-off. On the trial layout with signals on M8 sign-off read 8.24% on VDD
 and 10.88% on VSS, both in the middle of a partition, where the M7 straps
 stopped ("Cluster, route"). With the pairs over the whole of each partition
-and 1.0 um M8 straps, route B of "Cluster, route on M7" reads 2.47% on VDD
+and 1.0 um M8 straps, route B of "Cluster, route on M7" read 2.47% on VDD
 and 2.43% on VSS in the whole sign-off, which carries each partition's power
-from its own run, against the 2.0% limit; still in the middle of the
-partitions. A run of the ir check alone, without the partitions' power,
+from its own run, against the 2.0% limit. Route D on this outline reads
+2.66% on VDD (in the middle of ``u_part3``) and 3.26% on VSS (in the middle
+of ``u_part0``), still over the limit; the spine's own cells stay within
+1.98% (VSS, at the bottom edge of the band). A run of the ir check alone, without the partitions' power,
 read 0.81% and 1.19%.
 
 The router's own drop analysis, with each partition drawing its 62.2 mW

@@ -1,9 +1,8 @@
 Integration notes
 =================
 
-.. Sizes of the outline now in flow/tdma_copy/config.mk and
-   flow/tdma_cluster/config.mk. No run on this outline has been signed off,
-   so each of these must be checked against its first signed-off run.
+.. Sizes of the outline in flow/tdma_copy/config.mk and
+   flow/tdma_cluster/config.mk
 
 .. |partition die| replace:: 102.384 x 144.72 um
 .. |cluster die| replace:: 223.128 x 339.12 um
@@ -28,12 +27,43 @@ top edge. The ports, formats, registers and resets are specified in
 "DOTTEREL-TDMA interface". This note gives what the chip needs to place,
 clock, power, test and time the block, and how its views are made.
 
-The sizes above are those of the outline that the partition and the top are
-being laid out on now. Every measured figure below is from the runs on the
-previous outline (partition 104.112 x 150.12 um, block 226.584 x 344.52 um),
-named where it is given. The partition of those runs passed its whole
-sign-off, and the top (route B of "Cluster, route on M7") ends SIGNOFF OPEN,
-so the block is not signed off.
+Both levels are laid out on this outline, and every measured figure below
+comes from those layouts, unless an earlier run is named with it: the
+partition and route D of the top, both in "Cluster at the 54% outline".
+Neither level's whole sign-off passes, so the block is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - verdict
+     - checks that did not pass
+   * - partition
+     - whole sign-off, "Cluster at the 54% outline", section "Partition"
+     - SIGNOFF FAIL
+     - gatesim and record, neither of them a fault of the layout (below)
+   * - top
+     - whole sign-off of route D, "Cluster at the 54% outline", section
+       "Route D"
+     - SIGNOFF FAIL
+     - slack and ir open (see `Port budgets`_ and `Power`_), levels and
+       record failed
+
+The partition passed every layout check of its sign-off. Its gate-level
+``errors`` test failed because the testbench was being edited in the same
+working tree while the run went on, and no clean run of that test is
+recorded here yet. Its record check failed because the figures recorded for
+the partition are still those of the previous outline (die 15,629 um²
+recorded against 14,817 um² measured, and likewise the core, the wire length
+and the setup slack). The top's levels check fails because the partition's
+sign-off does, and its record check holds route D's figures to route B's on
+the previous outline (die, core, wire length, setup slack and the count of
+excepted ends, 500 against 502). Both DRC runs sample the die. The
+partition's deck ran on 36 of its 165 windows and the top's on 157 of its
+782, and neither found a marker in the rules it judges. Markers in rules
+that stock blocks break too (24,717 in the partition and 133,812 in the top)
+are not judged.
 
 Hand-off views
 --------------
@@ -148,14 +178,9 @@ each budget against ``clk`` shifted by that mean arrival (see `Clocks`_).
 ``VIEWS_COPY_RESULTS`` and ``VIEWS_TOP_RESULTS`` point the target at
 other results folders, for example copies of the databases.
 
-On the tree as it stands, ``make views`` fails, as it should. The partition
-has been laid out again on the new outline since its sign-off, so its GDS,
-DEF and database no longer match the sign-off record, its new Liberty views
-are not those that the top's sign-off read, and its outline (102.384 x
-144.72 um) differs from the one that the top of route B placed and merged
-(104.112 x 150.12 um). The top's own files match its sign-off record. A
-complete set needs the partition and the top on one outline, each with its
-sign-off run, then ``make views``.
+``make views`` needs a tree in which ``make signoff`` has run, because every
+view is held to the sign-off records of that tree. The views of the layouts
+in this note can be made once ``make signoff`` has run on them.
 
 Block outline and ports
 -----------------------
@@ -195,13 +220,18 @@ line, x = |centre x|.
      - M5
      - on the centre line, and 1.5 um right of it
    * - bottom
+     - ``VDD``, ``VSS``
+     - M9
+     - the ends of the vertical straps (see `Power`_)
+   * - bottom
      - ``net_ret1_valid``, ``net_ret1_data``, ``net_ret1_credit``
      - M5
      - 12 to 60 um right of the centre
    * - top
      - ``ahb_*``, ``hclk``, ``hresetn``
      - M5
-     - 60 to 5 um left of the centre, ``hclk`` 7 um left of it
+     - ``ahb_*`` 60 to 8 um left of the centre, ``hclk`` 7 um and
+       ``hresetn`` 5.5 um left of it
    * - top
      - ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - M5
@@ -209,15 +239,19 @@ line, x = |centre x|.
    * - top
      - ``VDD``, ``VSS``
      - M9
-     - the straps of the mesh (see `Power`_)
+     - the straps of the mesh, which run the whole height (see `Power`_)
+   * - left and right
+     - ``VDD``, ``VSS``
+     - M8
+     - the ends of the horizontal straps
 
 Within a core's group the order follows the partition's east edge from the
 bottom: ``bar_*``, then for each bank 0 to 7 its grant, byte enables, word
 address and data, then ``cmd_ready``, ``cmd_valid`` and ``cmd_data``. The
 network return ports sit under the spine's return buffers, since their 470 ps
 budget leaves under half a cycle for the wire and the buffer's write.
-These places were read from the DEF of route B, on the previous outline,
-whose centre line is at x = 113.29 um.
+These places were read from the DEF of route D, whose centre line is at
+x = |centre x|.
 
 Partition placement
 -------------------
@@ -286,11 +320,11 @@ and a placement blockage covers each partition and that halo.
 
 The strips are long so that the top's buses on M7 can drop onto them
 anywhere in the 72 um band next to the west edge. Inside the partition, the
-cells were placed and routed with 1 um pins at the edge and a keep-out on the
-rest of each strip's track, and the ECO stage lengthened the pins to 72 um
-before it extracted, since each strip adds about 20 fF to its port ("Copy
+cells are placed and routed with 1 um pins at the edge and a keep-out on the
+rest of each strip's track, and the ECO stage lengthens the pins to 72 um
+before it extracts, since each strip adds about 20 fF to its port ("Copy
 partition, clock tree to routed GDS", section "Pin strips of 72 um"). In
-route B the top's own view of the partition
+route D the top's own view of the partition
 (``flow/tdma_cluster/band_abstract.py``) kept the partition's routed M6 over
 the band in place of a blockage, showed each strip as a 1 um segment at one
 of 35 places across the band, kept every segment 0.3 um clear of the M7
@@ -303,24 +337,26 @@ partition at 4 + 16k um of the partition's own x, seven across its width, in
 both orientations. They land on the partition's M6 straps through V6 arrays
 with a cut pitch of 0.08 um and rise to the M8 mesh the same way. Every
 copy's supply comes through these straps alone. With pairs only over the
-core-side half, as first planned, sign-off read 8.24% (VDD) and 10.88% (VSS)
-of static drop in the middle of a partition ("Cluster floorplan", section
-"Power grid").
+core-side half, as first planned, sign-off of the trial with signals on M8
+read 8.24% (VDD) and 10.88% (VSS) of static drop in the middle of a
+partition ("Cluster floorplan", section "Power grid").
 
 Clocks
 ------
 
 ``clk`` (943 ps) enters at the bottom centre. The top's trunk is an H of five
-buffers up the spine channel, which reaches the four partition pins within a
-picosecond of each other. Each partition's registers stand its own insertion
-behind its ``clk`` pin, and the top puts delay buffers ahead of the spine's
+buffers up the spine channel, which reaches the four partition pins within
+0.1 ps of each other. Each partition's registers stand its own insertion
+behind its ``clk`` pin, and the top puts delay cells ahead of the spine's
 tree or the trunk, whichever is early, so that both levels share one mean
-register arrival. The insertion that the top balances
-to is the mean register latency behind the pin less the arrival at the
-partition's tree root, from the routed partition's clock report (the
-partition of "Copy partition, clock tree to routed GDS" with 72 um strips),
-which ``flow/tdma_cluster.mk`` takes as ``PARTITION_INSERTION_*``. The trunk
-is balanced at the slow corner only.
+register arrival. The insertion that the top balances to is the mean
+register latency behind the pin less the arrival at the partition's tree
+root, from the clock report of the routed partition ("Cluster at the 54%
+outline", section "Partition"), which ``flow/tdma_cluster.mk`` takes as
+``PARTITION_INSERTION_*``. The trunk is balanced at the slow corner only,
+on the placement estimate. The routed clock comes out faster, the spine's
+tree more than the trunk, so the balance aims 33.5 ps the other way
+(``CLOCK_ROUTED_SHIFT_PS``).
 
 .. list-table::
    :header-rows: 1
@@ -328,49 +364,53 @@ is balanced at the slow corner only.
    * - corner
      - partition insertion (ps)
      - ``clk`` port to partition pins (ps)
-     - spine registers, min / max / mean (ps)
+     - spine registers, mean (ps)
      - partition registers (ps)
      - port registers off the mean (ps)
    * - SS
-     - 175.6
-     - 120.0
-     - 252.8 / 289.2 / 266.3
-     - 294.4
-     - 6.5
+     - 178.0
+     - 118.4
+     - 292.1
+     - 296.4
+     - 26.0
    * - TT
-     - 129.7
-     - 85.4
-     - 183.5 / 210.4 / 194.0
-     - 216.0
-     - 5.2
+     - 132.9
+     - 84.4
+     - 209.5
+     - 217.3
+     - 17.6
    * - FF
-     - 105.5
-     - 66.5
-     - 145.4 / 166.8 / 154.1
-     - 173.5
-     - 4.5
+     - 108.3
+     - 65.7
+     - 163.4
+     - 174.0
+     - 12.9
 
-The columns after the insertion are the extracted clock of route A ("Cluster,
-route on M7", section "Route A"). Route B took route A's tree unchanged, and
-``make views`` on its database read the same spine figures again. The pins'
-skew is 0.0 ps. The partitions' registers arrive 28.1 ps after the spine's
-mean at the slow corner. A delay buffer in the trunk moves the balance in
-steps of about 62 ps, so no setting brings the two levels closer. Inside the
-partition the port registers stand within 7.0 ps of the mean at SS, in the
-whole sign-off of the partition with 72 um strips. The specification allows 150 ps from the port to a
-partition pin, 200 ps of insertion inside a partition and 47 ps for a port
-register off the mean. The partition's clock tree paths and the arrivals at its SRAM clock
-pins rest on the SRAMs' typical-only views and are estimates.
+The columns after the insertion are the extracted clock of route D
+(``scripts/clock_report_top.tcl`` on its final database, "Cluster
+floorplan", section "Clock"). The partitions' registers arrive 4.3 ps after
+the spine's mean at the slow corner, 7.8 ps at the typical and 10.6 ps at
+the fast corner. The spread of the spine's own registers about their mean
+was not measured for route D. The top's port registers stand at most
+26.0 ps off the mean in the clock report, and sign-off's port check reads
+11.9 ps at SS. Inside the partition the port registers stand within
+6.2 ps of its mean at SS in its whole sign-off (7.7 ps in the clock report
+of the routed partition). The specification allows 150 ps from the port to
+a partition pin, 200 ps of insertion inside a partition and 47 ps for a port
+register off the mean. The partition's clock tree paths and the arrivals at
+its SRAM clock pins rest on the SRAMs' typical-only views and are estimates.
 
 Every port budget of the block counts from the mean ``clk`` arrival at the
 registers that the timer sees. With the partitions read as their Liberty
-views, as in the top's sign-off, those are the spine's registers (266.3 ps
-after the ``clk`` pin at SS in route A). Timed flat, the partitions' registers
-count as well, and since they hold most of the block's registers and stand
-28.1 ps late, the mean moves towards theirs. The chip's clock tree must
-deliver its own launch and capture registers on these interfaces at that
-mean, within the block's 28 ps of setup and 8 ps of hold uncertainty, since
-the block has no timing view that would carry its latency.
+views, as in the top's sign-off, those are the spine's registers (292.1 ps
+after the ``clk`` pin at SS in route D's clock report). Timed flat, the
+partitions' registers count as well, and since they hold most of the
+block's registers and stand 4.3 ps late at SS, the mean moves towards
+theirs. The chip's clock
+tree must deliver its own launch and capture registers on these interfaces
+at that mean, within the block's 28 ps of setup and 8 ps of hold
+uncertainty, since the block has no timing view that would carry its
+latency.
 
 ``hclk`` (2.5 ns, asynchronous to ``clk``) enters at the top, 7 um left of
 the centre, and clocks only the 84 registers of the top band (scan chain 19
@@ -438,8 +478,8 @@ partition's four chains start and end at its spine-side edge.
      - chains that invert
    * - 4k to 4k + 3, partition k
      - ``clk``
-     - 1,676, 1,677, 1,676, 1,677
-     - 4k + 1 and 4k + 3
+     - 6,706 over the four, not measured chain by chain on this outline
+     - not measured on this outline
    * - 16, 17, 18
      - spine, ``clk``
      - 2,395, 2,395, 2,396
@@ -450,13 +490,16 @@ partition's four chains start and end at its spine-side edge.
      - none
 
 Each flop passes its inverted output on, so a chain of odd length inverts
-what it shifts. The lengths and polarities are from ``make scan-shift``,
-which shifts patterns through the placed partition and the placed top of
-route B in the simulator. Together the chains hold 34,094 flops, and a full
-load takes 102,542 shift cycles. In the shift mode every port is timed with
-2 ns of the 10 ns period, and flat timing of route B keeps 297.5 ps of setup
-and 4.7 ps of hold at the partitions' ports ("Flat timing of the cluster",
-section "After the rebudget").
+what it shifts. The spine's chain lengths are those that the scan stitch of
+route D's placement reports, and their polarity follows from the length.
+The partition's 6,706 registers are its whole sign-off's count, so together
+the chains hold 34,094 flops. No run of ``make scan-shift``, which
+shifts patterns through the placed partition and the placed top in the
+simulator, is recorded on this outline, so the partition's chain lengths and
+polarities and the length of a full load were not measured. In the shift
+mode every port is timed with 2 ns of the 10 ns period, and flat timing of route D
+keeps 6,837 ps of setup and 8.1 ps of hold at the partitions' ports
+("Flat timing of the cluster", section "Shift mode").
 
 Power
 -----
@@ -465,8 +508,9 @@ The static drop budget is 3% of the supply per rail, split into 1.0% inside
 a partition and 2.0% in the top's grid, since the two add. The top's grid is
 M1 and M2 rails, M5 straps in the bands, channels and strips, M7 pairs over
 the partitions, a horizontal M8 mesh (1.0 um straps, a pair every 4 um) and
-a vertical M9 mesh (1.6 um straps, 8 um per net, VDD on x = 4 + 8n and VSS on
-x = 8 + 8n). The chip's grid joins the block on its M9 straps.
+a vertical M9 mesh (2.0 um straps, 8 um per net, VDD on x = 4 + 8n and VSS on
+x = 8 + 8n). The M5 straps reach M8 through via stacks of at most seven rows
+of cuts. The chip's grid joins the block on its M9 straps.
 
 .. list-table::
    :header-rows: 1
@@ -478,22 +522,27 @@ x = 8 + 8n). The chip's grid joins the block on its M9 straps.
      - run
    * - partition
      - 1.0%
-     - 0.84% / 0.87%
-     - 62.2 mW
-     - "Copy partition, clock tree to routed GDS", section "Pin strips of 72 um"
+     - 0.88% / 0.82%
+     - 62.4 mW
+     - whole sign-off of the partition, "Cluster at the 54% outline",
+       section "Partition"
    * - top, with the partitions' power
      - 2.0%
-     - 2.47% / 2.43%, fails
-     - 269.6 mW
-     - route B, "Cluster, route on M7", section "Route B, whole sign-off"
+     - 2.66% / 3.26%, fails
+     - 270.1 mW
+     - whole sign-off of route D, "Cluster at the 54% outline", section
+       "Route D"
 
 Sign-off fed the top's grid from an assumed bump array above the block, VDD
 and VSS each at a 40 um pitch and offset 20 um from each other in both
 directions: VDD at (4 + 40i, 20 + 40j) um and VSS at (24 + 40i, 40 + 40j) um,
-so that every bump lands on an M9 strap of its net. This array is an
-assumption of "Cluster floorplan", not a given, and the chip's bump plan must
-meet it or the drop must be analysed again on the chip's own bumps. The
-top's drop peaks in the middle of the upper partitions. The power of each
+so that every bump lands on an M9 strap of its net. The VSS column at
+x = 224 um would fall past the block's right edge and stands at x = 216 um
+instead, which leaves 48 bumps on each rail. This array is an assumption of
+"Cluster floorplan", not a given, and the chip's bump plan must meet it or
+the drop must be analysed again on the chip's own bumps. The top's drop
+peaks in the middle of a partition, on VDD at (168.7, 259.5) um in
+``u_part3`` and on VSS at (54.4, 103.1) um in ``u_part0``. The power of each
 partition's SRAM and register files is taken as 5 mW and 3 mW a macro, so
 every power and drop figure that contains the partitions is an estimate.
 
@@ -627,15 +676,22 @@ rebudget from flat timing ("Flat timing of the cluster", section
 
 The core side keeps its initial budgets, because the routed top on M2 to M7
 had not been timed flat when the rebudget was applied. Flat timing of route
-B on the applied budgets ("Flat timing of the cluster", section "After the
-rebudget") meets every group on every copy but two: ``spine_ret`` into
-``u_part3`` misses setup by 51.6 ps, and ``spad_grant`` misses on every copy
-by 5.0 to 27.2 ps, since the top's path from the block port to the
-partition pin takes 702 to 724 ps against the 648 ps that the partition's
-budget leaves it. Hold is met at every port (+4.7 ps at FF). These figures
-rest on the SRAMs' typical-only views, and the top's own sign-off, which
-reads the partitions as their Liberty views, rests on the abstract, so both
-are estimates.
+D on the applied budgets ("Flat timing of the cluster", section "After the
+rebudget") meets every group on every copy but ``spad_grant``, which misses
+setup by 5.9 to 6.7 ps on all four. Its flat path is the core's 613 ps, the
+top's port wire and edge buffer (38 ps) and the partition's own grant logic,
+whose budget leaves it 4 ps. A trial budget of 690 ps left the partition
+9.4 ps short on the same path, so the path needs time that neither level
+has, and the budgets are not moved again. The top's own sign-off reads the
+path 32.8 ps short into ``u_part2`` (38 of 16,763 ends miss, 32 of them
+``spad_grant`` and the rest sector intake paths), since there the
+mean-arrival reference is taken late and the partition's clock pin early.
+Hold is met at every partition port (+8.1 ps or more at FF). Inside the
+spine, flat timing also reads the network return inputs 2.4 ps short of
+hold at FF, where the top's sign-off meets hold. These figures rest on the
+SRAMs' typical-only views, and the top's own sign-off, which reads the
+partitions as their Liberty views, rests on the abstract, so both are
+estimates.
 
 What the chip must keep
 -----------------------

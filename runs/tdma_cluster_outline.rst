@@ -222,7 +222,19 @@ The whole sign-off of route D, ``signoff run signoff/tdma_cluster.toml -j 6``::
 
     OPEN  slack        setup/func/SS: -0.032809 ns, core2_spad_grant[0] to
                        u_part2/spad_grant[0]; 38 of 16763 endpoints miss
-    PASS  electrical, lvs, crossings, structure, equiv, bench, coverage, ...
+    OPEN  ir           drop/VDD: 2.6551 %, 18.6 mV at u_part3
+                       drop/VSS: 3.2571 %, 22.8 mV at u_part0
+    PASS  drc          3 of 3 items passed (157 of 782 windows; 133,812 markers
+                       in 13 rules that stock blocks break too, not judged)
+    PASS  electrical, lvs, routing, power, gatesim, mutants, crossings, ...
+    FAIL  levels       the partition's last whole run had failed (its gatesim
+                       ran while the testbench was being edited)
+    FAIL  record       the figures in runs/signoff.csv were still route B's
+
+The grid's stacks no longer break a rule that a stock block does not
+(route B: 886 M6.W.2 and 89 V7.M7.EN.1 markers). ``levels`` and ``record``
+are run again in the release's own sign-off, after the figures were recorded
+with ``--record``.
 
 Flat timing of route D (``make tdma_cluster-flat``) meets every partition
 port group on every copy except ``spad_grant`` (-5.9 to -6.7 ps); see "Flat
@@ -272,3 +284,7 @@ Route B is the last layout on the old outline ("Cluster, route on M7").
      - 2.47% VDD, 2.43% VSS
      - 2.66% VDD, 3.26% VSS
      - none yet; the grid's changes lowered the router's estimate but not sign-off's figure
+   * - DRC beyond a stock block's rules
+     - 886 M6.W.2, 89 V7.M7.EN.1
+     - none
+     - stacks of at most seven rows of cuts at a 0.09 um row pitch
