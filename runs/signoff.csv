@@ -8,27 +8,27 @@ tdma_cluster,core_area_um2,77447.1
 tdma_cluster,die_area_um2,78062.7
 tdma_cluster,excepted_endpoints,502
 tdma_cluster,exceptions,16
-tdma_cluster,hold_slack_ns,-0.000586
+tdma_cluster,hold_slack_ns,0.005663
 tdma_cluster,max_delays_ns,0.943
 tdma_cluster,period_ns,0.943
-tdma_cluster,power_mw,269.641
-tdma_cluster,setup_slack_ns,-0.080214
-tdma_cluster,synth_cells,21912
+tdma_cluster,power_mw,270.133
+tdma_cluster,setup_slack_ns,-0.032809
+tdma_cluster,synth_cells,21958
 tdma_cluster,timed_endpoints,37052
-tdma_cluster,wire_length_um,837613
+tdma_cluster,wire_length_um,804259
 tdma_copy,bench_mcast_tile_cycles,256
 tdma_copy,bench_return_latency_cycles,8
 tdma_copy,bench_return_rate_2core_x100,200
 tdma_copy,bench_return_rate_4core_x100,200
-tdma_copy,cell_area_um2,4745.1
-tdma_copy,core_area_um2,15084.8
-tdma_copy,die_area_um2,15629.3
+tdma_copy,cell_area_um2,4764.82
+tdma_copy,core_area_um2,14287.9
+tdma_copy,die_area_um2,14817
 tdma_copy,excepted_endpoints,0
 tdma_copy,exceptions,4
-tdma_copy,hold_slack_ns,0.005947
+tdma_copy,hold_slack_ns,0.007528
 tdma_copy,period_ns,0.943
-tdma_copy,power_mw,62.1707
-tdma_copy,setup_slack_ns,0.033248
+tdma_copy,power_mw,62.437
+tdma_copy,setup_slack_ns,0.011599
 tdma_copy,synth_cells,26250
 tdma_copy,timed_endpoints,29246
-tdma_copy,wire_length_um,217902
+tdma_copy,wire_length_um,224334
