@@ -158,11 +158,12 @@ floorplan, and the last column names the test or run that covers it.
        with stable values.
      - bench reset run: hclk reset 1 ns after a write transfer
 
-Both of the fixes that the earlier layout did not show to hold now do, on
-route A of "Cluster, route on M7". For R2-2, the strips reach 72 um into the
-partition, the top reads each as a 1 um segment spread across the band, and
-the spine's cells keep out of the spine channel; the top routes with
-signals on M2 to M7 and no detailed-routing fault, and sign-off's layer
-check passes. For R2-5, the top's drop check carries the partitions' power
-and reads 0.81% on VDD and 1.19% on VSS against 2.0%, with M7 strap pairs
-over the whole of each partition.
+R2-2 holds on route D of "Cluster at the 54% outline": the strips reach
+72 um into the partition, the top reads each as a 1 um segment spread across
+the band, the spine's cells keep out of the spine channel, and the top
+routes with signals on M2 to M7, no detailed-routing fault and sign-off's
+layer check passing. R2-5 does not hold yet: with the partitions' power from
+their own run, the top's drop check reads 2.66% on VDD and 3.26% on VSS
+against 2.0% on route D (2.47% and 2.43% on route B of "Cluster, route on
+M7"). The 0.81% and 1.19% quoted for route A came from a run of the check
+without the partitions' power.
