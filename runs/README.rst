@@ -161,3 +161,12 @@ its own beside this table.
      - 4,533 to 152,689
      - not routed
      - 75,667 um²
+   * - "Cluster at the 54% outline", route D (release 1.0)
+     - tdma_cluster, pool at the band's right end, setup repair on the global routes, sizing-only ECO, seven-row grid stacks
+     - GDS, whole sign-off and ``--release``
+     - -32.8 (sign-off), -6.7 (flat)
+     - -697
+     - +5.7 (sign-off), +8.1 (flat, partition ports)
+     - 2,030
+     - 0 (router); sign-off's drc passes
+     - 75,667 um² of die, 5,950 um² of cells
