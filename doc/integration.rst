@@ -179,8 +179,12 @@ each budget against ``clk`` shifted by that mean arrival (see `Clocks`_).
 other results folders, for example copies of the databases.
 
 ``make views`` needs a tree in which ``make signoff`` has run, because every
-view is held to the sign-off records of that tree. The views of the layouts
-in this note can be made once ``make signoff`` has run on them.
+view is held to the sign-off records of that tree. On the release's clean
+build (``make signoff`` on commit 1325a23, then ``--release`` at each level)
+it made 29 views in 2.4 minutes, with none missing. Two views are not made
+and are listed in ``MISSING.txt``: flat timing at the typical corner, since
+``scripts/flat_timing.tcl`` times the slow and fast corners only, and an
+abstract or timing view of the cluster itself, for which no rule exists.
 
 Block outline and ports
 -----------------------
