@@ -11,8 +11,15 @@ foreach corner $corners {
 set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
-if {$::env(PARASITICS) eq "extracted"} {
+if {$::env(PARASITICS) eq "spef"} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF_[string toupper $corner])
+  }
+} elseif {$::env(PARASITICS) eq "extracted"} {
+  # The timer sees an extraction only through a SPEF file.
   extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $::env(REPORT).spef
+  read_spef $::env(REPORT).spef
 } elseif {$::env(PARASITICS) eq "global_routing"} {
   source $::env(PLATFORM_RC)
   source $::env(LAYER_RC)
