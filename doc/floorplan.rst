@@ -563,10 +563,15 @@ We assume a bump array above the block with VDD and VSS bumps each at a 40 um
 pitch, VSS offset by 20 um in both directions: VDD at (4 + 40i, 20 + 40j) and
 VSS at (24 + 40i, 40 + 40j). The VSS column at x = 224 falls past this die's
 right edge and stands at x = 216 instead, so there are 48 bumps of each
-rail. The M9 pattern is chosen
-so that every bump sits on a strap of its own net, and sign-off's IR check is
-fed at these points (``signoff/tdma_cluster.toml``, ``[power]``). This bump
-array is an assumption of this document, not a given.
+rail. The M9 pattern is chosen so that every bump sits on a strap of its
+own net. We take each bump as a 16 um square pad, which at a 40 um pitch
+leaves 12 um between a VDD and a VSS pad on the diagonal. Sign-off's IR check
+is fed on every M9 strap of the bump's net under its pad, at points 2 um
+apart (1,224 points a rail, ``signoff/tdma_cluster.toml``, ``[power]``,
+written by ``scripts/bump_sources.py``). Fed at one point a bump, the drop
+comes mostly from the current crowding into that point through the 2.0 um
+strap, which a pad does not do. The bump array and the pad size are
+assumptions of this document, not givens.
 
 The static IR budget is 3% per rail, split into 1.0% inside a partition and
 2.0% in the top grid, since the two drops add. The top's 2.0% is its limit in
