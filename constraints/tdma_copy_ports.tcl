@@ -13,12 +13,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Earliest launch from the spine, at the fast corner. Core inputs arrive at
-# the block's ports with -min 0 and reach the partition through the top's
-# edge buffer alone, so they take 5 ps: with 30 ps, the top padded about
-# 2,200 core inputs with hold buffers in its 1.6 um edge strips, and detailed
-# routing did not close there.
+# the block's ports with -min 0 through the top's edge buffer alone, and the
+# top's longer clock paths take more of the derates than the partition's
+# own, so core inputs must hold from 5 ps before the mean. With +30 ps the
+# top padded about 2,200 core inputs with hold buffers in its 1.6 um edge
+# strips, and detailed routing did not close there.
 set launch_min 30
-set core_launch_min 5
+set core_launch_min -5
 
 if {$sdc_mode eq "func"} {
   set core_inputs [get_ports {cmd_valid cmd_data*}]
@@ -38,7 +39,7 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
   # Core scratchpad write and bank grant
-  set_input_delay {*}$outside -max 648 $grant
+  set_input_delay {*}$outside -max 678 $grant
   set_input_delay {*}$outside -min $core_launch_min $grant
   set_output_delay {*}$outside -max 648 $spad_outputs
   set_output_delay {*}$outside -min 0 $spad_outputs

@@ -104,9 +104,18 @@ The spine-side values of that column are now in the partition's constraints
 (``constraints/tdma_copy_ports.tcl``), with one change: ``spine_ret_*`` takes
 700 ps, not 760 ps. With the 72 um pin strips each spine-side port carries
 about 20 fF of strip, and at 760 ps the return inputs missed by 16.5 ps in
-the partition, where the input buffer must also meet hold. The core-side
-values stay at their initial budgets: the routed top with signals on M2 to
-M7 has not yet been timed flat, so the core side has no new evidence.
+the partition, where the input buffer must also meet hold.
+
+On the core side only the bank grant moved. Route D of the top on M2 to M7
+read it 5.9 to 6.7 ps short in flat timing and 32.8 ps short in sign-off's
+timing of the top, while every other core-side group kept 60 ps or more at
+its initial budget. The grant now takes 678 ps, which leaves the top 65 ps
+between the core's 613 ps and the partition pin: the port's driver (13 ps at
+the slow corner), the top's edge buffer (25 ps), about 22 ps by which the
+derates on the top's clock paths (some 420 ps to the spine's registers and
+210 ps to the partition pin) exceed those inside the partition, and 5 ps for
+the balance of the clock between the two levels. The other core-side ports
+keep their initial budgets, which the column "after" repeats.
 
 The two tables below are the source of the budgets' machine-readable copy.
 ``scripts/port_budgets.py`` writes them as CSV, one row per port group, with
@@ -142,25 +151,25 @@ BUFx4 takes about 30 ps at the slow corner) and about 3 um of wire.
      - 613 ps
      - 648 ps
      - 267 ps
-     - 716 ps
+     - 648 ps
    * - ``cmd_valid``, ``cmd_data``
      - in
      - 425 ps
      - 460 ps
      - 455 ps
-     - 513 ps
+     - 460 ps
    * - ``cmd_ready``
      - out
      - 425 ps
      - 460 ps
      - 455 ps
-     - 499 ps
+     - 460 ps
    * - ``bar_valid``, ``bar_id``, ``bar_bytes``, ``bar_error``
      - out
      - 380 ps
      - 415 ps
      - 500 ps
-     - 496 ps
+     - 415 ps
 
 Spine side
 ~~~~~~~~~~
@@ -280,10 +289,17 @@ against the mean arrival, so every spine-side functional input has
 ``-min 30``, in both modes. The core-side inputs (``cmd_*`` and
 ``spad_grant``) are launched in the core, and the block's own constraints
 give them ``-min 0`` at the block's ports, from which only the top's edge
-buffer and about 3 um of wire lead to the partition pin. They have ``-min 5``.
-With ``-min 30`` on them too, the top had to pad about 2,200 core inputs
-with hold buffers in its 1.6 um edge strips, and its detailed routing did not
-close at the strips' lower ends ("Cluster, route on M7"). Outputs keep ``-min 0``, which asks that no output change before the
+buffer and about 3 um of wire lead to the partition pin. They have ``-min -5``:
+the top's clock paths are longer than the partition's, so the early derate
+on the spine's registers and the late derate on the partition pin take
+about 8 ps more of the hold than they do inside the partition, and the
+partitions' registers stand up to 5 ps after the spine's at the fast corner
+once the bank grant's setup is met at the slow one. With ``-min 30`` on them,
+the top had to pad about 2,200 core inputs with hold buffers in its 1.6 um
+edge strips, and its detailed routing did not close at the strips' lower
+ends ("Cluster, route on M7"). With ``-min -25`` on the grant alone, the
+partition's hold repair could not delay the grant's short paths apart from
+its long ones and left them 21 ps short. Outputs keep ``-min 0``, which asks that no output change before the
 mean arrival plus the 8 ps of hold uncertainty.
 
 With every ``-min`` at 0, a trial clock tree needed 2,191 hold buffers, most of

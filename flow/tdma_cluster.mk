@@ -52,9 +52,9 @@ export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PART
 
 # Partition insertion by corner: mean register latency less the tree root's
 # arrival, from the routed partition's clock report
-PARTITION_INSERTION_SLOW    ?= 178.0
-PARTITION_INSERTION_TYPICAL ?= 132.9
-PARTITION_INSERTION_FAST    ?= 108.3
+PARTITION_INSERTION_SLOW    ?= 185.8
+PARTITION_INSERTION_TYPICAL ?= 139.0
+PARTITION_INSERTION_FAST    ?= 112.8
 export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
 
 # The partition's abstract blocks all of M6. Over its spine-side pin band the

@@ -11,12 +11,15 @@ read_verilog $::env(TOP_NETLIST)
 link_design -hier tdma_cluster
 
 # Parasitics
-# One extraction serves both corners. Each copy of the partition gets the
-# partition's own file, under its instance.
+# One extraction serves both corners, read for each, since a file read once
+# left the fast corner's hold a few ps off. Each copy of the partition gets
+# the partition's own file, under its instance.
 set partitions [lsort [lmap cell [get_cells u_part*] { get_full_name $cell }]]
-read_spef $::env(TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(PARTITION_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -corner $corner -path $partition $::env(PARTITION_SPEF)
+  }
 }
 
 set ::env(FLAT_TIMING) 1
@@ -37,7 +40,7 @@ set groups {
   rst_n           in  760 {rst_n}
   cmd             in  460 {cmd_valid cmd_data*}
   cmd_ready       out 460 {cmd_ready}
-  spad_grant      in  648 {spad_grant*}
+  spad_grant      in  678 {spad_grant*}
   spad_wr         out 648 {spad_wr_*}
   bar             out 415 {bar_*}
   test            in  -   {test_mode scan_en scan_in*}
