@@ -128,19 +128,25 @@ export PRE_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 20
-export PARTITION_INSERTION_PS ?= 178.0
-# After routing and extraction the trunk and the spine's tree both come out
-# faster than the placement estimate, the spine's by more. In the run on the
-# outline the estimate left the partitions 2.5 ps late and extraction 42.0 ps
-# (a shift of 39.5 ps). In the first route on M2 to M7, with the spine out of
-# its channel, the estimate left them 26.7 ps early and extraction 28.1 ps
-# late, a shift of 54.8 ps. One delay buffer ahead of the spine moves the
-# balance by about 62 ps there, since it also unloads the trunk's root, so
-# no shift brings the two within 28 ps; the shift stays at 39.5 ps, and the
-# ECO on the routed database pads the few hold misses that the 28 ps leave.
-export CLOCK_ROUTED_SHIFT_PS ?= 33.5
+export PARTITION_INSERTION_PS ?= 185.8
+# Sign-off's timing of the routed layout puts the partitions' registers 3 to
+# 7 ps later against the spine than the placement estimate does, once the
+# return banks hang on the trunk. The bank grant fits between setup at the
+# slow corner and hold at the fast one only with the partitions a little
+# early: the shift aims the estimate 13 ps early, about 8 ps in sign-off's
+# timing at the slow corner.
+export CLOCK_ROUTED_SHIFT_PS ?= 13.0
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+# The spine's delay cells are LVT. RVT ones ran further ahead at the slow
+# corner than at the fast one, which left the partitions about 4 ps later at
+# the fast corner, where the core inputs need the hold.
+export CLOCK_SPINE_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired on placement estimates alone, and the routed top missed
 # hold at 1,017 ends by up to 53 ps (8.9 ns in all) with a margin of 4 ps.
 export HOLD_SLACK_MARGIN ?= 15
+# The ECO after detailed routing holds core inputs to this margin on the
+# flow's own extraction, which reads the trunk faster than sign-off's
+export ECO_HOLD_MARGIN_PS ?= 10
+# Drivers tried, strongest first, for a core input short of that margin
+export ECO_HOLD_DRIVER_CELLS = BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R

@@ -52,6 +52,8 @@ foreach {row y} [list lower $lower upper $upper] {
     [$inst findITerm clk] connect $tap
   }
 }
+set ::root_net $port_net
+set ::common_location [list [expr {double($centre) / $units}] [expr {double($bottom) / $units}]]
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -137,40 +139,43 @@ proc insert_delay_buffer {cell loads location side} {
   return $name
 }
 
-set gap [mismatch $scene]
-set side [expr {$gap > 0 ? "spine" : "trunk"}]
-set loads {}
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set is_trunk [expr {[[$iterm getInst] getName] eq "clk_trunk_root"}]
-  if {$is_trunk == ($side eq "trunk")} {
-    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-}
-set location [list [expr {double($centre) / $units}] [expr {double($bottom) / $units}]]
-set delay_cells $::env(CLOCK_DELAY_CELLS)
-set count 0
-while {$count < 20 && ($side eq "spine") == ($gap > 0)} {
-  set best_cell ""
-  set best_gap $gap
-  foreach cell $delay_cells {
-    set name [insert_delay_buffer $cell $loads $location $side]
-    set trial [mismatch $scene]
-    utl::info FLW 145 [format "clock trunk: %s ahead of the %s leaves %.1f ps" $cell $side $trial]
-    remove_delay_buffer $name
-    if {abs($trial) < abs($best_gap)} {
-      set best_cell $cell
-      set best_gap $trial
+proc balance_trunk {scene} {
+  set block [ord::get_db_block]
+  set gap [mismatch $scene]
+  set side [expr {$gap > 0 ? "spine" : "trunk"}]
+  set loads {}
+  foreach iterm [$::root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set is_trunk [string match clk_trunk_* [[$iterm getInst] getName]]
+    if {$is_trunk == ($side eq "trunk")} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  if {$best_cell eq ""} break
-  set name [insert_delay_buffer $best_cell $loads $location $side]
-  set gap [mismatch $scene]
-  lappend ::trunk_cells $name
-  set loads [get_pins $name/A]
-  incr count
+  set location $::common_location
+  set delay_cells $::env([expr {$side eq "spine" ? "CLOCK_SPINE_DELAY_CELLS" : "CLOCK_DELAY_CELLS"}])
+  set count 0
+  while {$count < 20 && ($side eq "spine") == ($gap > 0)} {
+    set best_cell ""
+    set best_gap $gap
+    foreach cell $delay_cells {
+      set name [insert_delay_buffer $cell $loads $location $side]
+      set trial [mismatch $scene]
+      utl::info FLW 145 [format "clock trunk: %s ahead of the %s leaves %.1f ps" $cell $side $trial]
+      remove_delay_buffer $name
+      if {abs($trial) < abs($best_gap)} {
+        set best_cell $cell
+        set best_gap $trial
+      }
+    }
+    if {$best_cell eq ""} break
+    set name [insert_delay_buffer $best_cell $loads $location $side]
+    set gap [mismatch $scene]
+    lappend ::trunk_cells $name
+    set loads [get_pins $name/A]
+    incr count
+  }
+  utl::info FLW 144 [format "clock trunk: %d delay buffers ahead of the %s, %.1f ps left between them" $count $side $gap]
 }
-utl::info FLW 144 [format "clock trunk: %d delay buffers ahead of the %s, %.1f ps left between them" $count $side $gap]
 
 # Upper output banks from the trunk
 # The banks in the pair channel stand beside the trunk's branch point. Fed
@@ -211,6 +216,8 @@ foreach inst [$block getInsts] {
   }
 }
 set branch_net [[[$block findInst clk_trunk_branch] findITerm Y] getNet]
+set ::bank_heads [dict create]
+set ::bank_locations [dict create]
 foreach bank {out2 out3} {
   if {![dict exists $gates $bank] || ![dict exists $::bank_pins $bank]} {
     utl::error FLW 146 "return banks: no clock gate or registers for $bank"
@@ -221,19 +228,26 @@ foreach bank {out2 out3} {
   $gate_pin disconnect
   $gate_pin connect $branch_net
   remove_unloaded_buffers $old_net
-  estimate_parasitics -placement
   lassign [$gate_pin getAvgXY] found gx gy
-  set location [list [expr {double($gx) / $units}] [expr {double($gy) / $units}]]
+  dict set ::bank_locations $bank [list [expr {double($gx) / $units}] [expr {double($gy) / $units}]]
   set loads [get_pins [$gate_inst getName]/CLK]
   if {[llength $loads] != 1} {
     utl::error FLW 148 "return banks: no clock pin found for [$gate_inst getName]"
   }
+  dict set ::bank_heads $bank $loads
+}
+estimate_parasitics -placement
+
+# New delay cells go at the branch end of a bank's chain.
+proc balance_bank {bank scene} {
+  set loads [dict get $::bank_heads $bank]
+  set location [dict get $::bank_locations $bank]
   set gap [bank_gap $bank $scene]
   set count 0
   while {$count < 20 && $gap < 0} {
     set best_cell ""
     set best_gap $gap
-    foreach cell $delay_cells {
+    foreach cell $::env(CLOCK_DELAY_CELLS) {
       set name [insert_delay_buffer $cell $loads $location $bank]
       set trial [bank_gap $bank $scene]
       remove_delay_buffer $name
@@ -249,9 +263,21 @@ foreach bank {out2 out3} {
     set loads [get_pins $name/A]
     incr count
   }
-  utl::info FLW 147 [format "return banks: %s from the trunk's branch through %d delay cells, %.1f ps from the spine's mean" \
+  dict set ::bank_heads $bank $loads
+  utl::info FLW 147 [format "return banks: %s from the trunk's branch through %d more delay cells, %.1f ps from the spine's mean" \
     $bank $count $gap]
 }
+
+# The banks' first cells load the branch, which slowed the trunk by 28 ps
+# after its balance in the first route on the new partition, so the trunk is
+# balanced again once they hang on it, and the banks after that.
+foreach round {1 2} {
+  balance_trunk $scene
+  foreach bank {out2 out3} {
+    balance_bank $bank $scene
+  }
+}
+utl::info FLW 143 [format "clock trunk: %.1f ps left between partitions and spine after the banks" [mismatch $scene]]
 
 # Trunk and delay buffers stay as built
 foreach name $::trunk_cells {

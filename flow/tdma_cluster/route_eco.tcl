@@ -143,6 +143,74 @@ if {[sta::worst_slack_cmd max] < 0} {
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing_helper -hold
 }
+
+# Core inputs at the partition pins
+# Sign-off's extraction puts the trunk about 7 ps later against the spine at
+# the fast corner than this one does, and two bank grant bits that read 4.4 ps
+# of hold here missed by up to 1.6 ps at sign-off. A core input with less
+# than ECO_HOLD_MARGIN_PS of hold gets a weaker driver, or failing that one
+# delay cell before its partition pin, the first that reaches the margin and
+# keeps setup. A delay cell alone takes about 25 ps of setup for 11 ps of
+# hold. Hold repair to that margin over the whole design put 1,966 buffers
+# in and did not move the grant.
+set padded 0
+foreach pin [get_pins -quiet {u_part*/spad_grant* u_part*/cmd_valid u_part*/cmd_data*}] {
+  set hold [get_property $pin slack_min]
+  if {$hold >= $::env(ECO_HOLD_MARGIN_PS)} continue
+  set iterm [$block findITerm [get_full_name $pin]]
+
+  # A weaker driver first, in finer steps than a delay cell
+  set driver [$block findInst [get_full_name [get_cells -of_objects \
+    [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]]
+  set kept [[$driver getMaster] getName]
+  set best $kept
+  set best_hold $hold
+  if {[string match BUF* $kept]} {
+    foreach cell $::env(ECO_HOLD_DRIVER_CELLS) {
+      if {$cell eq $kept} continue
+      replace_cell [$driver getName] $cell
+      set trial [get_property $pin slack_min]
+      if {[get_property $pin slack_max] >= 0 && $trial > $best_hold} {
+        set best $cell
+        set best_hold $trial
+        if {$trial >= $::env(ECO_HOLD_MARGIN_PS)} break
+      }
+    }
+    replace_cell [$driver getName] $best
+    if {$best ne $kept} {
+      utl::info FLW 177 [format "ECO: %s driven by %s for %s, hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $pin] \
+        $best $kept $hold [get_property $pin slack_min] [get_property $pin slack_max]]
+      incr padded
+    }
+    if {$best_hold >= $::env(ECO_HOLD_MARGIN_PS)} continue
+    set hold $best_hold
+  }
+
+  lassign [$iterm getAvgXY] found px py
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+  foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell -location $location \
+      -buffer_name eco_hold -net_name eco_hold]
+    set name [expr {[catch {$buffer getName} name] ? [get_full_name $buffer] : $name}]
+    set reached [expr {[get_property $pin slack_min] >= $::env(ECO_HOLD_MARGIN_PS)}]
+    set last [expr {$cell eq "BUFx2_ASAP7_75t_R"}]
+    if {[get_property $pin slack_max] >= 0 && ($reached || ($last && [get_property $pin slack_min] > $hold))} {
+      utl::info FLW 177 [format "ECO: %s padded by %s, hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $pin] \
+        $cell $hold [get_property $pin slack_min] [get_property $pin slack_max]]
+      incr padded
+      break
+    }
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+utl::info FLW 178 "ECO: $padded changes at core inputs for hold"
 detailed_placement
 
 # Nets of new, resized and moved cells, and nets whose pins changed, lose
