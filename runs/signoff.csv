@@ -20,15 +20,15 @@ tdma_copy,bench_mcast_tile_cycles,256
 tdma_copy,bench_return_latency_cycles,8
 tdma_copy,bench_return_rate_2core_x100,200
 tdma_copy,bench_return_rate_4core_x100,200
-tdma_copy,cell_area_um2,4764.82
+tdma_copy,cell_area_um2,4784.56
 tdma_copy,core_area_um2,14287.9
 tdma_copy,die_area_um2,14817
 tdma_copy,excepted_endpoints,0
 tdma_copy,exceptions,4
-tdma_copy,hold_slack_ns,0.007528
+tdma_copy,hold_slack_ns,0.001721
 tdma_copy,period_ns,0.943
-tdma_copy,power_mw,62.437
-tdma_copy,setup_slack_ns,0.011599
-tdma_copy,synth_cells,26250
+tdma_copy,power_mw,62.3417
+tdma_copy,setup_slack_ns,0.031806
+tdma_copy,synth_cells,26137
 tdma_copy,timed_endpoints,29246
-tdma_copy,wire_length_um,224334
+tdma_copy,wire_length_um,220964
