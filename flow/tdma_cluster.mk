@@ -42,11 +42,14 @@ PARTITION_GDS         := $(CURDIR)/build/tdma_copy/final.gds
 endif
 PARTITION_LIB := $(PARTITION_LIB_SLOW)
 
-# A change of views or of the top routing layer must lay the top out again
+# A change of views, of the top routing layer or of the M7 strap pitch over
+# the partitions (which the grid script reads too) must lay the top out again
 MAX_ROUTING_LAYER ?= M7
+M7_STRAP_PITCH_UM ?= 16.0
+export M7_STRAP_PITCH_UM
 VIEWS_STAMP := $(TOP_BUILD)/partition_views
-$(shell mkdir -p $(TOP_BUILD) && (echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) | cmp -s - $(VIEWS_STAMP) \
-  || echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) > $(VIEWS_STAMP)))
+$(shell mkdir -p $(TOP_BUILD) && (echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) $(M7_STRAP_PITCH_UM) | cmp -s - $(VIEWS_STAMP) \
+  || echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) $(M7_STRAP_PITCH_UM) > $(VIEWS_STAMP)))
 export MAX_ROUTING_LAYER
 export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PARTITION_LIB_FAST PARTITION_GDS
 
@@ -65,10 +68,10 @@ export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
 PIN_SEGMENT_SLOTS := 35
 PIN_BAND_UM := $(shell awk 'BEGIN { print $(SPINE_PIN_DEPTH) + 0.2 }')
 export PIN_BAND_UM
-$(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py flow/tdma_cluster.mk
+$(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py flow/tdma_cluster.mk $(VIEWS_STAMP)
 	mkdir -p $(@D)
 	python3 flow/tdma_cluster/band_abstract.py --lef $(PARTITION_ABSTRACT) --def $(PARTITION_DEF) --band $(PIN_BAND_UM) \
-	  --slots $(PIN_SEGMENT_SLOTS) --straps 4.0,16.0,1.408 --out $@
+	  --slots $(PIN_SEGMENT_SLOTS) --straps 4.0,$(M7_STRAP_PITCH_UM),1.408 --out $@
 
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef: $(OUTLINE_INPUTS)

@@ -67,7 +67,7 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 # buses use over the pin band, a tenth of them.
 set partition [[ord::get_db] findMaster tdma_copy]
 set width [expr {double([$partition getWidth]) / $dbu}]
-set m7_pitch 16.0
+set m7_pitch $::env(M7_STRAP_PITCH_UM)
 set m7_offset 4.0
 set straps [expr {int(($width - $m7_offset - 1.408) / $m7_pitch) + 1}]
 # The mirrored copies take an offset that puts their straps over the same
