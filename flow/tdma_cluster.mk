@@ -46,10 +46,13 @@ PARTITION_LIB := $(PARTITION_LIB_SLOW)
 # the partitions (which the grid script reads too) must lay the top out again
 MAX_ROUTING_LAYER ?= M7
 M7_STRAP_PITCH_UM ?= 16.0
-export M7_STRAP_PITCH_UM
+# The first pair's left edge, so that a pair of 1.408 um is centred on the
+# partition
+M7_STRAP_OFFSET_UM := $(shell awk 'BEGIN { x = $(PARTITION_WIDTH) / 2 - 0.704; p = $(M7_STRAP_PITCH_UM); printf "%.3f", x - p * int(x / p) }')
+export M7_STRAP_PITCH_UM M7_STRAP_OFFSET_UM
 VIEWS_STAMP := $(TOP_BUILD)/partition_views
-$(shell mkdir -p $(TOP_BUILD) && (echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) $(M7_STRAP_PITCH_UM) | cmp -s - $(VIEWS_STAMP) \
-  || echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) $(M7_STRAP_PITCH_UM) > $(VIEWS_STAMP)))
+$(shell mkdir -p $(TOP_BUILD) && (echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) $(M7_STRAP_PITCH_UM) $(M7_STRAP_OFFSET_UM) | cmp -s - $(VIEWS_STAMP) \
+  || echo $(PARTITION_VIEWS) $(MAX_ROUTING_LAYER) $(M7_STRAP_PITCH_UM) $(M7_STRAP_OFFSET_UM) > $(VIEWS_STAMP)))
 export MAX_ROUTING_LAYER
 export PARTITION_LEF PARTITION_LIB PARTITION_LIB_SLOW PARTITION_LIB_TYPICAL PARTITION_LIB_FAST PARTITION_GDS
 
@@ -71,7 +74,7 @@ export PIN_BAND_UM
 $(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py flow/tdma_cluster.mk $(VIEWS_STAMP)
 	mkdir -p $(@D)
 	python3 flow/tdma_cluster/band_abstract.py --lef $(PARTITION_ABSTRACT) --def $(PARTITION_DEF) --band $(PIN_BAND_UM) \
-	  --slots $(PIN_SEGMENT_SLOTS) --straps 4.0,$(M7_STRAP_PITCH_UM),1.408 --out $@
+	  --slots $(PIN_SEGMENT_SLOTS) --straps $(M7_STRAP_OFFSET_UM),$(M7_STRAP_PITCH_UM),1.408 --out $@
 
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef: $(OUTLINE_INPUTS)

@@ -54,6 +54,8 @@ export TAPCELL_TCL = $(TOP_ROOT)/flow/tdma_cluster/taps.tcl
 PARTITION_FIRST_VT := $(firstword $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TOP_ROOT)/flow/tdma_copy/config.mk))
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(PARTITION_FIRST_VT:%VT=%)
 export PDN_TCL = $(TOP_ROOT)/flow/tdma_cluster/pdn.tcl
+# Rows of cuts, at most, in the via stacks from M5 to M8
+export PDN_STACK_MAX_ROWS ?= 7
 
 # Routing layers: signals to M7, M8 and M9 carry supply alone
 # The spine's wires leave the channel over the partitions' pin bands on the

@@ -51,11 +51,12 @@ add_pdn_stripe -grid spine -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 # Stacks from M5 to M8
-# At most seven rows of cuts, so that the M6 pad stays under the 0.64 um that
-# M6 allows across its direction. The 0.09 um row pitch gives V5, V6 and V7 the
-# same number of rows where an M5 strap ends inside an M8 strap. With 0.08 um
-# V7 took one row more than V6 there, and its end cuts lacked M7 enclosure.
-add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch {0.08 0.09} -max_rows 7
+# At most seven rows of cuts (PDN_STACK_MAX_ROWS), so that the M6 pad stays
+# under the 0.64 um that M6 allows across its direction. The 0.09 um row
+# pitch gives V5, V6 and V7 the same number of rows where an M5 strap ends
+# inside an M8 strap. With 0.08 um V7 took one row more than V6 there, and
+# its end cuts lacked M7 enclosure.
+add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch {0.08 0.09} -max_rows $::env(PDN_STACK_MAX_ROWS)
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
@@ -64,11 +65,15 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 # half, the current for the spine-side half ran up to 52 um sideways in the
 # partition's M6 straps, and sign-off read 8.2% and 10.9% of drop there
 # ("Cluster, route"). A pair takes about 25 of the M7 tracks that the spine
-# buses use over the pin band, a tenth of them.
+# buses use over the pin band, a tenth of them. The pairs are centred on the
+# partition, so that one stands over its middle. Sign-off draws a partition's
+# current from the middle of each of its M6 straps, and with the nearest pair
+# 2.2 um away on the mirrored copies that stretch of M6 took about half of the
+# top's VSS drop.
 set partition [[ord::get_db] findMaster tdma_copy]
 set width [expr {double([$partition getWidth]) / $dbu}]
 set m7_pitch $::env(M7_STRAP_PITCH_UM)
-set m7_offset 4.0
+set m7_offset $::env(M7_STRAP_OFFSET_UM)
 set straps [expr {int(($width - $m7_offset - 1.408) / $m7_pitch) + 1}]
 # The mirrored copies take an offset that puts their straps over the same
 # places of the partition as the others', so that the pin segments of the
