@@ -162,8 +162,9 @@ R2-2 holds on route D of "Cluster at the 54% outline": the strips reach
 72 um into the partition, the top reads each as a 1 um segment spread across
 the band, the spine's cells keep out of the spine channel, and the top
 routes with signals on M2 to M7, no detailed-routing fault and sign-off's
-layer check passing. R2-5 does not hold yet: with the partitions' power from
-their own run, the top's drop check reads 2.66% on VDD and 3.26% on VSS
-against 2.0% on route D (2.47% and 2.43% on route B of "Cluster, route on
-M7"). The 0.81% and 1.19% quoted for route A came from a run of the check
-without the partitions' power.
+layer check passing. R2-5 holds on route rM of "Cluster closure": with the
+partitions' power from their own run and the bumps fed as 16 um pads, the
+top's drop check reads 0.95% on VDD and 1.53% on VSS against 2.0% (route D
+read 2.66% and 3.26% fed at one point a bump, route B of "Cluster, route on
+M7" 2.47% and 2.43%). The 0.81% and 1.19% quoted for route A came from a run
+of the check without the partitions' power.

@@ -4,7 +4,8 @@ Flat timing of the cluster
 Flat timing reads both levels as they were routed: the top's final netlist
 with each of the four partition copies linked to the partition's own final
 netlist, the top's extracted parasitics, and the partition's parasitics read
-once for each copy under its instance. The constraints are the top's, so
+for each copy under its instance, each file once for each corner (route D's
+tables read them once for both). The constraints are the top's, so
 every port budget counts from the mean clock arrival over the spine's and
 the partitions' registers together. The SRAMs inside the partitions have only
 a typical view and carry 10% each way, every other cell and net 5%. The run
@@ -248,7 +249,8 @@ side, the top's connection from the block port to the partition pin takes
 The spine-side values are now in ``constraints/tdma_copy_ports.tcl``, with
 ``spine_ret_*`` at 700 ps instead of 760 ps (doc/budgets.rst gives the
 reason), and the partition has been laid out again on them. The core-side
-values are not applied.
+values were not applied then. Of them only the grant's moved later, to
+678 ps, from route D's flat timing (below).
 
 After the rebudget
 ------------------
@@ -377,17 +379,128 @@ output registers were launched about 200 ps late. With the upper output
 banks held in the pair channels and clocked from the trunk, ``spine_ret`` now
 has 155 ps or more on every copy.
 
+After the grant's rebudget
+--------------------------
+
+The core side then moved once: the bank grant takes 678 ps ("Copy partition
+floorplan and port budgets", Port budgets). This table is from the partition
+laid out and signed off whole on that budget and route rM of "Cluster
+closure: the clock as sign-off times it", whose partitions' registers stand
+19.1 ps before the spine's mean at the slow corner and 8.9 ps before it at
+the fast one in the flow's extraction. The parasitics are read for each
+corner. It is printed by ``scripts/flat_table.py`` from
+``build/tdma_cluster/flat/func.tsv`` of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget (ps)
+     - u_part0
+     - u_part1
+     - u_part2
+     - u_part3
+   * - ``spine_ret``
+     - 700
+     - 145.6 / 87.6
+     - 137.5 / 80.0
+     - 175.7 / 68.5
+     - 172.9 / 72.2
+   * - ``spine_trk``
+     - 588
+     - 283.8 / 69.0
+     - 366.1 / 56.8
+     - 288.8 / 44.9
+     - 250.1 / 48.7
+   * - ``spine_sec``
+     - 724
+     - 154.8 / 21.8
+     - 151.4 / 21.2
+     - 166.8 / 25.8
+     - 173.5 / 31.5
+   * - ``spine_sec_ready``
+     - 648
+     - 415.4 / 103.2
+     - 421.8 / 98.0
+     - 479.8 / 77.9
+     - 428.5 / 99.5
+   * - ``spine_free``
+     - 628
+     - 197.0 / 121.4
+     - 478.8 / 53.9
+     - 223.6 / 189.1
+     - 178.3 / 120.0
+   * - ``spine_err``
+     - 644
+     - 215.4 / 187.4
+     - 181.8 / 198.5
+     - 511.2 / 80.1
+     - 386.6 / 81.1
+   * - ``rst_n``
+     - 760
+     - 111.5 / 164.4
+     - 127.9 / 171.4
+     - 229.9 / 102.0
+     - 263.3 / 90.7
+   * - ``cmd``
+     - 460
+     - 116.6 / 19.9
+     - 115.9 / 20.1
+     - 113.7 / 22.2
+     - 113.9 / 22.0
+   * - ``cmd_ready``
+     - 460
+     - 171.8 / 86.2
+     - 185.6 / 94.9
+     - 168.9 / 79.6
+     - 168.8 / 79.7
+   * - ``spad_grant``
+     - 678
+     - 23.8 / 8.5
+     - 23.5 / 8.7
+     - 21.0 / 9.4
+     - 20.4 / 9.2
+   * - ``spad_wr``
+     - 648
+     - 82.5 / 39.6
+     - 89.8 / 44.6
+     - 79.4 / 33.5
+     - 79.3 / 33.4
+   * - ``bar``
+     - 415
+     - 280.6 / 49.5
+     - 288.4 / 54.5
+     - 277.2 / 52.1
+     - 277.6 / 42.6
+   * - ``test``
+     - -
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_out``
+     - -
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+
+Every group meets setup and hold on every copy. The grant keeps 20.4 ps of
+setup and 8.5 ps of hold, after the ECO gave 17 of its 32 inputs a weaker
+edge buffer for hold. Route rJ, with the same scripts and the M7 pairs off
+the partitions' middle, read the grant at 13.8 ps and 10.7 ps. The budgets
+are not moved again.
+
 Shift mode
 ----------
 
-Every port has 2 ns of the 10 ns period. On route D setup keeps at least
-6,837 ps (``scan_out`` of ``u_part0``) and hold at least 8.1 ps
-(``spad_grant`` of ``u_part3`` at the fast corner) across the partition
-ports, from ``build/tdma_cluster/flat/shift.tsv``.
+Every port has 2 ns of the 10 ns period. On route rM setup keeps at least
+6,600 ps (``scan_out`` of ``u_part0``) and hold at least 8.5 ps
+(``spad_grant`` of ``u_part0`` at the fast corner) across the partition
+ports, from ``build/tdma_cluster/flat/shift.tsv``. Route D's figures were
+6,837 ps and 8.1 ps.
 
 Not covered
 -----------
 
-The typical corner was not run. The table after the rebudget is from route D
-of the top, whose own sign-off still misses setup on the bank grant and its
-static drop limit.
+The typical corner was not run.

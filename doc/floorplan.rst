@@ -456,58 +456,98 @@ right. Both taps are 77.76 um from the branch point, so the four pins are
 reached at the same time.
 
 A partition's registers stand its own insertion behind its clk pin (the
-insertion in its clock report after routing: 178.0, 132.9 and 108.3 ps at
+insertion in its clock report after routing: 185.8, 139.0 and 112.8 ps at
 the slow, typical and fast corners). The spine's registers must arrive that
-much after the partition pins, so that both levels share one mean arrival.
-The tree builder does not see the partition pins. After the tree, the script
-compares the pins' arrival plus the partition's insertion with the mean of
-the spine's registers, and puts delay cells ahead of whichever side is
-early, one at a time. Each step tries five buffer sizes (BUFx2 to BUFx24)
-and keeps the one that leaves the smallest gap, since a lone BUFx4 moved the
-balance by about 62 ps, and it stops when no size brings the two closer.
-The upper pair's output banks hang on the branch point the same way, each
-through its own delay cells (see "Return pipeline").
+much after the partition pins, so that both levels share one mean arrival,
+from which the port budgets count. The tree builder does not see the
+partition pins. After the tree, the script compares the pins' arrival plus
+the partition's insertion with the mean of the spine's registers, and puts
+delay cells ahead of whichever side is early, one at a time. Each step tries
+five buffer sizes (BUFx2 to BUFx24, LVT on the spine's side and RVT on the
+trunk's) and keeps the one that leaves the smallest gap, since a lone BUFx4
+moved the balance by about 62 ps, and it stops when no size brings the two
+closer. The upper pair's output banks hang on the branch point the same way,
+each through its own delay cells (see "Return pipeline"). Their first cells
+load the branch, so the trunk is balanced again once they hang on it, and
+the banks after that.
 
-That comparison runs on the placement estimate, which takes clock wires at
-M5's resistance. Once routed and extracted, both the trunk and the spine's
-tree come out faster, the spine's by more, so the script aims the estimate
-``CLOCK_ROUTED_SHIFT_PS`` the other way (``flow/tdma_cluster/config.mk``).
-With 39.5 ps, r4 of "Cluster at the 54% outline" came out with the
-partitions' registers 11.0 ps early at the slow corner and 3.1 ps late at
-the fast one. With 33.5 ps, route D comes out as below.
+The bank grant leaves little room between setup at the slow corner and hold
+at the fast one, and sign-off's timing of the routed layout puts the
+partitions 3 to 7 ps later against the spine than the placement estimate
+does. The script therefore aims the partitions 13 ps early in the estimate
+(``CLOCK_ROUTED_SHIFT_PS``), which is about 5 ps early at the slow corner in
+sign-off's timing and level at the fast one. LVT delay cells on the spine's
+side keep the fast corner's gap that small. The spine and trunk run
+ahead by their own ratio of slow to fast delay, and RVT cells there left
+the partitions about 4 ps later at the fast corner. The table gives the
+routed layout of "Cluster closure: the clock as sign-off times it", route
+rM, from ``scripts/clock_report_top.tcl``, on the flow's own extraction and
+on sign-off's parasitics of the same layout.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
+     - parasitics
      - partition pins (ps)
      - spine registers, mean (ps)
      - partition registers (ps)
      - partitions after the spine (ps)
      - port registers off the mean (ps)
    * - slow
-     - 118.4
-     - 292.1
-     - 296.4
-     - +4.3
-     - 26.0
-   * - typical
-     - 84.4
-     - 209.5
+     - flow
+     - 205.5
+     - 410.4
+     - 391.3
+     - -19.1
+     - 16.6
+   * - slow
+     - sign-off
      - 217.3
-     - +7.8
-     - 17.6
+     - 415.4
+     - 403.1
+     - -12.3
+     - 14.3
+   * - typical
+     - sign-off
+     - 166.9
+     - 312.1
+     - 305.9
+     - -6.2
+     - 11.3
    * - fast
-     - 65.7
-     - 163.4
-     - 174.0
-     - +10.6
-     - 12.9
+     - flow
+     - 128.1
+     - 249.8
+     - 240.9
+     - -8.9
+     - 13.1
+   * - fast
+     - sign-off
+     - 138.3
+     - 254.5
+     - 251.1
+     - -3.4
+     - 11.8
 
-The figures are from ``scripts/clock_report_top.tcl`` on route D's final
-database with extracted parasitics; the four pins are reached within 0.1 ps
-of each other. The plan gives at most 150 ps from the clk port to a
-partition pin. hclk enters at the top, 7 um left of the centre, and clocks
+The four pins are reached within 3.0 ps of each other (3.2 ps in sign-off's
+parasitics), which take the trunk about 12 ps slower than the flow's
+extraction does. The estimate had left the partitions 17.2 ps early at the
+slow corner. On rJ, with the same scripts and the M7 pairs 2.5 um off the
+partitions' middle, sign-off's parasitics put them 5.2 ps early, so the
+placement moves the result by several ps either way. Until route D the
+routed report had read no parasitics at all (it extracted but never read
+the result back), and its figures for route D (pins at 118.4 ps, the
+partitions 4.3 ps late) were those of a layout without wires. Read again,
+route D had the partitions 30.3 ps early at the slow corner in sign-off's
+parasitics.
+
+The plan gives at most 150 ps from the clk port to a partition pin, which
+route rM misses at 205.5 ps (217.3 ps in sign-off's parasitics), as route D
+did at 201.2 ps. The pins must arrive the partition's insertion before the
+spine's registers, whose tree of eleven levels takes 410 ps to its mean at
+the slow corner, so a faster trunk would only take more delay cells. Only a
+shallower spine tree would bring the pins under 150 ps. hclk enters at the top, 7 um left of the centre, and clocks
 only the top band through a tree of two levels (90.6 to 93.2 ps at the slow
 corner).
 
@@ -549,9 +589,10 @@ spacing. The top M8 pair is centred on the top band, so that the band's M5
 straps meet both nets over their full width; with the pattern centred in
 the die height, the band's VDD straps reached M8 only through two or three
 cuts at their ends. The
-M7 pairs stand at 4 + 16k um of the partition in both orientations (the
-mirrored copies take the offset that maps onto the same places), and the
-pin segments of the top's view keep 0.3 um clear of them. No top
+M7 pairs are centred on the partition: the first pair's left edge is at
+2.488 um and they repeat every 16 um, which maps onto the same places in
+both orientations, and the pin segments of the top's view keep 0.3 um clear
+of them. No top
 signal uses M8 or M9. In the trial with signals on M8 the M8 straps are
 0.48 um wide, because a 1.0 um strap needs 1.0 um of space beside a long
 parallel wire and leaves M8 no track. With M7 pairs only over the
@@ -583,8 +624,16 @@ and 2.43% on VSS in the whole sign-off, which carries each partition's power
 from its own run, against the 2.0% limit. Route D on this outline reads
 2.66% on VDD (in the middle of ``u_part3``) and 3.26% on VSS (in the middle
 of ``u_part0``), still over the limit; the spine's own cells stay within
-1.98% (VSS, at the bottom edge of the band). A run of the ir check alone, without the partitions' power,
-read 0.81% and 1.19%.
+1.98% (VSS, at the bottom edge of the band). A run of the ir check alone,
+without the partitions' power, read 0.81% and 1.19%.
+
+Fed on the pads, route D read 1.73% on VDD and 2.13% on VSS, and route rJ of
+"Cluster closure" 2.12% on VSS. Sign-off draws a partition's current from the
+middle of each of its 13 M6 supply straps and reads the drop there. With the
+M7 pairs at 4 + 16k um the nearest pair stood 2.2 um from that point on the
+mirrored copies, and that stretch of 0.544 um M6 carried about 5 of each
+strap's 7 mA. The pairs are now centred on the partition, and route rM reads
+0.95% on VDD (``u_part2``) and 1.53% on VSS (``u_part3``).
 
 The router's own drop analysis, with each partition drawing its 62.2 mW
 from route B's sign-off, the spine's power spread over its taps and the
