@@ -29,8 +29,8 @@ clock, power, test and time the block, and how its views are made.
 
 Both levels are laid out on this outline, and every measured figure below
 comes from those layouts, unless an earlier run is named with it: the
-partition and route D of the top, both in "Cluster at the 54% outline".
-Neither level's whole sign-off passes, so the block is not signed off.
+partition of run c and route rM of the top, both in "Cluster closure: the
+clock as sign-off times it". Both levels' whole sign-off passes.
 
 .. list-table::
    :header-rows: 1
@@ -38,32 +38,16 @@ Neither level's whole sign-off passes, so the block is not signed off.
    * - level
      - run
      - verdict
-     - checks that did not pass
    * - partition
-     - whole sign-off, "Cluster at the 54% outline", section "Partition"
-     - SIGNOFF FAIL
-     - gatesim and record, neither of them a fault of the layout (below)
+     - whole sign-off, "Cluster closure", run c
+     - SIGNOFF PASS (29 checks)
    * - top
-     - whole sign-off of route D, "Cluster at the 54% outline", section
-       "Route D"
-     - SIGNOFF FAIL
-     - slack and ir open (see `Port budgets`_ and `Power`_), levels and
-       record failed
+     - whole sign-off of route rM, "Cluster closure"
+     - SIGNOFF PASS (29 checks)
 
-The partition passed every layout check of its sign-off. Its gate-level
-``errors`` test failed because the testbench was being edited in the same
-working tree while the run went on, and no clean run of that test is
-recorded here yet. Its record check failed because the figures recorded for
-the partition are still those of the previous outline (die 15,629 um²
-recorded against 14,817 um² measured, and likewise the core, the wire length
-and the setup slack). The top's levels check fails because the partition's
-sign-off does, and its record check holds route D's figures to route B's on
-the previous outline (die, core, wire length, setup slack and the count of
-excepted ends, 500 against 502). Both DRC runs sample the die. The
-partition's deck ran on 36 of its 165 windows and the top's on 157 of its
-782, and neither found a marker in the rules it judges. Markers in rules
-that stock blocks break too (24,717 in the partition and 133,812 in the top)
-are not judged.
+Both DRC runs sample the die, and neither found a marker in the rules it
+judges. Markers in rules that stock blocks break too are counted by the
+deck and not judged.
 
 Hand-off views
 --------------
@@ -355,12 +339,14 @@ behind its ``clk`` pin, and the top puts delay cells ahead of the spine's
 tree or the trunk, whichever is early, so that both levels share one mean
 register arrival. The insertion that the top balances to is the mean
 register latency behind the pin less the arrival at the partition's tree
-root, from the clock report of the routed partition ("Cluster at the 54%
-outline", section "Partition"), which ``flow/tdma_cluster.mk`` takes as
-``PARTITION_INSERTION_*``. The trunk is balanced at the slow corner only,
-on the placement estimate. The routed clock comes out faster, the spine's
-tree more than the trunk, so the balance aims 33.5 ps the other way
-(``CLOCK_ROUTED_SHIFT_PS``).
+root, from the clock report of the routed partition ("Cluster closure",
+run c), which ``flow/tdma_cluster.mk`` takes as ``PARTITION_INSERTION_*``.
+The trunk is balanced at the slow corner only, on the placement estimate,
+and again once the upper return banks hang on its branch point. Sign-off's
+timing of the routed clock puts the partitions 3 to 7 ps later against the
+spine than the estimate does, and the bank grant fits between setup at the
+slow corner and hold at the fast one only with the partitions a little
+early, so the balance aims them 13 ps early (``CLOCK_ROUTED_SHIFT_PS``).
 
 .. list-table::
    :header-rows: 1
@@ -372,45 +358,46 @@ tree more than the trunk, so the balance aims 33.5 ps the other way
      - partition registers (ps)
      - port registers off the mean (ps)
    * - SS
-     - 178.0
-     - 118.4
-     - 292.1
-     - 296.4
-     - 26.0
-   * - TT
-     - 132.9
-     - 84.4
-     - 209.5
+     - 185.8
      - 217.3
-     - 17.6
+     - 415.4
+     - 403.1
+     - 14.3
+   * - TT
+     - 139.0
+     - 166.9
+     - 312.1
+     - 305.9
+     - 11.3
    * - FF
-     - 108.3
-     - 65.7
-     - 163.4
-     - 174.0
-     - 12.9
+     - 112.8
+     - 138.3
+     - 254.5
+     - 251.1
+     - 11.8
 
-The columns after the insertion are the extracted clock of route D
-(``scripts/clock_report_top.tcl`` on its final database, "Cluster
-floorplan", section "Clock"). The partitions' registers arrive 4.3 ps after
-the spine's mean at the slow corner, 7.8 ps at the typical and 10.6 ps at
-the fast corner. The spread of the spine's own registers about their mean
-was not measured for route D. The top's port registers stand at most
-26.0 ps off the mean in the clock report, and sign-off's port check reads
-11.9 ps at SS. Inside the partition the port registers stand within
-6.2 ps of its mean at SS in its whole sign-off (7.7 ps in the clock report
-of the routed partition). The specification allows 150 ps from the port to
-a partition pin, 200 ps of insertion inside a partition and 47 ps for a port
-register off the mean. The partition's clock tree paths and the arrivals at
-its SRAM clock pins rest on the SRAMs' typical-only views and are estimates.
+The columns after the insertion are route rM's clock on sign-off's
+parasitics (``scripts/clock_report_top.tcl`` on its final database, "Cluster
+floorplan", section "Clock"). The partitions' registers arrive 12.3 ps
+before the spine's mean at the slow corner, 6.2 ps before it at the typical
+and 3.4 ps before it at the fast corner. The flow's own extraction takes the
+trunk about 12 ps faster. The top's port registers stand at most 14.3 ps off
+the mean in the clock report. Inside the partition the port registers stand
+within 8.7 ps of its mean at SS in the clock report of the routed partition.
+The specification allows 200 ps of insertion inside a partition and 47 ps
+for a port register off the mean, both met, and 150 ps from the port to a
+partition pin, which the top misses at 217.3 ps: the pins must arrive the
+partition's insertion before the spine's registers, whose tree takes 415 ps
+to its mean. The partition's clock tree paths and the arrivals at its SRAM
+clock pins rest on the SRAMs' typical-only views and are estimates.
 
 Every port budget of the block counts from the mean ``clk`` arrival at the
 registers that the timer sees. With the partitions read as their Liberty
-views, as in the top's sign-off, those are the spine's registers (292.1 ps
-after the ``clk`` pin at SS in route D's clock report). Timed flat, the
-partitions' registers count as well, and since they hold most of the
-block's registers and stand 4.3 ps late at SS, the mean moves towards
-theirs. The chip's clock
+views, as in the top's sign-off, those are the spine's registers (415.4 ps
+after the ``clk`` pin at SS in route rM's clock report on sign-off's
+parasitics). Timed flat, the partitions' registers count as well, and since
+they hold most of the block's registers and stand 12.3 ps early at SS, the
+mean moves towards theirs. The chip's clock
 tree must deliver its own launch and capture registers on these interfaces
 at that mean, within the block's 28 ps of setup and 8 ps of hold
 uncertainty, since the block has no timing view that would carry its
@@ -501,8 +488,8 @@ the chains hold 34,094 flops. No run of ``make scan-shift``, which
 shifts patterns through the placed partition and the placed top in the
 simulator, is recorded on this outline, so the partition's chain lengths and
 polarities and the length of a full load were not measured. In the shift
-mode every port is timed with 2 ns of the 10 ns period, and flat timing of route D
-keeps 6,837 ps of setup and 8.1 ps of hold at the partitions' ports
+mode every port is timed with 2 ns of the 10 ns period, and flat timing of route rM
+keeps 6,600 ps of setup and 8.5 ps of hold at the partitions' ports
 ("Flat timing of the cluster", section "Shift mode").
 
 Power
@@ -527,15 +514,13 @@ of cuts. The chip's grid joins the block on its M9 straps.
    * - partition
      - 1.0%
      - 0.88% / 0.82%
-     - 62.4 mW
-     - whole sign-off of the partition, "Cluster at the 54% outline",
-       section "Partition"
+     - 62.3 mW
+     - whole sign-off of the partition, "Cluster closure", run c
    * - top, with the partitions' power
      - 2.0%
-     - 2.66% / 3.26%, fails
-     - 270.1 mW
-     - whole sign-off of route D, "Cluster at the 54% outline", section
-       "Route D"
+     - 0.95% / 1.53%
+     - 268.7 mW
+     - whole sign-off of route rM, "Cluster closure"
 
 Sign-off fed the top's grid from an assumed bump array above the block, VDD
 and VSS each at a 40 um pitch and offset 20 um from each other in both
@@ -544,9 +529,12 @@ so that every bump lands on an M9 strap of its net. The VSS column at
 x = 224 um would fall past the block's right edge and stands at x = 216 um
 instead, which leaves 48 bumps on each rail. This array is an assumption of
 "Cluster floorplan", not a given, and the chip's bump plan must meet it or
-the drop must be analysed again on the chip's own bumps. The top's drop
-peaks in the middle of a partition, on VDD at (168.7, 259.5) um in
-``u_part3`` and on VSS at (54.4, 103.1) um in ``u_part0``. The power of each
+the drop must be analysed again on the chip's own bumps. Each bump is taken
+as a 16 um pad fed on every M9 strap of its net under it. The top's drop
+peaks in the middle of a partition, on VDD at (54.4, 259.5) um in
+``u_part2`` and on VSS at (168.7, 258.7) um in ``u_part3``, where sign-off
+draws each partition's current from its M6 straps. The M7 pairs are
+centred on the partitions so that one stands there. The power of each
 partition's SRAM and register files is taken as 5 mW and 3 mW a macro, so
 every power and drop figure that contains the partitions is an estimate.
 
@@ -621,26 +609,26 @@ rebudget from flat timing ("Flat timing of the cluster", section
      - in
      - 648
      - 678
-     - 648
+     - 678
    * - ``spad_wr_be``, ``spad_wr_addr``, ``spad_wr_data``
      - out
      - 648
-     - 716
+     - 648
      - 648
    * - ``cmd_valid``, ``cmd_data``
      - in
      - 460
-     - 513
+     - 460
      - 460
    * - ``cmd_ready``
      - out
      - 460
-     - 499
+     - 460
      - 460
    * - ``bar_*``
      - out
      - 415
-     - 496
+     - 415
      - 415
    * - ``spine_ret_*``
      - in
@@ -678,24 +666,15 @@ rebudget from flat timing ("Flat timing of the cluster", section
      - 760
      - 760
 
-The core side keeps its initial budgets, because the routed top on M2 to M7
-had not been timed flat when the rebudget was applied. Flat timing of route
-D on the applied budgets ("Flat timing of the cluster", section "After the
-rebudget") meets every group on every copy but ``spad_grant``, which misses
-setup by 5.9 to 6.7 ps on all four. Its flat path is the core's 613 ps, the
-top's port wire and edge buffer (38 ps) and the partition's own grant logic,
-whose budget leaves it 4 ps. A trial budget of 690 ps left the partition
-9.4 ps short on the same path, so the path needs time that neither level
-has, and the budgets are not moved again. The top's own sign-off reads the
-path 32.8 ps short into ``u_part2`` (38 of 16,763 ends miss, 32 of them
-``spad_grant`` and the rest sector intake paths), since there the
-mean-arrival reference is taken late and the partition's clock pin early.
-Hold is met at every partition port (+8.1 ps or more at FF). Inside the
-spine, flat timing also reads the network return inputs 2.4 ps short of
-hold at FF, where the top's sign-off meets hold. These figures rest on the
-SRAMs' typical-only views, and the top's own sign-off, which reads the
-partitions as their Liberty views, rests on the abstract, so both are
-estimates.
+On the core side only the bank grant moved, to 678 ps, which leaves the
+top 65 ps between the core's 613 ps and the partition pin. Flat timing of
+route rM on the applied budgets ("Flat timing of the cluster", section
+"After the grant's rebudget") meets every group on every copy at both
+corners: the grant keeps 20.4 ps of setup and 8.5 ps of hold, the least at
+any partition port. The top's own sign-off, which reads the partitions as
+their Liberty views, meets setup by 9.6 ps and hold by 3.2 ps, both on the
+grant. These figures rest on the SRAMs' typical-only
+views, and the top's sign-off rests on the abstract, so both are estimates.
 
 What the chip must keep
 -----------------------
@@ -708,7 +687,7 @@ The budgets above hold only with these:
 - No input changes before that mean arrival, every input is driven at least
   as strongly as a BUFx4_ASAP7_75t_R, and no output drives more than 5 fF.
 - Each core's scratchpad bank arbiter stands against the block's edge beside
-  its partition, because the grant leaves the partition about 270 ps of the
+  its partition, because the grant leaves the partition 237 ps of the
   cycle ("DOTTEREL-TDMA specification", section "Grant path"), and the
   network's port buffers stand under the block's bottom edge at the places
   above.

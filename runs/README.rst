@@ -170,3 +170,57 @@ its own beside this table.
      - 2,030
      - 0 (router); sign-off's drc passes
      - 75,667 um² of die, 5,950 um² of cells
+   * - "Cluster closure", partition runs b, c, d
+     - tdma_copy, bank grant at 678 ps; core inputs' -min at -15, -5, and -25 on the grant alone
+     - GDS; c to whole sign-off (SIGNOFF PASS)
+     - -11.7 (b, flow), +31.8 (c, sign-off), -8.1 (d, flow)
+     - 0 (c)
+     - +1.7 (c, sign-off), -21.3 (d, flow)
+     - not read
+     - 0 (router)
+     - 14,817 um²
+   * - "Cluster closure", rE to rH2
+     - tdma_cluster on partition c: routed shift, trunk balanced after the banks, common clock buffers (rF only), LVT spine delay cells, ECO hold margins
+     - GDS, ``--only slack,electrical,clocks``
+     - -0.1 (rE) to +10.4 (rG)
+     - not read
+     - -14.6 (rE), -9.6 (rF), -1.6 (rG, rH2)
+     - 2,586 to 4,232
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rJ
+     - tdma_cluster, the ECO's core-input hold step with weaker drivers
+     - GDS, whole sign-off stopped after slack, ir (2.12% VSS), clocks and gatesim for rM
+     - +9.8 (sign-off), +13.8 (flat)
+     - 0
+     - +3.2 (sign-off), +9.3 (flat, partition ports)
+     - 3,098
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rL
+     - tdma_cluster, rJ with at most five rows in the M5-to-M8 via stacks
+     - GDS, ``--only slack,electrical,clocks``
+     - +10.2 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 2,630
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rM
+     - tdma_cluster, rJ with the M7 pairs centred on each partition
+     - GDS, whole sign-off
+     - +9.6 (sign-off), +20.4 (flat)
+     - 0
+     - +3.2 (sign-off), +8.5 (flat, partition ports)
+     - 1,340
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rK
+     - tdma_cluster, rJ's scripts with M7 pairs at 8 um over the partitions
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 8,926
+     - 251 after 13 minutes
+     - 75,667 um²

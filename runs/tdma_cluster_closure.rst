@@ -1,0 +1,279 @@
+Cluster closure: the clock as sign-off times it
+===============================================
+
+Route D ("Cluster at the 54% outline") left the top 32.8 ps short of setup
+on the bank grant and 2.66% / 3.26% of static drop. This record follows the
+runs that closed the grant on both levels and in flat timing.
+
+The clock report read no parasitics
+-----------------------------------
+
+``scripts/clock_report_top.tcl`` extracted the routed top but never read the
+result back, and in the router the timer sees an extraction only through a
+SPEF file, so its "extracted" figures were those of a layout without wires.
+Route D's report gave the partition pins 118.4 ps and the partitions'
+registers 4.3 ps after the spine's mean at the slow corner. Read again with
+route D's own extraction and with sign-off's parasitics (the report now takes
+either), the same layout gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - partition pins (SS)
+     - spine mean (SS)
+     - partitions against the spine, SS / TT / FF
+   * - none (the old report)
+     - 118.4 ps
+     - 292.1 ps
+     - +4.3 / +7.8 / +10.6 ps
+   * - the flow's extraction
+     - 201.2 ps
+     - 417.3 ps
+     - -38.1 / -25.5 / -17.7 ps
+   * - sign-off's
+     - 213.4 ps
+     - 421.7 ps
+     - -30.3 / -18.5 / -11.0 ps
+
+So the partitions' registers stood 30 ps before the mean that the top's port
+budgets count from, and the routed shift of 33.5 ps in the trunk's balance
+had been calibrated against the wrong figures. That is most of route D's
+-32.8 ps on the grant. Sign-off's own setup report agreed: the grant's
+reference register at 453.9 ps (late) against the partition pin at 197.7 ps
+(early) and the partition view's setup arc of 40.9 ps.
+
+The partition on the new grant budget
+--------------------------------------
+
+The grant was rebudgeted to 678 ps and the core inputs' ``-min`` to -5 ps
+("Copy partition floorplan and port budgets", Port budgets). Three partition
+runs, each from synthesis (about four minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - grant budget, core ``-min``
+     - ECO's slack after routing (flow)
+     - outcome
+   * - b
+     - 678 ps, -15 ps on every core input
+     - setup -11.7 ps at 155 ends
+     - 1,473 hold buffers at the core inputs; the sector paths from ``spine_sec_ready`` lost 17 ps with the clock root's load at 21 fF
+   * - c
+     - 678 ps, -5 ps
+     - setup +3.2 ps, hold +1.2 ps
+     - kept: sign-off passes 28 of 29 (``record`` until the figures were recorded), setup +31.8 ps, hold +1.7 ps
+   * - d
+     - 678 ps, -25 ps on the grant alone
+     - setup -8.1 ps, hold -21.3 ps at 210 ends
+     - the grant's short paths into the bank data and owner registers could not be delayed apart from its long path
+
+.. image:: tdma_copy_closure_route.png
+   :width: 360
+
+Run c, routed (``make tdma_copy-route-picture``): the four staging SRAMs
+along the spine-side edge (left) under the pin strips, the tracking table
+below the middle, the descriptor cache at the top of the core-side half,
+and the M6 supply straps (blue) across the whole width.
+
+Run c's timing view moves the grant's setup arc at the slow corner from
+46 to 94 ps (route D's view) to -12 to 36 ps, and its insertion to 185.8,
+139.0 and 112.8 ps at the three corners.
+
+Top runs
+--------
+
+Each top run starts from route D's scripts with the partition of run c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - sign-off setup SS / hold FF
+     - partitions against the spine in sign-off's timing, SS / FF
+   * - rE
+     - routed shift 7 ps
+     - -0.1 ps (a sector intake path behind six hold buffers) / -14.6 ps (32 grant ends)
+     - +17.5 / +21.4 ps
+   * - rF
+     - trunk balanced again after the return banks hang on it; four common clock buffers at the port
+     - +10.3 / -9.6 ps (23 grant ends)
+     - -2.5 / +5.0 ps
+   * - rG
+     - no common buffers; LVT delay cells on the spine side; shift 13 ps
+     - +10.4 / -1.6 ps (2 grant ends)
+     - -5.2 / +0.2 ps
+   * - rH
+     - ECO hold repair to a 10 ps margin over the whole design
+     - not run to sign-off: the repair put in 1,966 buffers and left the grant's worst bit at 4.4 ps in the flow's extraction
+     -
+   * - rH2
+     - ECO: a core input short of 10 ps of hold gets one delay cell where setup allows
+     - +6.4 / -1.6 ps (1 grant end): five inputs padded, ``u_part0/spad_grant[2]`` not, since a cell cost more setup than it had
+     -
+   * - rI
+     - ECO: a core input short of 10 ps of hold gets the first weaker driver, or delay cell, that reaches the margin
+     - not run to sign-off: ``u_part0/spad_grant[2]`` had no option that reached it and was left at 4.4 ps
+     -
+   * - rJ
+     - ECO: the best weaker driver that keeps setup, then a delay cell if still short
+     - +9.8 / +3.2 ps (``--only slack,electrical,clocks``: slack 36 of 37, the 37th the pending row to remove)
+     - -5.2 / +0.2 ps
+   * - rL
+     - rJ's scripts with at most five rows of cuts in the M5-to-M8 stacks (seven in rJ)
+     - +10.2 / +11.1 ps (``--only slack,electrical,clocks``: slack and electrical pass)
+     -
+   * - rM
+     - rJ's scripts with the M7 pairs centred on each partition (first pair at 2.488 um instead of 4.0 um)
+     - +9.6 / +3.2 ps; static drop 0.95% VDD, 1.53% VSS
+     - -12.3 / -3.4 ps
+   * - rK
+     - rJ's scripts with M7 strap pairs at 8 um over the partitions, for the static drop
+     - not routed: 8,926 tracks over at global route (rJ 3,098), 251 faults after 13 minutes of detailed routing (rJ: none after 2), stopped
+     -
+
+rE: the trunk was balanced before the upper return banks were hung on its
+branch point, and their first delay cells (a BUFx24 among them) loaded the
+branch and made the trunk 28 ps slower in the placement estimate, after the
+balance. The partitions then came 17.5 ps late, and hold on the core inputs
+failed. The balance now runs twice, trunk and banks, and reports the gap
+that is left (``FLW-0143``).
+
+rF: sign-off credits the derates back on a clock path that launch and
+capture share, so four buffers at the port ahead of both the trunk and the
+spine's tree were tried. Sign-off's hold report showed no credit on the
+grant (``clock reconvergence pessimism 0.0000``): an input's launch is
+counted from its reference register, not through a shared clock path. The
+buffers only lengthened both sides' derated paths, and were taken out.
+
+rG: the estimate after the banks left the partitions 15.2 ps early; sign-off
+put them 5.2 ps early at the slow corner and level at the fast one. Setup
+met everywhere, with +10.4 ps on the grant. Two grant bits of ``u_part0`` and ``u_part1`` missed
+hold by 1.6 and 0.3 ps, which the flow's extraction read as +4.4 ps: it takes
+the trunk's branch net (3.2 kOhm, 40 fF) about 7 ps faster at the fast corner
+than sign-off's extraction, whose capacitance sits nearer the far ends.
+
+rH: hold repair to 10 ps over the whole design added 1,966 buffers in 15
+passes without moving the grant's worst bit. Taken back.
+
+rH2 to rJ: the ECO looks at each core input below 10 ps of hold in the
+flow's extraction. rH2 tried one delay cell, which costs about 25 ps of setup
+for 11 ps of hold, and padded five inputs. rI first tried a weaker driver
+(from BUFx12f or BUFx6f down to BUFx4), 2 to 5 ps of setup for 1 to 6 ps of
+hold, taking the first that reached the margin, and left
+``u_part0/spad_grant[2]`` unchanged, since none did. rJ keeps the best
+driver that holds setup at or above zero, then a delay cell if the input is
+still short and setup allows. rJ changed the driver of 16 inputs and padded
+none.
+
+rL differs from rJ only in the grid's via stacks, and placement moved with
+them (2,630 tracks over at global route against 3,098, the flow's ECO found
+no core input short of hold). Setup, hold and slew meet at every corner on
+both, setup by 9.8 and 10.2 ps on the grant, so the spine's timing no longer
+swings with the grid as route C's did (100 ps from a change of vias).
+
+rK: with its current drawn at the middle of each of the partition's M6
+supply straps (below), the partition's 89 mA enter the top's grid through
+the one M7 pair nearest its centre, so pairs at 8 um instead of 16 um were
+tried. They take twice the M7 tracks over the spine-side pin band, where
+the spine's buses climb onto the partition pins, and routing did not close
+there. The grid stays at 16 um.
+
+Layout
+------
+
+.. image:: tdma_cluster_closure_route.png
+   :width: 480
+
+.. image:: tdma_cluster_closure_units.png
+   :width: 640
+
+Route rM, routed (``make tdma_cluster-route-picture``) and with the spine's
+cells coloured by unit (``make tdma_cluster-unit-picture``). The placement is
+r10's as before: the return router across the bottom band, the multicast
+pool at its right end, the upper output banks in the pair channels, the
+sector intake split between the bands and the edge strips.
+
+Static drop
+-----------
+
+Sign-off's IR check of route D's layout, fed on one point a bump, read 2.66%
+on VDD and 3.26% on VSS. Fed on 16 um pads (every M9 strap of the net under
+the pad, points 2 um apart), the same layout reads 1.73% on VDD and 2.13% on
+VSS (``signoff run --only power,ir``), at ``u_part3`` and ``u_part2``. The
+current file of that run shows how a partition's power enters: on each of
+its 13 M6 supply straps, at the x of the partition's centre (54.414 um for
+the left copies), from where 5.1 to 6.2 mA of each strap's 6.8 mA run 2.2 um
+to the M7 pair at x = 52.216 um. The drop is read at that point. VDD has a
+bump 10 um from the left copies' centres, VSS the nearest at about 20 um.
+
+The mirrored copies stood with their nearest VSS pair 2.2 um from that
+point (x = 52.216 um against 54.414 um), the others 0.8 um. The stretch of
+0.544 um M6 between them carries about 5 mA of each strap's 6.8 mA, which at
+about 0.4 ohm a square is some 8 mV of the 14.9 mV. Route rM centres the
+pairs on the partition (first pair at 2.488 um, the same in both
+orientations), so that a pair stands over the partition's middle on every
+copy: 0.95% on VDD at ``u_part2`` and 1.53% on VSS at ``u_part3``
+(``signoff run --only slack,electrical,clocks,power,ir``). The placement
+moved with the pin segments of the top's view, which keep clear of the
+pairs: 1,340 tracks over at global route, the ECO gave 17 core inputs a
+weaker driver, and sign-off's slack check meets setup by 9.6 ps and hold by
+3.2 ps, both on the grant.
+
+Whole sign-off of route rM
+--------------------------
+
+``signoff run signoff/tdma_cluster.toml -j 12 --record`` on route rM, after
+the partition's own whole run had passed (SIGNOFF PASS, 29 checks)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  clocks, constrained, exceptions, sdc, routing, power, gatesim,
+          mutants, equiv, crossings, levels, goals, ...
+    figures: setup_slack_ns=0.009559 hold_slack_ns=0.00316 power_mw=268.72
+             wire_length_um=7.9001e+05 die_area_um2=75667
+    SIGNOFF PASS tdma_cluster: 29 passed; not applicable: frozen, antenna,
+             rebuilt, faults, record
+
+The record check wrote the figures (``--record``) rather than comparing them.
+The clean checkout's ``make signoff`` of the same commit, below, compares
+them.
+
+Burn-down
+---------
+
+Route D is the layout of release 1.0 ("Cluster at the 54% outline").
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - route D
+     - route rM
+     - fix
+   * - setup at SS (top, sign-off)
+     - -32.8 ps, 38 ends (32 bank-grant core inputs)
+     - +9.6 ps
+     - clock report read with its parasitics, trunk balanced after the banks, grant at 678 ps
+   * - hold at FF (top, sign-off)
+     - +5.7 ps
+     - +3.2 ps
+     - core inputs' ``-min`` at -5 ps, the ECO's weaker drivers on core inputs short of hold
+   * - flat ``spad_grant``
+     - -5.9 to -6.7 ps
+     - +20.4 to +23.8 ps (hold +8.5 ps or more)
+     - as for setup
+   * - static drop (top)
+     - 2.66% VDD, 3.26% VSS
+     - 0.95% VDD, 1.53% VSS
+     - bumps fed as 16 um pads, M7 pairs centred on the partitions
+   * - clock pins, partitions against the spine (sign-off, SS)
+     - 213.4 ps, -30.3 ps (the report read 118.4 ps and +4.3 ps)
+     - 217.3 ps, -12.3 ps
+     - the report reads its extraction
