@@ -397,11 +397,11 @@ def check_top(design, macros, settings, sources, report):
                     % (", ".join(sorted(layers)), outside, len(sources.get(net, [])), len(missing)))
 
 
-def reaches(design, port, instance, pin, depth=16):
-    """The port's net, directly or through a few buffers or inverters, ends on the instance pin.
+def reaches(design, port, instance, pin, depth=32):
+    """The port's net, directly or through buffers or inverters, ends on the instance pin.
 
-    Timing repair put 13 buffers on the 300 um from a lower partition's
-    scan_out to its port at the top edge, hence the depth.
+    Timing repair put 13 buffers, and on route rM 17, on the 300 um from a
+    lower partition's scan_out to its port at the top edge, hence the depth.
     """
     if "net_of" not in design:
         design["net_of"] = {end: net for net, ends in design["nets"].items() for end in ends}
