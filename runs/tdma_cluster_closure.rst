@@ -242,8 +242,18 @@ the partition's own whole run had passed (SIGNOFF PASS, 29 checks)::
              rebuilt, faults, record
 
 The record check wrote the figures (``--record``) rather than comparing them.
-The clean checkout's ``make signoff`` of the same commit, below, compares
-them.
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean checkout of commit ae1dcc2 (94.5 minutes) made
+both layouts again byte for byte (the DEFs' checksums equal the working
+build's) and gave SIGNOFF PASS at ``tdma_copy`` (29 passed) and at
+``tdma_cluster`` (30 passed, ``record`` comparing the figures above). Of the
+project's own checks only the floorplan check failed: its trace from
+``u_part0``'s scan output to the port stopped after 16 buffers, where
+repair had put 17. With the trace at 32 buffers it passes 26 of 26 on that
+build.
 
 Burn-down
 ---------
