@@ -114,7 +114,7 @@ TOP_CTS := $(TOP_RESULTS)/4_cts.odb
 $(TOP_CTS): $(TOP_PLACED) $(addprefix flow/tdma_cluster/,pre_cts.tcl post_cts.tcl)
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_CTS) > $(TOP_BUILD)/cts_run.log 2>&1 || { tail -30 $(TOP_BUILD)/cts_run.log; exit 1; }
-	grep -E "FLW-014[34]" $(TOP_WORK)/logs/asap7/tdma_cluster/base/4_1_cts.log
+	grep -E "FLW-014[34]|FLW-0157" $(TOP_WORK)/logs/asap7/tdma_cluster/base/4_1_cts.log
 
 # Global route, judged by its overflow before detailed routing starts
 TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb

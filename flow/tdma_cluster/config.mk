@@ -138,6 +138,12 @@ export PARTITION_INSERTION_PS ?= 185.8
 # early: the shift aims the estimate 13 ps early, about 8 ps in sign-off's
 # timing at the slow corner.
 export CLOCK_ROUTED_SHIFT_PS ?= 13.0
+# Trials of "Cluster closure", off here: a fine trim of the balance by
+# resizing the trunk's buffers and delay cells (1 turns it on, run rN), and
+# repeaters on the trunk at most this far apart (um, run rO, with the trim)
+export CLOCK_TRUNK_TRIM ?= 0
+export CLOCK_TRUNK_SEGMENT_UM ?=
+export CLOCK_TRUNK_TRIM_CELLS = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 # The spine's delay cells are LVT. RVT ones ran further ahead at the slow
 # corner than at the fast one, which left the partitions about 4 ps later at

@@ -43,13 +43,46 @@ proc trunk_buffer {name master_name x y input} {
 set ::trunk_cells {}
 set port_net [[$block findBTerm clk] getNet]
 set bottom [expr {[[$block getCoreArea] yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set net [trunk_buffer clk_trunk_root BUFx16f_ASAP7_75t_L $centre $bottom $port_net]
-set net [trunk_buffer clk_trunk_repeater BUFx16f_ASAP7_75t_L $centre [expr {($bottom + $branch_y) / 2}] $net]
-set branch [trunk_buffer clk_trunk_branch BUFx16f_ASAP7_75t_L $centre $branch_y $net]
-foreach {row y} [list lower $lower upper $upper] {
-  set tap [trunk_buffer clk_trunk_tap_$row BUFx12_ASAP7_75t_L $centre $y $branch]
-  foreach inst [dict get $rows $y] {
-    [$inst findITerm clk] connect $tap
+if {![info exists ::env(CLOCK_TRUNK_SEGMENT_UM)] || $::env(CLOCK_TRUNK_SEGMENT_UM) eq ""} {
+  set net [trunk_buffer clk_trunk_root BUFx16f_ASAP7_75t_L $centre $bottom $port_net]
+  set net [trunk_buffer clk_trunk_repeater BUFx16f_ASAP7_75t_L $centre [expr {($bottom + $branch_y) / 2}] $net]
+  set branch [trunk_buffer clk_trunk_branch BUFx16f_ASAP7_75t_L $centre $branch_y $net]
+  foreach {row y} [list lower $lower upper $upper] {
+    set tap [trunk_buffer clk_trunk_tap_$row BUFx12_ASAP7_75t_L $centre $y $branch]
+    foreach inst [dict get $rows $y] {
+      [$inst findITerm clk] connect $tap
+    }
+  }
+} else {
+  # Trial of "Cluster closure", run rO: repeaters at most
+  # CLOCK_TRUNK_SEGMENT_UM apart, on the way up and on each arm from the
+  # branch point to its tap, so that less of the trunk's delay is wire, whose
+  # delay is the same at every corner in sign-off's extraction. The trunk
+  # got slower, the spine's registers had to wait for it, and the partitions'
+  # gap against the spine grew from 9 to 14 ps between the slow and the fast
+  # corner.
+  proc trunk_segments {from to} {
+    set step [expr {round($::env(CLOCK_TRUNK_SEGMENT_UM) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    expr {max(1, int(ceil(abs(double($to - $from)) / $step)))}
+  }
+  set net [trunk_buffer clk_trunk_root BUFx16f_ASAP7_75t_L $centre $bottom $port_net]
+  set segments [trunk_segments $bottom $branch_y]
+  for {set index 1} {$index < $segments} {incr index} {
+    set y [expr {$bottom + ($branch_y - $bottom) * $index / $segments}]
+    set net [trunk_buffer clk_trunk_repeater_$index BUFx16f_ASAP7_75t_L $centre $y $net]
+  }
+  set branch [trunk_buffer clk_trunk_branch BUFx16f_ASAP7_75t_L $centre $branch_y $net]
+  foreach {row y} [list lower $lower upper $upper] {
+    set arm $branch
+    set segments [trunk_segments $branch_y $y]
+    for {set index 1} {$index < $segments} {incr index} {
+      set arm [trunk_buffer clk_trunk_arm_${row}_$index BUFx16f_ASAP7_75t_L $centre \
+        [expr {$branch_y + ($y - $branch_y) * $index / $segments}] $arm]
+    }
+    set tap [trunk_buffer clk_trunk_tap_$row BUFx12_ASAP7_75t_L $centre $y $arm]
+    foreach inst [dict get $rows $y] {
+      [$inst findITerm clk] connect $tap
+    }
   }
 }
 set ::root_net $port_net
@@ -273,6 +306,63 @@ proc balance_bank {bank scene} {
 # balanced again once they hang on it, and the banks after that.
 foreach round {1 2} {
   balance_trunk $scene
+  foreach bank {out2 out3} {
+    balance_bank $bank $scene
+  }
+}
+
+# Fine trim, a trial of "Cluster closure" (runs rN and rO)
+# A delay cell moves the balance in steps of several ps: route rM's estimate
+# ended 4.2 ps past its aim. The trunk's root, repeaters and branch point and
+# the delay cells ahead of the early side are resized one at a time, each to
+# every size of its own list, and the one resize that brings the gap nearest
+# zero is kept, until none brings it 0.1 ps nearer. The taps stay as built,
+# so that the four pins keep their balance. On rN it took the estimate from
+# -4.2 to 0.0 ps, and routing moved the result by more than that.
+proc trim_trunk {scene} {
+  set block [ord::get_db_block]
+  set gap [mismatch $scene]
+  set start $gap
+  set resizes 0
+  while {$resizes < 12 && abs($gap) > 0.5} {
+    set best_name ""
+    set best_gap $gap
+    foreach name $::trunk_cells {
+      if {[regexp {^clk_trunk_(root|repeater(_\d+)?|branch)$} $name]} {
+        set sizes $::env(CLOCK_TRUNK_TRIM_CELLS)
+      } elseif {[string match clk_trunk_delay* $name]} {
+        set sizes $::env(CLOCK_DELAY_CELLS)
+      } elseif {[string match clk_spine_delay* $name]} {
+        set sizes $::env(CLOCK_SPINE_DELAY_CELLS)
+      } else {
+        continue
+      }
+      set original [[[$block findInst $name] getMaster] getName]
+      foreach cell $sizes {
+        if {$cell eq $original} continue
+        replace_cell $name $cell
+        estimate_parasitics -placement
+        set trial [mismatch $scene]
+        utl::info FLW 156 [format "clock trunk: %s as %s leaves %.1f ps" $name $cell $trial]
+        if {abs($trial) < abs($best_gap) - 0.1} {
+          set best_name $name
+          set best_cell $cell
+          set best_gap $trial
+        }
+      }
+      replace_cell $name $original
+      estimate_parasitics -placement
+    }
+    if {$best_name eq ""} break
+    replace_cell $best_name $best_cell
+    estimate_parasitics -placement
+    set gap [mismatch $scene]
+    incr resizes
+  }
+  utl::info FLW 157 [format "clock trunk: trimmed from %.1f to %.1f ps in %d resizes" $start $gap $resizes]
+}
+if {[info exists ::env(CLOCK_TRUNK_TRIM)] && $::env(CLOCK_TRUNK_TRIM)} {
+  trim_trunk $scene
   foreach bank {out2 out3} {
     balance_bank $bank $scene
   }
