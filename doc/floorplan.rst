@@ -542,6 +542,19 @@ partitions 4.3 ps late) were those of a layout without wires. Read again,
 route D had the partitions 30.3 ps early at the slow corner in sign-off's
 parasitics.
 
+The plan also asks each partition, with its insertion, to arrive within
+10 ps of the spine's mean at the slow and the fast corner. Route rM misses
+that at the slow corner (-12.3 ps; -3.4 ps at the fast one), and the miss
+stands in ``signoff/pending``. The fast corner comes about 9 ps later than
+the slow one on every route, since the trunk's wire takes the same time at
+every corner in sign-off's extraction while the trees' cells scale, and the
+bank grant's hold at the core inputs wants the partitions early at the fast
+corner. A fine trim by resizing the trunk's buffers (run rN) and repeaters
+every 48 um up the trunk (run rO) were tried and are settings of
+``post_cts.tcl``, off by default; the flow's extraction stands 7 to 11 ps
+from sign-off's on this balance, more than either gains ("Cluster closure:
+the clock as sign-off times it", section "Balance at both corners").
+
 The plan gives at most 150 ps from the clk port to a partition pin, which
 route rM misses at 205.5 ps (217.3 ps in sign-off's parasitics), as route D
 did at 201.2 ps. The pins must arrive the partition's insertion before the

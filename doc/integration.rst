@@ -380,7 +380,8 @@ The columns after the insertion are route rM's clock on sign-off's
 parasitics (``scripts/clock_report_top.tcl`` on its final database, "Cluster
 floorplan", section "Clock"). The partitions' registers arrive 12.3 ps
 before the spine's mean at the slow corner, 6.2 ps before it at the typical
-and 3.4 ps before it at the fast corner. The flow's own extraction takes the
+and 3.4 ps before it at the fast corner; the plan's 10 ps is missed at the
+slow corner, a row of ``signoff/pending``. The flow's own extraction takes the
 trunk about 12 ps faster. The top's port registers stand at most 14.3 ps off
 the mean in the clock report. Inside the partition the port registers stand
 within 8.7 ps of its mean at SS in the clock report of the routed partition.

@@ -224,3 +224,21 @@ its own beside this table.
      - 8,926
      - 251 after 13 minutes
      - 75,667 um²
+   * - "Cluster closure", rN
+     - tdma_cluster, rM with the fine trim of the clock balance
+     - GDS, ``--only slack,electrical,clocks``
+     - met (sign-off)
+     - 0
+     - -0.8 (sign-off, ``u_part1/spad_grant[2]``)
+     - 1,196
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rO
+     - tdma_cluster, rN with repeaters on the clock trunk every 48 um
+     - GDS, the flow's clock report
+     - +1.0 (flow)
+     - 0 (flow)
+     - +5.7 (flow)
+     - 1,569
+     - 0 (router)
+     - 75,667 um²

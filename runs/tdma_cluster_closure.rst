@@ -134,6 +134,14 @@ Each top run starts from route D's scripts with the partition of run c.
      - rJ's scripts with M7 strap pairs at 8 um over the partitions, for the static drop
      - not routed: 8,926 tracks over at global route (rJ 3,098), 251 faults after 13 minutes of detailed routing (rJ: none after 2), stopped
      -
+   * - rN
+     - rM with the fine trim of the balance (``CLOCK_TRUNK_TRIM=1``)
+     - setup met / -0.8 ps (``u_part1/spad_grant[2]``, 2 ends); one pin 12 ps over its slew limit (``--only slack,electrical,clocks``)
+     - -10.2 / -1.1 ps
+   * - rO
+     - rN with repeaters on the trunk at most 48 um apart (``CLOCK_TRUNK_SEGMENT_UM=48``)
+     - not run to sign-off: the flow's extraction put the partitions 31.1 ps early at the slow corner and 17.0 ps at the fast one (rM: 19.1 and 8.9)
+     -
 
 rE: the trunk was balanced before the upper return banks were hung on its
 branch point, and their first delay cells (a BUFx24 among them) loaded the
@@ -181,6 +189,59 @@ the one M7 pair nearest its centre, so pairs at 8 um instead of 16 um were
 tried. They take twice the M7 tracks over the spine-side pin band, where
 the spine's buses climb onto the partition pins, and routing did not close
 there. The grid stays at 16 um.
+
+Balance at both corners: rN and rO
+----------------------------------
+
+The plan asks each partition pin, with the partition's own insertion, to
+arrive within 10 ps of the spine's mean at the slow and the fast corner.
+Route rM misses at the slow corner: sign-off's timing puts the partitions
+12.3 ps early there and 3.4 ps early at the fast corner. rG and rJ had met
+it (-5.2 / +0.2 ps), but rJ's grid missed the VSS drop and the M7 pairs that
+mended the drop moved the placement and with it the balance. In all these
+runs the fast corner stands about 9 ps later than the slow one, since the
+trunk's wire delay is the same at every corner in sign-off's extraction
+while the trees' cell delays scale (pins 219.1 ps at the slow corner and
+140.6 ps at the fast one on rN, a ratio of 1.56, against 1.65 for the
+partition's own tree and 1.63 for the spine's). The bank grant, whose
+setup and hold at the core inputs leave a window of about 13 ps, wants the
+partitions early at the fast corner.
+
+rN: the balance stops when no further delay cell brings the gap nearer
+zero, and rM's estimate ended 4.2 ps past its aim. A fine trim then resizes
+the trunk's root, repeater and branch point and the delay cells ahead of
+the early side, one at a time, each to every size of its list
+(``FLW-0156``), and keeps the resize that leaves the smallest gap
+(``FLW-0157``): the repeater as a BUFx24 took the estimate from -4.2 to
+0.0 ps. After routing, the flow's extraction read the partitions 20.9 ps
+early at the slow corner (rM 19.1 ps), and sign-off's 10.2 ps, 0.2 ps short
+of the plan, with the fast corner at -1.1 ps. The ECO's core-input step
+gave two grant bits a weaker driver and read ``u_part1/spad_grant[2]`` at
+9.8 ps of hold, its setup then 4.5 ps; sign-off's hold there was -0.8 ps. So
+the flow's extraction puts the partitions 7 to 11 ps earlier against the
+spine than sign-off's does (rM 6.8 ps, rN 10.7 ps at the slow corner), more
+than the trim gains. ``rebuffer19006/A`` was 12 ps over its slew limit.
+
+rO: with repeaters every 48 um (three up the channel and one on each arm)
+less of the trunk's delay is wire, and its ratio of slow to fast delay in
+the flow's extraction rose from 1.60 to 1.64. But the trunk got slower, the
+spine's registers were given three delay cells to wait for it (mean 458.6 ps
+against 410.4 ps), and routing took the balance 18 ps past the estimate's
+aim: the partitions came 31.1 ps early at the slow corner and 17.0 ps at the
+fast one in the flow's extraction. It was not taken to sign-off.
+
+The clock after global routing was no better a guide: on rM's global routes
+the estimate put the spine's mean at 481.9 ps and the partitions 72 ps
+early at the slow corner, against 410.4 ps and 19.1 ps once routed
+(``make tdma_cluster-clock-grt``). Both trials are settings of the scripts,
+off by default. With them off the committed scripts make rM's layout byte
+for byte (the DEF's checksum); ``make CLOCK_TRUNK_TRIM=1`` made rN's DEF
+again byte for byte, and ``make CLOCK_TRUNK_TRIM=1
+CLOCK_TRUNK_SEGMENT_UM=48`` gave rO's clock report and ECO figures again,
+with no routing fault (rO's first layout was not kept to compare its DEF). The balance stays rM's and is listed in ``signoff/pending``. A
+balance read from sign-off's own parasitics, in an ECO on the routed top
+after a first sign-off run, would remove the 7 to 11 ps that separate the
+two extractions; it has not been built.
 
 Layout
 ------
@@ -286,4 +347,4 @@ Route D is the layout of release 1.0 ("Cluster at the 54% outline").
    * - clock pins, partitions against the spine (sign-off, SS)
      - 213.4 ps, -30.3 ps (the report read 118.4 ps and +4.3 ps)
      - 217.3 ps, -12.3 ps
-     - the report reads its extraction
+     - the report reads its extraction (the plan's 10 ps is missed; rN's fine trim gave -10.2 ps and missed hold, see above)
