@@ -168,6 +168,27 @@ tdma_cluster-clock: $(TOP_CTS) scripts/clock_report_top.tcl $(PARTITION_LIB_TYPI
 tdma_cluster-clock-grt: $(TOP_GRT) scripts/clock_report_top.tcl $(PARTITION_LIB_TYPICAL)
 	$(call tdma_cluster_clock,$(TOP_GRT),global_routing,$(TOP_BUILD)/grt_clock)
 
+# Trial of "Cluster closure", run rNe: an ECO round on the routed top, timed
+# on the parasitics of a sign-off run (SIGNOFF_PARASITICS, the folder that
+# holds its SS.spef and FF.spef). It writes signoff_eco/final_eco.def beside
+# the top's final DEF and leaves that DEF as it is.
+SIGNOFF_PARASITICS ?= build/signoff/tdma_cluster/parasitics
+ECO_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+                    DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+.PHONY: tdma_cluster-signoff-eco
+tdma_cluster-signoff-eco: $(TOP_FINAL) flow/tdma_cluster/signoff_eco.tcl
+	mkdir -p $(TOP_BUILD)/signoff_eco
+	$(call layout_run,flow/tdma_cluster/signoff_eco.tcl,$(TOP_BUILD)/signoff_eco/eco.log,DATABASE=$(TOP_RESULTS)/6_final.odb \
+	  LIBS_SLOW="$(call TOP_LIBS_CORNER,SS) $(PARTITION_LIB_SLOW)" LIBS_FAST="$(call TOP_LIBS_CORNER,FF) $(PARTITION_LIB_FAST)" \
+	  SDC=$(abspath $(TOP_SDC)) SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/SS.spef SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/FF.spef \
+	  ECO_HOLD_MARGIN_PS=4 ECO_SETUP_MARGIN_PS=4 \
+	  ECO_HOLD_DRIVER_CELLS="$(shell sed -n 's/^export ECO_HOLD_DRIVER_CELLS *= *//p' flow/tdma_cluster/config.mk)" \
+	  ECO_SLEW_DRIVER_CELLS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+	  REPORT_DIR=$(abspath $(TOP_BUILD))/signoff_eco FASTROUTE_TCL=$(CURDIR)/flow/tdma_cluster/fastroute.tcl \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  DATABASE_OUT=$(abspath $(TOP_BUILD))/signoff_eco/final_eco.odb DEF_OUT=$(abspath $(TOP_BUILD))/signoff_eco/final_eco.def)
+	grep -E "FLW-018[1-5]" $(TOP_BUILD)/signoff_eco/eco.log
+
 # Flat timing across both levels, in each mode, at the slow and fast corners
 # The partition's final netlist and parasitics are its own run's.
 PARTITION_NETLIST ?= build/tdma_copy/final.v
