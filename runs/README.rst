@@ -233,6 +233,15 @@ its own beside this table.
      - 1,196
      - 0 (router)
      - 75,667 um²
+   * - "Cluster closure", rNe
+     - tdma_cluster, rN with an ECO round on its sign-off parasitics
+     - ECO on the routed database, ``--only slack,electrical,clocks``
+     - met (sign-off)
+     - 0
+     - -0.8 (sign-off, ``u_part1/spad_grant[2]``)
+     - 1,196
+     - 0 (router)
+     - 75,667 um²
    * - "Cluster closure", rO
      - tdma_cluster, rN with repeaters on the clock trunk every 48 um
      - GDS, the flow's clock report

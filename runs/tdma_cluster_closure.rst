@@ -138,6 +138,10 @@ Each top run starts from route D's scripts with the partition of run c.
      - rM with the fine trim of the balance (``CLOCK_TRUNK_TRIM=1``)
      - setup met / -0.8 ps (``u_part1/spad_grant[2]``, 2 ends); one pin 12 ps over its slew limit (``--only slack,electrical,clocks``)
      - -10.2 / -1.1 ps
+   * - rNe
+     - rN's routed database with an ECO round timed on rN's sign-off parasitics (``make tdma_cluster-signoff-eco``)
+     - as rN: -0.8 ps on ``u_part1/spad_grant[2]``, which the round read above its margin and left; the same slew pin
+     -
    * - rO
      - rN with repeaters on the trunk at most 48 um apart (``CLOCK_TRUNK_SEGMENT_UM=48``)
      - not run to sign-off: the flow's extraction put the partitions 31.1 ps early at the slow corner and 17.0 ps at the fast one (rM: 19.1 and 8.9)
@@ -238,10 +242,35 @@ off by default. With them off the committed scripts make rM's layout byte
 for byte (the DEF's checksum); ``make CLOCK_TRUNK_TRIM=1`` made rN's DEF
 again byte for byte, and ``make CLOCK_TRUNK_TRIM=1
 CLOCK_TRUNK_SEGMENT_UM=48`` gave rO's clock report and ECO figures again,
-with no routing fault (rO's first layout was not kept to compare its DEF). The balance stays rM's and is listed in ``signoff/pending``. A
-balance read from sign-off's own parasitics, in an ECO on the routed top
+with no routing fault (rO's first layout was not kept to compare its DEF).
+The balance stays rM's and is listed in ``signoff/pending``. A balance and a
+hold repair read from sign-off's own parasitics, in an ECO on the routed top
 after a first sign-off run, would remove the 7 to 11 ps that separate the
-two extractions; it has not been built.
+two extractions.
+
+rNe: such a round, as a first trial (``flow/tdma_cluster/signoff_eco.tcl``,
+``make tdma_cluster-signoff-eco SIGNOFF_PARASITICS=...``), for hold and
+slew only. It reads rN's routed database and the SPEF files of rN's sign-off
+run for the slow and the fast corner in one session, gives each core input
+short of 4 ps of hold the weaker driver that keeps 4 ps of setup, and
+routes the changed nets again (18 drivers, 48 nets, no routing fault).
+Sign-off of the result read exactly rN's figures: the session found hold
+misses at 11 endpoints down to -4.8 ps where sign-off has two, and read
+``u_part1/spad_grant[2]`` above its margin, where sign-off reads -0.8 ps.
+The capture side of that path is the same in both (261.1 ps required); the
+launch is not. An input's delays count from the register that
+``at_mean_arrival`` picks as the one nearest the mean arrival, and with two
+corners loaded it picks the register whose worst distance over both
+corners is least: the session counted from
+``u_mcast.g_trk[3].entry_register[12]`` (231.9 ps at the fast corner),
+sign-off's fast-corner run from ``u_router.g_entry[10].entry_payload[17]``
+(235.8 ps). The flow's own ECO also times both corners in one session,
+which is a second cause, beside the extraction, of the hold that it reads
+too high on the core inputs. A round that takes hold from a session with the
+fast corner alone and setup from one with the slow corner alone, as
+sign-off does, is the next step; it has not been built. The round's slew
+step found no pin over the limit in its session, where sign-off reads
+``rebuffer19006/A`` 12 ps over.
 
 Layout
 ------
