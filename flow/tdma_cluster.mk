@@ -175,10 +175,18 @@ tdma_cluster-clock-grt: $(TOP_GRT) scripts/clock_report_top.tcl $(PARTITION_LIB_
 SIGNOFF_PARASITICS ?= build/signoff/tdma_cluster/parasitics
 ECO_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
                     DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+# SIGNOFF_ECO_STEPS "hold setup apply" times each corner in a session of its
+# own, as sign-off does (run rNf); "all" times both in one (run rNe).
+SIGNOFF_ECO_STEPS ?= hold setup apply
 .PHONY: tdma_cluster-signoff-eco
 tdma_cluster-signoff-eco: $(TOP_FINAL) flow/tdma_cluster/signoff_eco.tcl
-	mkdir -p $(TOP_BUILD)/signoff_eco
-	$(call layout_run,flow/tdma_cluster/signoff_eco.tcl,$(TOP_BUILD)/signoff_eco/eco.log,DATABASE=$(TOP_RESULTS)/6_final.odb \
+	rm -rf $(TOP_BUILD)/signoff_eco && mkdir -p $(TOP_BUILD)/signoff_eco
+	$(foreach step,$(SIGNOFF_ECO_STEPS),$(MAKE) --no-print-directory tdma_cluster-signoff-eco-step ECO_STEP_NAME=$(step) &&) true
+	grep -hE "FLW-018[1-5]" $(TOP_BUILD)/signoff_eco/*.log
+.PHONY: tdma_cluster-signoff-eco-step
+tdma_cluster-signoff-eco-step:
+	$(call layout_run,flow/tdma_cluster/signoff_eco.tcl,$(TOP_BUILD)/signoff_eco/$(ECO_STEP_NAME).log,ECO_STEP=$(ECO_STEP_NAME) \
+	  ECO_TABLE=$(abspath $(TOP_BUILD))/signoff_eco/options.txt ECO_MAX_SLEW_PS=320 DATABASE=$(TOP_RESULTS)/6_final.odb \
 	  LIBS_SLOW="$(call TOP_LIBS_CORNER,SS) $(PARTITION_LIB_SLOW)" LIBS_FAST="$(call TOP_LIBS_CORNER,FF) $(PARTITION_LIB_FAST)" \
 	  SDC=$(abspath $(TOP_SDC)) SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/SS.spef SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/FF.spef \
 	  ECO_HOLD_MARGIN_PS=4 ECO_SETUP_MARGIN_PS=4 \
@@ -187,7 +195,6 @@ tdma_cluster-signoff-eco: $(TOP_FINAL) flow/tdma_cluster/signoff_eco.tcl
 	  REPORT_DIR=$(abspath $(TOP_BUILD))/signoff_eco FASTROUTE_TCL=$(CURDIR)/flow/tdma_cluster/fastroute.tcl \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  DATABASE_OUT=$(abspath $(TOP_BUILD))/signoff_eco/final_eco.odb DEF_OUT=$(abspath $(TOP_BUILD))/signoff_eco/final_eco.def)
-	grep -E "FLW-018[1-5]" $(TOP_BUILD)/signoff_eco/eco.log
 
 # Flat timing across both levels, in each mode, at the slow and fast corners
 # The partition's final netlist and parasitics are its own run's.

@@ -1,105 +1,220 @@
 # ECO round on the routed top, timed on sign-off's own parasitics
-# A trial of "Cluster closure" (run rNe): the flow's extraction stands 7 to
-# 11 ps from sign-off's on the partitions' clock, so a core input that the
-# flow's ECO read at 9.8 ps of hold missed by 0.8 ps at sign-off. This round
-# reads the SPEF files that a sign-off run wrote for each corner, gives each
-# core input short of ECO_HOLD_MARGIN_PS of hold at the fast corner the
-# weaker driver that keeps ECO_SETUP_MARGIN_PS of setup at the slow corner,
-# upsizes the driver of each pin over its slew limit, legalizes, and routes
-# the changed nets again.
+# A trial of "Cluster closure" (runs rNe and rNf): the flow's extraction
+# stands 7 to 11 ps from sign-off's on the partitions' clock, so a core input
+# that the flow's ECO read at 9.8 ps of hold missed by 0.8 ps at sign-off.
+# This round reads the SPEF files that a sign-off run wrote, gives each core
+# input short of ECO_HOLD_MARGIN_PS of hold at the fast corner the weaker
+# driver that keeps ECO_SETUP_MARGIN_PS of setup at the slow corner, upsizes
+# the driver of each pin over ECO_MAX_SLEW_PS at the slow corner, legalizes,
+# and routes the changed nets again.
+#
+# ECO_STEP picks the step. "all" times both corners in one session (run
+# rNe). Port delays count from the register nearest the mean arrival, and
+# with two corners loaded that is another register than in sign-off's run of
+# one corner, so run rNf takes hold from a session of the fast corner alone
+# ("hold", which writes its options to ECO_TABLE), setup and slew from one of
+# the slow corner alone ("setup", which adds theirs), and then makes the
+# changes ("apply").
+set step $::env(ECO_STEP)
 read_db $::env(DATABASE)
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $::env(LIBS_[string toupper $corner]) {
-    read_liberty -corner $corner $lib
+set block [ord::get_db_block]
+set corners [dict get {all {slow fast} hold fast setup slow apply {}} $step]
+if {[llength $corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set ::clock_tree_built 1
+  source $::env(SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF_[string toupper $corner])
   }
 }
-set ::clock_tree_built 1
-source $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
 
-set block [ord::get_db_block]
 proc worst {side} {
   utl::info FLW 181 [format "sign-off ECO: worst %s slack %.1f ps, %d endpoints below 0" \
     [expr {$side eq "max" ? "setup" : "hold"}] [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
     [sta::endpoint_violation_count $side]]
 }
-worst max
-worst min
+proc driver_of {pin} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $drivers]} { return "" }
+  [ord::get_db_block] findInst [get_full_name [get_cells -of_objects $drivers]]
+}
+proc core_inputs {} {
+  get_pins -quiet {u_part*/spad_grant* u_part*/cmd_valid u_part*/cmd_data*}
+}
+proc slew_misses {} {
+  set misses {}
+  foreach pin [get_pins -quiet -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ECO_MAX_SLEW_PS)} { lappend misses [get_full_name $pin] }
+  }
+  return $misses
+}
+
+# Options: {kind pin driver cell figure}, one line each
+proc record {kind pin driver cell figure} {
+  puts $::table [list $kind $pin $driver $cell $figure]
+}
+
+if {$step eq "hold"} {
+  worst min
+  set ::table [open $::env(ECO_TABLE) w]
+  foreach pin [core_inputs] {
+    set hold [get_property $pin slack_min]
+    if {$hold >= $::env(ECO_HOLD_MARGIN_PS)} continue
+    set driver [driver_of $pin]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set kept [[$driver getMaster] getName]
+    foreach cell [concat $kept $::env(ECO_HOLD_DRIVER_CELLS)] {
+      replace_cell [$driver getName] $cell
+      record hold [get_full_name $pin] [$driver getName] $cell [get_property $pin slack_min]
+    }
+    replace_cell [$driver getName] $kept
+  }
+  close $::table
+  exit
+}
+
+if {$step eq "setup"} {
+  worst max
+  set options [split [string trim [read [set file [open $::env(ECO_TABLE)]]]] "\n"]
+  close $file
+  set ::table [open $::env(ECO_TABLE) a]
+  foreach line $options {
+    lassign $line kind name driver cell
+    if {$kind ne "hold"} continue
+    set inst [$block findInst $driver]
+    set kept [[$inst getMaster] getName]
+    replace_cell $driver $cell
+    record setup $name $driver $cell [get_property [get_pins $name] slack_max]
+    replace_cell $driver $kept
+  }
+  foreach name [slew_misses] {
+    set pin [get_pins $name]
+    set driver [driver_of $pin]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set kept [[$driver getMaster] getName]
+    foreach cell [concat $kept $::env(ECO_SLEW_DRIVER_CELLS)] {
+      replace_cell [$driver getName] $cell
+      record slew $name [$driver getName] $cell [get_property $pin slew_max]
+    }
+    replace_cell [$driver getName] $kept
+  }
+  close $::table
+  exit
+}
+
+if {$step eq "all"} {
+  worst max
+  worst min
+  set choices {}
+  foreach pin [core_inputs] {
+    set hold [get_property $pin slack_min]
+    if {$hold >= $::env(ECO_HOLD_MARGIN_PS)} continue
+    set driver [driver_of $pin]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set kept [[$driver getMaster] getName]
+    set best $kept
+    set best_hold $hold
+    foreach cell $::env(ECO_HOLD_DRIVER_CELLS) {
+      replace_cell [$driver getName] $cell
+      set trial [get_property $pin slack_min]
+      if {[get_property $pin slack_max] >= $::env(ECO_SETUP_MARGIN_PS) && $trial > $best_hold} {
+        set best $cell
+        set best_hold $trial
+      }
+    }
+    replace_cell [$driver getName] $kept
+    if {$best ne $kept} { lappend choices [list [get_full_name $pin] [$driver getName] $best $kept $hold $best_hold] }
+  }
+} else {
+  # Hold options from the fast corner, setup from the slow one
+  set lines [split [string trim [read [set file [open $::env(ECO_TABLE)]]]] "\n"]
+  close $file
+  set figures [dict create]
+  foreach line $lines {
+    lassign $line kind name driver cell figure
+    dict set figures $name $cell $kind $figure
+    dict set figures $name driver $driver
+  }
+  set choices {}
+  dict for {name cells} $figures {
+    set driver [dict get $cells driver]
+    set kept [[[$block findInst $driver] getMaster] getName]
+    if {![dict exists $cells $kept hold]} continue
+    set hold [dict get $cells $kept hold]
+    set best $kept
+    set best_hold $hold
+    dict for {cell kinds} $cells {
+      if {$cell eq "driver" || ![dict exists $kinds hold] || ![dict exists $kinds setup]} continue
+      if {[dict get $kinds setup] >= $::env(ECO_SETUP_MARGIN_PS) && [dict get $kinds hold] > $best_hold} {
+        set best $cell
+        set best_hold [dict get $kinds hold]
+      }
+    }
+    if {$best ne $kept} { lappend choices [list $name $driver $best $kept $hold $best_hold] }
+  }
+  # Slew: the smallest cell whose slew is within the limit, else the one
+  # with the least
+  set slews [dict create]
+  foreach line $lines {
+    lassign $line kind name driver cell figure
+    if {$kind eq "slew"} { dict lappend slews "$name $driver" [list $cell $figure] }
+  }
+  set slew_choices {}
+  dict for {key options} $slews {
+    lassign $key name driver
+    lassign [lindex $options 0] kept kept_slew
+    set best ""
+    foreach option [lrange $options 1 end] {
+      lassign $option cell slew
+      if {$slew <= $::env(ECO_MAX_SLEW_PS)} { set best $cell; break }
+    }
+    if {$best eq ""} {
+      set best [lindex [lsort -real -index 1 $options] 0 0]
+    }
+    if {$best ne $kept} { lappend slew_choices [list $name $driver $best $kept $kept_slew] }
+  }
+}
 
 # Cells as they stand
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# Core inputs short of hold
+# The apply step has no timer loaded, so it swaps the masters in the database
+proc resize {name cell} {
+  if {$::step eq "apply"} {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+  } else {
+    replace_cell $name $cell
+  }
+}
 set changes 0
-foreach pin [get_pins -quiet {u_part*/spad_grant* u_part*/cmd_valid u_part*/cmd_data*}] {
-  set hold [get_property $pin slack_min]
-  if {$hold >= $::env(ECO_HOLD_MARGIN_PS)} continue
-  set driver [$block findInst [get_full_name [get_cells -of_objects \
-    [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]]
-  set kept [[$driver getMaster] getName]
-  if {![string match BUF* $kept]} continue
-  set best $kept
-  set best_hold $hold
-  foreach cell $::env(ECO_HOLD_DRIVER_CELLS) {
-    if {$cell eq $kept} continue
-    replace_cell [$driver getName] $cell
-    set trial [get_property $pin slack_min]
-    if {[get_property $pin slack_max] >= $::env(ECO_SETUP_MARGIN_PS) && $trial > $best_hold} {
-      set best $cell
-      set best_hold $trial
-    }
-  }
-  replace_cell [$driver getName] $best
-  if {$best ne $kept} {
-    utl::info FLW 182 [format "sign-off ECO: %s driven by %s for %s, hold %.1f to %.1f ps, setup %.1f ps" \
-      [get_full_name $pin] $best $kept $hold [get_property $pin slack_min] [get_property $pin slack_max]]
-    incr changes
-  }
+foreach choice $choices {
+  lassign $choice name driver best kept hold best_hold
+  resize $driver $best
+  utl::info FLW 182 [format "sign-off ECO: %s driven by %s for %s, hold %.1f to %.1f ps" $name $best $kept $hold $best_hold]
+  incr changes
 }
-
-# Pins over their slew limit: the driver one size up, while it helps
-report_check_types -max_slew -violators -no_line_splits > $::env(REPORT_DIR)/signoff_eco_slew.rpt
-set report [open $::env(REPORT_DIR)/signoff_eco_slew.rpt]
-set slew_pins {}
-foreach line [split [read $report] "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    lappend slew_pins $name
-  }
-}
-close $report
-foreach name [lsort -unique $slew_pins] {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} continue
-  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {![llength $drivers]} continue
-  set driver [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
-  set kept [[$driver getMaster] getName]
-  set best $kept
-  set best_slack [get_property $pin slew_slack_max]
-  foreach cell $::env(ECO_SLEW_DRIVER_CELLS) {
-    if {$cell eq $kept} continue
-    replace_cell [$driver getName] $cell
-    set trial [get_property $pin slew_slack_max]
-    if {$trial > $best_slack} {
-      set best $cell
-      set best_slack $trial
-    }
-  }
-  replace_cell [$driver getName] $best
-  if {$best ne $kept} {
-    utl::info FLW 183 [format "sign-off ECO: %s's driver %s for %s, slew slack %.1f ps" $name $best $kept [expr {$best_slack * 1e12}]]
+if {$step eq "apply"} {
+  foreach choice $slew_choices {
+    lassign $choice name driver best kept slew
+    resize $driver $best
+    utl::info FLW 183 [format "sign-off ECO: %s's driver %s for %s, slew %.1f ps before" $name $best $kept $slew]
     incr changes
   }
 }
 utl::info FLW 184 "sign-off ECO: $changes cells changed"
-worst max
-worst min
+if {$step eq "all"} {
+  worst max
+  worst min
+}
 
 # Legalize and route the changed nets again
 remove_fillers
