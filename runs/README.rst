@@ -242,6 +242,15 @@ its own beside this table.
      - 1,196
      - 0 (router)
      - 75,667 um²
+   * - "Cluster closure", rNf
+     - tdma_cluster, rNe's round with one corner a session
+     - ECO on the routed database, not run to sign-off
+     - +15.4 (the round's slow-corner session)
+     - 0
+     - +1.1 (the round's fast-corner session; sign-off -0.8 before the round on the bit it left)
+     - 1,196
+     - 0 (router)
+     - 75,667 um²
    * - "Cluster closure", rO
      - tdma_cluster, rN with repeaters on the clock trunk every 48 um
      - GDS, the flow's clock report

@@ -142,6 +142,10 @@ Each top run starts from route D's scripts with the partition of run c.
      - rN's routed database with an ECO round timed on rN's sign-off parasitics (``make tdma_cluster-signoff-eco``)
      - as rN: -0.8 ps on ``u_part1/spad_grant[2]``, which the round read above its margin and left; the same slew pin
      -
+   * - rNf
+     - rNe's round with each corner timed in a session of its own
+     - not run to sign-off: five drivers changed, ``u_part1/spad_grant[2]`` read at +1.1 ps (sign-off -0.8 ps) and left
+     -
    * - rO
      - rN with repeaters on the trunk at most 48 um apart (``CLOCK_TRUNK_SEGMENT_UM=48``)
      - not run to sign-off: the flow's extraction put the partitions 31.1 ps early at the slow corner and 17.0 ps at the fast one (rM: 19.1 and 8.9)
@@ -249,8 +253,8 @@ after a first sign-off run, would remove the 7 to 11 ps that separate the
 two extractions.
 
 rNe: such a round, as a first trial (``flow/tdma_cluster/signoff_eco.tcl``,
-``make tdma_cluster-signoff-eco SIGNOFF_PARASITICS=...``), for hold and
-slew only. It reads rN's routed database and the SPEF files of rN's sign-off
+``make tdma_cluster-signoff-eco SIGNOFF_ECO_STEPS=all
+SIGNOFF_PARASITICS=...``), for hold and slew only. It reads rN's routed database and the SPEF files of rN's sign-off
 run for the slow and the fast corner in one session, gives each core input
 short of 4 ps of hold the weaker driver that keeps 4 ps of setup, and
 routes the changed nets again (18 drivers, 48 nets, no routing fault).
@@ -266,11 +270,24 @@ corners is least: the session counted from
 sign-off's fast-corner run from ``u_router.g_entry[10].entry_payload[17]``
 (235.8 ps). The flow's own ECO also times both corners in one session,
 which is a second cause, beside the extraction, of the hold that it reads
-too high on the core inputs. A round that takes hold from a session with the
-fast corner alone and setup from one with the slow corner alone, as
-sign-off does, is the next step; it has not been built. The round's slew
-step found no pin over the limit in its session, where sign-off reads
-``rebuffer19006/A`` 12 ps over.
+too high on the core inputs. The round's slew step found no pin over the
+limit in its session, where sign-off reads ``rebuffer19006/A`` 12 ps over.
+
+rNf: the same round with hold taken from a session of the fast corner alone
+and setup and slew from one of the slow corner alone, as sign-off times
+them (``SIGNOFF_ECO_STEPS="hold setup apply"``, now the default). It gave
+five grant bits a weaker driver and read no hold miss. It read
+``u_part1/spad_grant[2]`` at +1.1 ps, counted from a third reference
+register (``g_group[0].u_group.req_data[0]``, 237.8 ps), where sign-off's
+run of the same corner, on the same layout and parasitics, counts from one
+2.0 ps earlier and reads -0.8 ps. No weaker driver gives that bit more hold
+(the next best leaves -1.5 ps), the round has no delay-cell step, and its
+setup at the slow corner is 27.2 ps, room for one. It was not taken to
+sign-off, since that bit was left as it was. So sign-off's hold on a core
+input moves by a few ps with the register that the constraints' helper
+picks as the one nearest the mean, among hundreds of registers within a few
+ps of it; a margin of that size, or a reference that does not move, belongs
+in the next round.
 
 Layout
 ------
