@@ -362,6 +362,12 @@ project's own checks only the floorplan check failed: its trace from
 repair had put 17. With the trace at 32 buffers it passes 26 of 26 on that
 build.
 
+``make signoff`` on a clean checkout of commit dff238b, which carries the
+clock trials as settings that are off by default, made both layouts again
+byte for byte and gave SIGNOFF PASS at both levels (29 and 30 passed), with
+every one of the project's own checks passing (171 minutes, beside other
+runs on the same machine).
+
 Burn-down
 ---------
 
