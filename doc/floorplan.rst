@@ -278,6 +278,22 @@ a factor of three to fifteen in the band, the second by a factor of sixty
 since every return wire then had to turn into the channel on M6
 ("Cluster at the 54% outline").
 
+The plan also names places for the spine's other units: the return buffers
+above the network return ports, the request arbiter and the line grouping
+at the request port, and the AHB-Lite slave in the top band. Held there in
+regions of the placer (runs rP to rT of "Cluster closure", Unit regions),
+they made the layout worse in every trial. The intakes, the grouping and
+the arbiter close a loop in one cycle, and the upper pair's intakes stand by
+their partitions' sector pins, 150 um and more above the band. Each
+partition's select spans all twelve return buffers bit by bit, so the
+buffers want to be laid out bit-sliced across both port groups, as the
+placer lays them, and not by channel. And the placer keeps the cells that
+are not in a region out of it, so a region in the crowded band pushed the
+router's select logic, or the arbiter and the grouping, to the band's ends
+(global routing 6 to 120 times rM's overflow). These units therefore stay
+with the placer, which places them alike in every run of the same netlist,
+grid and thread count.
+
 Pins
 ----
 

@@ -298,6 +298,15 @@ tdma_cluster-unit-picture: $(TOP_FINAL)
 	  PICTURE=$(TOP_PICTURE_DIR)/tdma_cluster_units.png HEIGHT=$(TOP_PICTURE_HEIGHT))
 	grep -E "^(spine cells|unit )" $(TOP_BUILD)/unit_picture.log
 
+# The placed layout with the spine's cells coloured by unit, for trials of
+# the unit regions (PLACE_UNIT_PICTURE names the file under runs/)
+PLACE_UNIT_PICTURE ?= tdma_cluster_place_units.png
+.PHONY: tdma_cluster-place-unit-picture
+tdma_cluster-place-unit-picture: $(TOP_DEF)
+	$(call view_run,flow/tdma_cluster/unit_picture.tcl,$(TOP_BUILD)/place_unit_picture.log,DEF=$(TOP_DEF) \
+	  PICTURE=$(TOP_PICTURE_DIR)/$(PLACE_UNIT_PICTURE) HEIGHT=1200)
+	grep -E "^(spine cells|unit )" $(TOP_BUILD)/place_unit_picture.log
+
 # Global route of the placed layout, for the congestion of the spine buses
 tdma_cluster-route-estimate: $(TOP_PLACED) flow/tdma_cluster/route_estimate.tcl
 	$(call layout_run,flow/tdma_cluster/route_estimate.tcl,$(TOP_BUILD)/route_estimate.log,PLACED_ODB=$(TOP_PLACED) CONGESTION_REPORT=$(TOP_BUILD)/congestion.rpt)

@@ -260,3 +260,57 @@ its own beside this table.
      - 1,569
      - 0 (router)
      - 75,667 um²
+   * - "Cluster closure", rP
+     - tdma_cluster, rM with return buffers by channel, arbiter and grouping at the request port, AHB-Lite in the top band, each in a region
+     - clock tree and its repair
+     - -134.1 (flow, after the tree)
+     - -13,827 (flow)
+     - not read
+     - not run
+     - not routed
+     - 75,667 um²
+   * - "Cluster closure", rP2
+     - tdma_cluster, rP with the sector intakes in the arbiter's region
+     - clock tree and its repair
+     - -146.9 (flow, after the tree)
+     - -67,920 (flow)
+     - not read
+     - not run
+     - not routed
+     - 75,667 um²
+   * - "Cluster closure", rQ
+     - tdma_cluster, rP2 with one region for all return buffers
+     - clock tree and its repair
+     - -35.5 (flow, after the tree)
+     - -348 (flow)
+     - not read
+     - not run
+     - not routed
+     - 75,667 um²
+   * - "Cluster closure", rR
+     - tdma_cluster, rQ without the sector path's region
+     - global route
+     - +17.6 (flow, after the tree)
+     - 0
+     - +3.8 (flow, after the tree)
+     - 165,091
+     - not routed
+     - 75,667 um²
+   * - "Cluster closure", rS
+     - tdma_cluster, rR with the return buffers in the band's lower half
+     - global route
+     - +17.1 (flow, after the tree)
+     - 0
+     - -10.3 (flow, after the tree)
+     - 17,746
+     - not routed
+     - 75,667 um²
+   * - "Cluster closure", rT
+     - tdma_cluster, rS without the AHB-Lite region
+     - global route
+     - +0.8 (flow, after the tree)
+     - 0
+     - -13.9 (flow, after the tree)
+     - 7,862
+     - not routed
+     - 75,667 um²

@@ -289,6 +289,112 @@ picks as the one nearest the mean, among hundreds of registers within a few
 ps of it; a margin of that size, or a reference that does not move, belongs
 in the next round.
 
+Unit regions: rP to rT
+----------------------
+
+The plan places the spine's units by the data flow: the return buffers at
+the network return ports, the request arbiter and the line grouping at the
+request port, the multicast pool, and the AHB-Lite slave in the top band.
+Route rM holds the upper output banks and the pool by the scripts; the rest
+is where the global placer puts it (``tdma_cluster_closure_units.png``):
+the return buffers' 3,168 payload registers spread over x = 8.6 to
+191.5 um of the 222 um band (5th to 95th percentile), the arbiter's and the
+grouping's registers about the foot of the spine channel with a tenth of
+them up in the pair channel, the four sector intakes in the pair channel
+and the AHB-Lite registers along the top band.
+
+Trials hold a unit's registers in a region of the placer
+(``UNIT_REGIONS_UM`` in ``flow/tdma_cluster/config.mk``, read by
+``flow/tdma_cluster/place_banks.tcl``; empty by default). A region binds
+only the registers named in it: the logic between them has no unit in its
+name after flat synthesis, and clock and repair buffers join no region. Each
+trial starts from rM's netlist and scripts and was judged at the clock tree
+or at global routing, against rM's figures at the same steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - regions (um)
+     - repair at placement (resized, buffers)
+     - after the tree (setup, hold, hold buffers)
+     - global route overflow
+   * - rM
+     - none
+     - 893, 1,899
+     - +5.5, +0.4, 1,025
+     - 1,340 (3.7% of the die over 100%)
+   * - rP
+     - each channel's buffer above its ports (x 33.6 to 111.5 and 111.6 to
+       179.0), arbiter and grouping at the request port (x 81.6 to 141.6),
+       both over the band's height; AHB-Lite in the top band, x 11.6 to 131.6
+     - 2,293, 6,560
+     - -134.1 (376 ends), not read
+     - not run
+   * - rP2
+     - rP, with the sector intakes joining the arbiter and grouping
+       (x 71.6 to 151.6) and AHB-Lite over x 11.6 to 199.6
+     - 1,959, 6,306
+     - -146.9 (1,571 ends), not read
+     - not run
+   * - rQ
+     - rP2, with one region for all twelve buffers (x 33.6 to 179.0)
+     - 1,982, 5,779
+     - -35.5 (17 ends), not read
+     - not run
+   * - rR
+     - rQ without the region of arbiter, grouping and intakes
+     - 1,788, 4,349
+     - +17.6, +3.8, 1,994
+     - 165,091 (28.7% over 100%)
+   * - rS
+     - rR, the buffers in the band's lower half (y 0.54 to 17.28)
+     - 1,318, 2,922
+     - +17.1, -10.3 (``u_part2/spad_grant[2]``), 1,461
+     - 17,746 (7.9% over 100%)
+   * - rT
+     - rS without the AHB-Lite region
+     - 1,125, 2,974
+     - +0.8, -13.9 (``u_part3/spad_grant[4]``), 1,188
+     - 7,862 (6.0% over 100%)
+
+What the paths and pictures showed:
+
+- rP: the worst paths ran from the arbiter's round-robin state
+  (``u_arb.u_rr.last[2]``) through the grant and the grouping's ready into
+  ``g_intake[2]``'s buffer (-123.5 ps). The intake, the grouping and the
+  arbiter close one loop in a cycle, and the upper pair's intakes stand by
+  their partitions' sector pins, 150 um and more above the band; in rM the
+  placer had put a tenth of the arbiter's and grouping's registers up there.
+  The AHB-Lite read path from ``held_offset`` to ``held_rdata``, squeezed
+  into 120 um of the top band, went from +249.9 ps (rM) to -50.9 ps.
+- rP2: with the intakes in the band as well, the return buffers' per-channel
+  halves became the worst (``net_ret0_valid`` into ``u_router.ahead[11][4]``,
+  -141.6 ps). Every partition's select spans all twelve entries bit by bit,
+  and the placer had laid the entries out bit-sliced across both port
+  groups; split by channel, each select spans the band.
+- rR and rS: the placer treats a region much as a fence for the cells that
+  are not in it. In rR the router's other logic and the repair buffers
+  were pushed to the band's ends beyond the region, and global routing
+  overflowed 120 times rM's. In rS the arbiter and the grouping went to the
+  band's left end, away from the request port, and the worst spot was at the
+  top band's left end (11.4, 329.5 um). Without the AHB-Lite region (rT) the
+  return buffers' region alone still left six times rM's overflow, worst at
+  the foot of the spine channel (118.6, 37.6 um).
+
+.. image:: tdma_cluster_regions_rR.png
+   :width: 640
+
+.. image:: tdma_cluster_regions_rS.png
+   :width: 640
+
+None of these was taken to detailed routing. The units other than the upper
+output banks and the multicast pool stay with the placer, which places them
+alike in every run at a fixed thread count (with ``UNIT_REGIONS_UM`` empty
+the committed scripts make rM's DEF again byte for byte). That is the
+repeatability the plan asked for only while the netlist and the grid stay
+as they are; the item stays open in ``signoff/pending``.
+
 Layout
 ------
 

@@ -112,6 +112,12 @@ export BANK_HALO_Y_UM = $(MACRO_ROWS_HALO_Y)
 # where route B's placer had put it; the left end gave four times the
 # overflow ("Cluster at the 54% outline")
 export MCAST_BOX_UM ?= 180 0.54 222.5 34.02
+# Trials of "Cluster closure", off here: the registers of spine units held
+# in regions of the placer (name, regular expression on the registers'
+# names, x and y of two corners in um; runs rP to rT). For run rS:
+#   return_buffers {^u_router\.g_entry\[[0-9]+\]\.} 33.6 0.54 179.0 17.28
+#   ahb_lite {^(u_ahb|u_regs)\.} 11.6 334.26 199.6 338.58
+export UNIT_REGIONS_UM ?=
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export GPL_TIMING_DRIVEN = 1

@@ -209,3 +209,39 @@ if {[llength $::env(MCAST_BOX_UM)] == 4} {
   }
   place_bank mcast $targets $xlo $xhi $ylo $yhi [expr {$xlo < $centre}] $gap
 }
+
+# Unit regions
+# Trials of "Cluster closure" (runs rP to rT), off by default: the registers
+# of spine units held in a region of the placer each (UNIT_REGIONS_UM: name,
+# a regular expression on the registers' names, then x and y of two corners
+# in um). A region binds only the registers named in it; the logic between
+# them has no unit in its name after flat synthesis, and clock and repair
+# buffers join no region. The placer kept the other cells out of the regions,
+# and every trial made the layout worse ("Cluster floorplan", Return
+# pipeline).
+if {[info exists ::env(UNIT_REGIONS_UM)]} {
+  foreach {name pattern x0 y0 x1 y1} $::env(UNIT_REGIONS_UM) {
+    lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] xlo ylo xhi yhi
+    if {$xlo < [$die xMin] || $xhi > [$die xMax] || $ylo < [$die yMin] || $yhi > [$die yMax] || $xlo >= $xhi || $ylo >= $yhi} {
+      utl::error FLW 158 "unit region $name: box $x0 $y0 $x1 $y1 um is not inside the die"
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $xlo $ylo $xhi $yhi
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM" || [$inst getGroup] ne "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {![string match *DFF* $master] && ![string match SDF* $master] && ![string match ICG* $master]} continue
+      if {[regexp -- $pattern [string map {\\ ""} [$inst getName]]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    if {$count == 0} {
+      utl::error FLW 159 "unit region $name: no register matches $pattern"
+    }
+    utl::info FLW 160 "unit region $name: $count registers in $x0 $y0 $x1 $y1 um"
+  }
+}
