@@ -56,6 +56,9 @@ vt-share-fails:
 # Every level from a clean checkout to GDS, then sign-off of each level and the
 # project's own checks. Every step runs; the target fails if any of them did.
 SIGNOFF_OUT := build/signoff
+# SIGNOFF_RECORD=--record has the top's sign-off write its figures to
+# runs/signoff.csv instead of comparing them, after a change of its layout
+SIGNOFF_RECORD ?=
 OWN_CHECKS  := vt-share vt-share-fails xprop scan-shift tdma_cluster-check tdma_cluster-check-fails \
                tdma_cluster-clock-final tdma_cluster-flat
 
@@ -64,7 +67,7 @@ signoff:
 	$(MAKE) --no-print-directory tdma_cluster-gds
 	status=0; \
 	$(SIGNOFF) run signoff/tdma_copy.toml -j 4 --out $(SIGNOFF_OUT)/tdma_copy || status=1; \
-	$(SIGNOFF) run signoff/tdma_cluster.toml -j 4 --out $(SIGNOFF_OUT)/tdma_cluster || status=1; \
+	$(SIGNOFF) run signoff/tdma_cluster.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdma_cluster || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -126,12 +126,52 @@ $(TOP_GRT): $(TOP_CTS) flow/tdma_cluster/layer_rc.tcl flow/tdma_cluster/grt_repa
 
 # Detailed route, fill and the final database, then the sign-off views: DEF,
 # GDS merged with the partition's, and the netlist
-TOP_FINAL := $(TOP_BUILD)/final.gds
-$(TOP_FINAL): $(TOP_GRT)
+TOP_ROUTED := $(TOP_BUILD)/routed.stamp
+$(TOP_ROUTED): $(TOP_GRT)
+	rm -f $@
 	$(TOP_FLOW) $(TOP_RESULTS)/6_final.gds > $(TOP_BUILD)/final_run.log 2>&1 || { tail -30 $(TOP_BUILD)/final_run.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_routed.odb
+	md5sum $(TOP_BUILD)/final.def > $@
+
+# Sign-off ECO: the last misses are mended on the routed database, timed on
+# sign-off's own parasitics ("Cluster closure", Sign-off ECO). A first
+# sign-off run of slack and electrical on the routed layout gives its SPEF
+# files and its list of pins over their slew limit; the round resizes cells
+# for setup at the slow corner, gives core inputs short of hold at the fast
+# corner a weaker driver, gives the drivers of the listed pins the strongest
+# buffer, and routes the changed nets again. Its database then takes the
+# place of the fill stage's, and the flow's final report and GDS merge make
+# the final views from it. SIGNOFF_ECO=0 leaves the routed layout as it is.
+SIGNOFF_ECO ?= 1
+TOP_PASS := $(TOP_BUILD)/signoff_pass
+TOP_FINAL := $(TOP_BUILD)/final.gds
+ifeq ($(SIGNOFF_ECO),1)
+$(TOP_FINAL): $(TOP_ROUTED) flow/tdma_cluster/signoff_eco.tcl
+	rm -rf $(TOP_PASS) $(TOP_BUILD)/signoff_eco && mkdir -p $(TOP_BUILD)/signoff_eco
+	status=0; $(SIGNOFF) run signoff/tdma_cluster.toml --only slack,electrical -j 4 --out $(TOP_PASS) \
+	  -D top_build=$(TOP_BUILD) -D partition_lef=$(TOP_BUILD)/partition/tdma_copy.lef \
+	  > $(TOP_BUILD)/signoff_pass.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR)|^ +fail " $(TOP_BUILD)/signoff_pass.log; \
+	if [ $$status -gt 1 ]; then echo "sign-off pass: exit $$status"; exit 1; fi
+	for file in parasitics/SS.spef parasitics/FF.spef timing/func/SS/max_slew.rpt; do \
+	  test -s $(TOP_PASS)/$$file || { echo "sign-off pass: no $$file"; exit 1; }; done
+	$(foreach step,hold setup apply,$(MAKE) --no-print-directory tdma_cluster-signoff-eco-step ECO_STEP_NAME=$(step) \
+	  SIGNOFF_ECO_DATABASE=$(TOP_RESULTS)/6_routed.odb SIGNOFF_PARASITICS=$(TOP_PASS)/parasitics SIGNOFF_ECO_SETUP_REPAIR=1 SIGNOFF_ECO_HOLD_MARGIN_PS=0 \
+	  SIGNOFF_ECO_PAD_CELLS= SIGNOFF_ECO_SLEW_REPORT=$(TOP_PASS)/timing/func/SS/max_slew.rpt &&) true
+	grep -hE "FLW-018[1-8]" $(TOP_BUILD)/signoff_eco/*.log
+	test -s $(TOP_BUILD)/signoff_eco/final_eco.odb
+	cp $(TOP_BUILD)/signoff_eco/final_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) do-6_report do-gds > $(TOP_BUILD)/final_eco_run.log 2>&1 || { tail -30 $(TOP_BUILD)/final_eco_run.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.gds $@
+else
+$(TOP_FINAL): $(TOP_ROUTED)
+	cp $(TOP_RESULTS)/6_final.gds $@
+endif
 
 # From a clean checkout to the routed top and its GDS, for make signoff
 # The partition is built first, through its own abstract and GDS, unless the
@@ -178,18 +218,29 @@ ECO_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER
 # SIGNOFF_ECO_STEPS "hold setup apply" times each corner in a session of its
 # own, as sign-off does (run rNf); "all" times both in one (run rNe).
 SIGNOFF_ECO_STEPS ?= hold setup apply
+# Margins, and the delay cells tried before a core input's partition pin
+# (none in runs rNe and rNf)
+SIGNOFF_ECO_HOLD_MARGIN_PS ?= 4
+SIGNOFF_ECO_MAX_SLEW_PS ?= 320
+SIGNOFF_ECO_PAD_CELLS ?=
+# Setup repair by resizing on sign-off's parasitics (1 turns it on), and
+# sign-off's own list of pins over their slew limit
+SIGNOFF_ECO_SETUP_REPAIR ?= 0
+SIGNOFF_ECO_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+SIGNOFF_ECO_SLEW_REPORT ?=
 .PHONY: tdma_cluster-signoff-eco
 tdma_cluster-signoff-eco: $(TOP_FINAL) flow/tdma_cluster/signoff_eco.tcl
 	rm -rf $(TOP_BUILD)/signoff_eco && mkdir -p $(TOP_BUILD)/signoff_eco
 	$(foreach step,$(SIGNOFF_ECO_STEPS),$(MAKE) --no-print-directory tdma_cluster-signoff-eco-step ECO_STEP_NAME=$(step) &&) true
-	grep -hE "FLW-018[1-5]" $(TOP_BUILD)/signoff_eco/*.log
+	grep -hE "FLW-018[1-8]" $(TOP_BUILD)/signoff_eco/*.log
 .PHONY: tdma_cluster-signoff-eco-step
 tdma_cluster-signoff-eco-step:
 	$(call layout_run,flow/tdma_cluster/signoff_eco.tcl,$(TOP_BUILD)/signoff_eco/$(ECO_STEP_NAME).log,ECO_STEP=$(ECO_STEP_NAME) \
-	  ECO_TABLE=$(abspath $(TOP_BUILD))/signoff_eco/options.txt ECO_MAX_SLEW_PS=320 DATABASE=$(TOP_RESULTS)/6_final.odb \
+	  ECO_TABLE=$(abspath $(TOP_BUILD))/signoff_eco/options.txt ECO_MAX_SLEW_PS=$(SIGNOFF_ECO_MAX_SLEW_PS) DATABASE=$(SIGNOFF_ECO_DATABASE) \
 	  LIBS_SLOW="$(call TOP_LIBS_CORNER,SS) $(PARTITION_LIB_SLOW)" LIBS_FAST="$(call TOP_LIBS_CORNER,FF) $(PARTITION_LIB_FAST)" \
 	  SDC=$(abspath $(TOP_SDC)) SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/SS.spef SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/FF.spef \
-	  ECO_HOLD_MARGIN_PS=4 ECO_SETUP_MARGIN_PS=4 \
+	  ECO_HOLD_MARGIN_PS=$(SIGNOFF_ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=4 ECO_PAD_CELLS="$(SIGNOFF_ECO_PAD_CELLS)" \
+	  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_SETUP_REPAIR=$(SIGNOFF_ECO_SETUP_REPAIR) ECO_SLEW_REPORT=$(if $(SIGNOFF_ECO_SLEW_REPORT),$(abspath $(SIGNOFF_ECO_SLEW_REPORT))) \
 	  ECO_HOLD_DRIVER_CELLS="$(shell sed -n 's/^export ECO_HOLD_DRIVER_CELLS *= *//p' flow/tdma_cluster/config.mk)" \
 	  ECO_SLEW_DRIVER_CELLS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
 	  REPORT_DIR=$(abspath $(TOP_BUILD))/signoff_eco FASTROUTE_TCL=$(CURDIR)/flow/tdma_cluster/fastroute.tcl \

@@ -137,17 +137,19 @@ export POST_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 20
 export PARTITION_INSERTION_PS ?= 185.8
-# Sign-off's timing of the routed layout puts the partitions' registers 3 to
-# 7 ps later against the spine than the placement estimate does, once the
-# return banks hang on the trunk. The bank grant fits between setup at the
-# slow corner and hold at the fast one only with the partitions a little
-# early: the shift aims the estimate 13 ps early, about 8 ps in sign-off's
-# timing at the slow corner.
-export CLOCK_ROUTED_SHIFT_PS ?= 13.0
-# Trials of "Cluster closure", off here: a fine trim of the balance by
-# resizing the trunk's buffers and delay cells (1 turns it on, run rN), and
-# repeaters on the trunk at most this far apart (um, run rO, with the trim)
-export CLOCK_TRUNK_TRIM ?= 0
+# Sign-off's timing of the routed layout puts the partitions' registers
+# later against the spine than the placement estimate does, once the return
+# banks hang on the trunk: with the fine trim below, the estimate aimed 13 ps
+# early came out 10.2 ps early at the slow corner and 1.1 ps at the fast one
+# (run rN), and aimed 10 ps early, 2.6 ps and 0.5 ps late (run rW). The bank
+# grant's hold at the fast corner wants the partitions early; the sign-off
+# ECO below keeps it.
+export CLOCK_ROUTED_SHIFT_PS ?= 10.0
+# A fine trim of the balance by resizing the trunk's buffers and delay cells
+# after the delay cells stop (run rN, on since run rW; 0 turns it off, as in
+# route rM), and a trial of "Cluster closure", off here: repeaters on the
+# trunk at most this far apart (um, run rO, with the trim)
+export CLOCK_TRUNK_TRIM ?= 1
 export CLOCK_TRUNK_SEGMENT_UM ?=
 export CLOCK_TRUNK_TRIM_CELLS = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R

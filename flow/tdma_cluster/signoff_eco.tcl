@@ -14,7 +14,8 @@
 # one corner, so run rNf takes hold from a session of the fast corner alone
 # ("hold", which writes its options to ECO_TABLE), setup and slew from one of
 # the slow corner alone ("setup", which adds theirs), and then makes the
-# changes ("apply").
+# changes ("apply"). ECO_PAD_CELLS adds a delay cell before the partition
+# pin to the options (run rW).
 set step $::env(ECO_STEP)
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -25,6 +26,10 @@ if {[llength $corners]} {
     foreach lib $::env(LIBS_[string toupper $corner]) {
       read_liberty -corner $corner $lib
     }
+  }
+  # The layout's list of cells kept out, which the setup repair must keep to
+  if {[info exists ::env(ECO_DONT_USE)]} {
+    set_dont_use $::env(ECO_DONT_USE)
   }
   set ::clock_tree_built 1
   source $::env(SDC)
@@ -56,6 +61,47 @@ proc slew_misses {} {
   return $misses
 }
 
+# A delay cell before a partition pin (ECO_PAD_CELLS), at the pin: tried
+# and taken out again in the timing sessions, and made in the database by
+# the apply step, which has no timer
+if {![info exists ::env(ECO_PAD_CELLS)]} { set ::env(ECO_PAD_CELLS) "" }
+proc pad_insert {pin cell} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] found px py
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name eco_pad -net_name eco_pad]
+  expr {[catch {$buffer getName} name] ? [get_full_name $buffer] : $name}
+}
+proc pad_remove {pin name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [get_full_name $pin]]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+proc pad_apply {pin_name cell} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  set input [$iterm getNet]
+  set index [incr ::pad_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_pad_$index]
+  set output [odb::dbNet_create $block eco_pad_net_$index]
+  $iterm disconnect
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+  lassign [$iterm getAvgXY] found px py
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
+}
+set ::pad_count 0
+
 # Options: {kind pin driver cell figure}, one line each
 proc record {kind pin driver cell figure} {
   puts $::table [list $kind $pin $driver $cell $figure]
@@ -75,6 +121,11 @@ if {$step eq "hold"} {
       record hold [get_full_name $pin] [$driver getName] $cell [get_property $pin slack_min]
     }
     replace_cell [$driver getName] $kept
+    foreach cell $::env(ECO_PAD_CELLS) {
+      set pad [pad_insert $pin $cell]
+      record hold [get_full_name $pin] [$driver getName] pad:$cell [get_property $pin slack_min]
+      pad_remove $pin $pad
+    }
   }
   close $::table
   exit
@@ -90,6 +141,12 @@ if {$step eq "setup"} {
     if {$kind ne "hold"} continue
     set inst [$block findInst $driver]
     set kept [[$inst getMaster] getName]
+    if {[string match pad:* $cell]} {
+      set pad [pad_insert [get_pins $name] [string range $cell 4 end]]
+      record setup $name $driver $cell [get_property [get_pins $name] slack_max]
+      pad_remove [get_pins $name] $pad
+      continue
+    }
     replace_cell $driver $cell
     record setup $name $driver $cell [get_property [get_pins $name] slack_max]
     replace_cell $driver $kept
@@ -104,6 +161,43 @@ if {$step eq "setup"} {
       record slew $name [$driver getName] $cell [get_property $pin slew_max]
     }
     replace_cell [$driver getName] $kept
+  }
+  # Pins that sign-off read over their slew limit (ECO_SLEW_REPORT, its
+  # max_slew report): the router's timer reads some long nets' slew far
+  # lower than sign-off's (209 ps against 328 ps on rW's net19005), so their
+  # BUF drivers take the strongest of ECO_SLEW_DRIVER_CELLS.
+  if {[info exists ::env(ECO_SLEW_REPORT)] && $::env(ECO_SLEW_REPORT) ne ""} {
+    set report [open $::env(ECO_SLEW_REPORT)]
+    set listed {}
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        if {[lsearch -exact $listed $name] < 0} { lappend listed $name }
+      }
+    }
+    close $report
+    foreach name $listed {
+      set driver [driver_of [get_pins $name]]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        utl::warn FLW 187 "sign-off ECO: no buffer drives $name, left"
+        continue
+      }
+      record signoff_slew $name [$driver getName] [lindex $::env(ECO_SLEW_DRIVER_CELLS) end] ""
+    }
+  }
+  # Setup: cells resized on sign-off's parasitics at the slow corner until
+  # every end keeps ECO_SETUP_MARGIN_PS (ECO_SETUP_REPAIR = 1); the apply
+  # step makes the same resizes
+  if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
+    set masters [dict create]
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "size" -skip_pin_swap -skip_gate_cloning
+    worst max
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        record size "" $name [[$inst getMaster] getName] [dict get $masters $name]
+      }
+    }
   }
   close $::table
   exit
@@ -157,6 +251,22 @@ if {$step eq "all"} {
         set best_hold [dict get $kinds hold]
       }
     }
+    # With delay cells among the options (ECO_PAD_CELLS), of those that
+    # reach the hold margin and keep the setup margin the one that keeps the
+    # most setup
+    if {[llength $::env(ECO_PAD_CELLS)] && $best_hold >= $::env(ECO_HOLD_MARGIN_PS)} {
+      set best_setup -1e9
+      dict for {cell kinds} $cells {
+        if {$cell eq "driver" || ![dict exists $kinds hold] || ![dict exists $kinds setup]} continue
+        set cell_setup [dict get $kinds setup]
+        if {$cell_setup >= $::env(ECO_SETUP_MARGIN_PS) && [dict get $kinds hold] >= $::env(ECO_HOLD_MARGIN_PS) \
+            && $cell_setup > $best_setup} {
+          set best $cell
+          set best_hold [dict get $kinds hold]
+          set best_setup $cell_setup
+        }
+      }
+    }
     if {$best ne $kept} { lappend choices [list $name $driver $best $kept $hold $best_hold] }
   }
   # Slew: the smallest cell whose slew is within the limit, else the one
@@ -198,6 +308,12 @@ proc resize {name cell} {
 set changes 0
 foreach choice $choices {
   lassign $choice name driver best kept hold best_hold
+  if {[string match pad:* $best]} {
+    pad_apply $name [string range $best 4 end]
+    utl::info FLW 186 [format "sign-off ECO: %s padded by %s, hold %.1f to %.1f ps" $name [string range $best 4 end] $hold $best_hold]
+    incr changes
+    continue
+  }
   resize $driver $best
   utl::info FLW 182 [format "sign-off ECO: %s driven by %s for %s, hold %.1f to %.1f ps" $name $best $kept $hold $best_hold]
   incr changes
@@ -207,6 +323,23 @@ if {$step eq "apply"} {
     lassign $choice name driver best kept slew
     resize $driver $best
     utl::info FLW 183 [format "sign-off ECO: %s's driver %s for %s, slew %.1f ps before" $name $best $kept $slew]
+    incr changes
+  }
+}
+if {$step eq "apply"} {
+  foreach line $lines {
+    lassign $line kind name driver cell figure
+    if {$kind ni {signoff_slew size}} continue
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL"} continue
+    set was [[$inst getMaster] getName]
+    if {$was eq $cell} continue
+    resize $driver $cell
+    if {$kind eq "size"} {
+      utl::info FLW 188 "sign-off ECO: $driver resized from $was to $cell for setup"
+    } else {
+      utl::info FLW 188 "sign-off ECO: $name's driver $driver resized from $was to $cell for sign-off's slew"
+    }
     incr changes
   }
 }
