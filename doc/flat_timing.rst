@@ -491,14 +491,126 @@ edge buffer for hold. Route rJ, with the same scripts and the M7 pairs off
 the partitions' middle, read the grant at 13.8 ps and 10.7 ps. The budgets
 are not moved again.
 
+On run rX
+---------
+
+Run rX of "Cluster closure: the clock as sign-off times it" aims the
+partitions 10 ps early in the estimate with the fine trim of the trunk, which
+puts them 7.7 ps before the spine's mean at the slow corner and 3.4 ps at the
+fast one in the flow's extraction (2.6 ps early and 0.4 ps late in sign-off's
+parasitics), and ends with the sign-off ECO round. The budgets and the
+partition are those of the table above. It is printed by
+``scripts/flat_table.py`` from ``build/tdma_cluster/flat/func.tsv`` of that
+run (``make tdma_cluster-flat``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget (ps)
+     - u_part0
+     - u_part1
+     - u_part2
+     - u_part3
+   * - ``spine_ret``
+     - 700
+     - 84.8 / 79.5
+     - 174.8 / 68.6
+     - 183.1 / 70.2
+     - 157.7 / 72.9
+   * - ``spine_trk``
+     - 588
+     - 296.5 / 61.7
+     - 381.2 / 47.6
+     - 315.5 / 47.9
+     - 264.8 / 49.8
+   * - ``spine_sec``
+     - 724
+     - 124.5 / 40.0
+     - 99.5 / 39.5
+     - 128.7 / 40.1
+     - 138.1 / 40.8
+   * - ``spine_sec_ready``
+     - 648
+     - 421.6 / 99.0
+     - 434.9 / 90.1
+     - 493.3 / 77.4
+     - 432.3 / 102.0
+   * - ``spine_free``
+     - 628
+     - 186.2 / 122.8
+     - 461.3 / 66.3
+     - 139.2 / 198.6
+     - 167.5 / 126.4
+   * - ``spine_err``
+     - 644
+     - 170.0 / 209.8
+     - 128.8 / 208.9
+     - 478.9 / 96.7
+     - 365.8 / 98.8
+   * - ``rst_n``
+     - 760
+     - 24.9 / 179.5
+     - 31.9 / 183.9
+     - 201.7 / 102.5
+     - 228.2 / 99.9
+   * - ``cmd``
+     - 460
+     - 119.2 / 22.1
+     - 118.2 / 22.2
+     - 115.8 / 23.5
+     - 115.8 / 23.6
+   * - ``cmd_ready``
+     - 460
+     - 176.4 / 92.9
+     - 168.7 / 87.8
+     - 166.1 / 80.9
+     - 166.3 / 80.9
+   * - ``spad_grant``
+     - 678
+     - 8.5 / 14.3
+     - 8.6 / 13.1
+     - 14.2 / 10.6
+     - 15.2 / 10.8
+   * - ``spad_wr``
+     - 648
+     - 52.3 / 57.0
+     - 45.4 / 57.5
+     - 40.5 / 45.5
+     - 39.4 / 44.9
+   * - ``bar``
+     - 415
+     - 265.4 / 65.4
+     - 253.9 / 60.2
+     - 258.6 / 53.2
+     - 230.3 / 53.4
+   * - ``test``
+     - -
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_out``
+     - -
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+
+Every group meets setup and hold on every copy. With the partitions later
+against the spine than on route rM, the grant keeps 8.5 ps of setup
+(``u_part0``) and 10.6 ps of hold (``u_part2``), and ``rst_n`` 24.9 ps of
+setup (``u_part0``). The whole design's worst is 8.5 ps of setup at the slow
+corner and 9.3 ps of hold at the fast one.
+
 Shift mode
 ----------
 
-Every port has 2 ns of the 10 ns period. On route rM setup keeps at least
-6,600 ps (``scan_out`` of ``u_part0``) and hold at least 8.5 ps
-(``spad_grant`` of ``u_part0`` at the fast corner) across the partition
-ports, from ``build/tdma_cluster/flat/shift.tsv``. Route D's figures were
-6,837 ps and 8.1 ps.
+Every port has 2 ns of the 10 ns period. On run rX setup keeps at least
+6,600 ps (``scan_out`` of ``u_part0``) and hold at least 10.6 ps
+(``spad_grant`` of ``u_part2`` at the fast corner) across the partition
+ports, from ``build/tdma_cluster/flat/shift.tsv``. Route rM's figures were
+6,600 ps and 8.5 ps, and route D's 6,837 ps and 8.1 ps.
 
 Not covered
 -----------

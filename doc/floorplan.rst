@@ -489,16 +489,23 @@ the banks after that.
 
 The bank grant leaves little room between setup at the slow corner and hold
 at the fast one, and sign-off's timing of the routed layout puts the
-partitions 3 to 7 ps later against the spine than the placement estimate
-does. The script therefore aims the partitions 13 ps early in the estimate
-(``CLOCK_ROUTED_SHIFT_PS``), which is about 5 ps early at the slow corner in
-sign-off's timing and level at the fast one. LVT delay cells on the spine's
-side keep the fast corner's gap that small. The spine and trunk run
-ahead by their own ratio of slow to fast delay, and RVT cells there left
-the partitions about 4 ps later at the fast corner. The table gives the
-routed layout of "Cluster closure: the clock as sign-off times it", route
-rM, from ``scripts/clock_report_top.tcl``, on the flow's own extraction and
-on sign-off's parasitics of the same layout.
+partitions later against the spine than the placement estimate does. Once
+the delay cells stop, a fine trim resizes the trunk's root, repeater and
+branch point and the delay cells ahead of the early side, one at a time, to
+the size that leaves the smallest gap (run rN of "Cluster closure"). The
+script aims the partitions 10 ps early in the estimate
+(``CLOCK_ROUTED_SHIFT_PS``), which sign-off's parasitics read as 2.6 ps
+early at the slow corner and 0.4 ps late at the fast one (run rX). LVT delay
+cells on the spine's side keep the fast corner's gap small. The spine and
+trunk run ahead by their own ratio of slow to fast delay, and RVT cells
+there left the partitions about 4 ps later at the fast corner. The bank
+grant's hold at the fast corner is then kept by the sign-off ECO, which
+gives a core input short of hold a weaker driver, timed on sign-off's own
+parasitics. The table gives the
+routed layout of "Cluster closure: the clock as sign-off times it", run rX,
+from ``scripts/clock_report_top.tcl``, on the flow's own extraction and on
+sign-off's parasitics of the same layout (those of its whole sign-off in
+the clean-checkout run).
 
 .. list-table::
    :header-rows: 1
@@ -512,45 +519,46 @@ on sign-off's parasitics of the same layout.
      - port registers off the mean (ps)
    * - slow
      - flow
-     - 205.5
-     - 410.4
-     - 391.3
-     - -19.1
-     - 16.6
+     - 215.3
+     - 408.8
+     - 401.1
+     - -7.7
+     - 11.8
    * - slow
      - sign-off
-     - 217.3
-     - 415.4
-     - 403.1
-     - -12.3
-     - 14.3
+     - 224.0
+     - 412.4
+     - 409.8
+     - -2.6
+     - 13.0
    * - typical
      - sign-off
-     - 166.9
-     - 312.1
-     - 305.9
-     - -6.2
-     - 11.3
+     - 171.8
+     - 311.4
+     - 310.8
+     - -0.6
+     - 12.9
    * - fast
      - flow
-     - 128.1
-     - 249.8
-     - 240.9
-     - -8.9
-     - 13.1
+     - 134.1
+     - 250.3
+     - 246.9
+     - -3.4
+     - 12.0
    * - fast
      - sign-off
-     - 138.3
+     - 142.1
      - 254.5
-     - 251.1
-     - -3.4
-     - 11.8
+     - 254.9
+     - +0.4
+     - 12.7
 
-The four pins are reached within 3.0 ps of each other (3.2 ps in sign-off's
-parasitics), which take the trunk about 12 ps slower than the flow's
-extraction does. The estimate had left the partitions 17.2 ps early at the
-slow corner. On rJ, with the same scripts and the M7 pairs 2.5 um off the
-partitions' middle, sign-off's parasitics put them 5.2 ps early, so the
+The four pins are reached within 3.4 ps of each other (3.7 ps in sign-off's
+parasitics), which take the trunk about 9 ps slower than the flow's
+extraction does. Route rM, with the estimate aimed 13 ps early and no trim,
+read -19.1 ps (flow) and -12.3 ps (sign-off) at the slow corner. On rJ, with
+the same scripts as rM and the M7 pairs 2.5 um off the partitions' middle,
+sign-off's parasitics put them 5.2 ps early, so the
 placement moves the result by several ps either way. Until route D the
 routed report had read no parasitics at all (it extracted but never read
 the result back), and its figures for route D (pins at 118.4 ps, the
@@ -559,21 +567,20 @@ route D had the partitions 30.3 ps early at the slow corner in sign-off's
 parasitics.
 
 The plan also asks each partition, with its insertion, to arrive within
-10 ps of the spine's mean at the slow and the fast corner. Route rM misses
-that at the slow corner (-12.3 ps; -3.4 ps at the fast one), and the miss
-stands in ``signoff/pending``. The fast corner comes about 9 ps later than
-the slow one on every route, since the trunk's wire takes the same time at
-every corner in sign-off's extraction while the trees' cells scale, and the
-bank grant's hold at the core inputs wants the partitions early at the fast
-corner. A fine trim by resizing the trunk's buffers (run rN) and repeaters
-every 48 um up the trunk (run rO) were tried and are settings of
-``post_cts.tcl``, off by default; the flow's extraction stands 7 to 11 ps
-from sign-off's on this balance, more than either gains ("Cluster closure:
-the clock as sign-off times it", section "Balance at both corners").
+10 ps of the spine's mean at the slow and the fast corner. Route rM missed
+that at the slow corner (-12.3 ps; -3.4 ps at the fast one). The fast
+corner comes about 9 ps later than the slow one on every route, since the
+trunk's wire takes the same time at every corner in sign-off's extraction
+while the trees' cells scale, so the aim sits where both corners fit: run rX
+reads -2.6 ps at the slow corner, -0.6 ps at the typical and +0.4 ps at the
+fast one in sign-off's parasitics ("Cluster closure: the clock as sign-off
+times it", sections "Balance at both corners" and "Sign-off ECO"). The
+flow's own extraction stands 5 to 7 ps from sign-off's on this balance
+(-7.7 ps and -3.4 ps on run rX).
 
 The plan gives at most 150 ps from the clk port to a partition pin, which
-route rM misses at 205.5 ps (217.3 ps in sign-off's parasitics), as route D
-did at 201.2 ps. The pins must arrive the partition's insertion before the
+run rX misses at 215.3 ps (224.0 ps in sign-off's parasitics), as route rM
+did at 205.5 ps and route D at 201.2 ps. The pins must arrive the partition's insertion before the
 spine's registers, whose tree of eleven levels takes 410 ps to its mean at
 the slow corner, so a faster trunk would only take more delay cells. Only a
 shallower spine tree would bring the pins under 150 ps. hclk enters at the top, 7 um left of the centre, and clocks

@@ -29,8 +29,9 @@ clock, power, test and time the block, and how its views are made.
 
 Both levels are laid out on this outline, and every measured figure below
 comes from those layouts, unless an earlier run is named with it: the
-partition of run c and route rM of the top, both in "Cluster closure: the
-clock as sign-off times it". Both levels' whole sign-off passes.
+partition of run c and run rX of the top, both in "Cluster closure: the
+clock as sign-off times it". Both levels' whole sign-off passes, on a clean
+checkout of commit c7b6855.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +43,8 @@ clock as sign-off times it". Both levels' whole sign-off passes.
      - whole sign-off, "Cluster closure", run c
      - SIGNOFF PASS (29 checks)
    * - top
-     - whole sign-off of route rM, "Cluster closure"
-     - SIGNOFF PASS (29 checks)
+     - whole sign-off of run rX, "Cluster closure"
+     - SIGNOFF PASS (29 checks; ``record`` not applicable, since the run recorded its figures)
 
 Both DRC runs sample the die, and neither found a marker in the rules it
 judges. Markers in rules that stock blocks break too are counted by the
@@ -334,7 +335,7 @@ Clocks
 
 ``clk`` (943 ps) enters at the bottom centre. The top's trunk is an H of five
 buffers up the spine channel, which reaches the four partition pins within
-0.1 ps of each other. Each partition's registers stand its own insertion
+3.7 ps of each other in sign-off's parasitics (run rX). Each partition's registers stand its own insertion
 behind its ``clk`` pin, and the top puts delay cells ahead of the spine's
 tree or the trunk, whichever is early, so that both levels share one mean
 register arrival. The insertion that the top balances to is the mean
@@ -342,11 +343,13 @@ register latency behind the pin less the arrival at the partition's tree
 root, from the clock report of the routed partition ("Cluster closure",
 run c), which ``flow/tdma_cluster.mk`` takes as ``PARTITION_INSERTION_*``.
 The trunk is balanced at the slow corner only, on the placement estimate,
-and again once the upper return banks hang on its branch point. Sign-off's
-timing of the routed clock puts the partitions 3 to 7 ps later against the
-spine than the estimate does, and the bank grant fits between setup at the
-slow corner and hold at the fast one only with the partitions a little
-early, so the balance aims them 13 ps early (``CLOCK_ROUTED_SHIFT_PS``).
+and again once the upper return banks hang on its branch point; a fine trim
+then resizes the trunk's buffers and delay cells to the size that leaves the
+smallest gap. Sign-off's timing of the routed clock puts the partitions later
+against the spine than the estimate does, so the balance aims them 10 ps
+early (``CLOCK_ROUTED_SHIFT_PS``). The bank grant's hold at the fast corner,
+which wants the partitions early, is kept by the sign-off ECO at the end of
+the top's flow, which times the layout on sign-off's own parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -359,46 +362,46 @@ early, so the balance aims them 13 ps early (``CLOCK_ROUTED_SHIFT_PS``).
      - port registers off the mean (ps)
    * - SS
      - 185.8
-     - 217.3
-     - 415.4
-     - 403.1
-     - 14.3
+     - 224.0
+     - 412.4
+     - 409.8
+     - 13.0
    * - TT
      - 139.0
-     - 166.9
-     - 312.1
-     - 305.9
-     - 11.3
+     - 171.8
+     - 311.4
+     - 310.8
+     - 12.9
    * - FF
      - 112.8
-     - 138.3
+     - 142.1
      - 254.5
-     - 251.1
-     - 11.8
+     - 254.9
+     - 12.7
 
-The columns after the insertion are route rM's clock on sign-off's
-parasitics (``scripts/clock_report_top.tcl`` on its final database, "Cluster
-floorplan", section "Clock"). The partitions' registers arrive 12.3 ps
-before the spine's mean at the slow corner, 6.2 ps before it at the typical
-and 3.4 ps before it at the fast corner; the plan's 10 ps is missed at the
-slow corner, a row of ``signoff/pending``. The flow's own extraction takes the
-trunk about 12 ps faster. The top's port registers stand at most 14.3 ps off
-the mean in the clock report. Inside the partition the port registers stand
+The columns after the insertion are run rX's clock on sign-off's
+parasitics of its whole run (``scripts/clock_report_top.tcl`` on its final
+database, "Cluster floorplan", section "Clock"). The partitions' registers
+arrive 2.6 ps before the spine's mean at the slow corner, 0.6 ps before it
+at the typical and 0.4 ps after it at the fast corner, within the plan's
+10 ps. The flow's own extraction takes the trunk about 9 ps faster. The
+top's port registers stand at most 13.0 ps off the mean in the clock
+report. Inside the partition the port registers stand
 within 8.7 ps of its mean at SS in the clock report of the routed partition.
 The specification allows 200 ps of insertion inside a partition and 47 ps
 for a port register off the mean, both met, and 150 ps from the port to a
-partition pin, which the top misses at 217.3 ps: the pins must arrive the
-partition's insertion before the spine's registers, whose tree takes 415 ps
+partition pin, which the top misses at 224.0 ps: the pins must arrive the
+partition's insertion before the spine's registers, whose tree takes 412 ps
 to its mean. The partition's clock tree paths and the arrivals at its SRAM
 clock pins rest on the SRAMs' typical-only views and are estimates.
 
 Every port budget of the block counts from the mean ``clk`` arrival at the
 registers that the timer sees. With the partitions read as their Liberty
-views, as in the top's sign-off, those are the spine's registers (415.4 ps
-after the ``clk`` pin at SS in route rM's clock report on sign-off's
+views, as in the top's sign-off, those are the spine's registers (412.4 ps
+after the ``clk`` pin at SS in run rX's clock report on sign-off's
 parasitics). Timed flat, the partitions' registers count as well, and since
-they hold most of the block's registers and stand 12.3 ps early at SS, the
-mean moves towards theirs. The chip's clock
+they hold most of the block's registers and stand 2.6 ps early at SS, the
+mean moves slightly towards theirs. The chip's clock
 tree must deliver its own launch and capture registers on these interfaces
 at that mean, within the block's 28 ps of setup and 8 ps of hold
 uncertainty, since the block has no timing view that would carry its
@@ -489,8 +492,8 @@ the chains hold 34,094 flops. No run of ``make scan-shift``, which
 shifts patterns through the placed partition and the placed top in the
 simulator, is recorded on this outline, so the partition's chain lengths and
 polarities and the length of a full load were not measured. In the shift
-mode every port is timed with 2 ns of the 10 ns period, and flat timing of route rM
-keeps 6,600 ps of setup and 8.5 ps of hold at the partitions' ports
+mode every port is timed with 2 ns of the 10 ns period, and flat timing of run rX
+keeps 6,600 ps of setup and 10.6 ps of hold at the partitions' ports
 ("Flat timing of the cluster", section "Shift mode").
 
 Power
@@ -520,8 +523,8 @@ of cuts. The chip's grid joins the block on its M9 straps.
    * - top, with the partitions' power
      - 2.0%
      - 0.95% / 1.53%
-     - 268.7 mW
-     - whole sign-off of route rM, "Cluster closure"
+     - 268.9 mW
+     - whole sign-off of run rX, "Cluster closure"
 
 Sign-off fed the top's grid from an assumed bump array above the block, VDD
 and VSS each at a 40 um pitch and offset 20 um from each other in both
@@ -669,12 +672,11 @@ rebudget from flat timing ("Flat timing of the cluster", section
 
 On the core side only the bank grant moved, to 678 ps, which leaves the
 top 65 ps between the core's 613 ps and the partition pin. Flat timing of
-route rM on the applied budgets ("Flat timing of the cluster", section
-"After the grant's rebudget") meets every group on every copy at both
-corners: the grant keeps 20.4 ps of setup and 8.5 ps of hold, the least at
-any partition port. The top's own sign-off, which reads the partitions as
-their Liberty views, meets setup by 9.6 ps and hold by 3.2 ps, both on the
-grant. These figures rest on the SRAMs' typical-only
+run rX on the applied budgets ("Flat timing of the cluster", section "On run
+rX") meets every group on every copy at both corners: the grant keeps 8.5 ps
+of setup and 10.6 ps of hold, the least at any partition port. The top's own
+sign-off, which reads the partitions as their Liberty views, meets setup by
+1.2 ps and hold by 4.9 ps (a grant input). These figures rest on the SRAMs' typical-only
 views, and the top's sign-off rests on the abstract, so both are estimates.
 
 What the chip must keep

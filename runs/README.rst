@@ -314,3 +314,39 @@ its own beside this table.
      - 7,862
      - not routed
      - 75,667 um²
+   * - "Cluster closure", rW
+     - tdma_cluster, rM with the fine trim on and the estimate aimed 10 ps early
+     - GDS, ``--only slack,electrical,clocks``
+     - -4.2 (sign-off, 3 ends)
+     - -7.5
+     - +2.5 (sign-off)
+     - 1,371
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rWe
+     - tdma_cluster, rW with the sign-off ECO round: setup resizing, sign-off's slew list, delay cells before two grant pins
+     - ECO on the routed database, ``--only slack,electrical``
+     - -3.7 (sign-off, the two padded grant bits)
+     - -6.7
+     - met (sign-off)
+     - 1,371
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rWf
+     - tdma_cluster, rWe's round without delay cells (hold margin 0)
+     - ECO on the routed database, ``--only slack,electrical``
+     - +1.2 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 1,371
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rX
+     - tdma_cluster, rWf's settings and round as the flow's default (sign-off ECO stage)
+     - GDS, whole sign-off (clean checkout)
+     - +1.2 (sign-off), +8.5 (flat)
+     - 0
+     - +4.9 (sign-off), +9.3 (flat)
+     - 1,371
+     - 0 (router)
+     - 75,667 um²

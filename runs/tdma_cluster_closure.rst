@@ -247,7 +247,7 @@ for byte (the DEF's checksum); ``make CLOCK_TRUNK_TRIM=1`` made rN's DEF
 again byte for byte, and ``make CLOCK_TRUNK_TRIM=1
 CLOCK_TRUNK_SEGMENT_UM=48`` gave rO's clock report and ECO figures again,
 with no routing fault (rO's first layout was not kept to compare its DEF).
-The balance stays rM's and is listed in ``signoff/pending``. A balance and a
+The balance stayed rM's, listed in ``signoff/pending``, until run rX (section "Sign-off ECO: rW to rX"). A balance and a
 hold repair read from sign-off's own parasitics, in an ECO on the routed top
 after a first sign-off run, would remove the 7 to 11 ps that separate the
 two extractions.
@@ -395,6 +395,74 @@ the committed scripts make rM's DEF again byte for byte). That is the
 repeatability the plan asked for only while the netlist and the grid stay
 as they are; the item stays open in ``signoff/pending``.
 
+Sign-off ECO: rW to rX
+----------------------
+
+rN had come within 0.2 ps of the balance at the slow corner with the fine
+trim, and missed only a grant bit's hold by 0.8 ps and one pin's slew by
+12 ps. rW keeps the trim and aims the estimate 10 ps early instead of 13 ps
+(``CLOCK_ROUTED_SHIFT_PS``), so that the partitions come about 3 ps later at
+both corners. The trim ended at 0.2 ps from its aim (``FLW-0157``, two
+resizes), and the flow's extraction read the partitions 7.6 ps early at the
+slow corner and 3.3 ps at the fast one.
+
+Sign-off's slack and electrical checks on rW's routed layout (its clock
+checks were stopped unfinished, to free the machine), and the clock report
+on sign-off's own SPEF files of that run::
+
+    corner    pins_ps spine_mean partition
+    slow        224.0      412.4     409.8     partitions -2.6 ps
+    typical     171.8      311.3     310.8                -0.5 ps
+    fast        142.1      254.4     254.9                +0.5 ps
+
+    FAIL  electrical   fail slew/func/SS: rebuffer19006/A 0.3283 ns (at most 0.32)
+    FAIL  slack        fail setup/func/SS: -0.004195 ns, u_mcast.u_rr.last[0]
+                       to g_intake[2].u_intake.second[66]; 3 of 16763 endpoints
+    hold at the fast corner: +2.5 ps (core2_spad_grant[2] into u_part2), met
+
+So the balance is met at both corners, and the bank grant's hold held. What
+was left were two misses that the flow's extraction and timer did not see:
+the router's timer read that setup path at +11.0 ps, and the slew at
+``rebuffer19006/A`` at 216 ps (209 ps with sign-off's SPEF files read into
+it) where sign-off reads 328 ps. That pin ends a 150 um net up the spine
+channel driven by a BUFx3.
+
+The sign-off ECO round (``flow/tdma_cluster/signoff_eco.tcl``, run before
+as rNe and rNf) was given three more steps: a setup repair by resizing
+alone, timed on sign-off's SPEF at the slow corner with the layout's list of
+cells kept out; the drivers of the pins in sign-off's own slew report take
+the strongest buffer of the list; and, as an option, a delay cell before a
+core input's partition pin.
+
+- rWe: with a hold margin of 4 ps the round padded ``u_part2/spad_grant[2]``
+  and ``u_part3/spad_grant[2]`` with a BUFx2 each. The round had timed the
+  pad at the pin, without the wire that legalization and routing gave it,
+  and sign-off read those two bits 3.7 ps short of setup. Electrical passed.
+- rWf: hold margin 0, no pads. Eleven cells changed: the slew pin's driver
+  to a BUFx12f, seven output buffers from BUFx2 to BUFx3, one rebuffer
+  smaller, and two hold buffers of the intake paths from HB2xp67 to BUFx2.
+  37 nets routed again, no routing fault. Sign-off::
+
+      PASS  electrical   13 of 13 items passed
+      PASS  slack        36 of 36 items passed
+      figures: setup_slack_ns=0.00115 hold_slack_ns=0.004944
+
+rX makes this the flow: the trim on, the estimate aimed 10 ps early, and a
+sign-off ECO stage after the routed layout (``make tdma_cluster-final``,
+``SIGNOFF_ECO=1``): a first sign-off run of slack and electrical on the
+routed layout, the round on its SPEF files and slew report, and the flow's
+final report and GDS merge from the round's database.
+
+rX made rW's routed layout again byte for byte (the DEFs' checksums), the
+same first pass (the same three setup ends and slew pin) and the same eleven
+changes, and its final DEF holds rWf's cells and places. In sign-off's
+parasitics of its whole run the partitions stand 2.6 ps before the spine's
+mean at the slow corner, 0.6 ps at the typical and 0.4 ps after it at the
+fast one. Flat timing meets every port group on every copy (the grant
++8.5 ps of setup and +10.6 ps of hold at the least; "Flat timing of the
+cluster", section "On run rX"). The whole sign-off is under "Clean
+checkout".
+
 Layout
 ------
 
@@ -409,6 +477,15 @@ cells coloured by unit (``make tdma_cluster-unit-picture``). The placement is
 r10's as before: the return router across the bottom band, the multicast
 pool at its right end, the upper output banks in the pair channels, the
 sector intake split between the bands and the edge strips.
+
+.. image:: tdma_cluster_closure_rX_route.png
+   :width: 480
+
+.. image:: tdma_cluster_closure_rX_units.png
+   :width: 640
+
+Run rX, the same two pictures. Its placement is rM's: the trim and the aim
+act after the tree, and the sign-off ECO changed 11 cells.
 
 Static drop
 -----------
@@ -474,6 +551,25 @@ byte for byte and gave SIGNOFF PASS at both levels (29 and 30 passed), with
 every one of the project's own checks passing (171 minutes, beside other
 runs on the same machine).
 
+``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit
+c7b6855, which makes run rX the flow's default, made the partition's layout
+again byte for byte (run c) and the top's byte for byte that of rX in the
+trial tree, and gave SIGNOFF PASS at ``tdma_copy`` (29 passed) and
+SIGNOFF PASS at ``tdma_cluster`` (29 passed; ``record`` not applicable while it records). The top's figures were recorded (``--record``) rather than
+compared. Excerpt of the top's run::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  clocks, constrained, exceptions, sdc, routing, power, gatesim,
+          mutants, equiv, crossings, levels, goals, ...
+    figures: setup_slack_ns=0.00115 hold_slack_ns=0.004944 power_mw=268.89
+             wire_length_um=7.9611e+05 die_area_um2=75667
+    SIGNOFF PASS tdma_cluster: 29 passed; not applicable: frozen, antenna,
+             rebuilt, faults, record
+
 Burn-down
 ---------
 
@@ -485,24 +581,35 @@ Route D is the layout of release 1.0 ("Cluster at the 54% outline").
    * - class
      - route D
      - route rM
+     - run rX
      - fix
    * - setup at SS (top, sign-off)
      - -32.8 ps, 38 ends (32 bank-grant core inputs)
      - +9.6 ps
-     - clock report read with its parasitics, trunk balanced after the banks, grant at 678 ps
+     - +1.2 ps
+     - clock report read with its parasitics, trunk balanced after the banks, grant at 678 ps; rX: sign-off ECO's setup resizing on sign-off's parasitics
    * - hold at FF (top, sign-off)
      - +5.7 ps
      - +3.2 ps
+     - +4.9 ps
      - core inputs' ``-min`` at -5 ps, the ECO's weaker drivers on core inputs short of hold
+   * - slew (top, sign-off)
+     - met
+     - met
+     - met (rW: one pin 8 ps over)
+     - rX: the sign-off ECO gives the drivers of sign-off's slew list the strongest buffer
    * - flat ``spad_grant``
      - -5.9 to -6.7 ps
      - +20.4 to +23.8 ps (hold +8.5 ps or more)
+     - +8.5 ps or more (hold +10.6 ps or more)
      - as for setup
    * - static drop (top)
      - 2.66% VDD, 3.26% VSS
      - 0.95% VDD, 1.53% VSS
+     - 0.95% VDD, 1.53% VSS
      - bumps fed as 16 um pads, M7 pairs centred on the partitions
-   * - clock pins, partitions against the spine (sign-off, SS)
+   * - clock pins, partitions against the spine (sign-off, SS / FF)
      - 213.4 ps, -30.3 ps (the report read 118.4 ps and +4.3 ps)
-     - 217.3 ps, -12.3 ps
-     - the report reads its extraction (the plan's 10 ps is missed; rN's fine trim gave -10.2 ps and missed hold, see above)
+     - 217.3 ps, -12.3 ps / -3.4 ps
+     - 224.0 ps, -2.6 ps / +0.4 ps
+     - the report reads its extraction; rX: fine trim, estimate aimed 10 ps early, the grant's hold kept by the sign-off ECO
