@@ -582,8 +582,14 @@ The plan gives at most 150 ps from the clk port to a partition pin, which
 run rX misses at 215.3 ps (224.0 ps in sign-off's parasitics), as route rM
 did at 205.5 ps and route D at 201.2 ps. The pins must arrive the partition's insertion before the
 spine's registers, whose tree of eleven levels takes 410 ps to its mean at
-the slow corner, so a faster trunk would only take more delay cells. Only a
-shallower spine tree would bring the pins under 150 ps. hclk enters at the top, 7 um left of the centre, and clocks
+the slow corner. Two of those levels are the balance's delay cells (51.7 ps),
+which wait for the trunk; without them the spine's mean would be 360.7 ps,
+so no trunk can bring a balanced pin under about 175 ps. Wide wires on the
+trunk's long nets took 15 ps off it (run cC, "Cluster closure", section
+"Clock insertion"): its four stages are mostly buffer delay. Only a
+shallower spine tree, with the far sinks of the top band and the upper edge
+strips on a branch of their own, would bring the pins under 150 ps.
+hclk enters at the top, 7 um left of the centre, and clocks
 only the top band through a tree of two levels (90.6 to 93.2 ps at the slow
 corner).
 

@@ -350,3 +350,30 @@ its own beside this table.
      - 1,371
      - 0 (router)
      - 75,667 um²
+   * - "Cluster closure", cA
+     - tdma_cluster, rX with wide wires on M4 to M7 for the trunk and 41 nets of the spine's tree
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 1,418
+     - 370 (router), 300 on the gated branches' M4 and M6
+     - 75,667 um²
+   * - "Cluster closure", cB
+     - tdma_cluster, wide wires on M6 and M7 for the trunk and the 20 tree nets above the clock gates
+     - detailed route, stopped in the flow's ECO (overflow)
+     - -109.2 (flow)
+     - not read
+     - -99.0 (flow, 2,810 ends)
+     - 1,411
+     - 1 (router)
+     - 75,667 um²
+   * - "Cluster closure", cC
+     - tdma_cluster, wide wires on the trunk's three long nets alone
+     - GDS, ``--only slack,electrical`` before the sign-off ECO
+     - -19.3 (sign-off, 13 ends)
+     - -69.3
+     - +11.9 (sign-off)
+     - 1,544
+     - 0 (router)
+     - 75,667 um²

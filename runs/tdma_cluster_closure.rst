@@ -463,6 +463,74 @@ fast one. Flat timing meets every port group on every copy (the grant
 cluster", section "On run rX"). The whole sign-off is under "Clean
 checkout".
 
+Clock insertion: cA to cC
+-------------------------
+
+The plan gives at most 150 ps from the clk port to a partition clock pin.
+Run rX, in sign-off's parasitics at the slow corner, puts the pins at
+224.0 ps and the spine's registers at 412.4 ps. Its clock paths, read with
+the same SPEF file (``report_checks -format full_clock_expanded``), show
+where the time goes:
+
+- the trunk: the port 16.1 ps, the root (BUFx12) 37.3 ps, the repeater
+  (BUFx16f) 53.8 ps, the branch point (BUFx16f, four loads, 37.8 fF)
+  61.0 ps, a tap (BUFx12, two partition pins, 35.8 fF) 63.1 to 67.3 ps, and
+  4.4 ps of wire to the pin. Its three long nets run on M7 (90, 97 and
+  193 um) at the layer's least width; the branch net reads 3.2 kOhm.
+- the spine: the balance's two delay cells at the port (51.7 ps), then nine
+  buffers of the tree builder down to a register (a clock gate and seven
+  buffers on a gated branch). Without the two
+  cells the spine's mean would be 360.7 ps, so that a balanced pin can come
+  no earlier than 360.7 - 185.8 = 174.9 ps, whatever the trunk.
+
+The trunk sets the pins today (the spine waits 51.7 ps for it), and its
+long nets looked like the cause, so three runs gave them wide wires, the
+next width of the layers' width tables (five times the least) at the wide
+wires' spacing (``CLOCK_WIDE_WIRE_UM``, ``CLOCK_WIDE_FROM`` and
+``CLOCK_WIDE_GATED`` in the top's settings, off by default):
+
+- cA: the trunk and every net of the spine's tree spanning 30 um or more
+  that feeds only buffers (44 nets, the gated branches of the return
+  buffers among them), wide from M4 to M7. Detailed routing left 370
+  faults, 300 of them on the gated branches' M4 and M6 in the bottom band
+  (metal spacing, rect-only and right-way-on-grid). Not taken further.
+- cB: wide on M6 and M7 only, and only the nets above the clock gates
+  (23 nets). Routed with one fault, but the tree builder had balanced its
+  branches for narrow wires: the widened branches came early, and the
+  flow's extraction read hold -99.0 ps at 2,810 ends and setup -109.2 ps.
+  The ECO's reroute then overflowed and the run stopped.
+- cC: the trunk's three long nets alone. Routed clean (1,544 tracks over at
+  global route). In sign-off's parasitics the pins came at 209.0 ps
+  (224.0 ps), the spine's mean at 419.7 ps, and the partitions 24.9 ps
+  before the spine at the slow corner and 17.4 ps at the fast one, since
+  the placement estimate that the balance reads does not see the widths.
+  Sign-off's first pass: electrical passed, setup -19.3 ps on 13 spine ends
+  (the multicast round robin into ``g_intake[2]``), hold +11.9 ps.
+
+cC's trunk stages, same corner and extraction::
+
+    stage          rX (ps)   cC (ps)
+    root            37.3      37.1
+    repeater        53.8      45.8
+    branch          61.0      56.5
+    tap          63.1-67.3    60.5
+    pins           224.0     209.0
+
+The wide wire took 15 ps off the trunk: most of each stage is the buffer,
+not the wire, and the partition pin's load makes the tap the slowest.
+Balanced again, cC could at best bring the pins to the spine's floor of
+about 175 ps. To reach 150 ps, the spine's own registers would have to
+arrive about 25 ps sooner, which the tree builder's nine levels do not give:
+its depth is set by the sinks farthest from the port (the top band and the
+upper intakes in the edge strips, 340 um above it). Counted on rX's
+database, the registers and clock gates 300 um or more from the port (by
+x and y) hang 7.6 to 7.9 cells below it on average, those within 180 um
+9.9 to 10.1: the near ones are padded to the far ones' wire. Feeding those from the
+trunk's upper tap through a tree of their own, as the upper output banks
+are fed from the branch point, is the next step, and was not tried. The
+item stays in ``signoff/pending`` with rX's figure; the wide-wire settings
+stay in the scripts, off.
+
 Layout
 ------
 

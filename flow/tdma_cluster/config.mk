@@ -151,6 +151,13 @@ export CLOCK_ROUTED_SHIFT_PS ?= 10.0
 # trunk at most this far apart (um, run rO, with the trim)
 export CLOCK_TRUNK_TRIM ?= 1
 export CLOCK_TRUNK_SEGMENT_UM ?=
+# Trials of "Cluster closure", runs cA to cC, off here: wide wires on the
+# trunk, and on the spine tree's nets that feed only buffers and span at
+# least CLOCK_WIDE_WIRE_UM (0: the trunk alone), from CLOCK_WIDE_FROM (M4 or
+# M6) up to M7, on the gated branches too if CLOCK_WIDE_GATED is 1
+export CLOCK_WIDE_WIRE_UM ?=
+export CLOCK_WIDE_FROM ?= M6
+export CLOCK_WIDE_GATED ?= 0
 export CLOCK_TRUNK_TRIM_CELLS = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 # The spine's delay cells are LVT. RVT ones ran further ahead at the slow

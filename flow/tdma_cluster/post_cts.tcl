@@ -381,6 +381,57 @@ foreach name $::trunk_cells {
 }
 detailed_placement
 
+# Wide clock wires (trials of "Cluster closure", runs cA to cC; off when
+# CLOCK_WIDE_WIRE_UM is empty)
+# The trunk's and the tree's long nets run on M6 and M7 at the layers' least
+# width, 32 nm, about 16 ohm/um in sign-off's extraction: the trunk's branch
+# net reads 3.2 kOhm. The trunk's nets up to its taps, and each net of the
+# spine's tree that feeds only buffers and spans at least CLOCK_WIDE_WIRE_UM
+# (0: none), get the next width of the layers' width tables (five times the
+# least) from CLOCK_WIDE_FROM up to M7, at the wide wires' spacing. The
+# tree's nets are those above its clock gates, and the gated branches' too
+# where CLOCK_WIDE_GATED is 1.
+#   cA: 30 um, from M4, gated branches too: 370 routing faults
+#   cB: 30 um, from M6, above the gates: the tree's balance broken (hold -99 ps)
+#   cC: 0 (the trunk alone), from M6: partition pins 15 ps earlier
+if {[info exists ::env(CLOCK_WIDE_WIRE_UM)] && $::env(CLOCK_WIDE_WIRE_UM) ne ""} {
+  set from [expr {[info exists ::env(CLOCK_WIDE_FROM)] && $::env(CLOCK_WIDE_FROM) ne "" ? $::env(CLOCK_WIDE_FROM) : "M6"}]
+  set gated [expr {[info exists ::env(CLOCK_WIDE_GATED)] && $::env(CLOCK_WIDE_GATED) eq "1"}]
+  if {$from eq "M4"} {
+    create_ndr -name CLOCK_WIDE -width {M2:M3 *1 M4:M7 *5} -spacing {M2:M3 *2 M4:M7 0.072}
+  } elseif {$from eq "M6"} {
+    create_ndr -name CLOCK_WIDE -width {M2:M5 *1 M6:M7 *5} -spacing {M2:M5 *2 M6:M7 0.072}
+  } else {
+    utl::error FLW 159 "wide clock wires: CLOCK_WIDE_FROM is M4 or M6, not $from"
+  }
+  set limit [expr {$::env(CLOCK_WIDE_WIRE_UM) * $units}]
+  set wide {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(clkbuf_|clk_trunk_(root|repeater(_\d+)?|branch|arm_.*)$)} $name]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffers_only 0
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set tree [expr {$gated || [string match *_clk [$net getName]]}]
+    if {[string match clk_trunk_* $name] || ($limit > 0 && $tree && $buffers_only && $span >= $limit)} {
+      assign_ndr -ndr CLOCK_WIDE -net [$net getName]
+      lappend wide [format "%s (%.0f um)" [$net getName] [expr {double($span) / $units}]]
+    }
+  }
+  utl::info FLW 158 "wide clock wires on [llength $wide] nets: [join $wide {, }]"
+}
+
 # Repair after the clock tree
 # Port delays count from the mean clock arrival once the tree exists, so the
 # constraints are read again before setup and hold repair.
