@@ -158,6 +158,15 @@ export CLOCK_TRUNK_SEGMENT_UM ?=
 export CLOCK_WIDE_WIRE_UM ?=
 export CLOCK_WIDE_FROM ?= M6
 export CLOCK_WIDE_GATED ?= 0
+# Trial of "Cluster closure", run fC: clock sinks farther than this from the
+# clk port (um) behind a buffer of their own, fed from the branch point
+export CLOCK_FAR_UM ?=
+# Trial (run fC): the trunk without its repeater, its cells (root, repeater, branch
+# point, tap), and the routed shift of the banks fed from the branch point
+# where it differs from the partitions'
+export CLOCK_TRUNK_REPEATER ?= 1
+export CLOCK_TRUNK_CELLS ?=
+export CLOCK_BANK_SHIFT_PS ?=
 export CLOCK_TRUNK_TRIM_CELLS = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 # The spine's delay cells are LVT. RVT ones ran further ahead at the slow

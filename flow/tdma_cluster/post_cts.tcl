@@ -43,12 +43,22 @@ proc trunk_buffer {name master_name x y input} {
 set ::trunk_cells {}
 set port_net [[$block findBTerm clk] getNet]
 set bottom [expr {[[$block getCoreArea] yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# A trial of "Cluster closure" (run fC) leaves out the repeater
+# (CLOCK_TRUNK_REPEATER = 0) and gives the root, branch point and taps other
+# cells (CLOCK_TRUNK_CELLS: root, repeater, branch, tap).
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+lassign [setting CLOCK_TRUNK_CELLS {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}] \
+  root_cell repeater_cell branch_cell tap_cell
 if {![info exists ::env(CLOCK_TRUNK_SEGMENT_UM)] || $::env(CLOCK_TRUNK_SEGMENT_UM) eq ""} {
-  set net [trunk_buffer clk_trunk_root BUFx16f_ASAP7_75t_L $centre $bottom $port_net]
-  set net [trunk_buffer clk_trunk_repeater BUFx16f_ASAP7_75t_L $centre [expr {($bottom + $branch_y) / 2}] $net]
-  set branch [trunk_buffer clk_trunk_branch BUFx16f_ASAP7_75t_L $centre $branch_y $net]
+  set net [trunk_buffer clk_trunk_root $root_cell $centre $bottom $port_net]
+  if {[setting CLOCK_TRUNK_REPEATER 1]} {
+    set net [trunk_buffer clk_trunk_repeater $repeater_cell $centre [expr {($bottom + $branch_y) / 2}] $net]
+  }
+  set branch [trunk_buffer clk_trunk_branch $branch_cell $centre $branch_y $net]
   foreach {row y} [list lower $lower upper $upper] {
-    set tap [trunk_buffer clk_trunk_tap_$row BUFx12_ASAP7_75t_L $centre $y $branch]
+    set tap [trunk_buffer clk_trunk_tap_$row $tap_cell $centre $y $branch]
     foreach inst [dict get $rows $y] {
       [$inst findITerm clk] connect $tap
     }
@@ -106,6 +116,10 @@ proc rise_latency {pin scene} {
 # The upper output banks are clocked from the trunk below, so they stay out
 # of the spine's sample.
 set ::spine_sample {}
+if {[info exists ::far_sinks]} {
+  set ::far_set [dict create]
+  foreach name $::far_sinks { dict set ::far_set $name 1 }
+}
 set ::bank_pins [dict create]
 set index 0
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -113,6 +127,10 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {[get_property $cell is_macro]} continue
   if {[regexp {g_part\\?\[([23])\\?\]\.out_register} [get_full_name $cell] -> part]} {
     dict lappend ::bank_pins out$part $pin
+    continue
+  }
+  if {[info exists ::far_set] && [dict exists $::far_set [string map {\\ ""} [get_full_name $cell]]]} {
+    dict lappend ::bank_pins far $pin
     continue
   }
   if {[incr index] % 8 == 0} {
@@ -225,7 +243,7 @@ proc bank_gap {bank scene} {
     if {[incr count] % 4} continue
     set sum [expr {$sum + [rise_latency $pin $scene]}]
   }
-  expr {$sum / ($count / 4) - [spine_mean $scene] + $::env(CLOCK_ROUTED_SHIFT_PS)}
+  expr {$sum / ($count / 4) - [spine_mean $scene] + [setting CLOCK_BANK_SHIFT_PS $::env(CLOCK_ROUTED_SHIFT_PS)]}
 }
 proc remove_unloaded_buffers {net} {
   while {$net ne "NULL"} {
@@ -251,19 +269,25 @@ foreach inst [$block getInsts] {
 set branch_net [[[$block findInst clk_trunk_branch] findITerm Y] getNet]
 set ::bank_heads [dict create]
 set ::bank_locations [dict create]
-foreach bank {out2 out3} {
+set ::banks {out2 out3}
+if {[info exists ::far_sinks]} {
+  # The far sinks' buffer is fed from the branch point like a bank's gate
+  dict set gates far [$block findInst clk_far_root]
+  lappend ::banks far
+}
+foreach bank $::banks {
   if {![dict exists $gates $bank] || ![dict exists $::bank_pins $bank]} {
     utl::error FLW 146 "return banks: no clock gate or registers for $bank"
   }
   set gate_inst [dict get $gates $bank]
-  set gate_pin [$gate_inst findITerm CLK]
+  set gate_pin [$gate_inst findITerm [expr {$bank eq "far" ? "A" : "CLK"}]]
   set old_net [$gate_pin getNet]
   $gate_pin disconnect
   $gate_pin connect $branch_net
   remove_unloaded_buffers $old_net
   lassign [$gate_pin getAvgXY] found gx gy
   dict set ::bank_locations $bank [list [expr {double($gx) / $units}] [expr {double($gy) / $units}]]
-  set loads [get_pins [$gate_inst getName]/CLK]
+  set loads [get_pins [$gate_inst getName]/[expr {$bank eq "far" ? "A" : "CLK"}]]
   if {[llength $loads] != 1} {
     utl::error FLW 148 "return banks: no clock pin found for [$gate_inst getName]"
   }
@@ -306,7 +330,7 @@ proc balance_bank {bank scene} {
 # balanced again once they hang on it, and the banks after that.
 foreach round {1 2} {
   balance_trunk $scene
-  foreach bank {out2 out3} {
+  foreach bank $::banks {
     balance_bank $bank $scene
   }
 }
@@ -363,7 +387,7 @@ proc trim_trunk {scene} {
 }
 if {[info exists ::env(CLOCK_TRUNK_TRIM)] && $::env(CLOCK_TRUNK_TRIM)} {
   trim_trunk $scene
-  foreach bank {out2 out3} {
+  foreach bank $::banks {
     balance_bank $bank $scene
   }
 }

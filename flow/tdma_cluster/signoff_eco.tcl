@@ -31,12 +31,18 @@ if {[llength $corners]} {
   if {[info exists ::env(ECO_DONT_USE)]} {
     set_dont_use $::env(ECO_DONT_USE)
   }
-  set ::clock_tree_built 1
-  source $::env(SDC)
-  set_propagated_clock [all_clocks]
+  # The parasitics come first: the constraints take their port delays from
+  # the register nearest the mean clock arrival as timed when they are read.
+  # Read before the SPEF files, that was a register of the wire-less timing,
+  # 41 ps before the mean on run rY, and the round saw the partitions'
+  # scratchpad outputs 19.6 ps short, which sign-off did not, and changed
+  # nothing.
   foreach corner $corners {
     read_spef -corner $corner $::env(SPEF_[string toupper $corner])
   }
+  set ::clock_tree_built 1
+  source $::env(SDC)
+  set_propagated_clock [all_clocks]
 }
 
 proc worst {side} {
@@ -188,6 +194,22 @@ if {$step eq "setup"} {
   # every end keeps ECO_SETUP_MARGIN_PS (ECO_SETUP_REPAIR = 1); the apply
   # step makes the same resizes
   if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
+    # Paths from and to the ports are left out of this repair (run rY2):
+    # the router's timer puts the clock at the ports' reference register tens
+    # of ps from sign-off's (on rY 387.8 ps against 451.6 ps at the same
+    # register, with the same SPEF file and reference), so it read the
+    # partitions' scratchpad outputs 10.8 ps short where sign-off reads
+    # 53.2 ps to spare, and spent the round on them. The false paths hold in
+    # this session only; sign-off times the ports.
+    if {![info exists ::env(ECO_SETUP_PORTS)] || !$::env(ECO_SETUP_PORTS)} {
+      set data_inputs {}
+      foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk hclk}} { lappend data_inputs $port }
+      }
+      set_false_path -setup -from $data_inputs
+      set_false_path -setup -to [all_outputs]
+      worst max
+    }
     set masters [dict create]
     foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "size" -skip_pin_swap -skip_gate_cloning
