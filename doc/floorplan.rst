@@ -292,7 +292,11 @@ are not in a region out of it, so a region in the crowded band pushed the
 router's select logic, or the arbiter and the grouping, to the band's ends
 (global routing 6 to 120 times rM's overflow). These units therefore stay
 with the placer, which places them alike in every run of the same netlist,
-grid and thread count.
+grid and thread count. A change of grid moves them: run rY, with five rows
+of cuts in the M5-to-M8 stacks in place of seven, missed setup by 8.3 ps on
+the path from the multicast pool's round robin to the upper left partition's
+sector intake, which run rX meets ("Cluster closure", section "A second
+grid").
 
 Pins
 ----
@@ -585,10 +589,14 @@ spine's registers, whose tree of eleven levels takes 410 ps to its mean at
 the slow corner. Two of those levels are the balance's delay cells (51.7 ps),
 which wait for the trunk; without them the spine's mean would be 360.7 ps,
 so no trunk can bring a balanced pin under about 175 ps. Wide wires on the
-trunk's long nets took 15 ps off it (run cC, "Cluster closure", section
-"Clock insertion"): its four stages are mostly buffer delay. Only a
-shallower spine tree, with the far sinks of the top band and the upper edge
-strips on a branch of their own, would bring the pins under 150 ps.
+trunk's long nets took 15 ps off it, by their lower capacitance alone:
+sign-off's extraction gives them the least width's resistance (runs cA to
+cC, "Cluster closure", section "Clock insertion"). The far sinks of the top
+band and the upper edge strips on a branch of their own took 20 ps off the
+spine's mean, but the trunk, without its repeater and with every cell a
+BUFx24, still reached the pins at 211.7 ps (run fC). Pins under 150 ps
+would need both a shallower spine tree and a trunk about 60 ps faster than
+any built here.
 hclk enters at the top, 7 um left of the centre, and clocks
 only the top band through a tree of two levels (90.6 to 93.2 ps at the slow
 corner).

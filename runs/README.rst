@@ -377,3 +377,39 @@ its own beside this table.
      - 1,544
      - 0 (router)
      - 75,667 um²
+   * - "Cluster closure", fC
+     - tdma_cluster, the 368 far clock sinks on a branch of their own, the trunk without its repeater, BUFx24 cells and wide long nets
+     - GDS, ``--only slack,electrical`` before the sign-off ECO
+     - -15.3 (sign-off, 4 ends)
+     - -47.5
+     - -14.8 (sign-off, 29 grant inputs)
+     - 4,294
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rY
+     - tdma_cluster, rX with at most five rows in the M5-to-M8 via stacks
+     - GDS, ``--only slack,electrical`` before the sign-off ECO
+     - -8.3 (sign-off, 4 ends)
+     - -12.9
+     - +2.7 (sign-off)
+     - 1,896
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rY3
+     - rY with the corrected sign-off ECO (parasitics before constraints, port paths out of its setup repair)
+     - ECO on the routed database, ``--only slack,electrical``
+     - -14.1 (sign-off, 14 ends)
+     - -83.4
+     - +4.0 (sign-off)
+     - 1,896
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", rX2
+     - rX's routed layout (made again byte for byte) with the corrected sign-off ECO
+     - GDS, ``--only slack,electrical``
+     - +0.9 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 1,371
+     - 0 (router)
+     - 75,667 um²

@@ -463,7 +463,73 @@ fast one. Flat timing meets every port group on every copy (the grant
 cluster", section "On run rX"). The whole sign-off is under "Clean
 checkout".
 
-Clock insertion: cA to cC
+A second grid: rY, and the ECO's reading of the ports
+----------------------------------------------------
+
+The plan's exit for the spine's placement is setup and slew met at every
+corner in two layouts that differ only in the grid. rJ and rL showed it
+before the sign-off ECO existed. rY repeats the test on the present flow:
+rX's scripts with at most five rows of cuts in the M5-to-M8 via stacks
+(``PDN_STACK_MAX_ROWS=5``, as rL), laid out from the floorplan on. Global
+routing read 1,896 tracks over (rX 1,371), detailed routing left no fault,
+and the partitions stood 1.9 ps after the spine's mean at the slow corner
+and 1.1 ps at the fast one (pins 235.8 ps). Sign-off's first pass::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        fail setup/func/SS: -0.008272 ns, u_mcast.u_rr.last[0]
+                       to g_intake[2].u_intake.second[69]; 4 of 16763 endpoints
+    hold at the fast corner +2.7 ps
+
+The failing ends are the spine's longest path, the one that rW missed by
+4.2 ps: the multicast pool's round robin at the bottom band's right end to
+the sector intake of ``u_part2`` by its sector pins at the upper left, 21
+cells, among them a chain of seven BUFx12f that spreads one select over the
+intake's register bits. It moves with the grid.
+
+The sign-off ECO changed nothing on rY. Its own timing put 954 ends below
+zero, the worst -19.6 ps on the partitions' scratchpad outputs, which
+sign-off does not see failing, and its setup repair stopped there. Two
+causes were found:
+
+- The constraints take each port's delay from the register nearest the
+  mean clock arrival, chosen when they are read. The round read them before
+  the SPEF files, so the register was chosen on wire-less timing: in the
+  round's session its clock came 41 ps before the spine's mean. It now reads
+  the SPEF files first, as sign-off does (rY2), and picks sign-off's
+  register where the two agree on it.
+- Even with the same register and the same SPEF file, the router's timer
+  puts that register's clock at 387.8 ps where sign-off's timer (and
+  OpenROAD's, checked here with the same files) put it at 451.6 ps, so rY2
+  still read the scratchpad outputs 10.8 ps short (437 ends) where sign-off
+  reads 53.2 ps to spare. The round's setup repair now leaves the paths
+  from and to ports out, in its own session only (rY3); sign-off still
+  times them. Paths between registers read alike in both timers (the
+  multicast path -8.4 ps in the round against -8.3 ps in sign-off).
+
+rY3's round resized eight cells on the multicast path and read +4.2 ps
+after them, on the old parasitics. Routed again and timed by sign-off, the
+layout missed setup by 14.1 ps on 14 ends of the same path, worse than
+before the round: the round judges a resize on the wires it had, and the
+upsized cells' new loads and the rerouted nets cost more than it gained.
+Electrical passed and hold held (+4.0 ps). A second round on that
+layout's own sign-off parasitics (rY4) read the path at -16.2 ps on 15
+ends and found no resize that helped: sizing alone cannot mend it.
+
+On rX's routed layout (rX2, made again byte for byte from the committed
+scripts with every trial setting off) the corrected round made four changes
+in place of rX's eleven (the slew pin's driver and three hold buffers on the
+same multicast path) and sign-off's slack and electrical pass::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    figures: setup_slack_ns=0.000944 hold_slack_ns=0.004908
+
+So the spine's placement still does not repeat across a change of grid as
+the plan asks: rX closes after its round and rY does not (-8.3 ps before
+its round, -14.1 ps after), on the one path from the multicast pool to the
+upper left intake. The item stays open in ``signoff/pending``.
+
+Clock insertion: cA to fC
 -------------------------
 
 The plan gives at most 150 ps from the clk port to a partition clock pin.
@@ -516,8 +582,11 @@ cC's trunk stages, same corner and extraction::
     tap          63.1-67.3    60.5
     pins           224.0     209.0
 
-The wide wire took 15 ps off the trunk: most of each stage is the buffer,
-not the wire, and the partition pin's load makes the tap the slowest.
+The wide wire took 15 ps off the trunk, and not by its resistance:
+sign-off's extraction gives the three nets the same ohms as at the least
+width (root net 1,472.5 against 1,460.0 Ohm, branch net 2,970.9 against
+2,940.1 Ohm, about 16 Ohm/um), and the gain came from their capacitance,
+13 to 21% lower at the wider spacing (root net 15.2 against 19.4 fF).
 Balanced again, cC could at best bring the pins to the spine's floor of
 about 175 ps. To reach 150 ps, the spine's own registers would have to
 arrive about 25 ps sooner, which the tree builder's nine levels do not give:
@@ -526,10 +595,32 @@ upper intakes in the edge strips, 340 um above it). Counted on rX's
 database, the registers and clock gates 300 um or more from the port (by
 x and y) hang 7.6 to 7.9 cells below it on average, those within 180 um
 9.9 to 10.1: the near ones are padded to the far ones' wire. Feeding those from the
-trunk's upper tap through a tree of their own, as the upper output banks
-are fed from the branch point, is the next step, and was not tried. The
-item stays in ``signoff/pending`` with rX's figure; the wide-wire settings
-stay in the scripts, off.
+trunk's branch point through a tree of their own, as the upper output
+banks are fed, was the next step (fC).
+
+- fC: the 368 registers and clock gates of clk more than 300 um from the
+  port (``CLOCK_FAR_UM``) behind a buffer of their own at their centre,
+  which the tree builder gives its own branch and the balance then feeds
+  from the trunk's branch point like a bank; and the trunk without its
+  repeater, every trunk cell a BUFx24 and its two long nets wide
+  (``CLOCK_TRUNK_REPEATER=0``, ``CLOCK_TRUNK_CELLS``). The placement
+  estimate put the spine's registers at 333.5 ps before the balance's delay
+  cells (rX 367.7 ps). Routed (4,294 tracks over at global route, rX
+  1,371), sign-off's parasitics put the spine's mean at 392.0 ps, 20.4 ps
+  before rX's, but the pins at 211.7 ps: the root's 185 um net with no
+  repeater reads 2,701 Ohm and 31.0 fF at 0.16 um, and the branch stage took
+  97.4 ps. The partitions came 5.5 ps after the spine at the slow corner and
+  20.0 ps at the fast one, and sign-off's first pass failed hold by 14.8 ps
+  on 29 grant inputs and setup by 15.3 ps on 4 spine ends. Not taken
+  further.
+
+The far sinks' own branch takes about 20 ps off the spine, but the trunk
+cannot follow: with sign-off's extraction a wire's resistance does not fall
+with its width on these layers, and each of the trunk's buffer stages over
+about 100 um of M7 costs 45 to 67 ps at the slow corner. The pins stayed
+between 209 and 224 ps in every arrangement tried. The item stays in
+``signoff/pending`` with rX's figure; the trial settings stay in the
+scripts, off.
 
 Layout
 ------
