@@ -491,17 +491,19 @@ edge buffer for hold. Route rJ, with the same scripts and the M7 pairs off
 the partitions' middle, read the grant at 13.8 ps and 10.7 ps. The budgets
 are not moved again.
 
-On run rX
----------
+On run rX2
+----------
 
 Run rX of "Cluster closure: the clock as sign-off times it" aims the
 partitions 10 ps early in the estimate with the fine trim of the trunk, which
 puts them 7.7 ps before the spine's mean at the slow corner and 3.4 ps at the
 fast one in the flow's extraction (2.6 ps early and 0.4 ps late in sign-off's
-parasitics), and ends with the sign-off ECO round. The budgets and the
-partition are those of the table above. It is printed by
-``scripts/flat_table.py`` from ``build/tdma_cluster/flat/func.tsv`` of that
-run (``make tdma_cluster-flat``).
+parasitics), and ends with the sign-off ECO round. Run rX2 is rX's routed
+layout, made again byte for byte, with the corrected round (section "A
+second grid" of that record), which changed four cells where rX's changed
+eleven; it is the released layout. The budgets and the partition are those
+of the table above. It is printed by ``scripts/flat_table.py`` from
+``build/tdma_cluster/flat/func.tsv`` of that run (``make tdma_cluster-flat``).
 
 .. list-table::
    :header-rows: 1
@@ -514,46 +516,46 @@ run (``make tdma_cluster-flat``).
      - u_part3
    * - ``spine_ret``
      - 700
-     - 84.8 / 79.5
-     - 174.8 / 68.6
+     - 84.9 / 79.5
+     - 174.9 / 68.5
      - 183.1 / 70.2
-     - 157.7 / 72.9
+     - 157.9 / 72.9
    * - ``spine_trk``
      - 588
-     - 296.5 / 61.7
+     - 296.6 / 61.6
      - 381.2 / 47.6
-     - 315.5 / 47.9
-     - 264.8 / 49.8
+     - 315.5 / 47.8
+     - 264.9 / 49.8
    * - ``spine_sec``
      - 724
-     - 124.5 / 40.0
-     - 99.5 / 39.5
-     - 128.7 / 40.1
-     - 138.1 / 40.8
+     - 124.4 / 40.0
+     - 99.4 / 39.5
+     - 128.6 / 40.2
+     - 138.0 / 40.9
    * - ``spine_sec_ready``
      - 648
-     - 421.6 / 99.0
-     - 434.9 / 90.1
-     - 493.3 / 77.4
-     - 432.3 / 102.0
+     - 421.7 / 98.9
+     - 435.0 / 90.0
+     - 493.4 / 77.4
+     - 432.4 / 102.0
    * - ``spine_free``
      - 628
-     - 186.2 / 122.8
-     - 461.3 / 66.3
-     - 139.2 / 198.6
-     - 167.5 / 126.4
+     - 186.1 / 122.9
+     - 461.2 / 66.4
+     - 138.7 / 198.7
+     - 167.5 / 126.5
    * - ``spine_err``
      - 644
-     - 170.0 / 209.8
-     - 128.8 / 208.9
-     - 478.9 / 96.7
-     - 365.8 / 98.8
+     - 169.9 / 209.9
+     - 128.7 / 209.0
+     - 478.8 / 96.7
+     - 365.7 / 98.9
    * - ``rst_n``
      - 760
-     - 24.9 / 179.5
-     - 31.9 / 183.9
-     - 201.7 / 102.5
-     - 228.2 / 99.9
+     - 23.0 / 179.4
+     - 30.0 / 183.8
+     - 199.7 / 102.4
+     - 226.2 / 99.8
    * - ``cmd``
      - 460
      - 119.2 / 22.1
@@ -568,22 +570,22 @@ run (``make tdma_cluster-flat``).
      - 166.3 / 80.9
    * - ``spad_grant``
      - 678
-     - 8.5 / 14.3
-     - 8.6 / 13.1
+     - 8.5 / 14.2
+     - 8.6 / 13.0
      - 14.2 / 10.6
      - 15.2 / 10.8
    * - ``spad_wr``
      - 648
-     - 52.3 / 57.0
-     - 45.4 / 57.5
-     - 40.5 / 45.5
-     - 39.4 / 44.9
+     - 52.3 / 57.1
+     - 43.7 / 57.5
+     - 40.5 / 45.6
+     - 36.8 / 44.9
    * - ``bar``
      - 415
-     - 265.4 / 65.4
-     - 253.9 / 60.2
+     - 265.3 / 65.4
+     - 253.9 / 60.3
      - 258.6 / 53.2
-     - 230.3 / 53.4
+     - 230.3 / 53.5
    * - ``test``
      - -
      - untimed
@@ -597,20 +599,22 @@ run (``make tdma_cluster-flat``).
      - untimed
      - untimed
 
-Every group meets setup and hold on every copy. With the partitions later
-against the spine than on route rM, the grant keeps 8.5 ps of setup
-(``u_part0``) and 10.6 ps of hold (``u_part2``), and ``rst_n`` 24.9 ps of
-setup (``u_part0``). The whole design's worst is 8.5 ps of setup at the slow
-corner and 9.3 ps of hold at the fast one.
+Every group meets setup and hold on every copy. The grant keeps 8.5 ps of
+setup (``u_part0``) and 10.6 ps of hold (``u_part2``), and ``rst_n`` 23.0 ps
+of setup (``u_part0``). The whole design's worst is 8.5 ps of setup at the
+slow corner and 9.3 ps of hold at the fast one. Against rX no figure moved
+by more than 2.6 ps (``spad_wr`` of ``u_part3``, 39.4 ps there); ``rst_n``
+of ``u_part0`` had 24.9 ps there.
 
 Shift mode
 ----------
 
-Every port has 2 ns of the 10 ns period. On run rX setup keeps at least
-6,600 ps (``scan_out`` of ``u_part0``) and hold at least 10.6 ps
+Every port has 2 ns of the 10 ns period. On run rX2 setup keeps at least
+6,608 ps (``scan_out`` of ``u_part0``) and hold at least 10.6 ps
 (``spad_grant`` of ``u_part2`` at the fast corner) across the partition
-ports, from ``build/tdma_cluster/flat/shift.tsv``. Route rM's figures were
-6,600 ps and 8.5 ps, and route D's 6,837 ps and 8.1 ps.
+ports, from ``build/tdma_cluster/flat/shift.tsv``. Run rX's figures were
+6,600 ps and 10.6 ps, route rM's 6,600 ps and 8.5 ps, and route D's
+6,837 ps and 8.1 ps.
 
 Not covered
 -----------
