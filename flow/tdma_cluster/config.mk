@@ -81,6 +81,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # stopped with 439 violations, 41 of them shorts.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tdma_cluster/grt_repair.tcl
+# Setup kept in hand by the repair on the global routes (ps). Without it the
+# spine's longest path, the multicast pool's round robin to the upper left
+# partition's sector intake, missed setup by 4.2 ps in sign-off's first pass
+# on rX's grid and by 8.3 ps on a grid with five rows of cuts in its
+# M5-to-M8 stacks (run rY), which the sign-off ECO could not mend by sizing.
+# With 10 ps both grids pass sign-off's slack and electrical checks (runs gB
+# and gA, "Cluster closure", A second grid).
+export GRT_SETUP_MARGIN_PS ?= 10
 
 # ECO on the routed database, ahead of fill, on extracted parasitics
 export PRE_FILLCELL_TCL = $(TOP_ROOT)/flow/tdma_cluster/route_eco.tcl
