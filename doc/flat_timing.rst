@@ -491,18 +491,19 @@ edge buffer for hold. Route rJ, with the same scripts and the M7 pairs off
 the partitions' middle, read the grant at 13.8 ps and 10.7 ps. The budgets
 are not moved again.
 
-On run rX2
-----------
+On run gB
+---------
 
 Run rX of "Cluster closure: the clock as sign-off times it" aims the
 partitions 10 ps early in the estimate with the fine trim of the trunk, which
 puts them 7.7 ps before the spine's mean at the slow corner and 3.4 ps at the
 fast one in the flow's extraction (2.6 ps early and 0.4 ps late in sign-off's
-parasitics), and ends with the sign-off ECO round. Run rX2 is rX's routed
-layout, made again byte for byte, with the corrected round (section "A
-second grid" of that record), which changed four cells where rX's changed
-eleven; it is the released layout. The budgets and the partition are those
-of the table above. It is printed by ``scripts/flat_table.py`` from
+parasitics), and ends with the sign-off ECO round. Run gB, the released
+layout, keeps rX's placement and tree, and its repair on the global routes
+keeps 10 ps of setup in hand; its sign-off ECO round reads sign-off's
+parasitics before the constraints and leaves port paths out of its setup
+repair (that record, section "A second grid"). The budgets and the partition
+are those of the table above. It is printed by ``scripts/flat_table.py`` from
 ``build/tdma_cluster/flat/func.tsv`` of that run (``make tdma_cluster-flat``).
 
 .. list-table::
@@ -516,76 +517,76 @@ of the table above. It is printed by ``scripts/flat_table.py`` from
      - u_part3
    * - ``spine_ret``
      - 700
-     - 84.9 / 79.5
-     - 174.9 / 68.5
-     - 183.1 / 70.2
-     - 157.9 / 72.9
+     - 151.0 / 78.6
+     - 176.5 / 67.9
+     - 177.6 / 70.3
+     - 159.7 / 72.1
    * - ``spine_trk``
      - 588
-     - 296.6 / 61.6
-     - 381.2 / 47.6
-     - 315.5 / 47.8
-     - 264.9 / 49.8
+     - 251.1 / 59.4
+     - 381.6 / 45.9
+     - 308.3 / 48.2
+     - 261.1 / 50.1
    * - ``spine_sec``
      - 724
-     - 124.4 / 40.0
-     - 99.4 / 39.5
-     - 128.6 / 40.2
-     - 138.0 / 40.9
+     - 144.0 / 39.6
+     - 192.1 / 39.2
+     - 130.5 / 40.0
+     - 176.6 / 39.1
    * - ``spine_sec_ready``
      - 648
-     - 421.7 / 98.9
-     - 435.0 / 90.0
-     - 493.4 / 77.4
-     - 432.4 / 102.0
+     - 438.6 / 92.5
+     - 440.7 / 86.9
+     - 490.8 / 78.0
+     - 436.7 / 100.2
    * - ``spine_free``
      - 628
-     - 186.1 / 122.9
-     - 461.2 / 66.4
-     - 138.7 / 198.7
-     - 167.5 / 126.5
+     - 178.7 / 131.2
+     - 465.3 / 66.1
+     - 128.5 / 197.7
+     - 174.3 / 132.9
    * - ``spine_err``
      - 644
-     - 169.9 / 209.9
-     - 128.7 / 209.0
-     - 478.8 / 96.7
-     - 365.7 / 98.9
+     - 220.4 / 187.1
+     - 187.3 / 193.9
+     - 501.4 / 78.7
+     - 390.6 / 75.7
    * - ``rst_n``
      - 760
-     - 23.0 / 179.4
-     - 30.0 / 183.8
-     - 199.7 / 102.4
-     - 226.2 / 99.8
+     - 97.0 / 177.1
+     - 143.2 / 168.8
+     - 240.0 / 104.1
+     - 272.7 / 100.3
    * - ``cmd``
      - 460
-     - 119.2 / 22.1
-     - 118.2 / 22.2
-     - 115.8 / 23.5
-     - 115.8 / 23.6
+     - 119.7 / 23.4
+     - 118.7 / 23.7
+     - 116.5 / 23.3
+     - 116.6 / 23.4
    * - ``cmd_ready``
      - 460
-     - 176.4 / 92.9
-     - 168.7 / 87.8
-     - 166.1 / 80.9
-     - 166.3 / 80.9
+     - 162.8 / 84.3
+     - 162.8 / 84.2
+     - 171.9 / 84.9
+     - 179.4 / 90.2
    * - ``spad_grant``
      - 678
-     - 8.5 / 14.2
-     - 8.6 / 13.0
-     - 14.2 / 10.6
-     - 15.2 / 10.8
+     - 10.8 / 12.0
+     - 10.3 / 12.2
+     - 8.0 / 10.1
+     - 6.4 / 10.3
    * - ``spad_wr``
      - 648
-     - 52.3 / 57.1
-     - 43.7 / 57.5
-     - 40.5 / 45.6
-     - 36.8 / 44.9
+     - 51.4 / 48.4
+     - 51.2 / 49.0
+     - 55.0 / 49.6
+     - 60.3 / 53.7
    * - ``bar``
      - 415
-     - 265.3 / 65.4
-     - 253.9 / 60.3
-     - 258.6 / 53.2
-     - 230.3 / 53.5
+     - 251.7 / 56.7
+     - 248.0 / 56.8
+     - 264.2 / 57.3
+     - 264.1 / 62.7
    * - ``test``
      - -
      - untimed
@@ -599,18 +600,16 @@ of the table above. It is printed by ``scripts/flat_table.py`` from
      - untimed
      - untimed
 
-Every group meets setup and hold on every copy. The grant keeps 8.5 ps of
-setup (``u_part0``) and 10.6 ps of hold (``u_part2``), and ``rst_n`` 23.0 ps
-of setup (``u_part0``). The whole design's worst is 8.5 ps of setup at the
-slow corner and 9.3 ps of hold at the fast one. Against rX no figure moved
-by more than 2.6 ps (``spad_wr`` of ``u_part3``, 39.4 ps there); ``rst_n``
-of ``u_part0`` had 24.9 ps there.
+Every group meets setup and hold on every copy. The grant keeps 6.4 ps of
+setup and 10.1 ps of hold at the least, and the whole design 6.4 ps of setup
+at the slow corner and 9.3 ps of hold at the fast one. On run rX the grant
+kept 8.5 ps of setup and 10.6 ps of hold.
 
 Shift mode
 ----------
 
-Every port has 2 ns of the 10 ns period. On run rX2 setup keeps at least
-6,608 ps (``scan_out`` of ``u_part0``) and hold at least 10.6 ps
+Every port has 2 ns of the 10 ns period. On run gB setup keeps at least
+6,589 ps (``scan_out`` of ``u_part0``) and hold at least 10.1 ps
 (``spad_grant`` of ``u_part2`` at the fast corner) across the partition
 ports, from ``build/tdma_cluster/flat/shift.tsv``. Run rX's figures were
 6,600 ps and 10.6 ps, route rM's 6,600 ps and 8.5 ps, and route D's

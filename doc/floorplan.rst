@@ -295,8 +295,11 @@ with the placer, which places them alike in every run of the same netlist,
 grid and thread count. A change of grid moves them: run rY, with five rows
 of cuts in the M5-to-M8 stacks in place of seven, missed setup by 8.3 ps on
 the path from the multicast pool's round robin to the upper left partition's
-sector intake, which run rX meets ("Cluster closure", section "A second
-grid").
+sector intake, which run rX met only after the sign-off ECO. With 10 ps of
+setup kept in hand by the repair on the global routes, both grids meet
+setup, hold and slew at every corner (runs gA and gB, "Cluster closure",
+section "A second grid"), which is the plan's exit for the spine's
+placement; the units named above are still not in regions of their own.
 
 Pins
 ----

@@ -413,3 +413,21 @@ its own beside this table.
      - 1,371
      - 0 (router)
      - 75,667 um²
+   * - "Cluster closure", gA
+     - rY's grid with 10 ps of setup kept by the repair on the global routes
+     - GDS, ``--only slack,electrical``
+     - +7.3 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 1,896
+     - 0 (router)
+     - 75,667 um²
+   * - "Cluster closure", gB
+     - rX's grid with the same margin, the flow's default from be8db94
+     - GDS, ``--only slack,electrical``; whole sign-off (clean checkout)
+     - +3.9 (sign-off), +6.4 (flat)
+     - 0
+     - +2.2 (sign-off), +9.3 (flat)
+     - 1,371
+     - 0 (router)
+     - 75,667 um²

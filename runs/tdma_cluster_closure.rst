@@ -524,10 +524,44 @@ same multicast path) and sign-off's slack and electrical pass::
     PASS  slack        36 of 36 items passed
     figures: setup_slack_ns=0.000944 hold_slack_ns=0.004908
 
-So the spine's placement still does not repeat across a change of grid as
-the plan asks: rX closes after its round and rY does not (-8.3 ps before
-its round, -14.1 ps after), on the one path from the multicast pool to the
-upper left intake. The item stays open in ``signoff/pending``.
+So with the ECO alone the layout did not close across a change of grid:
+rX closes after its round and rY does not (-8.3 ps before its round,
+-14.1 ps after), on the one path from the multicast pool to the upper left
+intake.
+
+The flow's setup repair on the global routes (``grt_repair.tcl``) had no
+margin. Its estimates read that path about right, but the repair stops on
+its worst end, a grant input that the same estimates read 31.8 ps (rX) and
+46.1 ps (rY) short and sign-off reads met. gA and gB keep 10 ps of setup in
+hand there (``GRT_SETUP_MARGIN_PS=10``), with everything else as before:
+
+- gA: rY's grid, from the global route on. The repair resized 3,386 cells
+  (rY 2,619), global routing kept rY's 1,896 tracks over, and sign-off's
+  first pass met setup and hold (one slew pin 341.5 ps against 320 ps,
+  which the round's slew step gave a BUFx12f). After the round::
+
+      PASS  electrical   13 of 13 items passed
+      PASS  slack        36 of 36 items passed
+      figures: setup_slack_ns=0.007346 hold_slack_ns=0.001773
+
+- gB: rX's grid, from rX's tree on. Sign-off's first pass already passed
+  slack and electrical (setup +3.1 ps, hold +2.2 ps, against rX's -4.2 ps);
+  the round resized one cell for its 4 ps of setup margin::
+
+      PASS  electrical   13 of 13 items passed
+      PASS  slack        36 of 36 items passed
+      figures: setup_slack_ns=0.00393 hold_slack_ns=0.002156
+
+  Flat timing of gB meets every partition port group on every copy (setup
+  +6.4 ps and hold +10.1 ps at the least, the whole design +6.4 ps and
+  +9.3 ps).
+
+Two layouts that differ only in the grid now meet setup, hold and slew at
+every corner in sign-off's timing, which is the plan's exit for the spine's
+placement. The margin is the flow's default from commit be8db94, and gB is
+the layout that ``make signoff`` makes from it. The units other than the
+return banks and the multicast pool are still placed by the placer, not in
+the plan's regions (section "Unit regions").
 
 Clock insertion: cA to fC
 -------------------------
