@@ -556,6 +556,14 @@ hand there (``GRT_SETUP_MARGIN_PS=10``), with everything else as before:
   +6.4 ps and hold +10.1 ps at the least, the whole design +6.4 ps and
   +9.3 ps).
 
+.. image:: tdma_cluster_closure_gA_units.png
+   :width: 640
+
+Run gA, routed, with the spine's cells coloured by unit (``make
+tdma_cluster-unit-picture``): the units stand where rX's do (section
+"Layout"), with only the upper output banks and the multicast pool held in
+place as before.
+
 Two layouts that differ only in the grid now meet setup, hold and slew at
 every corner in sign-off's timing, which is the plan's exit for the spine's
 placement. The margin is the flow's default from commit be8db94, and gB is
