@@ -29,9 +29,9 @@ clock, power, test and time the block, and how its views are made.
 
 Both levels are laid out on this outline, and every measured figure below
 comes from those layouts, unless an earlier run is named with it: the
-partition of run c and run rX of the top, both in "Cluster closure: the
+partition of run c and run gB of the top, both in "Cluster closure: the
 clock as sign-off times it". Both levels' whole sign-off passes, on a clean
-checkout of commit c7b6855.
+checkout of commit be8db94.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ checkout of commit c7b6855.
      - whole sign-off, "Cluster closure", run c
      - SIGNOFF PASS (29 checks)
    * - top
-     - whole sign-off of run rX, "Cluster closure"
+     - whole sign-off of run gB, "Cluster closure"
      - SIGNOFF PASS (29 checks; ``record`` not applicable, since the run recorded its figures)
 
 Both DRC runs sample the die, and neither found a marker in the rules it
@@ -335,7 +335,7 @@ Clocks
 
 ``clk`` (943 ps) enters at the bottom centre. The top's trunk is an H of five
 buffers up the spine channel, which reaches the four partition pins within
-3.7 ps of each other in sign-off's parasitics (run rX). Each partition's registers stand its own insertion
+3.4 ps of each other in sign-off's parasitics (run gB). Each partition's registers stand its own insertion
 behind its ``clk`` pin, and the top puts delay cells ahead of the spine's
 tree or the trunk, whichever is early, so that both levels share one mean
 register arrival. The insertion that the top balances to is the mean
@@ -362,45 +362,45 @@ the top's flow, which times the layout on sign-off's own parasitics.
      - port registers off the mean (ps)
    * - SS
      - 185.8
-     - 224.0
-     - 412.4
-     - 409.8
-     - 13.0
+     - 227.4
+     - 414.2
+     - 413.2
+     - 13.5
    * - TT
      - 139.0
-     - 171.8
-     - 311.4
-     - 310.8
-     - 12.9
+     - 174.6
+     - 313.1
+     - 313.6
+     - 12.8
    * - FF
      - 112.8
-     - 142.1
-     - 254.5
-     - 254.9
-     - 12.7
+     - 144.7
+     - 256.1
+     - 257.5
+     - 12.4
 
-The columns after the insertion are run rX's clock on sign-off's
+The columns after the insertion are run gB's clock on sign-off's
 parasitics of its whole run (``scripts/clock_report_top.tcl`` on its final
 database, "Cluster floorplan", section "Clock"). The partitions' registers
-arrive 2.6 ps before the spine's mean at the slow corner, 0.6 ps before it
-at the typical and 0.4 ps after it at the fast corner, within the plan's
-10 ps. The flow's own extraction takes the trunk about 9 ps faster. The
-top's port registers stand at most 13.0 ps off the mean in the clock
+arrive 1.0 ps before the spine's mean at the slow corner, 0.5 ps after it
+at the typical and 1.4 ps after it at the fast corner, within the plan's
+10 ps. The flow's own extraction takes the trunk about 10 ps faster. The
+top's port registers stand at most 13.5 ps off the mean in the clock
 report. Inside the partition the port registers stand
 within 8.7 ps of its mean at SS in the clock report of the routed partition.
 The specification allows 200 ps of insertion inside a partition and 47 ps
 for a port register off the mean, both met, and 150 ps from the port to a
-partition pin, which the top misses at 224.0 ps: the pins must arrive the
-partition's insertion before the spine's registers, whose tree takes 412 ps
+partition pin, which the top misses at 227.4 ps: the pins must arrive the
+partition's insertion before the spine's registers, whose tree takes 414 ps
 to its mean. The partition's clock tree paths and the arrivals at its SRAM
 clock pins rest on the SRAMs' typical-only views and are estimates.
 
 Every port budget of the block counts from the mean ``clk`` arrival at the
 registers that the timer sees. With the partitions read as their Liberty
-views, as in the top's sign-off, those are the spine's registers (412.4 ps
-after the ``clk`` pin at SS in run rX's clock report on sign-off's
+views, as in the top's sign-off, those are the spine's registers (414.2 ps
+after the ``clk`` pin at SS in run gB's clock report on sign-off's
 parasitics). Timed flat, the partitions' registers count as well, and since
-they hold most of the block's registers and stand 2.6 ps early at SS, the
+they hold most of the block's registers and stand 1.0 ps early at SS, the
 mean moves slightly towards theirs. The chip's clock
 tree must deliver its own launch and capture registers on these interfaces
 at that mean, within the block's 28 ps of setup and 8 ps of hold
@@ -492,8 +492,8 @@ the chains hold 34,094 flops. No run of ``make scan-shift``, which
 shifts patterns through the placed partition and the placed top in the
 simulator, is recorded on this outline, so the partition's chain lengths and
 polarities and the length of a full load were not measured. In the shift
-mode every port is timed with 2 ns of the 10 ns period, and flat timing of run rX
-keeps 6,600 ps of setup and 10.6 ps of hold at the partitions' ports
+mode every port is timed with 2 ns of the 10 ns period, and flat timing of run gB
+keeps 6,589 ps of setup and 10.1 ps of hold at the partitions' ports
 ("Flat timing of the cluster", section "Shift mode").
 
 Power
@@ -524,7 +524,7 @@ of cuts. The chip's grid joins the block on its M9 straps.
      - 2.0%
      - 0.95% / 1.53%
      - 268.9 mW
-     - whole sign-off of run rX, "Cluster closure"
+     - whole sign-off of run gB, "Cluster closure"
 
 Sign-off fed the top's grid from an assumed bump array above the block, VDD
 and VSS each at a 40 um pitch and offset 20 um from each other in both
@@ -672,11 +672,11 @@ rebudget from flat timing ("Flat timing of the cluster", section
 
 On the core side only the bank grant moved, to 678 ps, which leaves the
 top 65 ps between the core's 613 ps and the partition pin. Flat timing of
-run rX on the applied budgets ("Flat timing of the cluster", section "On run
-rX") meets every group on every copy at both corners: the grant keeps 8.5 ps
-of setup and 10.6 ps of hold, the least at any partition port. The top's own
+run gB on the applied budgets ("Flat timing of the cluster", section "On run
+gB") meets every group on every copy at both corners: the grant keeps 6.4 ps
+of setup and 10.1 ps of hold, the least at any partition port. The top's own
 sign-off, which reads the partitions as their Liberty views, meets setup by
-1.2 ps and hold by 4.9 ps (a grant input). These figures rest on the SRAMs' typical-only
+3.9 ps and hold by 2.2 ps (a grant input). These figures rest on the SRAMs' typical-only
 views, and the top's sign-off rests on the abstract, so both are estimates.
 
 What the chip must keep

@@ -3,19 +3,19 @@ tdma_cluster,bench_mcast_tile_cycles,256
 tdma_cluster,bench_return_latency_cycles,8
 tdma_cluster,bench_return_rate_2core_x100,200
 tdma_cluster,bench_return_rate_4core_x100,200
-tdma_cluster,cell_area_um2,6066.53
+tdma_cluster,cell_area_um2,6020.65
 tdma_cluster,core_area_um2,75061.1
 tdma_cluster,die_area_um2,75667.2
 tdma_cluster,excepted_endpoints,500
 tdma_cluster,exceptions,16
-tdma_cluster,hold_slack_ns,0.004944
+tdma_cluster,hold_slack_ns,0.002156
 tdma_cluster,max_delays_ns,0.943
 tdma_cluster,period_ns,0.943
-tdma_cluster,power_mw,268.888
-tdma_cluster,setup_slack_ns,0.00115
+tdma_cluster,power_mw,268.862
+tdma_cluster,setup_slack_ns,0.00393
 tdma_cluster,synth_cells,21918
 tdma_cluster,timed_endpoints,37051
-tdma_cluster,wire_length_um,796107
+tdma_cluster,wire_length_um,790586
 tdma_copy,bench_mcast_tile_cycles,256
 tdma_copy,bench_return_latency_cycles,8
 tdma_copy,bench_return_rate_2core_x100,200

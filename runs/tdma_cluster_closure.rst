@@ -771,6 +771,24 @@ compared. Excerpt of the top's run::
     SIGNOFF PASS tdma_cluster: 29 passed; not applicable: frozen, antenna,
              rebuilt, faults, record
 
+``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit
+be8db94, which makes run gB the flow's default (the corrected sign-off ECO
+and 10 ps of setup kept on the global routes), made the partition's layout
+again byte for byte (run c) and the top's byte for byte that of gB in the
+trial tree, and gave SIGNOFF PASS at ``tdma_copy`` (29 passed) and at
+``tdma_cluster`` (29 passed; ``record`` not applicable while it records),
+with every one of the project's own checks passing (154 minutes)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    figures: setup_slack_ns=0.00393 hold_slack_ns=0.002156 power_mw=268.86
+             wire_length_um=7.9059e+05 die_area_um2=75667
+    SIGNOFF PASS tdma_cluster: 29 passed; not applicable: frozen, antenna,
+             rebuilt, faults, record
+
 Burn-down
 ---------
 
@@ -783,29 +801,35 @@ Route D is the layout of release 1.0 ("Cluster at the 54% outline").
      - route D
      - route rM
      - run rX
+     - run gB
      - fix
    * - setup at SS (top, sign-off)
      - -32.8 ps, 38 ends (32 bank-grant core inputs)
      - +9.6 ps
      - +1.2 ps
+     - +3.9 ps (gA, other grid: +7.3 ps)
      - clock report read with its parasitics, trunk balanced after the banks, grant at 678 ps; rX: sign-off ECO's setup resizing on sign-off's parasitics
    * - hold at FF (top, sign-off)
      - +5.7 ps
      - +3.2 ps
      - +4.9 ps
+     - +2.2 ps (gA: +1.8 ps)
      - core inputs' ``-min`` at -5 ps, the ECO's weaker drivers on core inputs short of hold
    * - slew (top, sign-off)
      - met
      - met
      - met (rW: one pin 8 ps over)
+     - met (gA: one pin fixed by the ECO)
      - rX: the sign-off ECO gives the drivers of sign-off's slew list the strongest buffer
    * - flat ``spad_grant``
      - -5.9 to -6.7 ps
      - +20.4 to +23.8 ps (hold +8.5 ps or more)
      - +8.5 ps or more (hold +10.6 ps or more)
-     - as for setup
+     - +6.4 ps or more (hold +10.1 ps or more)
+     - as for setup; gB: 10 ps of setup kept by the repair on the global routes
    * - static drop (top)
      - 2.66% VDD, 3.26% VSS
+     - 0.95% VDD, 1.53% VSS
      - 0.95% VDD, 1.53% VSS
      - 0.95% VDD, 1.53% VSS
      - bumps fed as 16 um pads, M7 pairs centred on the partitions
@@ -813,4 +837,5 @@ Route D is the layout of release 1.0 ("Cluster at the 54% outline").
      - 213.4 ps, -30.3 ps (the report read 118.4 ps and +4.3 ps)
      - 217.3 ps, -12.3 ps / -3.4 ps
      - 224.0 ps, -2.6 ps / +0.4 ps
+     - 227.4 ps, -1.0 ps / +1.4 ps
      - the report reads its extraction; rX: fine trim, estimate aimed 10 ps early, the grant's hold kept by the sign-off ECO
