@@ -334,7 +334,7 @@ tdma_cluster-picture: $(TOP_DEF)
 	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/picture.log,DEF=$(TOP_DEF) \
 	  PICTURE=$(TOP_PICTURE_DIR)/tdma_cluster_place.png HEIGHT=$(TOP_PICTURE_HEIGHT))
 
-.PHONY: tdma_cluster-route-picture tdma_cluster-readme-picture tdma_cluster-unit-picture
+.PHONY: tdma_cluster-route-picture tdma_cluster-readme-picture tdma_cluster-unit-picture tdma_cluster-unit-area
 tdma_cluster-route-picture: $(TOP_FINAL)
 	$(call view_run,flow/tdma_cluster/picture.tcl,$(TOP_BUILD)/route_picture.log,DEF=$(TOP_BUILD)/final.def \
 	  PICTURE=$(TOP_PICTURE_DIR)/tdma_cluster_route.png HEIGHT=$(TOP_PICTURE_HEIGHT))
@@ -348,6 +348,12 @@ tdma_cluster-unit-picture: $(TOP_FINAL)
 	$(call view_run,flow/tdma_cluster/unit_picture.tcl,$(TOP_BUILD)/unit_picture.log,DEF=$(TOP_BUILD)/final.def \
 	  PICTURE=$(TOP_PICTURE_DIR)/tdma_cluster_units.png HEIGHT=$(TOP_PICTURE_HEIGHT))
 	grep -E "^(spine cells|unit )" $(TOP_BUILD)/unit_picture.log
+
+# The spine's cell area by unit and floorplan region, with the clock, port
+# and repair buffers apart and repair's delay cells by master and step
+tdma_cluster-unit-area: $(TOP_FINAL) flow/tdma_cluster/unit_area.tcl flow/tdma_cluster/unit_map.tcl
+	$(call view_run,flow/tdma_cluster/unit_area.tcl,$(TOP_BUILD)/unit_area.log,DEF=$(TOP_BUILD)/final.def)
+	sed -n '/^floorplan:/,$$p' $(TOP_BUILD)/unit_area.log
 
 # The placed layout with the spine's cells coloured by unit, for trials of
 # the unit regions (PLACE_UNIT_PICTURE names the file under runs/)
