@@ -355,6 +355,13 @@ tdma_cluster-unit-area: $(TOP_FINAL) flow/tdma_cluster/unit_area.tcl flow/tdma_c
 	$(call view_run,flow/tdma_cluster/unit_area.tcl,$(TOP_BUILD)/unit_area.log,DEF=$(TOP_BUILD)/final.def)
 	sed -n '/^floorplan:/,$$p' $(TOP_BUILD)/unit_area.log
 
+# Global-route overflow by floorplan region and direction, from the
+# router's congestion report of the last global route
+.PHONY: tdma_cluster-congestion-summary
+tdma_cluster-congestion-summary: $(TOP_GRT) scripts/congestion_summary.py
+	python3 scripts/congestion_summary.py --report $(TOP_WORK)/reports/asap7/tdma_cluster/base/congestion.rpt \
+	  --def $(TOP_DEF) --lef $(PARTITION_LEF)
+
 # The placed layout with the spine's cells coloured by unit, for trials of
 # the unit regions (PLACE_UNIT_PICTURE names the file under runs/)
 PLACE_UNIT_PICTURE ?= tdma_cluster_place_units.png

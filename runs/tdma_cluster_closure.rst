@@ -789,6 +789,92 @@ with every one of the project's own checks passing (154 minutes)::
     SIGNOFF PASS tdma_cluster: 29 passed; not applicable: frozen, antenna,
              rebuilt, faults, record
 
+Cells outside the dont-use list
+-------------------------------
+
+The synthesis and layout dont-use lists exclude every ``*xp*`` and ``*x1p*``
+cell, the HB delay cells among them. Run gB's routed top still holds 2,594
+HB1xp67 cells that repair placed as buffers (input 927, output 147,
+rebuffer 1,265, load_slew 168, max_length 83, scan_out_buffer 4), 2,133
+hold cells (HB1xp67 1,396, HB2xp67 737) and 3,887 ``*xp*`` gates and
+inverters that repair resized. We counted them in each stage's database of
+the clean-checkout build of be8db94 (a script of database queries, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - excluded cells
+     - where they came from
+   * - global placement, resizing
+     - none
+     - the stock stage scripts set the list
+   * - detailed placement
+     - 5,256 HB1xp67 and 4,913 ``*xp*`` gates
+     - ``place_repair.tcl`` (repair_design and setup repair) runs in a
+       stage whose stock script sets no list
+   * - clock tree, global route
+     - 2,797 and 2,578 HB1xp67, 4,008 and 3,887 gates: repair there sizes
+       some away under the list
+     - the stock scripts set the list
+   * - fill (routed ECO)
+     - 1,396 HB1xp67 and 737 HB2xp67 hold cells, 16 port buffers
+     - ``route_eco.tcl`` runs ahead of fill, whose stock script sets no list
+
+The HB1 cells on the return wires are the detailed placement's rebuffer
+and load_slew cells on the upper pair's long buses. The partition's own
+layout has one (an input buffer from its routed ECO), since its placement
+repair runs in the resizing stage. Sign-off does not judge the list, and the
+release keeps this flow unchanged. The list is applied in both hooks from
+the next flow on.
+
+Global-route overflow of run gB
+-------------------------------
+
+Route gB went to detailed routing with 1,371 tracks over at global route
+(``make tdma_cluster-congestion-summary``, the router's congestion report
+summed by floorplan region):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - direction
+     - gcells
+     - tracks over
+   * - over a partition, spine-side half (the pin band)
+     - horizontal
+     - 608
+     - 626
+   * - bottom band
+     - horizontal
+     - 218
+     - 375
+   * - spine channel
+     - vertical
+     - 173
+     - 186
+   * - over a partition, spine-side half (the pin band)
+     - vertical
+     - 130
+     - 130
+   * - pair channel
+     - horizontal
+     - 23
+     - 33
+   * - spine channel and bottom band, other direction
+     -
+     - 16
+     - 21
+
+By layer the overflow is 800 tracks on M6, 172 on M4, 146 on M7, 128 on M3,
+81 on M2 and 44 on M5. No gcell is more than two tracks over, and the 1,168
+crowded gcells are spread along the pin bands, the bottom band under the
+return router and the spine channel. Detailed routing closes such spread
+overflow by short detours into the neighbouring gcells, and it ended with no
+violation (the route's last report, 0 DRC violations) and sign-off's DRC and
+LVS passed on the merged GDS.
+
 Burn-down
 ---------
 
