@@ -30,8 +30,10 @@ clock, power, test and time the block, and how its views are made.
 Both levels are laid out on this outline, and every measured figure below
 comes from those layouts, unless an earlier run is named with it: the
 partition of run c and run gB of the top, both in "Cluster closure: the
-clock as sign-off times it". Both levels' whole sign-off passes, on a clean
-checkout of commit be8db94.
+clock as sign-off times it". These are the layouts of release 1.1 (tag
+``v1.1``): ``make signoff`` on a clean checkout of commit 164d8d1 made both
+again byte for byte and gave SIGNOFF PASS at both levels with the recorded
+figures compared, and the views below come from that build.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +166,10 @@ each budget against ``clk`` shifted by that mean arrival (see `Clocks`_).
 other results folders, for example copies of the databases.
 
 ``make views`` needs a tree in which ``make signoff`` has run, because every
-view is held to the sign-off records of that tree. On the release's clean
-build (``make signoff`` on commit 1325a23, then ``--release`` at each level)
-it made 29 views in 2.4 minutes, with none missing. Two views are not made
+view is held to the sign-off records of that tree. On release 1.1's clean
+build (``make signoff`` on commit 164d8d1, whose layouts are runs c and
+gB; the ``--release`` runs read the same build into folders of their own)
+it made 29 views in 6.3 minutes, with none missing. Two views are not made
 and are listed in ``MISSING.txt``: flat timing at the typical corner, since
 ``scripts/flat_timing.tcl`` times the slow and fast corners only, and an
 abstract or timing view of the cluster itself, for which no rule exists.
