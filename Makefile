@@ -4,6 +4,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include flow/outline.mk
 include flow/tdma_copy.mk
 include flow/tdma_cluster.mk
 include tests/checks.mk

@@ -14,8 +14,13 @@ TOP_RTL     := rtl/tdma_pkg.sv rtl/tdma_sync.sv rtl/tdma_clock_gate.sv \
 # The partition's abstract and GDS from its own flow. PARTITION_VIEWS=outline
 # puts an outline of the partition's die in its place, with its pin plan and
 # estimated timing, so that the top can be laid out before the partition is.
+ifeq ($(OUTLINE),A)
 PARTITION_WIDTH  := 102.384
 PARTITION_HEIGHT := 144.72
+else
+PARTITION_WIDTH  := 99.792
+PARTITION_HEIGHT := 149.85
+endif
 PARTITION_VIEWS  ?= abstract
 
 # The spine-side M6 pin strips reach this far into the partition, so that
@@ -100,7 +105,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 
 TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl fastroute.tcl taps.tcl pdn.tcl place_banks.tcl scan_stitch.tcl place_repair.tcl wire_rc.tcl) \
                   flow/common/scan_swap.tcl
-$(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(VIEWS_STAMP) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_FLOW_FILES)
+$(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(VIEWS_STAMP) $(OUTLINE_STAMP) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_FLOW_FILES)
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v

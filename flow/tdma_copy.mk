@@ -34,9 +34,9 @@ COPY_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/tdma_copy/config.mk) WORK_HOME=
             -o $(COPY_RESULTS)/1_2_yosys.v -o $(COPY_RESULTS)/1_2_yosys.sdc
 COPY_FLOW_FILES := $(wildcard flow/tdma_copy/*.tcl flow/common/*.tcl) flow/tdma_copy/config.mk
 
-# The stock flow takes the netlist as old (-o), so a new netlist clears the
-# layout, or the old floorplan would stand.
-$(COPY_RESULTS)/1_2_yosys.v: $(COPY_SYNTH)/synth.v
+# The stock flow takes the netlist as old (-o), so a new netlist or another
+# outline clears the layout, or the old floorplan would stand.
+$(COPY_RESULTS)/1_2_yosys.v: $(COPY_SYNTH)/synth.v $(OUTLINE_STAMP)
 	rm -rf $(COPY_LAYOUT)/results $(COPY_LAYOUT)/logs $(COPY_LAYOUT)/reports
 	mkdir -p $(COPY_RESULTS)
 	cp $< $@

@@ -28,9 +28,13 @@ export SDC_FILE = $(TOP_ROOT)/constraints/tdma_cluster_func.sdc
 export TOP_SDC_FILE = $(SDC_FILE)
 export SDC_TEST_FREE = 1
 
-# Floorplan: the die follows from the partition's size and these gaps (um)
+# Floorplan: the die follows from the partition's size and these gaps (um),
+# by outline (flow/outline.mk; "Cluster floorplan" of the floorplan document)
 export CORE_MARGIN_UM = 0.54
 export EDGE_STRIP_UM = 3.24
+ifeq ($(OUTLINE),A)
+# Outline A: an 11.88 um channel between the columns, the spine's logic in
+# the bands below and above the partitions.
 export SPINE_CHANNEL_UM = 11.88
 # With the 144.72 um partition, the upper row stays on the tracks with a pair
 # channel of 2.16 um or 10.8 um. The narrower one left no room for the
@@ -40,6 +44,21 @@ export BOTTOM_BAND_UM = 34.56
 export TOP_BAND_UM = 4.32
 export PAIR_CHANNEL_OPEN_UM ?= 72.0
 export SPINE_CHANNEL_CELLS = 0
+else
+# Outline B: the spine is a strip of its own between the columns, the full
+# height of the block, and takes cells. Its width puts the right column's
+# origin on the 0.192 um grid of M5 and M7 (129.024 um) and the block at
+# 1.399. The bottom band holds the network ports' buffers and the return
+# input buffers, the top band the AHB-Lite ports and slave. The pair channel
+# is the least that puts the upper row on the M4 and M6 tracks; the strip
+# carries everything that crosses between the rows.
+export SPINE_CHANNEL_UM = 25.992
+export PAIR_CHANNEL_UM = 1.254
+export BOTTOM_BAND_UM = 17.28
+export TOP_BAND_UM = 6.48
+export PAIR_CHANNEL_OPEN_UM ?= 0
+export SPINE_CHANNEL_CELLS = 1
+endif
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO = 0 0
@@ -112,10 +131,12 @@ endif
 # leave are mended by the ECO on the routed database instead.
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/place_banks.tcl
+ifeq ($(OUTLINE),A)
 # Upper output banks in the pair channels, a register every 2.7 um along a
 # row (half the row)
 export BANK_GAP_SITES = 25
 export BANK_HALO_Y_UM = $(MACRO_ROWS_HALO_Y)
+export BANK_DROP_UM = 0
 # Multicast pool at the right end of the bottom band (x, y of two corners, um),
 # where route B's placer had put it; the left end gave four times the
 # overflow ("Cluster at the 54% outline")
@@ -126,6 +147,26 @@ export MCAST_BOX_UM ?= 180 0.54 222.5 34.02
 #   return_buffers {^u_router\.g_entry\[[0-9]+\]\.} 33.6 0.54 179.0 17.28
 #   ahb_lite {^(u_ahb|u_regs)\.} 11.6 334.26 199.6 338.58
 export UNIT_REGIONS_UM ?=
+else
+# Outline B: each partition's output bank in the half of the strip beside
+# it, a register in the row of its pin, two sites apart; the upper pair's
+# half-way registers BANK_DROP_UM below their output registers
+# ("Cluster floorplan", Outline B)
+export BANK_GAP_SITES = 2
+export BANK_HALO_Y_UM = $(MACRO_ROWS_HALO_Y)
+export BANK_DROP_UM = 60
+# Multicast pool in the strip just above the bottom band
+export MCAST_BOX_UM ?= 104.112 17.82 127.944 50.0
+# The network interface in the bottom band beside the network ports: each
+# return channel's input buffers on the side of its pins, the line grouping
+# and the request arbiter between them under the request pins; the AHB-Lite
+# slave and its registers in the top band beside the AHB-Lite ports
+export UNIT_REGIONS_UM ?= \
+  return_buffers0 {^u_router\.g_entry\[[0-5]\]\.} 16.0 0.54 104.0 16.74 \
+  return_buffers1 {^u_router\.g_entry\[([6-9]|1[01])\]\.} 128.0 0.54 216.0 16.74 \
+  network_request {^(g_group\[[0-9]\]|u_arb)\.} 104.0 0.54 128.0 16.74 \
+  ahb_lite {^(u_ahb|u_regs)\.} 56.0 318.774 120.0 324.174
+endif
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export GPL_TIMING_DRIVEN = 1
@@ -145,6 +186,12 @@ export POST_CTS_TCL = $(TOP_ROOT)/flow/tdma_cluster/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 20
 export PARTITION_INSERTION_PS ?= 185.8
+# Output banks fed from the trunk's branch point rather than the tree
+ifeq ($(OUTLINE),A)
+export CLOCK_TRUNK_BANKS = out2 out3
+else
+export CLOCK_TRUNK_BANKS =
+endif
 # Sign-off's timing of the routed layout puts the partitions' registers
 # later against the spine than the placement estimate does, once the return
 # banks hang on the trunk: with the fine trim below, the estimate aimed 13 ps

@@ -74,7 +74,7 @@ foreach inst $partitions {
     [expr {round(($bx0 + 1.0) * $dbu)}] [$box yMax]
 }
 
-# Pair channels
+# Pair channels (outline A)
 # Only the part of each pair channel beside the spine channel, as wide as the
 # partitions' spine-side pin strips, takes cells. Left open, the channels
 # filled with the upper pair's return registers, and global routing
@@ -85,8 +85,10 @@ set high [expr {$low + $::env(PAIR_CHANNEL_UM)}]
 set inner_left [expr {$::env(EDGE_STRIP_UM) + $width}]
 set inner_right [expr {$inner_left + $::env(SPINE_CHANNEL_UM)}]
 # The blockages are soft because the rows keep their taps and end caps.
-create_blockage -soft -region [list 0 $low [expr {$inner_left - $open}] $high]
-create_blockage -soft -region [list [expr {$inner_right + $open}] $low $die_width $high]
+if {$open > 0} {
+  create_blockage -soft -region [list 0 $low [expr {$inner_left - $open}] $high]
+  create_blockage -soft -region [list [expr {$inner_right + $open}] $low $die_width $high]
+}
 
 # Spine channel
 # The global placer keeps cells out of the spine channel, which carries the

@@ -169,11 +169,90 @@ proc bank_targets {bank y} {
   lappend targets [list [member $bank valid] $y] [list [member $bank gate] $y]
 }
 
-# Upper output banks in the pair channel, beside the spine channel, half
-# way between the bottom band and their pins
+# Partition pin of an output register's bit: data, then tag, then error
+proc return_pin {part bit} {
+  set inst [[ord::get_db_block] findInst u_part$part]
+  if {$bit < 256} {
+    set name "spine_ret_data\[$bit\]"
+  } elseif {$bit < 263} {
+    set name "spine_ret_tag\[[expr {$bit - 256}]\]"
+  } else {
+    set name spine_ret_error
+  }
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 161 "return banks: u_part$part has no pin $name"
+  }
+  lassign [$iterm getAvgXY] found x y
+  return $y
+}
+
+# Cells of a bank with each register at the height of its partition pin,
+# less DROP (dbu), and the valid register and clock gate at the middle
+proc sliced_targets {bank part drop} {
+  set targets {}
+  set sum 0
+  for {set bit 0} {$bit < 264} {incr bit} {
+    set y [expr {[return_pin $part $bit] - $drop}]
+    set sum [expr {$sum + $y}]
+    set register [member $bank $bit]
+    lappend targets [list $register $y]
+    set inverter [output_inverter $register]
+    if {$inverter ne ""} {
+      lappend targets [list $inverter $y]
+    }
+  }
+  set middle [expr {$sum / 264}]
+  lappend targets [list [member $bank valid] $middle] [list [member $bank gate] $middle]
+}
+
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(BANK_HALO_Y_UM) * $dbu)}]
+if {$::env(OUTLINE) eq "B"} {
+  # Outline B: every partition's output bank in the strip beside it, each
+  # register in the row of its own pin, so that the wire to the partition
+  # runs straight across the half-strip; the upper pair's half-way registers
+  # in the same half of the strip, BANK_DROP_UM lower. The lower pair's
+  # banks need no trunk of their own: they stand beside their partitions'
+  # clock pins.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_router\.g_part\\?\[(\d)\\?\]\.g_stage\.mid_payload\\?\[(\d+)\\?\]} $name -> part bit]} {
+      dict set ::members mid$part $bit $inst
+    } elseif {[regexp {^u_router\.g_part\\?\[(\d)\\?\]\.g_stage\.u_mid_gate\.} $name -> part]} {
+      dict set ::members mid$part gate $inst
+    } elseif {[regexp {^u_router\.g_part\\?\[(\d)\\?\]\.g_stage\.mid_valid} $name -> part]} {
+      dict set ::members mid$part valid $inst
+    }
+  }
+  set drop [expr {round($::env(BANK_DROP_UM) * $dbu)}]
+  foreach part {0 1 2 3} {
+    set box [[$block findInst u_part$part] getBBox]
+    if {[$box xMax] < $centre} {
+      set xlo [expr {[$box xMax] + $halo_x}]
+      set xhi $centre
+      set from_left 1
+    } else {
+      set xlo $centre
+      set xhi [expr {[$box xMin] - $halo_x}]
+      set from_left 0
+    }
+    set targets [sliced_targets out$part $part 0]
+    set ys [lmap target $targets { lindex $target 1 }]
+    set ylo [expr {[tcl::mathfunc::min {*}$ys] - 20 * $dbu}]
+    set yhi [expr {[tcl::mathfunc::max {*}$ys] + 20 * $dbu}]
+    place_bank out$part $targets $xlo $xhi $ylo $yhi $from_left $gap
+    if {$part >= 2} {
+      set targets [sliced_targets mid$part $part $drop]
+      place_bank mid$part $targets $xlo $xhi [expr {$ylo - $drop}] [expr {$yhi - $drop}] $from_left $gap
+    }
+  }
+}
+
+# Outline A: upper output banks in the pair channel, beside the spine
+# channel, half way between the bottom band and their pins
 set reach [expr {round($::env(PAIR_CHANNEL_OPEN_UM) * $dbu)}]
-foreach {part lower} {2 0 3 1} {
+foreach {part lower} [expr {$::env(OUTLINE) eq "A" ? {2 0 3 1} : {}}] {
   set upper_box [[$block findInst u_part$part] getBBox]
   set lower_box [[$block findInst u_part$lower] getBBox]
   set ylo [expr {[$lower_box yMax] + $halo_y}]

@@ -125,7 +125,8 @@ set index 0
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_macro]} continue
-  if {[regexp {g_part\\?\[([23])\\?\]\.out_register} [get_full_name $cell] -> part]} {
+  if {[regexp {g_part\\?\[([23])\\?\]\.out_register} [get_full_name $cell] -> part]
+      && [lsearch -exact $::env(CLOCK_TRUNK_BANKS) out$part] >= 0} {
     dict lappend ::bank_pins out$part $pin
     continue
   }
@@ -269,7 +270,10 @@ foreach inst [$block getInsts] {
 set branch_net [[[$block findInst clk_trunk_branch] findITerm Y] getNet]
 set ::bank_heads [dict create]
 set ::bank_locations [dict create]
-set ::banks {out2 out3}
+# Outline A feeds the upper banks so (CLOCK_TRUNK_BANKS); in outline B they
+# stand in the strip among the spine's other registers, and the tree
+# builder clocks them.
+set ::banks $::env(CLOCK_TRUNK_BANKS)
 if {[info exists ::far_sinks]} {
   # The far sinks' buffer is fed from the branch point like a bank's gate
   dict set gates far [$block findInst clk_far_root]

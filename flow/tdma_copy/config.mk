@@ -22,12 +22,23 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan
-# Core 100.224 x 142.56 um (1856 sites, 528 rows), 1.08 um to the die edge.
-# The site count is a multiple of 32, so that the right column's origin in
-# the cluster stays on the 0.192 um grid of both M5 and M7.
+# Floorplan, by outline (flow/outline.mk)
+ifeq ($(OUTLINE),A)
+# Outline A: core 100.224 x 142.56 um (1856 sites, 528 rows), 1.08 um to the
+# die edge, a die of 1.414. The site count is a multiple of 32, so that the
+# right column's origin in the cluster stays on the 0.192 um grid of both M5
+# and M7.
 export DIE_AREA  = 0 0 102.384 144.72
 export CORE_AREA = 1.08 1.08 101.304 143.64
+else
+# Outline B: a die of 1.5 at 54%. The routed partition of outline A holds
+# 7,784 um2 of cells, taps and macros, so 54% asks for a core of 14,415 um2:
+# 97.632 x 147.69 um (1808 sites, 547 rows), a die of 99.792 x 149.85 um
+# (1.502, 14,954 um2). The top's strip width puts the right column's origin
+# on the 0.192 um grid.
+export DIE_AREA  = 0 0 99.792 149.85
+export CORE_AREA = 1.08 1.08 98.712 148.77
+endif
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/../common/scan_swap.tcl
