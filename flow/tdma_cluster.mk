@@ -28,7 +28,7 @@ PARTITION_VIEWS  ?= abstract
 # partition's flow sets it.
 SPINE_PIN_DEPTH  := $(shell sed -n 's/^export STRIP_LENGTH_UM *= *//p' flow/tdma_copy/config.mk)
 OUTLINE_DIR      := $(TOP_BUILD)/outline
-OUTLINE          := python3 flow/tdma_cluster/partition_outline.py --package rtl/tdma_pkg.sv --rtl rtl/tdma_copy.sv \
+OUTLINE_VIEWS    := python3 flow/tdma_cluster/partition_outline.py --package rtl/tdma_pkg.sv --rtl rtl/tdma_copy.sv \
                       --width $(PARTITION_WIDTH) --height $(PARTITION_HEIGHT) --spine-pin-depth $(SPINE_PIN_DEPTH)
 ifeq ($(PARTITION_VIEWS),outline)
 PARTITION_LEF         := $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef
@@ -84,10 +84,10 @@ $(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITIO
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef: $(OUTLINE_INPUTS)
 	mkdir -p $(OUTLINE_DIR)
-	$(OUTLINE) --lef $@
+	$(OUTLINE_VIEWS) --lef $@
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_%.lib: $(OUTLINE_INPUTS)
 	mkdir -p $(OUTLINE_DIR)
-	$(OUTLINE) --corner $* --insertion $(PARTITION_INSERTION_$(shell echo $* | tr a-z A-Z)) --lib $@
+	$(OUTLINE_VIEWS) --corner $* --insertion $(PARTITION_INSERTION_$(shell echo $* | tr a-z A-Z)) --lib $@
 
 # Synthesis of the spine, the partitions as black boxes with their timing view
 TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
