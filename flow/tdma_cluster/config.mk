@@ -47,15 +47,17 @@ export SPINE_CHANNEL_CELLS = 0
 else
 # Outline B: the spine is a strip of its own between the columns, the full
 # height of the block, and takes cells. Its width puts the right column's
-# origin on the 0.192 um grid of M5 and M7 (129.024 um) and the block at
-# 1.399. The bottom band holds the network ports' buffers and the return
-# input buffers, the top band the AHB-Lite ports and slave. The pair channel
-# is the least that puts the upper row on the M4 and M6 tracks; the strip
-# carries everything that crosses between the rows.
+# origin on the 0.192 um grid of M5 and M7 (129.024 um). The bottom band
+# holds the network interface: the return input buffers with their routing
+# logic, the line grouping and the request arbiter. At 17.28 um (run b1) the
+# routing logic filled the strip instead. The top band holds the AHB-Lite
+# slave. The pair channel is the least that puts the upper row on the M4 and
+# M6 tracks, since the strip carries everything that crosses between the
+# rows. The die is 232.056 x 331.194 um (1.427, 76,855 um2).
 export SPINE_CHANNEL_UM = 25.992
 export PAIR_CHANNEL_UM = 1.254
-export BOTTOM_BAND_UM = 17.28
-export TOP_BAND_UM = 6.48
+export BOTTOM_BAND_UM = 25.92
+export TOP_BAND_UM = 4.32
 export PAIR_CHANNEL_OPEN_UM ?= 0
 export SPINE_CHANNEL_CELLS = 1
 endif
@@ -136,6 +138,7 @@ ifeq ($(OUTLINE),A)
 # row (half the row)
 export BANK_GAP_SITES = 25
 export BANK_HALO_Y_UM = $(MACRO_ROWS_HALO_Y)
+export BANK_HALO_X_UM = $(MACRO_ROWS_HALO_X)
 export BANK_DROP_UM = 0
 # Multicast pool at the right end of the bottom band (x, y of two corners, um),
 # where route B's placer had put it; the left end gave four times the
@@ -154,18 +157,20 @@ else
 # ("Cluster floorplan", Outline B)
 export BANK_GAP_SITES = 2
 export BANK_HALO_Y_UM = $(MACRO_ROWS_HALO_Y)
+export BANK_HALO_X_UM = $(MACRO_ROWS_HALO_X)
 export BANK_DROP_UM = 60
 # Multicast pool in the strip just above the bottom band
-export MCAST_BOX_UM ?= 104.112 17.82 127.944 50.0
-# The network interface in the bottom band beside the network ports: each
-# return channel's input buffers on the side of its pins, the line grouping
-# and the request arbiter between them under the request pins; the AHB-Lite
-# slave and its registers in the top band beside the AHB-Lite ports
+export MCAST_BOX_UM ?= 104.112 26.46 127.944 58.0
+# The line grouping and the request arbiter in the bottom band under the
+# request pins, the AHB-Lite slave and its registers in the top band beside
+# the AHB-Lite ports. The return input buffers are left to the placer, which
+# puts them in the bottom band with the routing logic that reads them: held
+# there in regions of their own (run b1), they kept that logic out, which
+# then filled the strip and pushed the sector intake and the tracking
+# registers to the strip's top end.
 export UNIT_REGIONS_UM ?= \
-  return_buffers0 {^u_router\.g_entry\[[0-5]\]\.} 16.0 0.54 104.0 16.74 \
-  return_buffers1 {^u_router\.g_entry\[([6-9]|1[01])\]\.} 128.0 0.54 216.0 16.74 \
-  network_request {^(g_group\[[0-9]\]|u_arb)\.} 104.0 0.54 128.0 16.74 \
-  ahb_lite {^(u_ahb|u_regs)\.} 56.0 318.774 120.0 324.174
+  network_request {^(g_group\[[0-9]\]|u_arb)\.} 104.0 0.54 128.0 25.38 \
+  ahb_lite {^(u_ahb|u_regs)\.} 56.0 327.414 120.0 330.654
 endif
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl

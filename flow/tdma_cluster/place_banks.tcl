@@ -206,7 +206,7 @@ proc sliced_targets {bank part drop} {
   lappend targets [list [member $bank valid] $middle] [list [member $bank gate] $middle]
 }
 
-set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_x [expr {round($::env(BANK_HALO_X_UM) * $dbu)}]
 set halo_y [expr {round($::env(BANK_HALO_Y_UM) * $dbu)}]
 if {$::env(OUTLINE) eq "B"} {
   # Outline B: every partition's output bank in the strip beside it, each
