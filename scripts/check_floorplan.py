@@ -9,11 +9,17 @@ import sys
 CHANNEL_MAX_UM = 12.0
 BLOCK_ASPECT = 1.4
 PARTITION_ASPECT = 1.5
-ASPECT_TOLERANCE = 0.10
+ASPECT_TOLERANCE = {"A": 0.10, "B": 0.03}
 PARTITION_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
 TAP_DISTANCE_UM = 30.0
 ROW_HEIGHT = 0.27
+
+# Outline B: die areas, and the spine as a strip of its own between the columns
+PARTITION_AREA_MAX_UM2 = 15100.0
+BLOCK_AREA_MAX_UM2 = 77000.0
+STRIP_WIDTH_MIN_UM = 18.0
+STRIP_WIDTH_MAX_UM = 30.0
 
 # Scan targets (chains 4k to 4k+3 in partition k, 16 to 19 in the spine)
 SCAN_CHAINS = 20
@@ -105,6 +111,7 @@ def read_def(path):
     for row in re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count, step = int(row.group(3)), int(row.group(4)), int(row.group(6)), int(row.group(8))
         design["rows"].append((x / scale, y / scale, (x + count * step) / scale))
+    design["unread_rows"] = len(re.findall(r"^ROW ", text, re.M)) - len(design["rows"])
 
     section = section_of(text, "COMPONENTS")
     for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
@@ -153,12 +160,60 @@ def section_of(text, name):
     return text[start.end():end]
 
 
-def read_config(path):
+def read_config(path, outline):
+    """Exported settings of the chosen outline.
+
+    Conditionals on anything but OUTLINE are read through both branches, the
+    last assignment winning, as make would with the branch not known here.
+    """
     settings = {}
-    for line in open(path):
+    conditions = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        keyword = words[0] if words else ""
+        if keyword == "else" and len(words) > 1:
+            keyword = "else if"
+        if keyword in ("ifeq", "ifneq", "ifdef", "ifndef", "else if"):
+            test = re.match(r"\s*(?:else\s+)?(ifeq|ifneq)\s*\(\s*\$\(OUTLINE\)\s*,\s*(\w*)\s*\)\s*(#.*)?$", line)
+            if "OUTLINE" in line and not test:
+                raise ValueError("%s line %d: cannot read the outline condition" % (path, number))
+            taken = None
+            if test:
+                taken = (test.group(2) == outline) == (test.group(1) == "ifeq")
+            if keyword == "else if":
+                if not conditions:
+                    raise ValueError("%s line %d: else without if" % (path, number))
+                previous = conditions.pop()
+                if previous["outline"] != (taken is not None):
+                    raise ValueError("%s line %d: else if mixes OUTLINE with other conditions" % (path, number))
+                if taken is not None:
+                    taken = taken and not previous["done"]
+                    conditions.append({"outline": True, "taking": taken, "done": previous["done"] or taken})
+                else:
+                    conditions.append(previous)
+            else:
+                conditions.append({"outline": taken is not None, "taking": taken is not False,
+                                   "done": taken is True})
+            continue
+        if keyword == "else":
+            if not conditions:
+                raise ValueError("%s line %d: else without if" % (path, number))
+            if conditions[-1]["outline"]:
+                conditions[-1]["taking"] = not conditions[-1]["done"]
+                conditions[-1]["done"] = True
+            continue
+        if keyword == "endif":
+            if not conditions:
+                raise ValueError("%s line %d: endif without if" % (path, number))
+            conditions.pop()
+            continue
+        if not all(condition["taking"] for condition in conditions):
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    if conditions:
+        raise ValueError("%s: %d conditionals left open" % (path, len(conditions)))
     return settings
 
 
@@ -199,15 +254,20 @@ def overlap(first, second):
             and first[1] < second[3] - slack and second[1] < first[3] - slack)
 
 
-def check_top(design, macros, settings, sources, report):
+def check_top(design, macros, settings, sources, report, outline):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
+    tolerance = ASPECT_TOLERANCE[outline]
 
     # Block shape
     aspect = die_height / die_width
-    report.item("block aspect", abs(aspect / BLOCK_ASPECT - 1) <= ASPECT_TOLERANCE,
+    report.item("block aspect", abs(aspect / BLOCK_ASPECT - 1) <= tolerance,
                 "%.1f x %.1f um, height / width %.3f (target %.1f within %d%%)"
-                % (die_width, die_height, aspect, BLOCK_ASPECT, ASPECT_TOLERANCE * 100))
+                % (die_width, die_height, aspect, BLOCK_ASPECT, round(tolerance * 100)))
+    if outline == "B":
+        area = die_width * die_height
+        report.item("block die area", area <= BLOCK_AREA_MAX_UM2,
+                    "%.0f um2 (at most %.0f)" % (area, BLOCK_AREA_MAX_UM2))
 
     # Partitions and their orientation
     partitions = {name: comp for name, comp in design["components"].items() if comp["master"] == "tdma_copy"}
@@ -217,10 +277,7 @@ def check_top(design, macros, settings, sources, report):
         return
     macro = macros["tdma_copy"]
     width, height = macro["size"]
-    aspect = height / width
-    report.item("partition aspect", abs(aspect / PARTITION_ASPECT - 1) <= ASPECT_TOLERANCE,
-                "%.1f x %.1f um, height / width %.3f (target %.1f within %d%%)"
-                % (width, height, aspect, PARTITION_ASPECT, ASPECT_TOLERANCE * 100))
+    check_partition_shape(width, height, report, outline)
 
     boxes = {name: box_of(comp, macro) for name, comp in partitions.items()}
     centre_x = (die[0] + die[2]) / 2
@@ -232,6 +289,8 @@ def check_top(design, macros, settings, sources, report):
                                                    "left" if left else "right", "MY" if left else "R0"))
 
     # Channels between facing partitions
+    # In outline B the columns face each other across the spine's strip,
+    # which is held to its own width below instead of the channel limit.
     names = sorted(boxes)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
@@ -241,6 +300,8 @@ def check_top(design, macros, settings, sources, report):
                 continue
             rows_meet = min(a[3], b[3]) > max(a[1], b[1])
             columns_meet = min(a[2], b[2]) > max(a[0], b[0])
+            if rows_meet and outline == "B":
+                continue
             if rows_meet:
                 gap = max(a[0], b[0]) - min(a[2], b[2])
                 kind = "spine channel"
@@ -285,11 +346,14 @@ def check_top(design, macros, settings, sources, report):
         cell = macros.get(comp["master"])
         if cell and "WELLTAP" in cell["class"] and comp["at"]:
             taps.setdefault(round(comp["at"][1], 3), []).append(comp["at"][0])
-    spine_x0 = min(box[2] for box in boxes.values() if box[2] <= centre_x)
-    spine_x1 = max(box[0] for box in boxes.values() if box[0] >= centre_x)
-    channel_rows = [row for row in design["rows"] if row[0] >= spine_x0 - 1e-3 and row[2] <= spine_x1 + 1e-3]
-    report.item("spine channel rows", len(channel_rows) > 0,
-                "%d rows of %.2f um between the columns" % (len(channel_rows), spine_x1 - spine_x0))
+    if outline == "A":
+        spine_x0 = min(box[2] for box in boxes.values() if box[2] <= centre_x)
+        spine_x1 = max(box[0] for box in boxes.values() if box[0] >= centre_x)
+        channel_rows = [row for row in design["rows"] if row[0] >= spine_x0 - 1e-3 and row[2] <= spine_x1 + 1e-3]
+        report.item("spine channel rows", len(channel_rows) > 0,
+                    "%d rows of %.2f um between the columns" % (len(channel_rows), spine_x1 - spine_x0))
+    else:
+        check_strip(design, boxes, centre_x, settings, report)
     bare = []
     far = []
     for row in design["rows"]:
@@ -397,6 +461,77 @@ def check_top(design, macros, settings, sources, report):
                     % (", ".join(sorted(layers)), outside, len(sources.get(net, [])), len(missing)))
 
 
+def check_partition_shape(width, height, report, outline):
+    tolerance = ASPECT_TOLERANCE[outline]
+    aspect = height / width
+    report.item("partition aspect", abs(aspect / PARTITION_ASPECT - 1) <= tolerance,
+                "%.1f x %.1f um, height / width %.3f (target %.1f within %d%%)"
+                % (width, height, aspect, PARTITION_ASPECT, round(tolerance * 100)))
+    if outline == "B":
+        area = width * height
+        report.item("partition die area", area <= PARTITION_AREA_MAX_UM2,
+                    "%.0f um2 (at most %.0f)" % (area, PARTITION_AREA_MAX_UM2))
+
+
+def check_strip(design, boxes, centre_x, settings, report):
+    """Outline B: the strip's width, and the gap from each partition to the strip's rows."""
+    left = {name: box for name, box in boxes.items() if box[2] <= centre_x}
+    right = {name: box for name, box in boxes.items() if box[0] >= centre_x}
+    if not left or not right or len(left) + len(right) != len(boxes):
+        report.item("strip width", False, "%d partitions left of the centre, %d right of it, %d across it"
+                    % (len(left), len(right), len(boxes) - len(left) - len(right)))
+        return
+    strip_x0 = max(box[2] for box in left.values())
+    strip_x1 = min(box[0] for box in right.values())
+
+    # Width, between every pair of partitions facing across the strip
+    widths = []
+    for first, a in sorted(left.items()):
+        for second, b in sorted(right.items()):
+            if min(a[3], b[3]) > max(a[1], b[1]):
+                widths.append((b[0] - a[2], first, second))
+    configured = settings.get("SPINE_CHANNEL_UM")
+    try:
+        target = float(configured)
+    except (TypeError, ValueError):
+        target = None
+    good = (target is not None and len(widths) == len(left) == len(right)
+            and all(abs(width - target) <= 1e-3 and STRIP_WIDTH_MIN_UM <= width <= STRIP_WIDTH_MAX_UM
+                    for width, _, _ in widths))
+    report.item("strip width", good, "%s (SPINE_CHANNEL_UM %s, %.0f to %.0f um)"
+                % (", ".join("%.3f um between %s and %s" % item for item in widths) or "no partitions face each other",
+                   configured, STRIP_WIDTH_MIN_UM, STRIP_WIDTH_MAX_UM))
+
+    # Gap to the nearest row of the strip, at every row height beside the partition
+    for name, box in sorted(boxes.items()):
+        on_left = name in left
+        edge = box[2] if on_left else box[0]
+        heights = sorted({round(row[1], 3) for row in design["rows"]
+                          if row[1] >= box[1] - 1e-3 and row[1] + ROW_HEIGHT <= box[3] + 1e-3})
+        worst = 0.0
+        bare = []
+        for height in heights:
+            segments = [row for row in design["rows"] if abs(row[1] - height) < 1e-3
+                        and row[2] > strip_x0 + 1e-3 and row[0] < strip_x1 - 1e-3]
+            if not segments:
+                bare.append(height)
+                continue
+            if on_left:
+                distance = min(max(0.0, row[0] - edge) for row in segments)
+            else:
+                distance = min(max(0.0, edge - row[2]) for row in segments)
+            worst = max(worst, distance)
+        if bare:
+            detail = "%d of %d row heights beside it without a row in the strip, such as y = %.3f" \
+                % (len(bare), len(heights), bare[0])
+        elif not heights:
+            detail = "no row height beside it"
+        else:
+            detail = "%.3f um at most from its edge to a strip row, over %d row heights (at most %.1f)" \
+                % (worst, len(heights), CHANNEL_MAX_UM)
+        report.item("strip gap " + name, heights and not bare and worst <= CHANNEL_MAX_UM, detail)
+
+
 def reaches(design, port, instance, pin, depth=32):
     """The port's net, directly or through buffers or inverters, ends on the instance pin.
 
@@ -489,13 +624,10 @@ def check_chains(design, report, name, first, count):
                 % (count, ", ".join(str(length) for length in lengths), ("; " + broken[0]) if broken else ""))
 
 
-def check_partition(design, macros, settings, report):
+def check_partition(design, macros, settings, report, outline):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    aspect = height / width
-    report.item("partition aspect", abs(aspect / PARTITION_ASPECT - 1) <= ASPECT_TOLERANCE,
-                "%.1f x %.1f um, height / width %.3f (target %.1f within %d%%)"
-                % (width, height, aspect, PARTITION_ASPECT, ASPECT_TOLERANCE * 100))
+    check_partition_shape(width, height, report, outline)
 
     area = 0.0
     unknown = set()
@@ -548,20 +680,29 @@ def main():
     parser.add_argument("--config", required=True, help="the level's ORFS config.mk")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--signoff", help="the level's sign-off configuration, for its bump sources")
+    parser.add_argument("--outline", required=True, choices=sorted(ASPECT_TOLERANCE),
+                        help="floorplan outline of both levels (flow/outline.mk)")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
     macros = read_lef(args.lef)
-    settings = read_config(args.config)
     report = Report()
-    if design["die"] is None or not design["components"]:
-        report.item("layout", False, "%s has no die or no components" % args.def_file)
-    elif design["name"] == "tdma_cluster":
-        check_top(design, macros, settings, read_sources(args.signoff) if args.signoff else {}, report)
-    elif design["name"] == "tdma_copy":
-        check_partition(design, macros, settings, report)
+    try:
+        settings = read_config(args.config, args.outline)
+    except ValueError as error:
+        report.item("config", False, str(error))
     else:
-        report.item("layout", False, "no floorplan targets for design %s" % design["name"])
+        if design["die"] is None or not design["components"]:
+            report.item("layout", False, "%s has no die or no components" % args.def_file)
+        elif design["unread_rows"]:
+            report.item("layout", False, "%s has %d ROW lines that cannot be read" % (args.def_file, design["unread_rows"]))
+        elif design["name"] == "tdma_cluster":
+            check_top(design, macros, settings, read_sources(args.signoff) if args.signoff else {}, report,
+                      args.outline)
+        elif design["name"] == "tdma_copy":
+            check_partition(design, macros, settings, report, args.outline)
+        else:
+            report.item("layout", False, "no floorplan targets for design %s" % design["name"])
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed or not report.passed else 0
 
