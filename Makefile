@@ -37,10 +37,10 @@ check-layout: tdma_copy-ci
 # within half a point of the routed one, and the placed top on the
 # partition's outline
 check-floorplan: tdma_copy-place
-	python3 scripts/check_floorplan.py --def $(COPY_BUILD)/placed.def --config flow/tdma_copy/config.mk \
+	python3 scripts/check_floorplan.py --outline $(OUTLINE) --def $(COPY_BUILD)/placed.def --config flow/tdma_copy/config.mk \
 	  $(addprefix --lef ,$(COPY_LEFS))
 	awk -f tests/cases/tdma_copy_sparse.awk $(COPY_BUILD)/placed.def > $(COPY_BUILD)/sparse.def
-	! python3 scripts/check_floorplan.py --def $(COPY_BUILD)/sparse.def --config flow/tdma_copy/config.mk \
+	! python3 scripts/check_floorplan.py --outline $(OUTLINE) --def $(COPY_BUILD)/sparse.def --config flow/tdma_copy/config.mk \
 	  $(addprefix --lef ,$(COPY_LEFS)) > $(COPY_BUILD)/sparse.log
 	grep "FAIL  utilization" $(COPY_BUILD)/sparse.log
 	$(MAKE) --no-print-directory PARTITION_VIEWS=outline tdma_cluster-check tdma_cluster-check-fails

@@ -314,7 +314,7 @@ tdma_cluster-final: $(TOP_FINAL)
 # Floorplan and scan targets held to the placed layout
 CHECK_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
                 asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef) --lef $(PARTITION_LEF)
-CHECK_TOP := python3 scripts/check_floorplan.py --config flow/tdma_cluster/config.mk $(CHECK_LEFS) \
+CHECK_TOP := python3 scripts/check_floorplan.py --outline $(OUTLINE) --config flow/tdma_cluster/config.mk $(CHECK_LEFS) \
                --signoff signoff/tdma_cluster.toml
 
 tdma_cluster-check: $(TOP_DEF)
