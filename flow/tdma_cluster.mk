@@ -320,11 +320,30 @@ CHECK_TOP := python3 scripts/check_floorplan.py --outline $(OUTLINE) --config fl
 tdma_cluster-check: $(TOP_DEF)
 	$(CHECK_TOP) --def $(TOP_DEF)
 
-# The check must fail on a layout whose lower left partition is lowered 8 um
-tdma_cluster-check-fails: $(TOP_DEF) tests/cases/tdma_cluster_wide_channel.awk
+# The check must fail on bad layouts of the outline: in outline A, the lower
+# left partition lowered 12 um; in outline B, the upper row raised to 13 um
+# pair channels, and the die stretched to 1.52
+CHECK_FAILS_A := tdma_cluster-fails-wide-channel
+CHECK_FAILS_B := tdma_cluster-fails-pair-channel tdma_cluster-fails-tall-block
+.PHONY: $(CHECK_FAILS_A) $(CHECK_FAILS_B)
+tdma_cluster-check-fails: $(CHECK_FAILS_$(OUTLINE))
+	test -n "$(CHECK_FAILS_$(OUTLINE))"
+
+tdma_cluster-fails-wide-channel: $(TOP_DEF) tests/cases/tdma_cluster_wide_channel.awk
 	awk -f tests/cases/tdma_cluster_wide_channel.awk $(TOP_DEF) > $(TOP_BUILD)/wide_channel.def
 	! $(CHECK_TOP) --def $(TOP_BUILD)/wide_channel.def > $(TOP_BUILD)/wide_channel.log
 	grep "FAIL  pair channel u_part0 u_part2" $(TOP_BUILD)/wide_channel.log
+
+tdma_cluster-fails-pair-channel: $(TOP_DEF) tests/cases/tdma_cluster_b_pair_channel.awk
+	awk -f tests/cases/tdma_cluster_b_pair_channel.awk $(TOP_DEF) > $(TOP_BUILD)/pair_channel.def
+	! $(CHECK_TOP) --def $(TOP_BUILD)/pair_channel.def > $(TOP_BUILD)/pair_channel.log
+	grep "FAIL  pair channel u_part0 u_part2" $(TOP_BUILD)/pair_channel.log
+	grep "FAIL  pair channel u_part1 u_part3" $(TOP_BUILD)/pair_channel.log
+
+tdma_cluster-fails-tall-block: $(TOP_DEF) tests/cases/tdma_cluster_b_tall_block.awk
+	awk -f tests/cases/tdma_cluster_b_tall_block.awk $(TOP_DEF) > $(TOP_BUILD)/tall_block.def
+	! $(CHECK_TOP) --def $(TOP_BUILD)/tall_block.def > $(TOP_BUILD)/tall_block.log
+	grep "FAIL  block aspect" $(TOP_BUILD)/tall_block.log
 
 # Sign-off's constraint and tap checks on the placed layout
 tdma_cluster-early: $(TOP_DEF)
