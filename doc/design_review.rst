@@ -6,6 +6,8 @@ working concrete cases through it. A second reading of the plan against the
 requirements later found six more cases (R2-1 to R2-6). Every case below held
 for the plan as it then stood. The fix is now part of the specification or the
 floorplan, and the last column names the test or run that covers it.
+Row OB-1 records how outline B reads the requirement on channels between
+partitions.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +159,26 @@ floorplan, and the last column names the test or run that covers it.
        address, write flag and data have no reset, so the write is done whole
        with stable values.
      - bench reset run: hclk reset 1 ns after a write transfer
+   * - OB-1
+     - Under DR-9's reading the spine channel is a channel too, so the block
+       cannot come to about 1.4 with partitions of about 1.5. With partitions
+       of 1.5 and a 12 um spine channel, a block of 1.4 leaves about 5.4 um
+       for both bands and the pair channel, where outline A's spine needs
+       38.9 um of bands. Outline A, with partitions of 1.414, makes a block of
+       1.52.
+     - medium
+     - Outline B reads the spine as a strip of its own between the columns,
+       running the block's full height and taking cells (``SPINE_CHANNEL_UM``,
+       18 to 30 um). A channel is a gap between partitions that the strip does
+       not fill: the pair channel between the upper and lower partition of a
+       column, and the gap between a partition and the nearest row of the
+       strip. Each is at most 12 um. With partitions of 1.502 and a 25.992 um
+       strip the block is 1.399 (232.056 x 324.714 um).
+     - the floorplan check on outline B (both aspects, the strip's width,
+       every pair channel and every partition's gap to the strip), which
+       fails on 13 um pair channels and on a block of 1.52
+       (``tdma_cluster-check-fails``). No outline-B top has been placed yet,
+       so it has run only on a test top made from outline A's placed layout.
 
 R2-2 holds on route D of "Cluster at the 54% outline": the strips reach
 72 um into the partition, the top reads each as a 1 um segment spread across
