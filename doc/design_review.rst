@@ -177,8 +177,9 @@ partitions.
      - the floorplan check on outline B (both aspects, the strip's width,
        every pair channel and every partition's gap to the strip), which
        fails on 13 um pair channels and on a block of 1.52
-       (``tdma_cluster-check-fails``). No outline-B top has been placed yet,
-       so it has run only on a test top made from outline A's placed layout.
+       (``tdma_cluster-check-fails``). On the placed outline-B top of
+       4fe0966 every item passes, with pair channels of 1.254 um and strip
+       gaps of at most 1.098 um.
 
 R2-2 holds on route D of "Cluster at the 54% outline": the strips reach
 72 um into the partition, the top reads each as a 1 um segment spread across
