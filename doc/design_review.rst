@@ -172,14 +172,15 @@ partitions.
        18 to 30 um). A channel is a gap between partitions that the strip does
        not fill: the pair channel between the upper and lower partition of a
        column, and the gap between a partition and the nearest row of the
-       strip. Each is at most 12 um. With partitions of 1.502 and a 25.992 um
-       strip the block is 1.399 (232.056 x 324.714 um).
+       strip. Each is at most 12 um. The strip adds to the block's width and
+       not to its height, so the bands can bring the block to about 1.4 with
+       partitions of 1.502.
      - the floorplan check on outline B (both aspects, the strip's width,
        every pair channel and every partition's gap to the strip), which
        fails on 13 um pair channels and on a block of 1.52
        (``tdma_cluster-check-fails``). On the placed outline-B top of
-       4fe0966 every item passes, with pair channels of 1.254 um and strip
-       gaps of at most 1.098 um.
+       4fe0966 every item passes, with a block of 1.399, pair channels of
+       1.254 um and strip gaps of at most 1.098 um.
 
 R2-2 holds on route D of "Cluster at the 54% outline": the strips reach
 72 um into the partition, the top reads each as a 1 um segment spread across
