@@ -19,7 +19,7 @@ PARTITION_WIDTH  := 102.384
 PARTITION_HEIGHT := 144.72
 else
 PARTITION_WIDTH  := 99.792
-PARTITION_HEIGHT := 149.85
+PARTITION_HEIGHT := 147.96
 endif
 PARTITION_VIEWS  ?= abstract
 
@@ -74,12 +74,17 @@ export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
 # The top reaches each strip on a 1 um segment, at one of this many places
 # across the band in turn, so that its wires climb on M7 spread over the band
 PIN_SEGMENT_SLOTS := 35
+ifeq ($(OUTLINE),A)
+PIN_SEGMENT_REACH_UM := 0
+else
+PIN_SEGMENT_REACH_UM := 12
+endif
 PIN_BAND_UM := $(shell awk 'BEGIN { print $(SPINE_PIN_DEPTH) + 0.2 }')
 export PIN_BAND_UM
-$(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py flow/tdma_cluster.mk $(VIEWS_STAMP)
+$(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py flow/tdma_cluster.mk $(VIEWS_STAMP) $(OUTLINE_STAMP)
 	mkdir -p $(@D)
 	python3 flow/tdma_cluster/band_abstract.py --lef $(PARTITION_ABSTRACT) --def $(PARTITION_DEF) --band $(PIN_BAND_UM) \
-	  --slots $(PIN_SEGMENT_SLOTS) --straps $(M7_STRAP_OFFSET_UM),$(M7_STRAP_PITCH_UM),1.408 --out $@
+	  --slots $(PIN_SEGMENT_SLOTS) --reach $(PIN_SEGMENT_REACH_UM) --straps $(M7_STRAP_OFFSET_UM),$(M7_STRAP_PITCH_UM),1.408 --out $@
 
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef: $(OUTLINE_INPUTS)

@@ -5,7 +5,10 @@
 # the pin meets the block's edge, so with whole strips every wire ran to the
 # spine channel's edge and along M6 over the band, and M7 over the band stayed
 # three quarters empty. The segments stand at SLOTS places across the band,
-# in turn by height, so that the wires climb on M7 spread over it.
+# in turn by height, so that the wires climb on M7 spread over it. Where the
+# spine's cells stand beside the partition (outline B), the segments keep
+# to the band's first REACH um, since a wire from there crosses the band on
+# the few M6 tracks that the partition leaves free.
 # The partition's own abstract blocks all of M6. Over the band of spine-side
 # pin strips the top needs the free M6 tracks between the partition's wires,
 # so there the blockage is replaced by the partition's routed M6 shapes, read
@@ -78,7 +81,7 @@ def def_shapes(path, band):
 STRIP = re.compile(r"(  PIN (\S+)\n(?:(?!  END ).*\n)*?      LAYER M6 ;\n        RECT  )0 ([\d.]+) ([\d.]+) ([\d.]+)( ;)")
 
 
-def segments(lef, band, slots, length, straps=None):
+def segments(lef, band, slots, length, straps=None, reach=None):
     """Short pin segments in turn across the band; the rest of each strip is blocked."""
     strips = []
     for match in STRIP.finditer(lef):
@@ -92,6 +95,8 @@ def segments(lef, band, slots, length, straps=None):
     # Places on the M7 track grid across the band, clear of the strap pairs
     # by 0.3 um, and SLOTS of them evenly spread
     first, last = 1.0, band - 1.5 - length
+    if reach:
+        last = min(last, reach - length)
     places = []
     step = 0.064
     x = round(first / step) * step
@@ -135,6 +140,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--slots", type=int, default=0, help="segment places across the band; 0 keeps whole strips")
     parser.add_argument("--segment", type=float, default=1.0, help="segment length, um")
+    parser.add_argument("--reach", type=float, default=0.0, help="segments only this far into the band, um; 0 spreads them over it")
     parser.add_argument("--straps", default="", help="OFFSET,PITCH,WIDTH of the top's M7 strap pairs over the partition; segments keep clear of them")
     args = parser.parse_args()
 
@@ -153,7 +159,7 @@ def main():
     lines = ["    LAYER M6 ;", f"     RECT  {args.band:.3f} 0 {width:.3f} {height:.3f} ;"]
     if args.slots:
         straps = tuple(float(value) for value in args.straps.split(",")) if args.straps else None
-        lef, blocked = segments(lef, args.band, args.slots, args.segment, straps)
+        lef, blocked = segments(lef, args.band, args.slots, args.segment, straps, args.reach)
         lines.extend(blocked)
     for x0, y0, x1, y1 in shapes:
         lines.append(f"     RECT  {max(x0, 0.0):.3f} {max(y0, 0.0):.3f} {min(x1, args.band):.3f} {min(y1, height):.3f} ;")

@@ -47,15 +47,15 @@ export SPINE_CHANNEL_CELLS = 0
 else
 # Outline B: the spine is a strip of its own between the columns, the full
 # height of the block, and takes cells. Its width puts the right column's
-# origin on the 0.192 um grid of M5 and M7 (129.024 um). The bottom band
+# origin on the 0.192 um grid of M5 and M7 (131.328 um). The bottom band
 # holds the network interface: the return input buffers with their routing
 # logic, the line grouping and the request arbiter. At 17.28 um (run b1) the
 # routing logic filled the strip instead. The top band holds the AHB-Lite
 # slave. The pair channel is the least that puts the upper row on the M4 and
 # M6 tracks, since the strip carries everything that crosses between the
-# rows. The die is 232.056 x 331.194 um (1.427, 76,855 um2).
-export SPINE_CHANNEL_UM = 25.992
-export PAIR_CHANNEL_UM = 1.254
+# rows. The die is 234.36 x 327.384 um (1.397, 76,726 um2).
+export SPINE_CHANNEL_UM = 28.296
+export PAIR_CHANNEL_UM = 1.224
 export BOTTOM_BAND_UM = 25.92
 export TOP_BAND_UM = 4.32
 export PAIR_CHANNEL_OPEN_UM ?= 0
@@ -160,7 +160,7 @@ export BANK_HALO_Y_UM = $(MACRO_ROWS_HALO_Y)
 export BANK_HALO_X_UM = $(MACRO_ROWS_HALO_X)
 export BANK_DROP_UM = 60
 # Multicast pool in the strip just above the bottom band
-export MCAST_BOX_UM ?= 104.112 26.46 127.944 58.0
+export MCAST_BOX_UM ?= 104.112 26.46 130.248 58.0
 # The line grouping and the request arbiter in the bottom band under the
 # request pins, the AHB-Lite slave and its registers in the top band beside
 # the AHB-Lite ports. The return input buffers are left to the placer, which
@@ -169,8 +169,8 @@ export MCAST_BOX_UM ?= 104.112 26.46 127.944 58.0
 # then filled the strip and pushed the sector intake and the tracking
 # registers to the strip's top end.
 export UNIT_REGIONS_UM ?= \
-  network_request {^(g_group\[[0-9]\]|u_arb)\.} 104.0 0.54 128.0 25.38 \
-  ahb_lite {^(u_ahb|u_regs)\.} 56.0 327.414 120.0 330.654
+  network_request {^(g_group\[[0-9]\]|u_arb)\.} 105.18 0.54 129.18 25.38 \
+  ahb_lite {^(u_ahb|u_regs)\.} 57.18 323.604 121.18 326.844
 endif
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tdma_cluster/wire_rc.tcl

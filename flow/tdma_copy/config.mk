@@ -32,12 +32,13 @@ export DIE_AREA  = 0 0 102.384 144.72
 export CORE_AREA = 1.08 1.08 101.304 143.64
 else
 # Outline B: a die of 1.5 at 54%. The routed partition of outline A holds
-# 7,784 um2 of cells, taps and macros, so 54% asks for a core of 14,415 um2:
-# 97.632 x 147.69 um (1808 sites, 547 rows), a die of 99.792 x 149.85 um
-# (1.502, 14,954 um2). The top's strip width puts the right column's origin
-# on the 0.192 um grid.
-export DIE_AREA  = 0 0 99.792 149.85
-export CORE_AREA = 1.08 1.08 98.712 148.77
+# 7,784 um2 of cells, taps and macros; placed, it is 1.3 points below its
+# routed utilization. A core of 97.632 x 147.69 um placed at 52.7% (run b1),
+# so the core is 97.632 x 145.8 um (1808 sites, 540 rows), a die of
+# 99.792 x 147.96 um (1.483, 14,765 um2). The top's strip width puts the
+# right column's origin on the 0.192 um grid.
+export DIE_AREA  = 0 0 99.792 147.96
+export CORE_AREA = 1.08 1.08 98.712 146.88
 endif
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
