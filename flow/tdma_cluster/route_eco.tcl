@@ -8,6 +8,14 @@
 # up to 470 ps. Slew and load are not repaired in full here: on extracted
 # parasitics repair_design resized 2,619 cells and added 3,555 buffers, and
 # the incremental route of 23,765 nets overflowed.
+
+# Cells kept out of repair
+# This hook runs in a stage whose stock script sets no dont-use list, so
+# without this the repair took HB*xp* delay cells and *xp* gates that the
+# list excludes (release 1.1's top: 2,540 at detailed placement, 2,133 hold
+# cells in the routed ECO).
+set_dont_use $::env(DONT_USE_CELLS)
+
 set_propagated_clock [all_clocks]
 
 # Extraction reaches the timer only through a SPEF file in the router.

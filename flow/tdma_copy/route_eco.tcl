@@ -2,6 +2,14 @@
 # Timing is taken from extracted parasitics. Whatever setup or hold misses
 # remain are repaired, and the nets of every new, resized or moved cell are
 # routed again.
+
+# Cells kept out of repair
+# This hook runs in a stage whose stock script sets no dont-use list, so
+# without this the repair took HB*xp* delay cells and *xp* gates that the
+# list excludes (release 1.1's top: 2,540 at detailed placement, 2,133 hold
+# cells in the routed ECO).
+set_dont_use $::env(DONT_USE_CELLS)
+
 set_propagated_clock [all_clocks]
 
 # Extraction reaches the timer only through a SPEF file in the router.
