@@ -12,8 +12,8 @@
 # Cells kept out of repair
 # This hook runs in a stage whose stock script sets no dont-use list, so
 # without this the repair took HB*xp* delay cells and *xp* gates that the
-# list excludes (release 1.1's top: 2,540 at detailed placement, 2,133 hold
-# cells in the routed ECO).
+# list excludes (release 1.1's top: 5,256 HB1xp67 at detailed placement,
+# 2,133 hold cells in the routed ECO).
 set_dont_use $::env(DONT_USE_CELLS)
 
 set_propagated_clock [all_clocks]
