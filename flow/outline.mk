@@ -5,7 +5,9 @@
 # pairs, running the block's full height.
 # The setting selects the partition's die and macros, the top's die, bands,
 # strip and unit places together. A change of it lays both levels out again.
-OUTLINE ?= B
+# The default stays A, the outline of release 1.1, until outline B passes
+# sign-off at both levels ("Cluster floorplan", Outline B).
+OUTLINE ?= A
 ifeq ($(filter A B,$(OUTLINE)),)
 $(error OUTLINE must be A or B, not $(OUTLINE))
 endif

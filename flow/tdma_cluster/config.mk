@@ -44,6 +44,9 @@ export BOTTOM_BAND_UM = 34.56
 export TOP_BAND_UM = 4.32
 export PAIR_CHANNEL_OPEN_UM ?= 72.0
 export SPINE_CHANNEL_CELLS = 0
+# Repair at detailed placement and after routing as in release 1.1
+# (place_repair.tcl, route_eco.tcl)
+export REPAIR_DONT_USE = 0
 else
 # Outline B: the spine is a strip of its own between the columns, the full
 # height of the block, and takes cells. Its width puts the right column's
@@ -60,6 +63,8 @@ export BOTTOM_BAND_UM = 25.92
 export TOP_BAND_UM = 4.32
 export PAIR_CHANNEL_OPEN_UM ?= 0
 export SPINE_CHANNEL_CELLS = 1
+# Repair at detailed placement and after routing keeps to the dont-use list
+export REPAIR_DONT_USE = 1
 endif
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54

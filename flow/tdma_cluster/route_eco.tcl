@@ -13,8 +13,12 @@
 # This hook runs in a stage whose stock script sets no dont-use list, so
 # without this the repair took HB*xp* delay cells and *xp* gates that the
 # list excludes (release 1.1's top: 5,256 HB1xp67 at detailed placement,
-# 2,133 hold cells in the routed ECO).
-set_dont_use $::env(DONT_USE_CELLS)
+# 2,133 hold cells in the routed ECO). REPAIR_DONT_USE is set by outline in
+# the level's config: 1 on outline B; 0 on outline A, whose layouts stay
+# those of release 1.1.
+if {$::env(REPAIR_DONT_USE)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 set_propagated_clock [all_clocks]
 

@@ -30,6 +30,8 @@ ifeq ($(OUTLINE),A)
 # and M7.
 export DIE_AREA  = 0 0 102.384 144.72
 export CORE_AREA = 1.08 1.08 101.304 143.64
+# Repair after routing as in release 1.1 (route_eco.tcl)
+export REPAIR_DONT_USE = 0
 else
 # Outline B: a die of 1.5 at 54%. The routed partition of outline A holds
 # 7,784 um2 of cells, taps and macros; placed, it is 1.3 points below its
@@ -39,6 +41,8 @@ else
 # right column's origin on the 0.192 um grid.
 export DIE_AREA  = 0 0 99.792 147.96
 export CORE_AREA = 1.08 1.08 98.712 146.88
+# Repair after routing keeps to the dont-use list (route_eco.tcl)
+export REPAIR_DONT_USE = 1
 endif
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
