@@ -727,3 +727,80 @@ orientation, pin sides, layers and four chains. ``make check-floorplan``
 shows it failing on a partition with every other cell taken out (37.2%), and
 ``make tdma_cluster-check-fails`` on a layout with partition 0 lowered by
 12 um (pair channel 22.8 um).
+
+Outline B
+---------
+
+Outline A above counts the gap between the left and right pairs as a
+channel. Outline B reads the channel limit as the gaps between partitions
+that the spine does not fill, and gives the spine a strip of its own between
+the columns, the block's full height (design review, row OB-1). It is built
+with ``make OUTLINE=B``, which selects both levels' outlines; the default is
+outline A until outline B passes sign-off. Its runs are recorded in
+"Cluster on outline B".
+
+Spine area. The spine's routed cells in release 1.1's final DEF (run gB,
+``make tdma_cluster-unit-area``) take 6,021 um² in 38,221 cells: the return
+router 2,794 um², the sector intake 557, the multicast pool 372, the line
+grouping with the request arbiter 317, the AHB-Lite slave 121, reset and
+test 8, and apart from the units the clock tree's buffers 91, the port
+buffers 225 and the repair's cells 1,537 um². The repair's cells are hold
+cells on the core inputs and the partitions' inputs, and buffers on the
+upper pair's buses, which in outline A run 150 to 300 um from the bottom
+band to their pins. In a strip the output banks stand beside their pins, so
+those buses shorten; the hold cells and the port buffers stay. Without the
+repair the units take 4,484 um², about 8,200 um² of rows at the placer's
+density of 0.55.
+
+Strip. Each partition has 479 spine signals besides its clock: the sector
+bus 121, tracking 71, return 265, free 7, error 3 and 11 others. With the
+network interface at the strip's foot, the strip carries at the lower pair's
+height both upper partitions' 958 signals and the lower pair's return buses
+up to their pins, about 1,500 in all. M3, M5 and M7 give about 64 vertical
+tracks per um together (pitches 0.036, 0.048 and 0.064 um), so 1,500
+signals want 24 um before power and local wiring; M7 over the partitions'
+spine-side halves, which the partitions leave free, adds more. Area asks
+less: the strip of 28.3 x 297 um holds 8,400 um² of rows, and the bands
+7,000 um² more. A strip of 25.992 um overflowed global routing by 17,932
+tracks (run b2); 28.296 um gave 4,287 (run b3), and puts the right column's
+origin on the 0.192 um grid of M5 and M7. The strip is 28.296 um.
+
+Units along the strip (``flow/tdma_cluster/config.mk``, outline B):
+
+- bottom band, under the request pins: the line grouping and the request
+  arbiter, in a region of the placer (x 105.18 to 129.18 um);
+- bottom band and strip foot: the return input buffers, left to the placer.
+  Held in regions of their own (run b1) they kept the routing logic that
+  reads them out of the band, which then filled the strip and pushed the
+  sector intake to the strip's top end (setup -453 ps);
+- just above the band: the multicast pool, in a box of the strip
+  (y 26.46 to 58.0 um);
+- beside each partition's return pins: its output bank, each register in
+  the row of its own pin, placed by ``flow/tdma_cluster/place_banks.tcl``;
+- the upper pair's half-way registers 60 um below their output registers.
+  A repeated M7 wire is estimated at 35 ps per 100 um at SS (section
+  "Return pipeline"; arithmetic, not a measurement), so the up to 300 um
+  from the router's select at the strip's foot to the upper pins cost about
+  105 ps, which fits either stage's cycle; the half-way registers split it
+  into a stage of up to 240 um in a whole cycle and one of 60 um plus the
+  band into the output stage's 700 ps;
+- top band: the AHB-Lite slave and its registers, in a region beside the
+  AHB-Lite ports (x 57.18 to 121.18 um); the reset and test logic (8 um²)
+  is left to the placer.
+
+Bands and channels. The bottom band is 25.92 um: at 17.28 um (run b1) the
+router's logic did not fit and filled the strip. The top band is 4.32 um,
+as in outline A. The pair channel is 1.224 um, the least that puts the
+upper row on the M4 and M6 tracks, since the strip carries all that crosses
+between the rows.
+
+Die. Width 3.24 + 99.792 + 28.296 + 99.792 + 3.24 = 234.36 um; height
+25.92 + 147.96 + 1.224 + 147.96 + 4.32 = 327.384 um: a block of 1.397 and
+76,726 um², against 1.4 within 3% and 77,000 um². The partition is
+99.792 x 147.96 um (1.483, 14,765 um²).
+
+Status. Outline B is not closed: its latest top (run b5) overflows global
+routing by 5,993 tracks and misses setup by 37 ps on the global routes, and
+detailed routing of the same layout (run b4) left 1,684 violations. The
+port budgets of "Copy partition floorplan and port budgets" are those of
+outline A and have not been derived again for outline B's distances.

@@ -431,3 +431,21 @@ its own beside this table.
      - 1,371
      - 0 (router)
      - 75,667 um²
+   * - "Cluster on outline B", b4
+     - outline B, strip 28.296 um, on partition pB2
+     - detailed routing (failed)
+     - -37 (global route)
+     - not read
+     - -21 (global route)
+     - 5,993
+     - 1,684 (router)
+     - 76,726 um²
+   * - "Cluster on outline B", b5
+     - b4 again on a new machine
+     - global route
+     - -37.37 (global route)
+     - not read
+     - -20.56 (global route)
+     - 5,993
+     - not routed
+     - 76,726 um²
