@@ -14,8 +14,13 @@ TOP_RTL     := rtl/tdma_pkg.sv rtl/tdma_sync.sv rtl/tdma_clock_gate.sv \
 # The partition's abstract and GDS from its own flow. PARTITION_VIEWS=outline
 # puts an outline of the partition's die in its place, with its pin plan and
 # estimated timing, so that the top can be laid out before the partition is.
+ifeq ($(OUTLINE),A)
 PARTITION_WIDTH  := 102.384
 PARTITION_HEIGHT := 144.72
+else
+PARTITION_WIDTH  := 99.792
+PARTITION_HEIGHT := 147.96
+endif
 PARTITION_VIEWS  ?= abstract
 
 # The spine-side M6 pin strips reach this far into the partition, so that
@@ -23,7 +28,7 @@ PARTITION_VIEWS  ?= abstract
 # partition's flow sets it.
 SPINE_PIN_DEPTH  := $(shell sed -n 's/^export STRIP_LENGTH_UM *= *//p' flow/tdma_copy/config.mk)
 OUTLINE_DIR      := $(TOP_BUILD)/outline
-OUTLINE          := python3 flow/tdma_cluster/partition_outline.py --package rtl/tdma_pkg.sv --rtl rtl/tdma_copy.sv \
+OUTLINE_VIEWS    := python3 flow/tdma_cluster/partition_outline.py --package rtl/tdma_pkg.sv --rtl rtl/tdma_copy.sv \
                       --width $(PARTITION_WIDTH) --height $(PARTITION_HEIGHT) --spine-pin-depth $(SPINE_PIN_DEPTH)
 ifeq ($(PARTITION_VIEWS),outline)
 PARTITION_LEF         := $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef
@@ -69,20 +74,25 @@ export PARTITION_INSERTION_PS = $(PARTITION_INSERTION_SLOW)
 # The top reaches each strip on a 1 um segment, at one of this many places
 # across the band in turn, so that its wires climb on M7 spread over the band
 PIN_SEGMENT_SLOTS := 35
+ifeq ($(OUTLINE),A)
+PIN_SEGMENT_REACH_UM := 0
+else
+PIN_SEGMENT_REACH_UM := 12
+endif
 PIN_BAND_UM := $(shell awk 'BEGIN { print $(SPINE_PIN_DEPTH) + 0.2 }')
 export PIN_BAND_UM
-$(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py flow/tdma_cluster.mk $(VIEWS_STAMP)
+$(CURDIR)/$(TOP_BUILD)/partition/tdma_copy.lef: $(PARTITION_ABSTRACT) $(PARTITION_DEF) flow/tdma_cluster/band_abstract.py flow/tdma_cluster.mk $(VIEWS_STAMP) $(OUTLINE_STAMP)
 	mkdir -p $(@D)
 	python3 flow/tdma_cluster/band_abstract.py --lef $(PARTITION_ABSTRACT) --def $(PARTITION_DEF) --band $(PIN_BAND_UM) \
-	  --slots $(PIN_SEGMENT_SLOTS) --straps $(M7_STRAP_OFFSET_UM),$(M7_STRAP_PITCH_UM),1.408 --out $@
+	  --slots $(PIN_SEGMENT_SLOTS) --reach $(PIN_SEGMENT_REACH_UM) --straps $(M7_STRAP_OFFSET_UM),$(M7_STRAP_PITCH_UM),1.408 --out $@
 
 OUTLINE_INPUTS := flow/tdma_cluster/partition_outline.py rtl/tdma_copy.sv rtl/tdma_pkg.sv
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy.lef: $(OUTLINE_INPUTS)
 	mkdir -p $(OUTLINE_DIR)
-	$(OUTLINE) --lef $@
+	$(OUTLINE_VIEWS) --lef $@
 $(CURDIR)/$(OUTLINE_DIR)/tdma_copy_%.lib: $(OUTLINE_INPUTS)
 	mkdir -p $(OUTLINE_DIR)
-	$(OUTLINE) --corner $* --insertion $(PARTITION_INSERTION_$(shell echo $* | tr a-z A-Z)) --lib $@
+	$(OUTLINE_VIEWS) --corner $* --insertion $(PARTITION_INSERTION_$(shell echo $* | tr a-z A-Z)) --lib $@
 
 # Synthesis of the spine, the partitions as black boxes with their timing view
 TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
@@ -100,7 +110,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 
 TOP_FLOW_FILES := $(addprefix flow/tdma_cluster/,config.mk die.tcl floorplan.tcl fastroute.tcl taps.tcl pdn.tcl place_banks.tcl scan_stitch.tcl place_repair.tcl wire_rc.tcl) \
                   flow/common/scan_swap.tcl
-$(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(VIEWS_STAMP) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_FLOW_FILES)
+$(TOP_PLACED): $(TOP_NETLIST) $(TOP_SDC) $(VIEWS_STAMP) $(OUTLINE_STAMP) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_FLOW_FILES)
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -309,17 +319,36 @@ tdma_cluster-final: $(TOP_FINAL)
 # Floorplan and scan targets held to the placed layout
 CHECK_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
                 asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef) --lef $(PARTITION_LEF)
-CHECK_TOP := python3 scripts/check_floorplan.py --config flow/tdma_cluster/config.mk $(CHECK_LEFS) \
+CHECK_TOP := python3 scripts/check_floorplan.py --outline $(OUTLINE) --config flow/tdma_cluster/config.mk $(CHECK_LEFS) \
                --signoff signoff/tdma_cluster.toml
 
 tdma_cluster-check: $(TOP_DEF)
 	$(CHECK_TOP) --def $(TOP_DEF)
 
-# The check must fail on a layout whose lower left partition is lowered 8 um
-tdma_cluster-check-fails: $(TOP_DEF) tests/cases/tdma_cluster_wide_channel.awk
+# The check must fail on bad layouts of the outline: in outline A, the lower
+# left partition lowered 12 um; in outline B, the upper row raised to 13 um
+# pair channels, and the die stretched to 1.52
+CHECK_FAILS_A := tdma_cluster-fails-wide-channel
+CHECK_FAILS_B := tdma_cluster-fails-pair-channel tdma_cluster-fails-tall-block
+.PHONY: $(CHECK_FAILS_A) $(CHECK_FAILS_B)
+tdma_cluster-check-fails: $(CHECK_FAILS_$(OUTLINE))
+	test -n "$(CHECK_FAILS_$(OUTLINE))"
+
+tdma_cluster-fails-wide-channel: $(TOP_DEF) tests/cases/tdma_cluster_wide_channel.awk
 	awk -f tests/cases/tdma_cluster_wide_channel.awk $(TOP_DEF) > $(TOP_BUILD)/wide_channel.def
 	! $(CHECK_TOP) --def $(TOP_BUILD)/wide_channel.def > $(TOP_BUILD)/wide_channel.log
 	grep "FAIL  pair channel u_part0 u_part2" $(TOP_BUILD)/wide_channel.log
+
+tdma_cluster-fails-pair-channel: $(TOP_DEF) tests/cases/tdma_cluster_b_pair_channel.awk
+	awk -f tests/cases/tdma_cluster_b_pair_channel.awk $(TOP_DEF) > $(TOP_BUILD)/pair_channel.def
+	! $(CHECK_TOP) --def $(TOP_BUILD)/pair_channel.def > $(TOP_BUILD)/pair_channel.log
+	grep "FAIL  pair channel u_part0 u_part2" $(TOP_BUILD)/pair_channel.log
+	grep "FAIL  pair channel u_part1 u_part3" $(TOP_BUILD)/pair_channel.log
+
+tdma_cluster-fails-tall-block: $(TOP_DEF) tests/cases/tdma_cluster_b_tall_block.awk
+	awk -f tests/cases/tdma_cluster_b_tall_block.awk $(TOP_DEF) > $(TOP_BUILD)/tall_block.def
+	! $(CHECK_TOP) --def $(TOP_BUILD)/tall_block.def > $(TOP_BUILD)/tall_block.log
+	grep "FAIL  block aspect" $(TOP_BUILD)/tall_block.log
 
 # Sign-off's constraint and tap checks on the placed layout
 tdma_cluster-early: $(TOP_DEF)

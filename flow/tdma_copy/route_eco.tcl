@@ -2,6 +2,18 @@
 # Timing is taken from extracted parasitics. Whatever setup or hold misses
 # remain are repaired, and the nets of every new, resized or moved cell are
 # routed again.
+
+# Cells kept out of repair
+# This hook runs in a stage whose stock script sets no dont-use list, so
+# without this the repair took HB*xp* delay cells and *xp* gates that the
+# list excludes (release 1.1's top: 5,256 HB1xp67 at detailed placement,
+# 2,133 hold cells in the routed ECO). REPAIR_DONT_USE is set by outline in
+# the level's config: 1 on outline B; 0 on outline A, whose layouts stay
+# those of release 1.1.
+if {$::env(REPAIR_DONT_USE)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 set_propagated_clock [all_clocks]
 
 # Extraction reaches the timer only through a SPEF file in the router.
