@@ -141,6 +141,72 @@ box just above the band; the sector intake sits in the band's sides and
 beside the upper pair's sector pins in the strip. The strip's top 60 um or
 so, above the upper output banks, holds few cells.
 
+Outlines A and B
+----------------
+
+Outline A's figures are release 1.1's (partition run c, top run gB, whole
+sign-off); outline B's are pB2's whole sign-off and b5's placement and
+global route, since no top of outline B is routed clean. A figure from a
+different stage is not comparable and is marked so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - outline A
+     - outline B
+   * - die area, partition and block
+     - 14,817 and 75,667 um² (c, gB)
+     - 14,765 and 76,726 um² (pB2, b5)
+   * - aspect, partition and block
+     - 1.414 and 1.520
+     - 1.483 and 1.397
+   * - spine between the columns, pair channels
+     - 11.88 um channel, 10.8 um
+     - 28.296 um strip, 1.224 um
+   * - top cells synthesized
+     - 21,918 (gB)
+     - 21,960 (b5)
+   * - spine cells in the layout
+     - 38,221 routed (gB), 1,537 um² of them repair
+     - 31,275 placed (b5), 9,209 of them clock, port and repair buffers;
+       not routed
+   * - wire length
+     - 790,590 um, routed (gB)
+     - 676,606 um at global route (b5), not comparable
+   * - power
+     - 268.86 mW top, 62.34 mW partition (gB, c)
+     - 62.36 mW partition (pB2); top not measured
+   * - worst setup and hold, top
+     - +3.9 and +2.2 ps, sign-off (gB)
+     - -37.4 and -20.6 ps on the global routes (b5)
+   * - worst setup and hold, partition
+     - +31.8 and +1.7 ps (c)
+     - +5.5 and +8.3 ps (pB2)
+   * - flat setup and hold
+     - +6.4 and +10.1 ps (gB)
+     - not run
+   * - insertion to the partition pins at SS
+     - 216.9 ps (gB, flow's extraction)
+     - 203 to 207 ps after the tree, on placement estimates (b5)
+   * - static drop, top, VDD and VSS
+     - 0.95% and 1.53% (gB)
+     - not run
+   * - global-route overflow
+     - 1,371 tracks (gB)
+     - 5,993 tracks (b5)
+   * - return latency
+     - 8 cycles (bench ``rate``)
+     - the same RTL; not measured on a layout
+
+The three rows of ``signoff/pending`` on outline B: the block's aspect
+(1.397) is met by b5's floorplan; of the units, the line grouping with the
+request arbiter and the AHB-Lite slave stand in regions, the multicast pool
+in its box and the output banks beside their pins, while the return input
+buffers are left to the placer (run b1). Both hold only on a top that does
+not yet route; the clock's insertion to the partition pins is 203 to
+207 ps after the tree in b5 against 150 ps, no better than outline A.
+
 Reading
 -------
 
