@@ -163,8 +163,7 @@ module tdma_copy
     .pick_valid      (pick_valid),
     .pick_tag        (pick_tag),
     .pick_error      (pick_error),
-    .pick_sector     (pick_sector),
-    .return_error    (return_error)
+    .pick_sector     (pick_sector)
   );
 
   tdma_copy_sched #(
@@ -184,6 +183,7 @@ module tdma_copy
     .fill_row      (fill_row),
     .fill_data     (fill_data),
     .fill_error    (fill_error),
+    .return_error  (return_error),
     .release_valid (release_valid),
     .release_tag   (release_tag),
     .error_valid   (error_valid),

@@ -3,7 +3,8 @@
 // own bank group, word address, data and four pending words. Each bank register that is empty or whose
 // word is granted loads the oldest pending word of its bank, chosen from registered state only, so the
 // late grant just selects between holding and loading. A slot with no word left pending or presented
-// is done, and one done slot retires per cycle, oldest first.
+// is done, and one done slot retires per cycle, oldest first. A picked DATA sector that returned with its
+// error flag is the partition's error_return event; a descriptor sector's error only fails the fill.
 module tdma_copy_sched
   import tdma_pkg::*;
 #(
@@ -25,6 +26,7 @@ module tdma_copy_sched
   output logic [1:0]             fill_row,
   output logic [SECTOR_W-1:0]    fill_data,
   output logic                   fill_error,
+  output logic                   return_error,
 
   output logic                   release_valid,
   output logic [TAG_W-1:0]       release_tag,
@@ -126,6 +128,7 @@ module tdma_copy_sched
   assign fill_row = entry.row;
   assign fill_data = pick_sector;
   assign fill_error = pick_error;
+  assign return_error = pick_valid & (entry.kind == KIND_DATA) & pick_error;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -24,9 +24,7 @@ module tdma_copy_staging
   output logic                pick_valid,
   output logic [TAG_W-1:0]    pick_tag,
   output logic                pick_error,
-  output logic [SECTOR_W-1:0] pick_sector,
-
-  output logic                return_error
+  output logic [SECTOR_W-1:0] pick_sector
 );
 
   logic                return_valid_q;
@@ -66,8 +64,6 @@ module tdma_copy_staging
       return_valid_q <= spine_ret_valid;
     end
   end
-
-  assign return_error = return_valid_q & return_error_q;
 
   // Staging macros, 64 bits of the sector each
   for (genvar m = 0; m < 4; m++) begin : g_stage

@@ -1463,6 +1463,14 @@ module tdma_tb;
     longint unsigned addr;
     cmd_t c;
 
+    // A descriptor fill whose sector 1 returns an error, alone: fill_failed of core 1 and nothing else
+    d = tile_desc(1, 64, 64, 32, 4, 0);
+    error_sectors[(desc_next >> 5) + 1] = 1;
+    load(1, 5, d);
+    if (model.status != 32'h0000_0040)
+      fail($sformatf("failed fill alone: model STATUS %h, expected 00000040", model.status));
+    finish_phase("failed fill alone");
+
     // Error returns on data sectors, unicast and multicast
     d = tile_desc(1, 64, 64, 64, 16, 1);
     load(0, 0, d);
