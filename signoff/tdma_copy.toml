@@ -48,12 +48,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # Core side: the block budgets plus 35 ps of top-level port buffer and wire.
-# Inputs arrive no earlier than 5 ps after the mean arrival, at the fast
-# corner: -min 0 at the block's port, then the top's edge buffer.
+# The constraints hold core inputs (cmd_*, spad_grant*) from 5 ps before the
+# mean arrival (-min -5) and give the bank grant its rebudgeted 678 ps
+# ("Copy partition floorplan and port budgets", "Core side"); the bars are
+# those figures.
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.005, 0.460]
+input_ns = [-0.005, 0.460]
 output_ns = [0.0, 0.460]
 
 [[timing.port]]
@@ -64,7 +66,7 @@ output_ns = [0.0, 0.648]
 [[timing.port]]
 name = "spad_grant*"
 modes = ["func"]
-input_ns = [0.005, 0.648]
+input_ns = [-0.005, 0.678]
 
 [[timing.port]]
 name = "bar_*"
@@ -72,7 +74,8 @@ modes = ["func"]
 output_ns = [0.0, 0.415]
 
 # Spine side: each register-to-register path split by floorplan distance,
-# then rebudgeted from flat timing (doc/budgets.rst, "Spine side")
+# then rebudgeted from flat timing ("Copy partition floorplan and port
+# budgets", "Spine side")
 [[timing.port]]
 name = "spine_ret_*"
 modes = ["func"]
