@@ -73,7 +73,8 @@
       "+test=errors",
       "+test=clk_reset",
       "+test=hclk_reset",
-      "+test=pool"
+      "+test=pool",
+      "+test=streams"
     ]
   },
   "spec": "doc/interface.rst",
