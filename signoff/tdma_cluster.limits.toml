@@ -92,6 +92,15 @@ output_ns = [0.0, 2.0]
 figure = "bench_mcast_tile_cycles"   # FIGURE mcast_tile_cycles from the workload run
 max = 256
 
+# two returned sectors per cycle, with two and with four cores copying
+[[goal]]
+figure = "bench_return_rate_2core_x100"
+min = 200
+
+[[goal]]
+figure = "bench_return_rate_4core_x100"
+min = 200
+
 # Outline at RTL freeze: four partitions at their 54% outline (about
 # 15,050 um2 each), the spine channel, the pair channel, the edge strips and
 # the bands as placed at the freeze give about 75,500 um2; 2% is left for

@@ -816,6 +816,7 @@ module tdma_tb;
     settle();
     for (int phase = 0; phase < 2; phase++) begin
       int cores;
+      int rate;
       cores = (phase == 0) ? 2 : 4;
       u_net.reset_counts();
       for (int k = 0; k < cores; k++)
@@ -824,8 +825,10 @@ module tdma_tb;
       settle();
       $display("%0d cores: %0d sectors in %0d cycles with both channels busy", cores,
                u_net.busy_sent, u_net.busy_cycles);
-      $display("FIGURE return_rate_%0dcore_x100 %0d", cores,
-               u_net.busy_cycles == 0 ? 0 : int'(u_net.busy_sent * 100 / u_net.busy_cycles));
+      rate = u_net.busy_cycles == 0 ? 0 : int'(u_net.busy_sent * 100 / u_net.busy_cycles);
+      $display("FIGURE return_rate_%0dcore_x100 %0d", cores, rate);
+      if (rate < 200)
+        fail($sformatf("%0d cores: return rate %0d.%02d sectors per cycle, fewer than 2", cores, rate / 100, rate % 100));
     end
     exact_requests = 1;
     finish_phase("rate");
