@@ -36,13 +36,16 @@ check-layout: tdma_copy-ci
 # The partition after placement and its repair, which bring its utilization
 # within half a point of the routed one, and the placed top on the
 # partition's outline
+CHECK_COPY := python3 scripts/check_floorplan.py --outline $(OUTLINE) --config flow/tdma_copy/config.mk \
+                $(addprefix --lef ,$(COPY_LEFS)) --pending signoff/pending
 check-floorplan: tdma_copy-place
-	python3 scripts/check_floorplan.py --outline $(OUTLINE) --def $(COPY_BUILD)/placed.def --config flow/tdma_copy/config.mk \
-	  $(addprefix --lef ,$(COPY_LEFS))
+	$(CHECK_COPY) --def $(COPY_BUILD)/placed.def
 	awk -f tests/cases/tdma_copy_sparse.awk $(COPY_BUILD)/placed.def > $(COPY_BUILD)/sparse.def
-	! python3 scripts/check_floorplan.py --outline $(OUTLINE) --def $(COPY_BUILD)/sparse.def --config flow/tdma_copy/config.mk \
-	  $(addprefix --lef ,$(COPY_LEFS)) > $(COPY_BUILD)/sparse.log
+	! $(CHECK_COPY) --def $(COPY_BUILD)/sparse.def > $(COPY_BUILD)/sparse.log
 	grep "FAIL  utilization" $(COPY_BUILD)/sparse.log
+	awk -f tests/cases/tdma_copy_tall.awk $(COPY_BUILD)/placed.def > $(COPY_BUILD)/tall.def
+	! $(CHECK_COPY) --def $(COPY_BUILD)/tall.def > $(COPY_BUILD)/tall.log
+	grep "FAIL  partition aspect" $(COPY_BUILD)/tall.log
 	$(MAKE) --no-print-directory PARTITION_VIEWS=outline tdma_cluster-check tdma_cluster-check-fails
 
 # SLVT share of each level's final netlist, and the check on a bad netlist

@@ -161,7 +161,9 @@ had no room for the repeaters ("Cluster at the 54% outline"). The block
 stays above 1.47, which the requirements' "about 1.4" does not reach, so its
 aspect is listed among the open items with this figure. A block of 1.4
 would need partitions of about 1.3, and partitions of 1.5 a block of about
-1.6. The floorplan check holds both within 10% of their targets.
+1.6. The floorplan check holds both within 3% of their targets; on this
+outline each stands as a listed miss in the pending list at the figure
+above (1.414 and 1.520), and any other figure fails the check.
 
 The first placement had a bottom band of 8.64 um (block 1.39 with the plan's
 97.2 x 135 um partition). The return buffers did not fit under the network

@@ -320,15 +320,15 @@ tdma_cluster-final: $(TOP_FINAL)
 CHECK_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
                 asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef) --lef $(PARTITION_LEF)
 CHECK_TOP := python3 scripts/check_floorplan.py --outline $(OUTLINE) --config flow/tdma_cluster/config.mk $(CHECK_LEFS) \
-               --signoff signoff/tdma_cluster.toml
+               --signoff signoff/tdma_cluster.toml --pending signoff/pending
 
 tdma_cluster-check: $(TOP_DEF)
 	$(CHECK_TOP) --def $(TOP_DEF)
 
 # The check must fail on bad layouts of the outline: in outline A, the lower
-# left partition lowered 12 um; in outline B, the upper row raised to 13 um
-# pair channels, and the die stretched to 1.52
-CHECK_FAILS_A := tdma_cluster-fails-wide-channel
+# left partition lowered 12 um, and the die stretched to 1.60; in outline B,
+# the upper row raised to 13 um pair channels, and the die stretched to 1.52
+CHECK_FAILS_A := tdma_cluster-fails-wide-channel tdma_cluster-fails-taller-block
 CHECK_FAILS_B := tdma_cluster-fails-pair-channel tdma_cluster-fails-tall-block
 .PHONY: $(CHECK_FAILS_A) $(CHECK_FAILS_B)
 tdma_cluster-check-fails: $(CHECK_FAILS_$(OUTLINE))
@@ -344,6 +344,11 @@ tdma_cluster-fails-pair-channel: $(TOP_DEF) tests/cases/tdma_cluster_b_pair_chan
 	! $(CHECK_TOP) --def $(TOP_BUILD)/pair_channel.def > $(TOP_BUILD)/pair_channel.log
 	grep "FAIL  pair channel u_part0 u_part2" $(TOP_BUILD)/pair_channel.log
 	grep "FAIL  pair channel u_part1 u_part3" $(TOP_BUILD)/pair_channel.log
+
+tdma_cluster-fails-taller-block: $(TOP_DEF) tests/cases/tdma_cluster_tall_block.awk
+	awk -f tests/cases/tdma_cluster_tall_block.awk $(TOP_DEF) > $(TOP_BUILD)/taller_block.def
+	! $(CHECK_TOP) --def $(TOP_BUILD)/taller_block.def > $(TOP_BUILD)/taller_block.log
+	grep "FAIL  block aspect" $(TOP_BUILD)/taller_block.log
 
 tdma_cluster-fails-tall-block: $(TOP_DEF) tests/cases/tdma_cluster_b_tall_block.awk
 	awk -f tests/cases/tdma_cluster_b_tall_block.awk $(TOP_DEF) > $(TOP_BUILD)/tall_block.def

@@ -9,7 +9,8 @@ import sys
 CHANNEL_MAX_UM = 12.0
 BLOCK_ASPECT = 1.4
 PARTITION_ASPECT = 1.5
-ASPECT_TOLERANCE = {"A": 0.10, "B": 0.03}
+ASPECT_TOLERANCE = 0.03
+OUTLINES = ("A", "B")
 PARTITION_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
 TAP_DISTANCE_UM = 30.0
@@ -34,17 +35,48 @@ PARTITION_TOP_LAYER = 6
 CORE_PREFIXES = ("cmd_", "spad_", "bar_")
 
 
+# Items that may stand as listed misses, and their rows in the pending list
+PENDING_KEYS = {"block aspect": "tdma_cluster_aspect", "partition aspect": "tdma_copy_aspect"}
+
+
+def read_pending(path):
+    """Rows of a pending list: key, then two or more spaces, then the reason."""
+    rows = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            match = re.match(r"(\S+)\s{2,}(\S.*)$", line.rstrip("\n"))
+            if not match:
+                raise ValueError("%s line %d: cannot read the row" % (path, number))
+            rows[match.group(1)] = match.group(2)
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failed = 0
         self.passed = 0
+        self.missed = 0
+        self.pending = pending or {}
 
-    def item(self, name, good, detail):
-        print("%s  %-24s %s" % ("PASS" if good else "FAIL", name, detail))
+    def item(self, name, good, detail, figure=None):
+        """A failed item is a listed miss only where its pending row opens with the figure measured."""
+        key = PENDING_KEYS.get(name)
+        reason = self.pending.get(key) if key else None
         if good:
+            state = "PASS"
             self.passed += 1
+        elif figure is not None and reason is not None and reason.split()[0] == figure:
+            state = "MISS"
+            detail += "; listed as %s" % key
+            self.missed += 1
         else:
+            state = "FAIL"
+            if reason is not None:
+                detail += "; %s lists %s" % (key, reason.split()[0])
             self.failed += 1
+        print("%s  %-24s %s" % (state, name, detail))
 
 
 def layer_number(name):
@@ -257,13 +289,13 @@ def overlap(first, second):
 def check_top(design, macros, settings, sources, report, outline):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
-    tolerance = ASPECT_TOLERANCE[outline]
+    tolerance = ASPECT_TOLERANCE
 
     # Block shape
     aspect = die_height / die_width
     report.item("block aspect", abs(aspect / BLOCK_ASPECT - 1) <= tolerance,
                 "%.1f x %.1f um, height / width %.3f (target %.1f within %d%%)"
-                % (die_width, die_height, aspect, BLOCK_ASPECT, round(tolerance * 100)))
+                % (die_width, die_height, aspect, BLOCK_ASPECT, round(tolerance * 100)), "%.3f" % aspect)
     if outline == "B":
         area = die_width * die_height
         report.item("block die area", area <= BLOCK_AREA_MAX_UM2,
@@ -462,11 +494,11 @@ def check_top(design, macros, settings, sources, report, outline):
 
 
 def check_partition_shape(width, height, report, outline):
-    tolerance = ASPECT_TOLERANCE[outline]
+    tolerance = ASPECT_TOLERANCE
     aspect = height / width
     report.item("partition aspect", abs(aspect / PARTITION_ASPECT - 1) <= tolerance,
                 "%.1f x %.1f um, height / width %.3f (target %.1f within %d%%)"
-                % (width, height, aspect, PARTITION_ASPECT, round(tolerance * 100)))
+                % (width, height, aspect, PARTITION_ASPECT, round(tolerance * 100)), "%.3f" % aspect)
     if outline == "B":
         area = width * height
         report.item("partition die area", area <= PARTITION_AREA_MAX_UM2,
@@ -680,14 +712,16 @@ def main():
     parser.add_argument("--config", required=True, help="the level's ORFS config.mk")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--signoff", help="the level's sign-off configuration, for its bump sources")
-    parser.add_argument("--outline", required=True, choices=sorted(ASPECT_TOLERANCE),
+    parser.add_argument("--outline", required=True, choices=OUTLINES,
                         help="floorplan outline of both levels (flow/outline.mk)")
+    parser.add_argument("--pending", help="the pending list, whose rows may list an aspect as a miss at its figure")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
     macros = read_lef(args.lef)
     report = Report()
     try:
+        report.pending = read_pending(args.pending) if args.pending else {}
         settings = read_config(args.config, args.outline)
     except ValueError as error:
         report.item("config", False, str(error))
@@ -703,7 +737,7 @@ def main():
             check_partition(design, macros, settings, report, args.outline)
         else:
             report.item("layout", False, "no floorplan targets for design %s" % design["name"])
-    print("%d passed, %d failed" % (report.passed, report.failed))
+    print("%d passed, %d listed misses, %d failed" % (report.passed, report.missed, report.failed))
     return 1 if report.failed or not report.passed else 0
 
 
