@@ -222,14 +222,15 @@ have landed, and then ``valid`` or ``failed``.
 
 Multicast sectors go into a partition's tracking table ahead of the
 partition's own entries. The table has one write port, and a multicast copy
-must stream one sector per cycle into every destination. While the spine
-allocates a multicast sector for a core in every cycle, that core's unicast
-copies (those that cannot run included) and its descriptor loads wait, for as
-long as the multicast copies of all cores keep this up. They go on in the first
-cycle without such a sector, and the core's next unicast request then leaves
-within 16 cycles of the last multicast request for that core, as long as
-request credits are available. The order between the two streams is otherwise
-free.
+must stream one sector per cycle into every destination. ZERO and ERROR
+multicast sectors are allocated and written like the others, but are not
+requested from the network. While the spine allocates a multicast sector for a
+core in every cycle, that core's unicast copies (those that cannot run
+included) and its descriptor loads wait, for as long as the multicast copies
+of all cores keep this up. They go on in the first cycle without such a
+sector, and the core's next unicast request leaves within 16 cycles of that
+cycle, as long as request credits are available. The order between the two
+streams is otherwise free.
 
 Descriptor
 ----------
