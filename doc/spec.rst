@@ -255,14 +255,14 @@ free again when its mask is zero.
 Return router
 ~~~~~~~~~~~~~
 
-Each return channel has a buffer of ``RET_DEPTH`` = 6 entries, enough for the
-credit round trip of about 4 cycles plus 2. An entry keeps its sector, a pending
-mask (its ``dest``) and its arrival order. Each cycle, for every partition, the
-oldest entry of either buffer whose mask has that partition's bit is copied
-into the partition's output register, and the bit is cleared. An entry with an
-empty mask is freed and its credit returned. A sector therefore waits only for
-older sectors of the same partition, and the router moves two sectors per
-cycle whenever they go to two or more partitions (DR-1).
+Each return channel has a buffer of ``RET_DEPTH`` = 6 entries (see "Return
+buffers and credits"). An entry keeps its sector, a pending mask (its ``dest``)
+and its arrival order. Each cycle, for every partition, the oldest entry of
+either buffer whose mask has that partition's bit is copied into the
+partition's output register, and the bit is cleared. An entry with an empty
+mask is freed and its credit returned. A sector therefore waits only for older
+sectors of the same partition, and the router moves two sectors per cycle
+whenever they go to two or more partitions (DR-1).
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -328,12 +328,19 @@ land in 256 cycles at each core.
 Return buffers and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A return credit goes back one cycle after its entry is freed, and the network
-can use it about three cycles later, so the credit round trip is about 4
-cycles. ``RET_DEPTH`` = 6 covers that with 2 entries to spare, which lets each
-channel run at one sector per cycle while the router drains it. The request
-channel starts with 8 credits for the same reason, with margin for a longer
-round trip at the router's end.
+A sector that is valid on a return channel in cycle t enters the buffer at the
+end of that cycle, and at the earliest is routed and freed in cycle t + 1. Its
+credit pulse is in cycle t + 2, and a network that sends on a returned credit
+at most three cycles after its pulse uses it again by cycle t + 5. A credit is
+therefore away for five cycles when the router drains its entry at once.
+``RET_DEPTH`` = 6 leaves one entry to spare for a sector that waits behind an
+older sector of the same partition, because the router passes only one sector
+per partition per cycle. That spare keeps each channel close to one sector per
+cycle when two cores receive sectors spread over both channels. A network that
+takes four cycles needs all six credits for the round trip, so every such wait
+then costs its channel a sector, and two cores fall short of two sectors
+per cycle. The request channel starts with 8 credits for the same reason, with
+margin for a longer round trip at the router's end.
 
 Window
 ~~~~~~
