@@ -554,11 +554,13 @@ Resets
 ------
 
 ``rst_n`` is synchronized in the spine, and every clk register is reset
-synchronously. ``rst_n`` must stay low for at least 8 clk cycles. The clk domain
-leaves reset within 6 clk cycles after ``rst_n`` rises; ``cmd_ready`` then rises,
-and from then on commands are accepted. During a clk reset, and until the domain is out of it, every
-``cmd_ready``, ``spad_wr_be``, ``bar_valid``, ``net_req_valid`` and ``net_retN_credit``
-output is 0, and returns and credits are ignored.
+synchronously. ``rst_n`` must stay low for at least 8 clk cycles. A fall of
+``rst_n`` takes effect at the fifth rising ``clk`` edge after it. From that edge
+until the domain is out of reset, every ``cmd_ready``, ``spad_wr_be``,
+``bar_valid``, ``net_req_valid`` and ``net_retN_credit`` output is 0, and returns
+and credits are ignored. A command taken before that edge is dropped with the
+others. The clk domain leaves reset within 6 clk cycles after ``rst_n`` rises;
+``cmd_ready`` then rises, and from then on commands are accepted.
 
 ``hresetn`` must stay low for at least 2 hclk cycles. The AHB-Lite slave uses it
 as a synchronous reset, and takes a transfer in the first hclk cycle after it
