@@ -339,12 +339,14 @@ Tile box mode walks the rows with dimension 1 fastest, then 2, 3 and 4, over
 
 Im2col mode walks ``box[1]`` pixels, each a row of ``box[0]`` channels (dimension
 0) starting at channel ``coord0``. The pixel position ``(w, h, n)`` starts at
-``(coord1, coord2, coord3)`` and advances with ``w`` fastest. When ``w`` reaches
-``dim[1] + upper_w`` it returns to ``lower_w`` and ``h`` advances; when ``h``
-reaches ``dim[2] + upper_h`` it returns to ``lower_h`` and ``n`` advances. The
-row is read at position ``(w + offset_w, h + offset_h, n)``. With rank 3, ``n`` is
-not part of the address and ``dim[3]`` counts as 1, so every pixel after ``n``
-has advanced is out of bounds and written as zeros.
+``(coord1, coord2, coord3)`` and advances with ``w`` fastest. When a step makes
+``w`` equal to ``dim[1] + upper_w``, ``w`` returns to ``lower_w`` and ``h``
+advances. Likewise, when a step makes ``h`` equal to ``dim[2] + upper_h``, ``h``
+returns to ``lower_h`` and ``n`` advances. A start at or past either value
+therefore does not wrap. The row is read at position
+``(w + offset_w, h + offset_h, n)``. With rank 3, ``n`` is not part of the
+address and ``dim[3]`` counts as 1, so every pixel after ``n`` has advanced is
+out of bounds and written as zeros.
 
 A byte at element coordinates ``(e0, e1, e2, e3, e4)`` is in bounds when
 ``0 <= e_d < dim[d]`` for every dimension. An out-of-bounds byte is written to
