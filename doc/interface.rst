@@ -456,7 +456,10 @@ Network return
 A return channel sends a sector in a cycle where ``net_retN_valid`` is high, and
 only while it holds a credit for that channel. The network has 6 credits for
 each channel after reset (``RET_DEPTH``), and gets one back in each cycle where
-``net_retN_credit`` is high.
+``net_retN_credit`` is high. The cluster's return rate of two sectors per cycle
+holds only when the network sends on a returned credit at most three cycles
+after the cycle of its credit pulse (a pulse in cycle t and a sector by cycle
+t + 3).
 
 .. list-table::
    :header-rows: 1

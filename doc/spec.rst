@@ -330,17 +330,17 @@ Return buffers and credits
 
 A sector that is valid on a return channel in cycle t enters the buffer at the
 end of that cycle, and at the earliest is routed and freed in cycle t + 1. Its
-credit pulse is in cycle t + 2, and a network that sends on a returned credit
-at most three cycles after its pulse uses it again by cycle t + 5. A credit is
-therefore away for five cycles when the router drains its entry at once.
-``RET_DEPTH`` = 6 leaves one entry to spare for a sector that waits behind an
-older sector of the same partition, because the router passes only one sector
-per partition per cycle. That spare keeps each channel close to one sector per
-cycle when two cores receive sectors spread over both channels. A network that
-takes four cycles needs all six credits for the round trip, so every such wait
-then costs its channel a sector, and two cores fall short of two sectors
-per cycle. The request channel starts with 8 credits for the same reason, with
-margin for a longer round trip at the router's end.
+credit pulse is in cycle t + 2, and the network sends on it again by cycle
+t + 5 (DOTTEREL-TDMA interface, "Network return"). A credit is therefore away
+for five cycles when the router drains its entry at once. ``RET_DEPTH`` = 6
+leaves one entry to spare for a sector that waits behind an older sector of the
+same partition, because the router passes only one sector per partition per
+cycle. That spare keeps each channel close to one sector per cycle when two
+cores receive sectors spread over both channels. A network that takes four
+cycles needs all six credits for the round trip, so every such wait then costs
+its channel a sector, and two cores fall short of two sectors per cycle. The
+request channel starts with 8 credits for the same reason, with margin for a
+longer round trip at the router's end.
 
 Window
 ~~~~~~
