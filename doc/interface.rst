@@ -696,13 +696,16 @@ ports. Every partition port is registered inside the partition.
      - one-cycle events: bit 0 cannot_run, bit 1 error_return, bit 2 fill_failed
 
 The partition always accepts ``spine_trk_*`` and ``spine_ret_*`` in the cycle
-they are valid. A unicast sector's tag is one of the partition's own (0 to 63);
-the spine sends its request with ``dest`` set to this partition only. A
-multicast sector carries its tracking entry, and the spine writes that entry
-into every destination partition at a tag of the multicast pool (64 to 127)
-before the request leaves. Sectors of one line group are consecutive on
-``spine_sec_*``, lie in one 128-byte line, are at most four, are all unicast or
-all multicast with one ``dest``, and end with ``spine_sec_last``.
+they are valid. A tag's tracking entry and its returned sector may reach the
+partition in either order, with no minimum distance between them, at any time
+after the tag's previous use was freed. A unicast sector's tag is one of the
+partition's own (0 to 63); the spine sends its request with ``dest`` set to
+this partition only. A multicast sector carries its tracking entry, and the
+spine writes that entry into every destination partition at a tag of the
+multicast pool (64 to 127) before the request leaves. Sectors of one line group
+are consecutive on ``spine_sec_*``, lie in one 128-byte line, are at most four,
+are all unicast or all multicast with one ``dest``, and end with
+``spine_sec_last``.
 
 An entry on ``spine_trk_*`` takes the tracking table's write port in the next
 cycle, and the partition writes an entry of its own only in a cycle that
