@@ -348,10 +348,11 @@ therefore does not wrap. The row is read at position
 address and ``dim[3]`` counts as 1, so every pixel after ``n`` has advanced is
 out of bounds and written as zeros.
 
-A byte at element coordinates ``(e0, e1, e2, e3, e4)`` is in bounds when
-``0 <= e_d < dim[d]`` for every dimension. An out-of-bounds byte is written to
-the scratchpad as zero. It is fetched only where it shares a 32-byte global
-sector with an in-bounds byte of the copy.
+Coordinates, with the im2col offsets, are summed as integers, without wrapping
+at 32 bits. A byte at element coordinates ``(e0, e1, e2, e3, e4)`` is in bounds
+when ``0 <= e_d < dim[d]`` for every dimension. An out-of-bounds byte is
+written to the scratchpad as zero. It is fetched only where it shares a 32-byte
+global sector with an in-bounds byte of the copy.
 
 Global address of an in-bounds byte:
 
