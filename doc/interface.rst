@@ -378,8 +378,9 @@ core for a unicast copy), and sets the partition's ``cannot_run`` status bit.
 That update is never merged with bytes of other copies. A core must not rely on
 the order between it and updates of other copies.
 
-A copy's barrier receives exactly the number of bytes of the box (in-bounds and
-zero-filled alike), split over any number of updates. ``bar_error`` is set on an
+A copy adds exactly the number of bytes of the box (in-bounds and zero-filled
+alike) to barrier ``bar_id`` of every destination core (its own core for a
+unicast copy), split over any number of updates. ``bar_error`` is set on an
 update that counts a sector that returned with its error flag; such a sector is
 written as zeros. An update is sent only after every write that it counts was
 granted.
