@@ -365,6 +365,8 @@ Global address of an in-bounds byte:
   Large-Granularity Memory Systems with Transparent Two-Dimensional Memory
   Layout", section "Tile-Major Layout".
 
+Global addresses are taken modulo 2^48.
+
 Scratchpad address of logical offset ``L``: ``A = (spad_chunk x 16 + L) mod
 131072``, then the swizzle gives ``P = A xor (((A >> 7) and m) << 4)`` with
 ``m`` = 0, 1, 3 or 7 for none, 32-, 64- and 128-byte. Byte ``P`` is in bank
