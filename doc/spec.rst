@@ -323,7 +323,8 @@ Each partition has 64 tags of its own, which keeps a unicast stream at full
 rate up to a network latency of about 44 cycles. The 64 multicast tags sustain
 one multicast sector per cycle for the cluster at the same latency, which is
 what a 64x64 BF16 tile (8 KB, 256 sectors) multicast to all four cores needs to
-land in 256 cycles at each core.
+land in 256 cycles at each core. The cycles are counted from the first to the
+last scratchpad write at each core, with grants high.
 
 Return buffers and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
