@@ -324,7 +324,8 @@ rate up to a network latency of about 44 cycles. The 64 multicast tags sustain
 one multicast sector per cycle for the cluster at the same latency, which is
 what a 64x64 BF16 tile (8 KB, 256 sectors) multicast to all four cores needs to
 land in 256 cycles at each core. The cycles are counted from the first to the
-last scratchpad write at each core, with grants high.
+last scratchpad write at each core, with grants high and aligned rows (see
+"Scratchpad").
 
 Return buffers and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,7 +385,11 @@ Scratchpad
 Eight banks of 4-byte words at 4096 words each give 128 KB per core. A copy
 writes 32 bytes per cycle when the two halves of each sector fall into
 different bank groups, which is the case for every sector of an aligned row of
-32 bytes or more under each swizzle.
+32 bytes or more under each swizzle. A row is aligned when its global and
+scratchpad start addresses are equal modulo 32 bytes. The two halves of each
+of its sectors then lie in one 128-byte block of the scratchpad, where the
+swizzle flips bit 4 of both alike. Halves in two blocks can land in one bank
+group.
 
 Protocol models
 ---------------
