@@ -360,13 +360,16 @@ many sectors put both halves into one bank group.
 Return latency
 ~~~~~~~~~~~~~~
 
-From the spine's input register (edge 0) to the scratchpad write register
-(edge 6) a sector takes 7 cycles for the lower pair and 8 for the upper pair,
-which has an extra register half way up the spine channel
-(``RET_UPPER_STAGE`` = 1). Without it the return wire to partition 3 missed
-by 227 ps in the first flat timing of the top. The requirement is at most 9
-cycles without contention, so at least one cycle is left. The bench's
-``return_latency_cycles`` figure reads 8.
+A sector takes 7 cycles for the lower pair and 8 for the upper pair, counted
+from the cycle in which it is valid on ``net_retN_*`` to the first cycle in
+which one of its words is presented on ``spad_wr_*``. The spine's input
+register takes it at the end of its valid cycle (edge 0), and the scratchpad
+write register presents it after edge 6. The upper pair has one more register
+half way up the spine channel (``RET_UPPER_STAGE`` = 1), which moves that edge
+to 7. Without it the return wire to partition 3 missed by 227 ps in the first
+flat timing of the top. The requirement is at most 9 cycles without contention,
+so at least one cycle is left. The bench's ``return_latency_cycles`` figure
+reads 8.
 
 Grant path
 ~~~~~~~~~~
