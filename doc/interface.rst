@@ -542,10 +542,13 @@ The clk half of the register crossing carries out a write at the third ``clk``
 edge after the ``hclk`` edge that takes the write data (the end of the first
 data-phase cycle), when no earlier transfer is still in the crossing. The
 request passes a two-flop synchronizer, which in silicon can take one ``clk``
-cycle more. A copy that cannot run because its slot is not ``valid`` or its
-``op`` is reserved sets ``cannot_run`` at the fourth ``clk`` edge after the edge
-that took the command, when the partition holds no earlier command. Other
-events have no fixed distance from a port.
+cycle more. A ``SECTORS`` read returns the count as it stood at one ``clk``
+edge between the transfer's address phase and its end, and that count holds
+every sector taken from a return channel at least two ``clk`` edges before that
+edge. A copy that cannot run because its slot is not ``valid`` or its ``op`` is
+reserved sets ``cannot_run`` at the fourth ``clk`` edge after the edge that
+took the command, when the partition holds no earlier command. Other events
+have no fixed distance from a port.
 
 The status events of partition ``k`` are these. ``cannot_run`` is set by the
 partition that took the copy, once per copy that cannot run, multicast or
