@@ -588,6 +588,9 @@ A reset of the hclk domain alone leaves copies running. A transfer that is in
 its data phase at the reset is abandoned by the master; a write that had
 already been handed to the crossing is either done whole or not at all.
 
+The clk domain does not use ``hclk``, which may be stopped. Copies then go on,
+and AHB-Lite transfers wait for ``hclk``.
+
 Scan
 ----
 
