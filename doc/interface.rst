@@ -222,14 +222,15 @@ have landed, and then ``valid`` or ``failed``.
 
 Multicast sectors go into a partition's tracking table ahead of the
 partition's own entries. The table has one write port, and a multicast copy
-must stream one sector per cycle into every destination. While the spine
-allocates a multicast sector for a core in every cycle, that core's unicast
-copies (those that cannot run included) and its descriptor loads wait, for as
-long as the multicast copies of all cores keep this up. They go on in the first
-cycle without such a sector, and the core's next unicast request then leaves
-within 16 cycles of the last multicast request for that core, as long as
-request credits are available. The order between the two streams is otherwise
-free.
+must stream one sector per cycle into every destination. ZERO and ERROR
+multicast sectors are allocated and written like the others, but are not
+requested from the network. While the spine allocates a multicast sector for a
+core in every cycle, that core's unicast copies (those that cannot run
+included) and its descriptor loads wait, for as long as the multicast copies
+of all cores keep this up. They go on in the first cycle without such a
+sector, and the core's next unicast request leaves within 16 cycles of that
+cycle, as long as request credits are available. The order between the two
+streams is otherwise free.
 
 Descriptor
 ----------
@@ -338,16 +339,20 @@ Tile box mode walks the rows with dimension 1 fastest, then 2, 3 and 4, over
 
 Im2col mode walks ``box[1]`` pixels, each a row of ``box[0]`` channels (dimension
 0) starting at channel ``coord0``. The pixel position ``(w, h, n)`` starts at
-``(coord1, coord2, coord3)`` and advances with ``w`` fastest. When ``w`` reaches
-``dim[1] + upper_w`` it returns to ``lower_w`` and ``h`` advances; when ``h``
-reaches ``dim[2] + upper_h`` it returns to ``lower_h`` and ``n`` advances. The
-row is read at position ``(w + offset_w, h + offset_h, n)``. With rank 3, ``n`` is
-not part of the address and ``dim[3]`` counts as 1, so every pixel after ``n``
-has advanced is out of bounds and written as zeros.
+``(coord1, coord2, coord3)`` and advances with ``w`` fastest. When a step makes
+``w`` equal to ``dim[1] + upper_w``, ``w`` returns to ``lower_w`` and ``h``
+advances. Likewise, when a step makes ``h`` equal to ``dim[2] + upper_h``, ``h``
+returns to ``lower_h`` and ``n`` advances. A start at or past either value
+therefore does not wrap. The row is read at position
+``(w + offset_w, h + offset_h, n)``. With rank 3, ``n`` is not part of the
+address and ``dim[3]`` counts as 1, so every pixel after ``n`` has advanced is
+out of bounds and written as zeros.
 
-A byte at element coordinates ``(e0, e1, e2, e3, e4)`` is in bounds when
-``0 <= e_d < dim[d]`` for every dimension. An out-of-bounds byte is not read and
-is written to the scratchpad as zero.
+Coordinates, with the im2col offsets, are summed as integers, without wrapping
+at 32 bits. A byte at element coordinates ``(e0, e1, e2, e3, e4)`` is in bounds
+when ``0 <= e_d < dim[d]`` for every dimension. An out-of-bounds byte is
+written to the scratchpad as zero. It is fetched only where it shares a 32-byte
+global sector with an in-bounds byte of the copy.
 
 Global address of an in-bounds byte:
 
@@ -359,6 +364,8 @@ Global address of an in-bounds byte:
   rectangle of H rows and W bytes, as in "TileLens: Efficiently Using
   Large-Granularity Memory Systems with Transparent Two-Dimensional Memory
   Layout", section "Tile-Major Layout".
+
+Global addresses are taken modulo 2^48.
 
 Scratchpad address of logical offset ``L``: ``A = (spad_chunk x 16 + L) mod
 131072``, then the swizzle gives ``P = A xor (((A >> 7) and m) << 4)`` with
@@ -373,8 +380,9 @@ core for a unicast copy), and sets the partition's ``cannot_run`` status bit.
 That update is never merged with bytes of other copies. A core must not rely on
 the order between it and updates of other copies.
 
-A copy's barrier receives exactly the number of bytes of the box (in-bounds and
-zero-filled alike), split over any number of updates. ``bar_error`` is set on an
+A copy adds exactly the number of bytes of the box (in-bounds and zero-filled
+alike) to barrier ``bar_id`` of every destination core (its own core for a
+unicast copy), split over any number of updates. ``bar_error`` is set on an
 update that counts a sector that returned with its error flag; such a sector is
 written as zeros. An update is sent only after every write that it counts was
 granted.
@@ -452,7 +460,10 @@ Network return
 A return channel sends a sector in a cycle where ``net_retN_valid`` is high, and
 only while it holds a credit for that channel. The network has 6 credits for
 each channel after reset (``RET_DEPTH``), and gets one back in each cycle where
-``net_retN_credit`` is high.
+``net_retN_credit`` is high. The cluster's return rate of two sectors per cycle
+holds only when the network sends on a returned credit at most three cycles
+after the cycle of its credit pulse (a pulse in cycle t and a sector by cycle
+t + 3).
 
 .. list-table::
    :header-rows: 1
@@ -531,10 +542,13 @@ The clk half of the register crossing carries out a write at the third ``clk``
 edge after the ``hclk`` edge that takes the write data (the end of the first
 data-phase cycle), when no earlier transfer is still in the crossing. The
 request passes a two-flop synchronizer, which in silicon can take one ``clk``
-cycle more. A copy that cannot run because its slot is not ``valid`` or its
-``op`` is reserved sets ``cannot_run`` at the fourth ``clk`` edge after the edge
-that took the command, when the partition holds no earlier command. Other
-events have no fixed distance from a port.
+cycle more. A ``SECTORS`` read returns the count as it stood at one ``clk``
+edge between the transfer's address phase and its end, and that count holds
+every sector taken from a return channel at least two ``clk`` edges before that
+edge. A copy that cannot run because its slot is not ``valid`` or its ``op`` is
+reserved sets ``cannot_run`` at the fourth ``clk`` edge after the edge that
+took the command, when the partition holds no earlier command. Other events
+have no fixed distance from a port.
 
 The status events of partition ``k`` are these. ``cannot_run`` is set by the
 partition that took the copy, once per copy that cannot run, multicast or
@@ -552,11 +566,13 @@ Resets
 ------
 
 ``rst_n`` is synchronized in the spine, and every clk register is reset
-synchronously. ``rst_n`` must stay low for at least 8 clk cycles. The clk domain
-leaves reset within 6 clk cycles after ``rst_n`` rises; ``cmd_ready`` then rises,
-and from then on commands are accepted. During a clk reset, and until the domain is out of it, every
-``cmd_ready``, ``spad_wr_be``, ``bar_valid``, ``net_req_valid`` and ``net_retN_credit``
-output is 0, and returns and credits are ignored.
+synchronously. ``rst_n`` must stay low for at least 8 clk cycles. A fall of
+``rst_n`` takes effect at the fifth rising ``clk`` edge after it. From that edge
+until the domain is out of reset, every ``cmd_ready``, ``spad_wr_be``,
+``bar_valid``, ``net_req_valid`` and ``net_retN_credit`` output is 0, and returns
+and credits are ignored. A command taken before that edge is dropped with the
+others. The clk domain leaves reset within 6 clk cycles after ``rst_n`` rises;
+``cmd_ready`` then rises, and from then on commands are accepted.
 
 ``hresetn`` must stay low for at least 2 hclk cycles. The AHB-Lite slave uses it
 as a synchronous reset, and takes a transfer in the first hclk cycle after it
@@ -571,6 +587,9 @@ either its correct result or ERROR.
 A reset of the hclk domain alone leaves copies running. A transfer that is in
 its data phase at the reset is abandoned by the master; a write that had
 already been handed to the crossing is either done whole or not at all.
+
+The clk domain does not use ``hclk``, which may be stopped. Copies then go on,
+and AHB-Lite transfers wait for ``hclk``.
 
 Scan
 ----
@@ -687,13 +706,16 @@ ports. Every partition port is registered inside the partition.
      - one-cycle events: bit 0 cannot_run, bit 1 error_return, bit 2 fill_failed
 
 The partition always accepts ``spine_trk_*`` and ``spine_ret_*`` in the cycle
-they are valid. A unicast sector's tag is one of the partition's own (0 to 63);
-the spine sends its request with ``dest`` set to this partition only. A
-multicast sector carries its tracking entry, and the spine writes that entry
-into every destination partition at a tag of the multicast pool (64 to 127)
-before the request leaves. Sectors of one line group are consecutive on
-``spine_sec_*``, lie in one 128-byte line, are at most four, are all unicast or
-all multicast with one ``dest``, and end with ``spine_sec_last``.
+they are valid. A tag's tracking entry and its returned sector may reach the
+partition in either order, with no minimum distance between them, at any time
+after the tag's previous use was freed. A unicast sector's tag is one of the
+partition's own (0 to 63); the spine sends its request with ``dest`` set to
+this partition only. A multicast sector carries its tracking entry, and the
+spine writes that entry into every destination partition at a tag of the
+multicast pool (64 to 127) before the request leaves. Sectors of one line group
+are consecutive on ``spine_sec_*``, lie in one 128-byte line, are at most four,
+are all unicast or all multicast with one ``dest``, and end with
+``spine_sec_last``.
 
 An entry on ``spine_trk_*`` takes the tracking table's write port in the next
 cycle, and the partition writes an entry of its own only in a cycle that

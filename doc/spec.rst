@@ -255,14 +255,14 @@ free again when its mask is zero.
 Return router
 ~~~~~~~~~~~~~
 
-Each return channel has a buffer of ``RET_DEPTH`` = 6 entries, enough for the
-credit round trip of about 4 cycles plus 2. An entry keeps its sector, a pending
-mask (its ``dest``) and its arrival order. Each cycle, for every partition, the
-oldest entry of either buffer whose mask has that partition's bit is copied
-into the partition's output register, and the bit is cleared. An entry with an
-empty mask is freed and its credit returned. A sector therefore waits only for
-older sectors of the same partition, and the router moves two sectors per
-cycle whenever they go to two or more partitions (DR-1).
+Each return channel has a buffer of ``RET_DEPTH`` = 6 entries (see "Return
+buffers and credits"). An entry keeps its sector, a pending mask (its ``dest``)
+and its arrival order. Each cycle, for every partition, the oldest entry of
+either buffer whose mask has that partition's bit is copied into the
+partition's output register, and the bit is cleared. An entry with an empty
+mask is freed and its credit returned. A sector therefore waits only for older
+sectors of the same partition, and the router moves two sectors per cycle
+whenever they go to two or more partitions (DR-1).
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -323,17 +323,26 @@ Each partition has 64 tags of its own, which keeps a unicast stream at full
 rate up to a network latency of about 44 cycles. The 64 multicast tags sustain
 one multicast sector per cycle for the cluster at the same latency, which is
 what a 64x64 BF16 tile (8 KB, 256 sectors) multicast to all four cores needs to
-land in 256 cycles at each core.
+land in 256 cycles at each core. The cycles are counted from the first to the
+last scratchpad write at each core, with grants high and aligned rows (see
+"Scratchpad").
 
 Return buffers and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A return credit goes back one cycle after its entry is freed, and the network
-can use it about three cycles later, so the credit round trip is about 4
-cycles. ``RET_DEPTH`` = 6 covers that with 2 entries to spare, which lets each
-channel run at one sector per cycle while the router drains it. The request
-channel starts with 8 credits for the same reason, with margin for a longer
-round trip at the router's end.
+A sector that is valid on a return channel in cycle t enters the buffer at the
+end of that cycle, and at the earliest is routed and freed in cycle t + 1. Its
+credit pulse is in cycle t + 2, and the network sends on it again by cycle
+t + 5 (DOTTEREL-TDMA interface, "Network return"). A credit is therefore away
+for five cycles when the router drains its entry at once. ``RET_DEPTH`` = 6
+leaves one entry to spare for a sector that waits behind an older sector of the
+same partition, because the router passes only one sector per partition per
+cycle. That spare keeps each channel close to one sector per cycle when two
+cores receive sectors spread over both channels. A network that takes four
+cycles needs all six credits for the round trip, so every such wait then costs
+its channel a sector, and two cores fall short of two sectors per cycle. The
+request channel starts with 8 credits for the same reason, with margin for a
+longer round trip at the router's end.
 
 Window
 ~~~~~~
@@ -351,13 +360,16 @@ many sectors put both halves into one bank group.
 Return latency
 ~~~~~~~~~~~~~~
 
-From the spine's input register (edge 0) to the scratchpad write register
-(edge 6) a sector takes 7 cycles for the lower pair and 8 for the upper pair,
-which has an extra register half way up the spine channel
-(``RET_UPPER_STAGE`` = 1). Without it the return wire to partition 3 missed
-by 227 ps in the first flat timing of the top. The requirement is at most 9
-cycles without contention, so at least one cycle is left. The bench's
-``return_latency_cycles`` figure reads 8.
+A sector takes 7 cycles for the lower pair and 8 for the upper pair, counted
+from the cycle in which it is valid on ``net_retN_*`` to the first cycle in
+which one of its words is presented on ``spad_wr_*``. The spine's input
+register takes it at the end of its valid cycle (edge 0), and the scratchpad
+write register presents it after edge 6. The upper pair has one more register
+half way up the spine channel (``RET_UPPER_STAGE`` = 1), which moves that edge
+to 7. Without it the return wire to partition 3 missed by 227 ps in the first
+flat timing of the top. The requirement is at most 9 cycles without contention,
+so at least one cycle is left. The bench's ``return_latency_cycles`` figure
+reads 8.
 
 Grant path
 ~~~~~~~~~~
@@ -376,7 +388,11 @@ Scratchpad
 Eight banks of 4-byte words at 4096 words each give 128 KB per core. A copy
 writes 32 bytes per cycle when the two halves of each sector fall into
 different bank groups, which is the case for every sector of an aligned row of
-32 bytes or more under each swizzle.
+32 bytes or more under each swizzle. A row is aligned when its global and
+scratchpad start addresses are equal modulo 32 bytes. The two halves of each
+of its sectors then lie in one 128-byte block of the scratchpad, where the
+swizzle flips bit 4 of both alike. Halves in two blocks can land in one bank
+group.
 
 Protocol models
 ---------------
