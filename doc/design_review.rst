@@ -26,9 +26,11 @@ partitions.
      - high
      - Return buffers are not FIFOs. Each partition takes the oldest entry for
        it from either buffer, a credit returns for each freed entry, and
-       ``RET_DEPTH`` is the credit round trip plus 2.
+       ``RET_DEPTH`` = 6 is the five-cycle credit round trip plus one
+       (DOTTEREL-TDMA specification, "Return buffers and credits").
      - bench runs with two and with four cores copying at once
-       (``FIGURE return_rate_2core_x100``, ``return_rate_4core_x100``)
+       (``FIGURE return_rate_2core_x100``, ``return_rate_4core_x100``), each
+       failing below 200
    * - DR-2
      - Im2col, BF16, 8 channels, 128-byte swizzle, first pixel on an odd
        16-byte row. Rows 7 and 8 share one global sector, and both halves land
