@@ -43,7 +43,8 @@ Runs
        network latency 32; prints ``FIGURE mcast_tile_cycles``
    * - ``rate``
      - return latency without contention, then unicast copies from two and
-       from four cores at once (DR-1)
+       from four cores at once (DR-1), each failing under two sectors per
+       cycle
    * - ``random``
      - random shapes, layouts and swizzles under random grants and latency
    * - ``credits``
@@ -59,7 +60,9 @@ Runs
    * - ``reload``
      - descriptor reloads and two loads of one slot (R2-3)
    * - ``errors``
-     - error returns, failed fills, unloaded slots, malformed descriptors,
+     - a descriptor fill with one errored sector and nothing else running,
+       whose STATUS must read exactly 0x40 (``fill_failed`` of core 1 alone),
+       error returns, failed fills, unloaded slots, malformed descriptors,
        unaligned inner starts (R2-4), a multicast copy of a failed slot (R2-1),
        a reused tag after an error return, STATUS clears against events
        checked edge by edge (DR-7)
