@@ -26,6 +26,7 @@ check: check-function check-layout check-floorplan
 check-function:
 	$(SIGNOFF) run signoff/tdma_cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/tdma_cluster
 	$(SIGNOFF) run signoff/tdma_copy.toml --only lock,design,bench -j 4 --out $(CI_OUT)/tdma_copy
+	$(SIGNOFF) run signoff/tdma_copy-eco.toml --only lock -j 4 --out $(CI_OUT)/tdma_copy-eco
 	$(MAKE) --no-print-directory xprop-rtl
 
 # The top is synthesized on the partition's outline views, since CI builds no abstract
@@ -50,8 +51,8 @@ check-floorplan: tdma_copy-place
 
 # SLVT share of each level's final netlist, and the check on a bad netlist
 .PHONY: vt-share vt-share-fails
-vt-share: $(COPY_BUILD)/final.v $(TOP_BUILD)/final.v
-	python3 scripts/vt_share.py $(COPY_BUILD)/final.v --name tdma_copy
+vt-share: $(COPY_ECO)/final.v $(TOP_BUILD)/final.v
+	python3 scripts/vt_share.py $(COPY_ECO)/final.v --name tdma_copy
 	python3 scripts/vt_share.py $(TOP_BUILD)/final.v --name tdma_cluster
 
 vt-share-fails:
@@ -60,8 +61,9 @@ vt-share-fails:
 # Every level from a clean checkout to GDS, then sign-off of each level and the
 # project's own checks. Every step runs; the target fails if any of them did.
 SIGNOFF_OUT := build/signoff
-# SIGNOFF_RECORD=--record has the top's sign-off write its figures to
-# runs/signoff.csv instead of comparing them, after a change of its layout
+# SIGNOFF_RECORD=--record has each level's sign-off write its figures to
+# runs/signoff.csv instead of comparing them, after a change of its layout.
+# The partition's sign-off is that of its ECO on the frozen layout.
 SIGNOFF_RECORD ?=
 OWN_CHECKS  := vt-share vt-share-fails xprop scan-shift tdma_cluster-check tdma_cluster-check-fails \
                tdma_cluster-clock-final tdma_cluster-flat
@@ -70,7 +72,7 @@ OWN_CHECKS  := vt-share vt-share-fails xprop scan-shift tdma_cluster-check tdma_
 signoff:
 	$(MAKE) --no-print-directory tdma_cluster-gds
 	status=0; \
-	$(SIGNOFF) run signoff/tdma_copy.toml -j 4 --out $(SIGNOFF_OUT)/tdma_copy || status=1; \
+	$(SIGNOFF) run signoff/tdma_copy-eco.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdma_copy || status=1; \
 	$(SIGNOFF) run signoff/tdma_cluster.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdma_cluster || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
@@ -83,7 +85,7 @@ signoff:
 # the sign-off record of its run, and a view that is missing or from another
 # run fails the target.
 VIEWS_DIR          ?= build/views
-VIEWS_COPY_RESULTS ?= $(COPY_RESULTS)
+VIEWS_COPY_RESULTS ?= $(COPY_ECO_RESULTS)
 VIEWS_TOP_RESULTS  ?= $(TOP_RESULTS)
 VIEWS_WORK         := $(VIEWS_DIR)/work
 VIEWS_ABSTRACT     := $(VIEWS_WORK)/abstract
@@ -91,7 +93,7 @@ VIEWS_THREADS      := 3
 
 # Destination in the views, and its source
 VIEWS_COPY := \
-  tdma_copy/tdma_copy.gds=$(COPY_BUILD)/final.gds \
+  tdma_copy/tdma_copy.gds=$(COPY_ECO)/final.gds \
   tdma_copy/tdma_copy.lef=$(VIEWS_ABSTRACT)/tdma_copy.lef \
   $(foreach corner,slow typical fast,tdma_copy/tdma_copy_$(corner).lib=$(VIEWS_ABSTRACT)/tdma_copy_$(corner).lib) \
   tdma_copy/tdma_copy.v=$(SIGNOFF_OUT)/tdma_copy/layout/final.v \
@@ -116,11 +118,11 @@ VIEWS_BUDGETS := \
 # databases, so a results folder is tied to its run by the DEF in it.
 VIEWS_CHECKS := \
   $(foreach level,tdma_copy tdma_cluster,--signoff $(level)=$(SIGNOFF_OUT)/$(level)) \
-  --signed $(COPY_BUILD)/final.def --signed $(TOP_BUILD)/final.def --signed $(PARTITION_LEF) \
-  --signed $(VIEWS_COPY_RESULTS)/6_final.def=$(COPY_BUILD)/final.def \
+  --signed $(COPY_ECO)/final.def --signed $(TOP_BUILD)/final.def --signed $(PARTITION_LEF) \
+  --signed $(VIEWS_COPY_RESULTS)/6_final.def=$(COPY_ECO)/final.def \
   --signed $(VIEWS_TOP_RESULTS)/6_final.def=$(TOP_BUILD)/final.def \
-  $(foreach corner,slow typical fast,--record tdma_copy/tdma_copy_$(corner).lib=$(COPY_BUILD)/abstract/tdma_copy_$(corner).lib) \
-  --outline partition_gds=$(COPY_BUILD)/final.gds:tdma_copy --outline partition_def=$(COPY_BUILD)/final.def \
+  $(foreach corner,slow typical fast,--record tdma_copy/tdma_copy_$(corner).lib=$(COPY_ECO_ABSTRACT)/tdma_copy_$(corner).lib) \
+  --outline partition_gds=$(COPY_ECO)/final.gds:tdma_copy --outline partition_def=$(COPY_ECO)/final.def \
   --outline partition_abstract=$(VIEWS_ABSTRACT)/tdma_copy.lef --outline top_partition_lef=$(PARTITION_LEF) \
   --outline top_gds_partition=$(TOP_BUILD)/final.gds:tdma_copy \
   --log $(VIEWS_WORK)/port_budgets.csv=$(VIEWS_WORK)/port_budgets.log --log $(VIEWS_WORK)=$(VIEWS_WORK)/make.log \

@@ -7,11 +7,15 @@ TOP_CONFIG  := $(CURDIR)/flow/tdma_cluster/config.mk
 TOP_WORK    := $(CURDIR)/$(TOP_BUILD)/flow
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tdma_cluster/base
 TOP_SDC     := constraints/tdma_cluster_func.sdc
+# The partition is a black box here, taken from the frozen RTL that its
+# layout was made from (flow/tdma_copy.mk)
 TOP_RTL     := rtl/tdma_pkg.sv rtl/tdma_sync.sv rtl/tdma_clock_gate.sv \
-               $(sort $(wildcard rtl/tdma_spine_*.sv)) rtl/tdma_copy.sv rtl/tdma_cluster.sv
+               $(sort $(wildcard rtl/tdma_spine_*.sv)) build/frozen/rtl/tdma_copy.sv rtl/tdma_cluster.sv
 
 # Partition views
-# The partition's abstract and GDS from its own flow. PARTITION_VIEWS=outline
+# The partition's abstract and GDS from its own flow. The top is laid out on
+# the frozen partition's abstract, and its final GDS takes the partition
+# after its ECO, which is routed round the top's wires over it. PARTITION_VIEWS=outline
 # puts an outline of the partition's die in its place, with its pin plan and
 # estimated timing, so that the top can be laid out before the partition is.
 ifeq ($(OUTLINE),A)
@@ -44,6 +48,7 @@ PARTITION_LIB_SLOW    := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_slow.lib
 PARTITION_LIB_TYPICAL := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_typical.lib
 PARTITION_LIB_FAST    := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_fast.lib
 PARTITION_GDS         := $(CURDIR)/build/tdma_copy/final.gds
+PARTITION_ECO_GDS     := $(CURDIR)/build/tdma_copy/eco/final.gds
 endif
 PARTITION_LIB := $(PARTITION_LIB_SLOW)
 
@@ -157,12 +162,14 @@ $(TOP_ROUTED): $(TOP_GRT)
 # the final views from it. SIGNOFF_ECO=0 leaves the routed layout as it is.
 SIGNOFF_ECO ?= 1
 TOP_PASS := $(TOP_BUILD)/signoff_pass
+TOP_FINAL_DEF := $(TOP_BUILD)/final_def.stamp
 TOP_FINAL := $(TOP_BUILD)/final.gds
 ifeq ($(SIGNOFF_ECO),1)
-$(TOP_FINAL): $(TOP_ROUTED) flow/tdma_cluster/signoff_eco.tcl
+$(TOP_FINAL_DEF): $(TOP_ROUTED) flow/tdma_cluster/signoff_eco.tcl
 	rm -rf $(TOP_PASS) $(TOP_BUILD)/signoff_eco && mkdir -p $(TOP_BUILD)/signoff_eco
 	status=0; $(SIGNOFF) run signoff/tdma_cluster.toml --only slack,electrical -j 4 --out $(TOP_PASS) \
 	  -D top_build=$(TOP_BUILD) -D partition_lef=$(TOP_BUILD)/partition/tdma_copy.lef \
+	  $(foreach corner,slow typical fast,-D partition_lib_$(corner)=$(PARTITION_LIB_$(shell echo $(corner) | tr a-z A-Z))) \
 	  > $(TOP_BUILD)/signoff_pass.log 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL|ERROR)|^ +fail " $(TOP_BUILD)/signoff_pass.log; \
 	if [ $$status -gt 1 ]; then echo "sign-off pass: exit $$status"; exit 1; fi
@@ -174,14 +181,23 @@ $(TOP_FINAL): $(TOP_ROUTED) flow/tdma_cluster/signoff_eco.tcl
 	grep -hE "FLW-018[1-8]" $(TOP_BUILD)/signoff_eco/*.log
 	test -s $(TOP_BUILD)/signoff_eco/final_eco.odb
 	cp $(TOP_BUILD)/signoff_eco/final_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) do-6_report do-gds > $(TOP_BUILD)/final_eco_run.log 2>&1 || { tail -30 $(TOP_BUILD)/final_eco_run.log; exit 1; }
+	$(TOP_FLOW) do-6_report > $(TOP_BUILD)/final_eco_run.log 2>&1 || { tail -30 $(TOP_BUILD)/final_eco_run.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
-	cp $(TOP_RESULTS)/6_final.gds $@
+	md5sum $(TOP_BUILD)/final.def > $@
 else
-$(TOP_FINAL): $(TOP_ROUTED)
-	cp $(TOP_RESULTS)/6_final.gds $@
+$(TOP_FINAL_DEF): $(TOP_ROUTED)
+	md5sum $(TOP_BUILD)/final.def > $@
 endif
+
+# The partition's ECO is routed round the top's final wires
+# (flow/tdma_copy.mk), and the top's GDS is then merged with the partition
+# after it
+$(TOP_FINAL): $(TOP_FINAL_DEF) $(PARTITION_ECO_GDS)
+	$(if $(PARTITION_ECO_GDS),$(MAKE) --no-print-directory tdma_copy-eco)
+	$(TOP_FLOW) $(if $(PARTITION_ECO_GDS),PARTITION_GDS=$(PARTITION_ECO_GDS)) do-gds \
+	  > $(TOP_BUILD)/final_gds_run.log 2>&1 || { tail -30 $(TOP_BUILD)/final_gds_run.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.gds $@
 
 # From a clean checkout to the routed top and its GDS, for make signoff
 # The partition is built first, through its own abstract and GDS, unless the

@@ -3,10 +3,30 @@
 
 COPY_TOP   := tdma_copy
 COPY_BUILD := build/$(COPY_TOP)
-COPY_RTL   := rtl/tdma_pkg.sv $(sort $(wildcard rtl/tdma_copy*.sv)) \
-              rtl/tdma_clock_gate.sv rtl/tdma_rf_128x64.sv rtl/tdma_sram_64x256.sv
 COPY_SDC   := constraints/tdma_copy_func.sdc
 COPY_SYNTH := $(COPY_BUILD)/synth
+
+# Frozen RTL
+# The partition is laid out from the RTL of its signed-off layout, and a
+# late change reaches that layout as an ECO (below). eco/error_return.patch
+# is the RTL change; applied in reverse to a copy of rtl/, it gives the RTL
+# of the frozen layout. A file of the copy is written only when its content
+# changes, so that the layout is not made again for nothing.
+COPY_DESIGN_RTL := rtl/tdma_pkg.sv $(sort $(wildcard rtl/tdma_copy*.sv)) \
+                   rtl/tdma_clock_gate.sv rtl/tdma_rf_128x64.sv rtl/tdma_sram_64x256.sv
+ECO_PATCH       := eco/error_return.patch
+FROZEN_DIR      := build/frozen
+FROZEN_STAMP    := $(FROZEN_DIR)/rtl.stamp
+COPY_RTL        := $(patsubst rtl/%,$(FROZEN_DIR)/rtl/%,$(COPY_DESIGN_RTL))
+
+$(FROZEN_STAMP): $(COPY_DESIGN_RTL) $(ECO_PATCH)
+	rm -rf $(FROZEN_DIR)/work && mkdir -p $(FROZEN_DIR)/work $(FROZEN_DIR)/rtl
+	cp -r rtl $(FROZEN_DIR)/work/rtl
+	cd $(FROZEN_DIR)/work && patch -s -R -p1 < $(abspath $(ECO_PATCH))
+	for file in $(notdir $(COPY_DESIGN_RTL)); do \
+	  cmp -s $(FROZEN_DIR)/work/rtl/$$file $(FROZEN_DIR)/rtl/$$file || cp $(FROZEN_DIR)/work/rtl/$$file $(FROZEN_DIR)/rtl/$$file; done
+	touch $@
+$(COPY_RTL): $(FROZEN_STAMP)
 
 .PHONY: tdma_copy-synth
 tdma_copy-synth: $(COPY_SYNTH)/synth.v
@@ -154,12 +174,82 @@ tdma_copy-equiv: tdma_copy-gp
 	$(call equiv_run,$(COPY_TOP),$(COPY_EQUIV),$(COPY_RTL),$(COPY_BUILD)/netlist_gp.v,$(COPY_SYNTH)/stages,scan_out)
 	tail -3 $(COPY_EQUIV)/equiv.log
 
+# ECO on the frozen layout
+# The RTL change goes into the routed partition as a scripted netlist change
+# (eco/error_return.tcl): new cells are legalized, the nets it touches are
+# routed again and the fill is made again. The top routes on M6 round the
+# partition's M6 in the spine-side pin band, so the top's M6 over the copies
+# (eco/top_m6.py, from the top's final DEF) is kept out of the new routes;
+# the ECO is therefore made after the top is routed, and the top's GDS takes
+# the partition after it. The flow's final report and GDS
+# merge then make the ECO's final views in a results folder of their own, and
+# its abstract is written as the frozen layout's is. Sign-off of the ECO is
+# signoff/tdma_copy-eco.toml, which holds it to the frozen layout. The
+# synthesis of the changed RTL is the reference of its equivalence check.
+COPY_ECO         := $(COPY_BUILD)/eco
+COPY_ECO_LAYOUT  := $(abspath $(COPY_ECO)/layout)
+COPY_ECO_RESULTS := $(COPY_ECO_LAYOUT)/results/asap7/$(COPY_TOP)/base
+COPY_ECO_SYNTH   := $(COPY_ECO)/synth
+COPY_ECO_ABSTRACT := $(COPY_ECO)/abstract
+COPY_ECO_VIEWS   := $(COPY_ECO_ABSTRACT)/tdma_copy.lef $(foreach corner,slow typical fast,$(COPY_ECO_ABSTRACT)/tdma_copy_$(corner).lib)
+COPY_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/tdma_copy/config.mk) WORK_HOME=$(COPY_ECO_LAYOUT) \
+                FLOW_DIR=$(abspath flow/tdma_copy) BUILD_DIR=$(abspath $(COPY_ECO))
+
+$(COPY_ECO_SYNTH)/synth.v: $(COPY_DESIGN_RTL) $(COPY_SDC) constraints/tdma_copy_ports.tcl tools/synth.tcl
+	rm -rf $(COPY_ECO_SYNTH)/stages
+	$(call synth_run,$(COPY_TOP),$(COPY_ECO_SYNTH),$(COPY_SDC),$(COPY_DESIGN_RTL),)
+
+ECO_TOP_DEF := build/tdma_cluster/final.def
+$(COPY_ECO)/top_m6.txt: build/tdma_cluster/final_def.stamp $(COPY_BUILD)/final.def eco/top_m6.py
+	mkdir -p $(@D)
+	python3 eco/top_m6.py --def $(ECO_TOP_DEF) --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --size $(PARTITION_WIDTH),$(PARTITION_HEIGHT) \
+	  --partition-def $(COPY_BUILD)/final.def --out $@
+
+$(COPY_ECO_RESULTS)/6_1_fill.odb: $(COPY_RESULTS)/6_final.odb $(COPY_ECO)/top_m6.txt eco/error_return.tcl
+	rm -rf $(COPY_ECO_LAYOUT) && mkdir -p $(COPY_ECO_RESULTS)
+	$(call layout_run,eco/error_return.tcl,$(COPY_ECO)/eco.log,DATABASE=$< MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	  ECO_KEEPOUT=$(abspath $(COPY_ECO)/top_m6.txt) ECO_KEEPOUT_LAYER=M6 REPORT_DIR=$(abspath $(COPY_ECO)) DATABASE_OUT=$@)
+	grep -E "ECO-0|DRT-0199" $(COPY_ECO)/eco.log
+	cp $(COPY_RESULTS)/6_1_fill.sdc $(COPY_ECO_RESULTS)/6_1_fill.sdc
+
+# No M6 that the ECO adds may come within the layer's spacing of the top's
+$(COPY_ECO)/top_m6_clashes.txt: $(COPY_ECO)/final.gds eco/top_m6.py
+	python3 eco/top_m6.py --def $(ECO_TOP_DEF) --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --size $(PARTITION_WIDTH),$(PARTITION_HEIGHT) --partition-def $(COPY_BUILD)/final.def \
+	  --check $(COPY_ECO)/final.def --out $@
+
+$(COPY_ECO)/final.gds: $(COPY_ECO_RESULTS)/6_1_fill.odb
+	$(COPY_ECO_ORFS) do-6_report do-gds > $(COPY_ECO)/final_run.log 2>&1 || { tail -30 $(COPY_ECO)/final_run.log; exit 1; }
+	cp $(COPY_ECO_RESULTS)/6_final.def $(COPY_ECO)/final.def
+	cp $(COPY_ECO_RESULTS)/6_final.v $(COPY_ECO)/final.v
+	cp $(COPY_ECO_RESULTS)/6_final.gds $@
+
+$(COPY_ECO_ABSTRACT)/tdma_copy.lef: $(COPY_ECO)/final.gds flow/tdma_copy/abstract.tcl
+	mkdir -p $(@D)
+	$(call layout_run,flow/tdma_copy/abstract.tcl,$(@D)/lef.log,DATABASE=$(COPY_ECO_RESULTS)/6_final.odb LEF_OUT=$(abspath $@))
+
+$(COPY_ECO_ABSTRACT)/tdma_copy_%.lib: $(COPY_ECO)/final.gds flow/tdma_copy/abstract.tcl $(COPY_SDC) constraints/tdma_copy_ports.tcl
+	mkdir -p $(@D)
+	$(call layout_run,flow/tdma_copy/abstract.tcl,$(@D)/$*.log,DATABASE=$(COPY_ECO_RESULTS)/6_final.odb LIB_OUT=$(abspath $@) \
+	  SPEF_OUT=$(abspath $(@D)/tdma_copy_$*.spef) \
+	  CORNER=$* LIBS="$(COPY_LIBS_$*)" COPY_SDC=$(abspath $(COPY_SDC)) SDC_NO_DRIVERS=1 SDC_TEST_FREE=1 \
+	  RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
+
+# The top is laid out on the frozen layout's abstract, so the ECO must leave
+# the partition's LEF as it was.
+.PHONY: tdma_copy-eco
+tdma_copy-eco: $(COPY_ECO_SYNTH)/synth.v $(COPY_ECO_VIEWS) $(COPY_ECO)/top_m6_clashes.txt
+	cmp $(COPY_ABSTRACT)/tdma_copy.lef $(COPY_ECO_ABSTRACT)/tdma_copy.lef
+	$(call tdma_copy_clock,$(COPY_ECO_RESULTS)/6_final.odb,$(COPY_SDC),extracted,$(COPY_ECO)/final_clock)
+
 # Pictures of the placed and the routed partition
 # 2,000 pixels for the die's height give about 3.7 pixels a row, enough to
 # tell the rows, cells, straps and pin strips apart.
-.PHONY: tdma_copy-picture tdma_copy-route-picture
+.PHONY: tdma_copy-picture tdma_copy-route-picture tdma_copy-eco-picture
 tdma_copy-picture: $(COPY_BUILD)/placed.png
 tdma_copy-route-picture: $(COPY_BUILD)/final.png
+tdma_copy-eco-picture: $(COPY_ECO)/final.png
 
 $(COPY_BUILD)/%.png: $(COPY_BUILD)/%.def flow/common/picture.tcl
 	$(call view_run,flow/common/picture.tcl,$(COPY_BUILD)/$*_picture.log,LEFS="$(COPY_LEFS)" \

@@ -9,7 +9,8 @@ SIM_FLAGS         ?= --timescale 1ns/1ps --threads 4 --seed 1
 SIM_NETLIST_FLAGS ?= +nospecify
 
 # Netlists under test
-XPROP_NETLIST     ?= build/tdma_copy/synth/synth.v
+# The partition is the synthesis of the RTL as changed by its ECO
+XPROP_NETLIST     ?= build/tdma_copy/eco/synth/synth.v
 XPROP_TOP_NETLIST ?= build/tdma_cluster/synth/synth.v
 SCAN_COPY_NETLIST ?= $(CHECKS_BUILD)/scan/tdma_copy_placed.v
 SCAN_COPY_CHAINS  ?= $(CHECKS_BUILD)/scan/tdma_copy_placed.chains
