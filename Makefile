@@ -129,7 +129,7 @@ VIEWS_CHECKS := \
   --origin '$(VIEWS_ABSTRACT)=make tdma_copy-abstract on $(VIEWS_COPY_RESULTS)' \
   --origin '$(VIEWS_WORK)/tdma_copy_clock=scripts/clock_report.tcl on $(VIEWS_COPY_RESULTS)' \
   --origin '$(VIEWS_WORK)/tdma_cluster_clock=scripts/clock_report_top.tcl on $(VIEWS_TOP_RESULTS)' \
-  --origin '$(VIEWS_WORK)/flat=scripts/flat_timing.tcl on $(VIEWS_TOP_RESULTS) and $(VIEWS_COPY_RESULTS)' \
+  --origin '$(VIEWS_WORK)/flat=scripts/flat_timing.tcl on the netlists and SS and FF extractions of $(SIGNOFF_OUT)/tdma_cluster and $(SIGNOFF_OUT)/tdma_copy' \
   --origin '$(VIEWS_WORK)/port_budgets.csv=scripts/port_budgets.py from doc/budgets.rst' \
   --gap 'tdma_cluster/flat at the typical corner=scripts/flat_timing.tcl times the slow and fast corners only' \
   --gap 'tdma_cluster/tdma_cluster.lef and .lib=no rule writes an abstract or timing view of the cluster itself'
@@ -161,10 +161,7 @@ views-clock-top: PARTITION_LIB_SLOW = $(abspath $(VIEWS_ABSTRACT))/tdma_copy_slo
 views-clock-top: PARTITION_LIB_TYPICAL = $(abspath $(VIEWS_ABSTRACT))/tdma_copy_typical.lib
 views-clock-top: PARTITION_LIB_FAST = $(abspath $(VIEWS_ABSTRACT))/tdma_copy_fast.lib
 views-flat: FLAT_DIR = $(VIEWS_WORK)/flat
-views-flat: FLAT_TOP_NETLIST = $(VIEWS_TOP_RESULTS)/6_final.v
-views-flat: FLAT_TOP_SPEF = $(VIEWS_TOP_RESULTS)/6_final.spef
-views-flat: PARTITION_NETLIST = $(VIEWS_COPY_RESULTS)/6_final.v
-views-flat: PARTITION_SPEF = $(VIEWS_COPY_RESULTS)/6_final.spef
+views-flat: FLAT_SIGNOFF = $(SIGNOFF_OUT)
 
 views-clock-copy:
 	$(call tdma_copy_clock,$(abspath $(VIEWS_COPY_RESULTS))/6_final.odb,$(COPY_SDC),extracted,$(VIEWS_WORK)/tdma_copy_clock)
@@ -173,6 +170,7 @@ views-clock-top:
 	$(call tdma_cluster_clock,$(abspath $(VIEWS_TOP_RESULTS))/6_final.odb,extracted,$(VIEWS_WORK)/tdma_cluster_clock)
 
 views-flat:
+	$(flat_inputs)
 	mkdir -p $(FLAT_DIR)
 	$(call flat_run,func)
 	$(call flat_run,shift)

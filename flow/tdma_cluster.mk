@@ -274,32 +274,47 @@ tdma_cluster-signoff-eco-step:
 	  DATABASE_OUT=$(abspath $(TOP_BUILD))/signoff_eco/final_eco.odb DEF_OUT=$(abspath $(TOP_BUILD))/signoff_eco/final_eco.def)
 
 # Flat timing across both levels, in each mode, at the slow and fast corners
-# The partition's final netlist and parasitics are its own run's.
-PARTITION_NETLIST ?= build/tdma_copy/final.v
-PARTITION_SPEF    ?= build/tdma_copy/layout/results/asap7/tdma_copy/base/6_final.spef
-TOP_SPEF          := $(TOP_RESULTS)/6_final.spef
-FLAT_DIR          := $(TOP_BUILD)/flat
+# It reads what is handed over: sign-off's netlist of each level and its
+# extraction of each level at each corner (SS for slow, FF for fast), from
+# the sign-off runs of make signoff (FLAT_SIGNOFF).
+FLAT_SIGNOFF          ?= build/signoff
+PARTITION_NETLIST     ?= $(FLAT_SIGNOFF)/tdma_copy/layout/final.v
+PARTITION_SPEF_SLOW   ?= $(FLAT_SIGNOFF)/tdma_copy/parasitics/SS.spef
+PARTITION_SPEF_FAST   ?= $(FLAT_SIGNOFF)/tdma_copy/parasitics/FF.spef
+FLAT_TOP_NETLIST      ?= $(FLAT_SIGNOFF)/tdma_cluster/layout/final.v
+FLAT_TOP_SPEF_SLOW    ?= $(FLAT_SIGNOFF)/tdma_cluster/parasitics/SS.spef
+FLAT_TOP_SPEF_FAST    ?= $(FLAT_SIGNOFF)/tdma_cluster/parasitics/FF.spef
+FLAT_DIR              := $(TOP_BUILD)/flat
 FLAT_LIBS = $(call TOP_LIBS_CORNER,$(1)) $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
-FLAT_TOP_NETLIST   = $(TOP_BUILD)/final.v
-FLAT_TOP_SPEF      = $(TOP_SPEF)
 define flat_run
 	$(call layout_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1).log,MODE=$(1) \
 	  SDC=$(abspath constraints/tdma_cluster_$(1).sdc) TABLE=$(abspath $(FLAT_DIR)/$(1).tsv) \
-	  TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
-	  PARTITION_NETLIST=$(abspath $(PARTITION_NETLIST)) PARTITION_SPEF=$(abspath $(PARTITION_SPEF)) \
+	  TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+	  TOP_SPEF_SLOW=$(abspath $(FLAT_TOP_SPEF_SLOW)) TOP_SPEF_FAST=$(abspath $(FLAT_TOP_SPEF_FAST)) \
+	  PARTITION_NETLIST=$(abspath $(PARTITION_NETLIST)) \
+	  PARTITION_SPEF_SLOW=$(abspath $(PARTITION_SPEF_SLOW)) PARTITION_SPEF_FAST=$(abspath $(PARTITION_SPEF_FAST)) \
 	  LIBS_SLOW="$(call FLAT_LIBS,SS)" LIBS_FAST="$(call FLAT_LIBS,FF)")
 endef
 
+# Every input must be there: a missing extraction fails the target
+FLAT_INPUTS = $(PARTITION_NETLIST) $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) \
+              $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST)
+define flat_inputs
+	@for file in $(FLAT_INPUTS); do test -s $$file || { echo "flat timing: $$file is missing"; exit 1; }; done
+endef
+
 .PHONY: tdma_cluster-flat
-tdma_cluster-flat: $(TOP_FINAL) scripts/flat_timing.tcl
+tdma_cluster-flat: scripts/flat_timing.tcl
+	$(flat_inputs)
 	mkdir -p $(FLAT_DIR)
 	$(call flat_run,func)
 	$(call flat_run,shift)
 	cat $(FLAT_DIR)/func.tsv $(FLAT_DIR)/shift.tsv
 
 # Flat timing of the globally routed top, with the router's estimated
-# parasitics, for a layout that detailed routing has not closed
+# parasitics at both corners, for a layout that detailed routing has not
+# closed; the partition is sign-off's, as above
 TOP_GRT_NETLIST := $(TOP_BUILD)/grt.v
 TOP_GRT_SPEF    := $(TOP_BUILD)/grt.spef
 $(TOP_GRT_NETLIST): $(TOP_GRT) flow/tdma_cluster/grt_views.tcl flow/tdma_cluster/layer_rc.tcl
@@ -310,8 +325,10 @@ $(TOP_GRT_NETLIST): $(TOP_GRT) flow/tdma_cluster/grt_views.tcl flow/tdma_cluster
 .PHONY: tdma_cluster-flat-grt
 tdma_cluster-flat-grt: FLAT_DIR = $(TOP_BUILD)/flat_grt
 tdma_cluster-flat-grt: FLAT_TOP_NETLIST = $(TOP_GRT_NETLIST)
-tdma_cluster-flat-grt: FLAT_TOP_SPEF = $(TOP_GRT_SPEF)
+tdma_cluster-flat-grt: FLAT_TOP_SPEF_SLOW = $(TOP_GRT_SPEF)
+tdma_cluster-flat-grt: FLAT_TOP_SPEF_FAST = $(TOP_GRT_SPEF)
 tdma_cluster-flat-grt: $(TOP_GRT_NETLIST) scripts/flat_timing.tcl
+	$(flat_inputs)
 	mkdir -p $(FLAT_DIR)
 	$(call flat_run,func)
 	$(call flat_run,shift)

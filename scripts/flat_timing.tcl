@@ -11,14 +11,20 @@ read_verilog $::env(TOP_NETLIST)
 link_design -hier tdma_cluster
 
 # Parasitics
-# One extraction serves both corners, read for each, since a file read once
-# left the fast corner's hold a few ps off. Each copy of the partition gets
-# the partition's own file, under its instance.
+# Each corner reads its own extraction of each level (TOP_SPEF_SLOW,
+# TOP_SPEF_FAST, PARTITION_SPEF_SLOW, PARTITION_SPEF_FAST). Each copy of the
+# partition gets the partition's file, under its instance.
 set partitions [lsort [lmap cell [get_cells u_part*] { get_full_name $cell }]]
 foreach corner $corners {
-  read_spef -corner $corner $::env(TOP_SPEF)
+  set suffix [string toupper $corner]
+  foreach name [list TOP_SPEF_$suffix PARTITION_SPEF_$suffix] {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+      error "flat timing: $name is not set or not readable"
+    }
+  }
+  read_spef -corner $corner $::env(TOP_SPEF_$suffix)
   foreach partition $partitions {
-    read_spef -corner $corner -path $partition $::env(PARTITION_SPEF)
+    read_spef -corner $corner -path $partition $::env(PARTITION_SPEF_$suffix)
   }
 }
 
