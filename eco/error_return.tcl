@@ -88,7 +88,11 @@ remove_fillers
 # (ECO_KEEPOUT, from eco/top_m6.py) is kept clear while the changed nets are
 # routed, and is taken out again before the database is written.
 # They stand in as the fixed wires of a net of their own, which the router
-# keeps its spacing to.
+# keeps its spacing to. eco/top_m6.py leaves out the shapes on the next track
+# to a wire of the partition, since the router reads its end-of-line and
+# non-default spacings to them as violations and moves the partition's wires,
+# the clock's among them; a first round's clashes with those are added back
+# for the second (flow/tdma_copy.mk).
 set keepout_layer [[$db getTech] findLayer $::env(ECO_KEEPOUT_LAYER)]
 set keepout [odb::dbNet_create $block eco_top_keepout]
 $keepout setSpecial
@@ -189,3 +193,4 @@ odb::dbNet_destroy $keepout
 filler_placement [dict keys $fillers]
 global_connect
 write_db $::env(DATABASE_OUT)
+if {[info exists ::env(DEF_OUT)]} { write_def $::env(DEF_OUT) }

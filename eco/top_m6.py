@@ -152,6 +152,9 @@ def main():
     parser.add_argument("--width", type=int, default=32, help="the layer's wire width in database units")
     parser.add_argument("--partition-def", required=True,
                         help="the partition's DEF, whose pins the top's wires reach on the layer")
+    parser.add_argument("--own-gap", type=int, default=1,
+                        help="leave out the top's shapes within this many database units of the partition's wires")
+    parser.add_argument("--blockers", help="with --check, write the top's shapes that the clashes come near")
     parser.add_argument("--out", required=True, help="the blockages, or with --check the clashes")
     parser.add_argument("--check", help="the partition's DEF after its ECO: fails if a shape on the layer "
                         "that the ECO added lies within the layer's spacing of a shape of the top")
@@ -184,7 +187,7 @@ def main():
     # connections to its pins, and are left out. New wires near them are
     # caught by --check.
     buckets = {}
-    for gap, shapes in ((1, pins), (1, own)):
+    for gap, shapes in ((1, pins), (args.own_gap, own)):
         for shape in shapes:
             grown = (shape[0] - gap, shape[1] - gap, shape[2] + gap, shape[3] + gap)
             for row in range(grown[1] // 2000, grown[3] // 2000 + 1):
@@ -218,6 +221,15 @@ def main():
         with open(args.out, "w") as out:
             for rect in sorted(clashes):
                 out.write("%d %d %d %d\n" % rect)
+        if args.blockers:
+            blockers = set()
+            for rect in clashes:
+                x1, y1, x2, y2 = rect
+                grown = (x1 - args.width, y1 - args.width, x2 + args.width, y2 + args.width)
+                blockers.update(o for o in candidates(top_buckets, grown) if near(rect, [o], args.width))
+            with open(args.blockers, "w") as out:
+                for rect in sorted(blockers):
+                    out.write("%d %d %d %d\n" % rect)
         return 1 if clashes else 0
     found = kept
     with open(args.out, "w") as out:

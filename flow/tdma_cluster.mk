@@ -48,7 +48,7 @@ PARTITION_LIB_SLOW    := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_slow.lib
 PARTITION_LIB_TYPICAL := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_typical.lib
 PARTITION_LIB_FAST    := $(CURDIR)/build/tdma_copy/abstract/tdma_copy_fast.lib
 PARTITION_GDS         := $(CURDIR)/build/tdma_copy/final.gds
-PARTITION_ECO_GDS     := $(CURDIR)/build/tdma_copy/eco/final.gds
+PARTITION_ECO_GDS     := build/tdma_copy/eco/final.gds
 endif
 PARTITION_LIB := $(PARTITION_LIB_SLOW)
 
@@ -195,7 +195,7 @@ endif
 # after it
 $(TOP_FINAL): $(TOP_FINAL_DEF) $(PARTITION_ECO_GDS)
 	$(if $(PARTITION_ECO_GDS),$(MAKE) --no-print-directory tdma_copy-eco)
-	$(TOP_FLOW) $(if $(PARTITION_ECO_GDS),PARTITION_GDS=$(PARTITION_ECO_GDS)) do-gds \
+	$(TOP_FLOW) $(if $(PARTITION_ECO_GDS),PARTITION_GDS=$(abspath $(PARTITION_ECO_GDS))) do-gds \
 	  > $(TOP_BUILD)/final_gds_run.log 2>&1 || { tail -30 $(TOP_BUILD)/final_gds_run.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.gds $@
 

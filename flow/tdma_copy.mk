@@ -200,24 +200,38 @@ $(COPY_ECO_SYNTH)/synth.v: $(COPY_DESIGN_RTL) $(COPY_SDC) constraints/tdma_copy_
 	$(call synth_run,$(COPY_TOP),$(COPY_ECO_SYNTH),$(COPY_SDC),$(COPY_DESIGN_RTL),)
 
 ECO_TOP_DEF := build/tdma_cluster/final.def
+ECO_M6      = python3 eco/top_m6.py --def $(ECO_TOP_DEF) --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                --size $(PARTITION_WIDTH),$(PARTITION_HEIGHT) --partition-def $(COPY_BUILD)/final.def
+# The top's M6 over the copies, but for the shapes on the next track (64 dbu)
+# to one of the partition's wires, which the router would move for them
 $(COPY_ECO)/top_m6.txt: build/tdma_cluster/final_def.stamp $(COPY_BUILD)/final.def eco/top_m6.py
 	mkdir -p $(@D)
-	python3 eco/top_m6.py --def $(ECO_TOP_DEF) --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  --size $(PARTITION_WIDTH),$(PARTITION_HEIGHT) \
-	  --partition-def $(COPY_BUILD)/final.def --out $@
+	$(ECO_M6) --own-gap 64 --out $@
 
-$(COPY_ECO_RESULTS)/6_1_fill.odb: $(COPY_RESULTS)/6_final.odb $(COPY_ECO)/top_m6.txt eco/error_return.tcl
-	rm -rf $(COPY_ECO_LAYOUT) && mkdir -p $(COPY_ECO_RESULTS)
-	$(call layout_run,eco/error_return.tcl,$(COPY_ECO)/eco.log,DATABASE=$< MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
-	  ECO_KEEPOUT=$(abspath $(COPY_ECO)/top_m6.txt) ECO_KEEPOUT_LAYER=M6 REPORT_DIR=$(abspath $(COPY_ECO)) DATABASE_OUT=$@)
-	grep -E "ECO-0|DRT-0199" $(COPY_ECO)/eco.log
+# eco_run ROUND, KEEPOUT: the ECO on the frozen database into round ROUND
+define eco_run
+	$(call layout_run,eco/error_return.tcl,$(COPY_ECO)/$(1)/eco.log,DATABASE=$(abspath $(COPY_RESULTS))/6_final.odb \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 ECO_KEEPOUT=$(abspath $(2)) ECO_KEEPOUT_LAYER=M6 \
+	  REPORT_DIR=$(abspath $(COPY_ECO)/$(1)) DATABASE_OUT=$(abspath $(COPY_ECO)/$(1))/eco.odb DEF_OUT=$(abspath $(COPY_ECO)/$(1))/eco.def)
+	grep -E "ECO-0|DRT-0199" $(COPY_ECO)/$(1)/eco.log
+endef
+
+# Two rounds: the second holds also the top's shapes that the first one's
+# new M6 came within spacing of (none if it came near none, and the second
+# round is then the first again). The check of the final DEF (below) decides.
+$(COPY_ECO_RESULTS)/6_1_fill.odb: $(COPY_RESULTS)/6_final.odb $(COPY_ECO)/top_m6.txt eco/error_return.tcl eco/top_m6.py
+	rm -rf $(COPY_ECO_LAYOUT) $(COPY_ECO)/round1 $(COPY_ECO)/round2 && mkdir -p $(COPY_ECO_RESULTS) $(COPY_ECO)/round1 $(COPY_ECO)/round2
+	$(call eco_run,round1,$(COPY_ECO)/top_m6.txt)
+	status=0; $(ECO_M6) --check $(COPY_ECO)/round1/eco.def --out $(COPY_ECO)/round1/clashes.txt \
+	  --blockers $(COPY_ECO)/round1/blockers.txt || status=$$?; test $$status -le 1
+	cat $(COPY_ECO)/top_m6.txt $(COPY_ECO)/round1/blockers.txt > $(COPY_ECO)/round2/top_m6.txt
+	$(call eco_run,round2,$(COPY_ECO)/round2/top_m6.txt)
+	cp $(COPY_ECO)/round2/eco.odb $@
 	cp $(COPY_RESULTS)/6_1_fill.sdc $(COPY_ECO_RESULTS)/6_1_fill.sdc
 
-# No M6 that the ECO adds may come within the layer's spacing of the top's
+# No M6 that the ECO adds may come within the layer's spacing of any of the top's
 $(COPY_ECO)/top_m6_clashes.txt: $(COPY_ECO)/final.gds eco/top_m6.py
-	python3 eco/top_m6.py --def $(ECO_TOP_DEF) --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  --size $(PARTITION_WIDTH),$(PARTITION_HEIGHT) --partition-def $(COPY_BUILD)/final.def \
-	  --check $(COPY_ECO)/final.def --out $@
+	$(ECO_M6) --check $(COPY_ECO)/final.def --out $@
 
 $(COPY_ECO)/final.gds: $(COPY_ECO_RESULTS)/6_1_fill.odb
 	$(COPY_ECO_ORFS) do-6_report do-gds > $(COPY_ECO)/final_run.log 2>&1 || { tail -30 $(COPY_ECO)/final_run.log; exit 1; }
