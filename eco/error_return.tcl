@@ -119,8 +119,8 @@ global_route -start_incremental
 # its inputs keep their wires.
 set reset_n [pin_net $gate [dict get $sources {reset_n_q$_DFF_P_}]]
 set old_d [pin_net $gate Y]
-set nor [odb::dbInst_create $block [$db findMaster NOR3x1_ASAP7_75t_R] eco_return_error_kind]
-set and [odb::dbInst_create $block [$db findMaster AND3x1_ASAP7_75t_R] eco_return_error_gate]
+set nor [odb::dbInst_create $block [$db findMaster NOR3x1_ASAP7_75t_R] eco_return_error_nor]
+set and [odb::dbInst_create $block [$db findMaster AND3x1_ASAP7_75t_R] eco_return_error_and]
 set kind_ok [odb::dbNet_create $block eco_return_error_kind]
 set new_d [odb::dbNet_create $block eco_return_error]
 [$nor findITerm A] connect $pick_error_n
@@ -143,7 +143,7 @@ foreach inst [list $nor $and] {
 if {[$old_d getWire] ne "NULL"} { odb::dbWire_destroy [$old_d getWire] }
 odb::dbNet_destroy $old_d
 global_connect
-utl::info ECO 10 "[$flop getName]/D from eco_return_error_gate; [$gate getName]'s output left open"
+utl::info ECO 10 "[$flop getName]/D from eco_return_error_and; [$gate getName]'s output left open"
 
 # Legal places, and the wires of every changed net
 detailed_placement
