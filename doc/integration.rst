@@ -470,34 +470,51 @@ partition's four chains start and end at its spine-side edge.
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - chain
      - registers
-     - flops per chain
-     - chains that invert
-   * - 4k to 4k + 3, partition k
+     - flops
+     - inverts
+   * - 4k, partition k
      - ``clk``
-     - 6,706 over the four, not measured chain by chain on this outline
-     - not measured on this outline
-   * - 16, 17, 18
+     - 1,676
+     - no
+   * - 4k + 1, partition k
+     - ``clk``
+     - 1,677
+     - yes
+   * - 4k + 2, partition k
+     - ``clk``
+     - 1,676
+     - no
+   * - 4k + 3, partition k
+     - ``clk``
+     - 1,677
+     - yes
+   * - 16
      - spine, ``clk``
-     - 2,395, 2,395, 2,396
-     - 16 and 17
+     - 2,395
+     - yes
+   * - 17
+     - spine, ``clk``
+     - 2,395
+     - yes
+   * - 18
+     - spine, ``clk``
+     - 2,396
+     - no
    * - 19
      - spine, ``hclk``
      - 84
-     - none
+     - no
 
 Each flop passes its inverted output on, so a chain of odd length inverts
-what it shifts. The spine's chain lengths are those that the scan stitch of
-route D's placement reports, and their polarity follows from the length.
-The partition's 6,706 registers are its whole sign-off's count, so together
-the chains hold 34,094 flops. No run of ``make scan-shift``, which
-shifts patterns through the placed partition and the placed top in the
-simulator, is recorded on this outline, so the partition's chain lengths and
-polarities and the length of a full load were not measured. In the shift
-mode every port is timed with 2 ns of the 10 ns period, and flat timing of run gB
-keeps 6,589 ps of setup and 10.1 ps of hold at the partitions' ports
-("Flat timing of the cluster", section "Shift mode").
+what it shifts. The lengths and polarities are those measured by ``make
+scan-shift``, which shifts patterns through the placed partition and the
+placed top in the simulator: 34,094 flops on the 20 chains, and a full load
+of the longest chain takes 2,396 shift cycles. The table is from that run on
+the layouts of release 1.2 (README, section "Release 1.2"). In the shift
+mode every port is timed with 2 ns of the 10 ns period ("Flat timing of the
+cluster", section "Shift mode").
 
 Power
 -----
