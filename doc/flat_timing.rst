@@ -1,18 +1,23 @@
 Flat timing of the cluster
 ==========================
 
-Flat timing reads both levels as they were routed: the top's final netlist
-with each of the four partition copies linked to the partition's own final
-netlist, the top's extracted parasitics, and the partition's parasitics read
-for each copy under its instance, each file once for each corner (route D's
-tables read them once for both). The constraints are the top's, so
+Flat timing reads both levels as they are handed over: sign-off's final
+netlist of the top with each of the four partition copies linked to
+sign-off's final netlist of the partition, and sign-off's extraction of each
+level at each corner (``parasitics/SS.spef`` for the slow corner and
+``FF.spef`` for the fast one), the partition's read for each copy under its
+instance. The constraints are the top's, so
 every port budget counts from the mean clock arrival over the spine's and
 the partitions' registers together. The SRAMs inside the partitions have only
 a typical view and carry 10% each way, every other cell and net 5%. The run
-is ``make tdma_cluster-flat`` (``scripts/flat_timing.tcl``), once per mode,
-at the slow and fast corners. It writes ``build/tdma_cluster/flat/func.tsv``
-and ``shift.tsv``, one line per partition port group and copy, and the
-rebudget of each group at the end of ``func.tsv``.
+is ``make tdma_cluster-flat`` (``scripts/flat_timing.tcl``) after ``make
+signoff``, once per mode, at the slow and fast corners; it fails if a
+netlist or an extraction is missing. It writes
+``build/tdma_cluster/flat/func.tsv`` and ``shift.tsv``, one line per
+partition port group and copy, and the rebudget of each group at the end of
+``func.tsv``. The tables of the sections before "On release 1.2" are from
+earlier runs, which read the layout flow's extraction of each level for both
+corners.
 
 The layout is the top of "Cluster, route" that routed on the partition's
 abstract, with the partition at commit c947487. It is the trial with signals
@@ -491,20 +496,19 @@ edge buffer for hold. Route rJ, with the same scripts and the M7 pairs off
 the partitions' middle, read the grant at 13.8 ps and 10.7 ps. The budgets
 are not moved again.
 
-On run gB
----------
+On release 1.2
+--------------
 
-Run rX of "Cluster closure: the clock as sign-off times it" aims the
-partitions 10 ps early in the estimate with the fine trim of the trunk, which
-puts them 7.7 ps before the spine's mean at the slow corner and 3.4 ps at the
-fast one in the flow's extraction (2.6 ps early and 0.4 ps late in sign-off's
-parasitics), and ends with the sign-off ECO round. Run gB, the released
-layout, keeps rX's placement and tree, and its repair on the global routes
-keeps 10 ps of setup in hand; its sign-off ECO round reads sign-off's
+Release 1.2 is run gB's top, with run c's partition after its ECO ("Copy
+partition ECO: error_return from picked DATA sectors"). Run gB keeps the
+placement and tree of run rX of "Cluster closure: the clock as sign-off
+times it", which aims the partitions 10 ps early in the estimate with the
+fine trim of the trunk, and its sign-off ECO round reads sign-off's
 parasitics before the constraints and leaves port paths out of its setup
-repair (that record, section "A second grid"). The budgets and the partition
-are those of the table above. It is printed by ``scripts/flat_table.py`` from
-``build/tdma_cluster/flat/func.tsv`` of that run (``make tdma_cluster-flat``).
+repair (that record, section "A second grid"). The budgets are those of the
+table above. The table is printed by ``scripts/flat_table.py`` from
+``build/tdma_cluster/flat/func.tsv`` of ``make tdma_cluster-flat`` on the
+``make signoff`` build of release 1.2 (README, section "Release 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -517,76 +521,76 @@ are those of the table above. It is printed by ``scripts/flat_table.py`` from
      - u_part3
    * - ``spine_ret``
      - 700
-     - 151.0 / 78.6
-     - 176.5 / 67.9
-     - 177.6 / 70.3
-     - 159.7 / 72.1
+     - 174.0 / 66.2
+     - 213.7 / 54.7
+     - 193.6 / 66.3
+     - 169.8 / 66.6
    * - ``spine_trk``
      - 588
-     - 251.1 / 59.4
-     - 381.6 / 45.9
-     - 308.3 / 48.2
-     - 261.1 / 50.1
+     - 308.1 / 51.0
+     - 421.6 / 35.7
+     - 338.5 / 37.5
+     - 283.0 / 38.7
    * - ``spine_sec``
      - 724
-     - 144.0 / 39.6
-     - 192.1 / 39.2
-     - 130.5 / 40.0
-     - 176.6 / 39.1
+     - 212.8 / 8.3
+     - 249.3 / 7.9
+     - 200.7 / 7.5
+     - 221.5 / 3.0
    * - ``spine_sec_ready``
      - 648
-     - 438.6 / 92.5
-     - 440.7 / 86.9
-     - 490.8 / 78.0
-     - 436.7 / 100.2
+     - 459.0 / 86.3
+     - 461.4 / 80.2
+     - 510.2 / 72.0
+     - 453.6 / 93.1
    * - ``spine_free``
      - 628
-     - 178.7 / 131.2
-     - 465.3 / 66.1
-     - 128.5 / 197.7
-     - 174.3 / 132.9
+     - 281.7 / 86.7
+     - 547.5 / 26.8
+     - 217.9 / 152.1
+     - 258.9 / 93.7
    * - ``spine_err``
      - 644
-     - 220.4 / 187.1
-     - 187.3 / 193.9
-     - 501.4 / 78.7
-     - 390.6 / 75.7
+     - 312.4 / 132.5
+     - 272.1 / 146.2
+     - 591.8 / 26.2
+     - 488.5 / 25.7
    * - ``rst_n``
      - 760
-     - 97.0 / 177.1
-     - 143.2 / 168.8
-     - 240.0 / 104.1
-     - 272.7 / 100.3
+     - 146.8 / 163.1
+     - 175.6 / 158.1
+     - 279.9 / 92.5
+     - 316.5 / 86.1
    * - ``cmd``
      - 460
-     - 119.7 / 23.4
-     - 118.7 / 23.7
-     - 116.5 / 23.3
-     - 116.6 / 23.4
+     - 119.9 / 26.2
+     - 119.2 / 26.2
+     - 116.3 / 25.9
+     - 116.4 / 25.7
    * - ``cmd_ready``
      - 460
-     - 162.8 / 84.3
-     - 162.8 / 84.2
-     - 171.9 / 84.9
-     - 179.4 / 90.2
+     - 178.4 / 86.2
+     - 189.5 / 92.6
+     - 175.8 / 79.0
+     - 175.7 / 79.0
    * - ``spad_grant``
      - 678
-     - 10.8 / 12.0
-     - 10.3 / 12.2
-     - 8.0 / 10.1
-     - 6.4 / 10.3
+     - 10.8 / 15.1
+     - 10.4 / 15.3
+     - 7.5 / 13.4
+     - 6.1 / 13.7
    * - ``spad_wr``
      - 648
-     - 51.4 / 48.4
-     - 51.2 / 49.0
-     - 55.0 / 49.6
-     - 60.3 / 53.7
+     - 65.8 / 50.8
+     - 69.8 / 54.5
+     - 58.3 / 44.4
+     - 55.5 / 43.3
    * - ``bar``
      - 415
-     - 251.7 / 56.7
-     - 248.0 / 56.8
-     - 264.2 / 57.3
-     - 264.1 / 62.7
+     - 265.9 / 59.8
+     - 266.5 / 63.0
+     - 266.1 / 52.5
+     - 259.2 / 52.8
    * - ``test``
      - -
      - untimed
@@ -600,20 +604,19 @@ are those of the table above. It is printed by ``scripts/flat_table.py`` from
      - untimed
      - untimed
 
-Every group meets setup and hold on every copy. The grant keeps 6.4 ps of
-setup and 10.1 ps of hold at the least, and the whole design 6.4 ps of setup
-at the slow corner and 9.3 ps of hold at the fast one. On run rX the grant
-kept 8.5 ps of setup and 10.6 ps of hold.
+Every group meets setup and hold on every copy. The grant keeps 6.1 ps of
+setup (``u_part3``) and 13.4 ps of hold at the least; the least hold of any
+group is 3.0 ps, ``spine_sec`` of ``u_part3`` at the fast corner. The whole
+design keeps 5.2 ps of setup at the slow corner and 2.1 ps of hold at the
+fast one.
 
 Shift mode
 ----------
 
-Every port has 2 ns of the 10 ns period. On run gB setup keeps at least
-6,589 ps (``scan_out`` of ``u_part0``) and hold at least 10.1 ps
-(``spad_grant`` of ``u_part2`` at the fast corner) across the partition
-ports, from ``build/tdma_cluster/flat/shift.tsv``. Run rX's figures were
-6,600 ps and 10.6 ps, route rM's 6,600 ps and 8.5 ps, and route D's
-6,837 ps and 8.1 ps.
+Every port has 2 ns of the 10 ns period. On release 1.2 setup keeps at least
+6,714 ps (``scan_out`` of ``u_part0``) and hold at least 3.0 ps
+(``spine_sec`` of ``u_part3`` at the fast corner) across the partition
+ports, from ``build/tdma_cluster/flat/shift.tsv`` of the same run.
 
 Not covered
 -----------

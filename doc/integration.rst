@@ -28,12 +28,15 @@ top edge. The ports, formats, registers and resets are specified in
 clock, power, test and time the block, and how its views are made.
 
 Both levels are laid out on this outline, and every measured figure below
-comes from those layouts, unless an earlier run is named with it: the
-partition of run c and run gB of the top, both in "Cluster closure: the
-clock as sign-off times it". These are the layouts of release 1.1 (tag
-``v1.1``): ``make signoff`` on a clean checkout of commit 164d8d1 made both
-again byte for byte and gave SIGNOFF PASS at both levels with the recorded
-figures compared, and the views below come from that build.
+comes from those layouts, unless an earlier run is named with it. These are
+the layouts of release 1.2 (README, section "Release 1.2"): run gB of the
+top ("Cluster closure: the clock as sign-off times it"), and the partition
+of run c with the ECO that makes the RTL change of ``eco/error_return.patch``
+in it ("Copy partition ECO: error_return from picked DATA sectors"). The
+top is laid out on run c's abstract, which the ECO leaves as it is (the
+flow compares the two LEFs), and its GDS takes the partition after the ECO.
+The partition's views below are those of the ECO, and both sign-off runs of
+release 1.2 read them.
 
 .. list-table::
    :header-rows: 1
@@ -42,11 +45,11 @@ figures compared, and the views below come from that build.
      - run
      - verdict
    * - partition
-     - whole sign-off, "Cluster closure", run c
+     - whole sign-off of the ECO, ``signoff/tdma_copy-eco.toml``
      - SIGNOFF PASS (29 checks)
    * - top
-     - whole sign-off of run gB, "Cluster closure"
-     - SIGNOFF PASS (29 checks; ``record`` not applicable, since the run recorded its figures)
+     - whole sign-off of run gB on the ECO's views, ``signoff/tdma_cluster.toml``
+     - SIGNOFF PASS (29 checks)
 
 Both DRC runs sample the die, and neither found a marker in the rules it
 judges. Markers in rules that stock blocks break too are counted by the
@@ -166,7 +169,8 @@ each budget against ``clk`` shifted by that mean arrival (see `Clocks`_).
 other results folders, for example copies of the databases.
 
 ``make views`` needs a tree in which ``make signoff`` has run, because every
-view is held to the sign-off records of that tree. On release 1.1's clean
+view is held to the sign-off records of that tree; it was not run on the
+build of release 1.2. On release 1.1's clean
 build (``make signoff`` on commit 164d8d1, whose layouts are runs c and
 gB; the ``--release`` runs read the same build into folders of their own)
 it made 29 views in 6.3 minutes, with none missing. Two views are not made
@@ -692,11 +696,12 @@ rebudget from flat timing ("Flat timing of the cluster", section
 
 On the core side only the bank grant moved, to 678 ps, which leaves the
 top 65 ps between the core's 613 ps and the partition pin. Flat timing of
-run gB on the applied budgets ("Flat timing of the cluster", section "On run
-gB") meets every group on every copy at both corners: the grant keeps 6.4 ps
-of setup and 10.1 ps of hold, the least at any partition port. The top's own
+release 1.2 on the applied budgets, on sign-off's extraction ("Flat timing
+of the cluster", section "On release 1.2") meets every group on every copy
+at both corners: the grant keeps 6.1 ps of setup and 13.4 ps of hold, and
+the least hold at any partition port is 3.0 ps (``spine_sec``). The top's own
 sign-off, which reads the partitions as their Liberty views, meets setup by
-3.9 ps and hold by 2.2 ps (a grant input). These figures rest on the SRAMs' typical-only
+4.0 ps and hold by 2.1 ps (a grant input). These figures rest on the SRAMs' typical-only
 views, and the top's sign-off rests on the abstract, so both are estimates.
 
 What the chip must keep

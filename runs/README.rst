@@ -449,3 +449,39 @@ its own beside this table.
      - 5,993
      - not routed
      - 76,726 um²
+   * - "Copy partition ECO", r1
+     - tdma_copy and tdma_cluster laid out again from the RTL of 73c16fd, the flow of release 1.1
+     - GDS at both levels; partition sign-off, top ``--only slack,electrical``
+     - +4.8 (partition, the grant), -36.7 (top, 52 grant ends)
+     - not read
+     - +5.5 (top)
+     - not read
+     - 0 (router)
+     - not read
+   * - "Copy partition ECO", r2
+     - r1's partition with the grant laid out at 710 ps (scratch constraints)
+     - partition GDS; top stopped in its repair on the global routes
+     - -1.4 (partition view, grant setup at SS)
+     - not read
+     - -317.7 (top, 1,465 ends at the line intake)
+     - not read
+     - not read
+     - not read
+   * - "Copy partition ECO", r3
+     - r1's partition with the grant laid out at 740 ps (scratch constraints)
+     - partition GDS
+     - +30.9 (flow, the grant)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - "Copy partition ECO", the ECO
+     - run c with the error_return change by ``eco/error_return.tcl`` in two rounds round the top's M6 (run gB's top)
+     - GDS, whole sign-off of both levels
+     - see the record
+     - see the record
+     - see the record
+     - none (six nets rerouted)
+     - 0 (router, changed nets)
+     - 14,817 um², 30,332 cells
